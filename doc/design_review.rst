@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported each fault with the case that
+shows it. A second review of the plan added five cases (R-1 to R-5). The table
+keeps each fault, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their ``+test`` value (see the
+Verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Frames that wait for both samples and pair by arrival order lose up to
+       13 core cycles a frame at a receive lag of 7 converter cycles, and a
+       flush or reset at another phase pairs each transmit sample with the
+       next period's receive sample.
+     - Frames start on the transmit sample. Pairs are formed on the converter
+       side with a receive lag of 0 to 7 cycles. Pairing restarts at the next
+       transmit valid after a reset or flush. An error or overflow flushes and
+       restarts pairing, history fill and the statistics block.
+     - Runs ``line_lag0``, ``line_lag7``, ``pairing``, ``reset_core``,
+       ``reset_axi``, ``reset_conv``.
+   * - DR-2
+     - high
+     - Mixing both signals to +k only leaves a purely conjugate coupling
+       invisible in the statistics, so half of the coefficients cannot be
+       solved.
+     - The reference is also mixed to -k. The cross set holds e_k against
+       conj(u_k) and against u_-k, and the ref set holds both
+       auto-correlations and the cross-band term. 16 lags fit a 128-word half.
+     - Run ``conjugate``: every statistics word against the model, and the
+       model's one-tap least-squares recovers g.
+   * - DR-3
+     - medium
+     - A swap that moves a cluster applies new coefficients to a window that
+       still holds samples at the old delay, so six outputs carry an error as
+       large as the coupling.
+     - A shadow window fills at the pending delay. The swap waits for the
+       first block start at least seven frames after the request and moves at
+       most one cluster. With the canceller off, delays apply at once.
+     - Run ``swap``: every output from the swap frame on, and the refusal of a
+       second cluster's delay.
+   * - DR-4
+     - high
+     - Statistics halves that swap at every block end let a slow controller
+       read a mix of two blocks and torn 48-bit words.
+     - The readback half is held until released. A block that ends first is
+       discarded and sets a sticky overrun flag. Reading the low word latches
+       the high word.
+     - Run ``readback``: late release, overrun, irq, held half unchanged, and
+       low and high words read across a block end.
+   * - DR-5
+     - medium
+     - A subband change in mid-block mixes two subbands in one block and in
+       the lag lines of the next.
+     - Subband and block length are shadowed and apply at a block start. A new
+       subband clears the lag lines. Each block reports its subband and count.
+     - Run ``subband``: the next two blocks against the model.
+   * - DR-6
+     - high
+     - Statistics SRAMs side by side need 1,293 um of one row, against a core
+       of about 1,650 um.
+     - The statistics SRAMs are stacked, and the history SRAMs are stacked
+       below them in the west. No macro is rotated.
+     - Floorplan stage and its picture, and the floorplan check in CI.
+   * - DR-7
+     - high
+     - Power via stacks stepped by one Metal2 pitch near a reserved Metal5
+       track leave a quarter of the rails floating.
+     - Each stack steps on Metal2 by 0, 0.42 or 0.84 um by its rail's phase.
+       The grid stage checks that every rail reaches TopMetal1.
+     - Grid stage with its rail check, and the conformance report on the
+       placed and routed database.
+   * - DR-8
+     - medium
+     - The latency table left out the output FIFO write cycle and a late
+       synchronizer resolution.
+     - The output crossing counts 9 core cycles. The planned total is within
+       the bound of 42.
+     - ``FIGURE latency_cycles`` of runs ``line_lag0`` and ``line_lag7``.
+   * - DR-9
+     - medium
+     - A plain sustained run at the line rate reports 14.97 cycles per sample,
+       because frames run back to back only with a standing backlog.
+     - The workload preloads one sample and paces the streams with a fixed
+       pattern of 7 and 8 converter cycles computed from the applied core
+       period. Throughput is the output spacing while the backlog is held.
+     - ``FIGURE cycles_per_sample`` of run ``workload``, held by the goal
+       ``bench_cycles_per_sample``.
+   * - DR-10
+     - medium
+     - The size ceiling of 62,000 cells lets the size check pass at up to
+       93,000 cells.
+     - No change to the ceiling. The estimate of 31,000 cells is held by the
+       cell count at each synthesis and by the choice of LANES.
+     - Cell count of the first synthesis in the run records.
+   * - R-1
+     - high
+     - An echo at delay 700 shows at decimated lags 21 and 22, but the engine
+       keeps lags 0 to 15 only, so delays from 512 up are unobservable.
+     - Lag lines of 34 values and a programmable lag base b (0 to 18) for both
+       sets, so blocks can cover lags 0 to 33.
+     - Run ``conjugate`` (lag base 18 case) against the model.
+   * - R-2
+     - high
+     - A flush after a lost receive sample leaves the frame of the unpaired
+       transmit sample in the core, and every later pair is shifted by one.
+     - A flush and a converter reset discard every frame that has not joined
+       its receive sample. Pairing restarts only after the core has
+       acknowledged, by a four-phase handshake.
+     - Runs ``pairing`` and ``reset_conv``: every output after the flush
+       against a restarted model.
+   * - R-3
+     - high
+     - An asynchronous assertion of the AXI reset clears AXI registers that
+       feed core registers at an arbitrary time, so the core can take a
+       partial write.
+     - Both the core and the AXI reset assert and release on their own clock,
+       so the clears are timed synchronous paths.
+     - Run ``reset_axi`` (write whole or not at all) and static timing of the
+       reset paths in both modes.
+   * - R-4
+     - high
+     - A core reset during a waiting statistics read hangs the bus, and an AXI
+       reset lets the old read answer the next request.
+     - The slave answers accepted requests with SLVERR while the core is in
+       reset, and after an AXI reset keeps READY low until the core has
+       finished the old request.
+     - Runs ``reset_core`` and ``reset_axi``.
+   * - R-5
+     - medium
+     - A delay written while the canceller is on moves its cluster at a block
+       start without its coefficients, or the swap finds a half-filled window.
+     - With the canceller on, a delay is held pending and applies only with
+       the swap. A delay write while a swap is pending, or for a second
+       cluster, gets SLVERR.
+     - Run ``swap``.

@@ -1,0 +1,89 @@
+# Placement of sic
+
+read_db $::env(PNR_DIR)/3_pdn.odb
+foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+}
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# Read the functional constraints
+# Every warning while reading means a name that matches nothing.
+utl::teeStringBegin
+read_sdc $::env(SDC_FUNC)
+set log [utl::teeStringEnd]
+if {[regexp {\[WARNING STA-[0-9]+\]} $log]} {
+    error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
+}
+
+# Stop on unconstrained endpoints and unclocked registers
+utl::teeStringBegin
+check_setup -verbose
+set log [utl::teeStringEnd]
+if {[regexp {Warning: There (is|are) [0-9]+} $log]} {
+    error "the timing setup is incomplete"
+}
+
+# Estimate wires with the platform's layer values
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Pad the listed cells before any placement
+source $::env(RULES_DIR)/padding.tcl
+set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
+
+# Place globally, driven by timing and congestion
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Give every tie cell its own load
+foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
+    repair_tie_fanout [join $tie /]
+}
+
+# Repair slew, capacitance and fanout
+# The functional constraints hold scan_en at 0, and repair_design skips a
+# constant net. Free it for the repair, so that its tree to every scan
+# flip-flop is buffered for shift mode, and hold it again for the reports.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the new cells to the supplies
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report timing at the slow corner
+# Clocks are still ideal, so these figures carry no clock skew.
+estimate_parasitics -placement
+set report $::env(PNR_DIR)/4_place.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "Worst paths in $report"
+
+write_db $::env(PNR_DIR)/4_place.odb
+save_image -resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1400}] $::env(PNR_DIR)/place.png

@@ -1,0 +1,69 @@
+# Floorplan, scan, power grid and placement
+
+PNR_DIR := build/pnr
+PNR_NETLIST ?= build/synth/sic.v
+RULES_DIR ?= build/rules
+
+# Floorplan
+FLOORPLAN_UTILIZATION := 0.52
+FLOORPLAN_ASPECT := 1.4
+MACRO_HALO := 30
+MACRO_CHANNEL := 40
+
+# Routing layers for signals and clocks
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+
+# Placement
+PLACE_DENSITY := 0.60
+
+export PNR_DIR PNR_NETLIST RULES_DIR FLOW_HOME
+export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MACRO_HALO MACRO_CHANNEL
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+
+# save_image draws without a display
+export QT_QPA_PLATFORM := offscreen
+
+PNR_OPENROAD = openroad -exit -no_init -threads $(THREADS) -log $(basename $@).log
+
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(PNR_NETLIST) $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
+	$(RULES_DIR)/reserved_tracks.tcl
+SCAN_INPUTS := flow/scan.tcl $(PNR_DIR)/2_floorplan.odb $(LIB_SLOW)
+PDN_INPUTS := flow/pdn.tcl $(PNR_DIR)/2_1_scan.odb $(RULES_DIR)/reserved_tracks.tcl
+PLACE_INPUTS := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(LIB_SLOW) $(SDC_FILES) \
+	$(RULES_DIR)/padding.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+$(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL))
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha
+	$(PNR_OPENROAD) flow/floorplan.tcl
+
+$(PNR_DIR)/2_1_scan.sha: $(SCAN_INPUTS) always
+	$(call content_stamp,$(SCAN_INPUTS))
+
+$(PNR_DIR)/2_1_scan.odb: $(PNR_DIR)/2_1_scan.sha
+	$(PNR_OPENROAD) flow/scan.tcl
+
+$(PNR_DIR)/3_pdn.sha: $(PDN_INPUTS) always
+	$(call content_stamp,$(PDN_INPUTS))
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.sha
+	$(PNR_OPENROAD) flow/pdn.tcl
+
+$(PNR_DIR)/4_place.sha: $(PLACE_INPUTS) always
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+		$(SYNTH_TIEHI) $(SYNTH_TIELO))
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
+	$(PNR_OPENROAD) flow/place.tcl
+
+.PHONY: floorplan scan pdn place check-floorplan
+floorplan: $(PNR_DIR)/2_floorplan.odb
+scan: $(PNR_DIR)/2_1_scan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PNR_DIR)/4_place.odb
+	openroad -exit -no_init -log $(PNR_DIR)/check_floorplan.log scripts/check_floorplan.tcl

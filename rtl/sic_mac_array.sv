@@ -1,0 +1,273 @@
+// MAC array
+
+module sic_mac_array #(
+  parameter  int LANES  = 8,
+  localparam int TAPS   = (14 * LANES) / 4,
+  localparam int WINDOW = (TAPS + 3) / 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    link_down,
+  input  logic                    sel_valid,
+  input  logic [3:0]              sel_cycle,
+  input  logic [2:0]              sel_fill,
+  input  logic [4*WINDOW*32-1:0]  windows,
+  input  logic [16*LANES-1:0]     coef_word,
+  output logic                    est_valid,
+  output logic [21:0]             est_i,
+  output logic [21:0]             est_q
+);
+
+  localparam int CYCLES   = 14;
+  localparam int PRODUCTS = 4 * TAPS;
+
+  // tap order: window position from the top down, clusters 0 to 3 within it
+  function automatic int cluster_taps(int cluster);
+    return TAPS / 4 + ((cluster < (TAPS % 4)) ? 1 : 0);
+  endfunction
+
+  function automatic int tap_cluster(int tap);
+    int index;
+    index = 0;
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        if (position < cluster_taps(cluster)) begin
+          if (index == tap) begin
+            return cluster;
+          end
+          index++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int tap_position(int tap);
+    int index;
+    index = 0;
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        if (position < cluster_taps(cluster)) begin
+          if (index == tap) begin
+            return position;
+          end
+          index++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // products of a multiply cycle and the taps they span
+  function automatic bit product_valid(int cycle, int lane);
+    return (cycle < CYCLES) && (cycle * LANES + lane < PRODUCTS);
+  endfunction
+
+  function automatic int first_tap(int cycle);
+    return (cycle * LANES) / 4;
+  endfunction
+
+  function automatic int tap_count(int cycle);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (product_valid(cycle, lane)) begin
+        count = (cycle * LANES + lane) / 4 - first_tap(cycle) + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int slot_count();
+    int count;
+    count = 1;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (tap_count(cycle) > count) begin
+        count = tap_count(cycle);
+      end
+    end
+    return count;
+  endfunction
+
+  // operand code of a lane: slot * 2 + 1 for the q component
+  function automatic int lane_code(int cycle, int lane);
+    int product;
+    product = cycle * LANES + lane;
+    return 2 * (product / 4 - first_tap(cycle)) + (product % 2);
+  endfunction
+
+  function automatic bit lane_to_q(int cycle, int lane);
+    return ((cycle * LANES + lane) % 4) >= 2;
+  endfunction
+
+  function automatic bit lane_fixed(int lane);
+    bit fixed;
+    fixed = 1'b1;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (!product_valid(cycle, lane)) begin
+        fixed = 1'b0;
+      end else if ((lane_code(cycle, lane) != lane_code(0, lane)) || (lane_to_q(cycle, lane) != lane_to_q(0, lane))) begin
+        fixed = 1'b0;
+      end
+    end
+    return fixed;
+  endfunction
+
+  function automatic bit lane_adds(int lane, bit to_q);
+    bit adds;
+    adds = 1'b0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (product_valid(cycle, lane) && (lane_to_q(cycle, lane) == to_q)) begin
+        adds = 1'b1;
+      end
+    end
+    return adds;
+  endfunction
+
+  localparam int SLOTS = slot_count();
+
+  logic                     m1_valid;
+  logic [3:0]               m1_cycle;
+  logic                     m2_valid;
+  logic                     m2_first;
+  logic                     m2_last;
+  logic                     acc_clk;
+  logic [31:0]              slot_sample [SLOTS];
+  logic signed [34:0]       lane_acc_i [LANES];
+  logic signed [34:0]       lane_acc_q [LANES];
+  logic signed [36:0]       sum_i;
+  logic signed [36:0]       sum_q;
+
+  // Sample select: each slot takes one window sample per cycle. Positions
+  // above the number of frames since the restart still hold older samples
+  // and read as zero here, so the windows need no clear.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [16*32-1:0] source;
+    logic [16*3-1:0]  position;
+    logic [2:0]       slot_position;
+
+    for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
+      localparam int TAP = first_tap(cycle) + slot;
+      if ((cycle < CYCLES) && (slot < tap_count(cycle))) begin : g_used
+        localparam int INDEX = tap_cluster(TAP) * WINDOW + tap_position(TAP);
+        assign source[32*cycle +: 32]  = windows[32*INDEX +: 32];
+        assign position[3*cycle +: 3] = 3'(tap_position(TAP));
+      end else begin : g_unused
+        assign source[32*cycle +: 32]  = '0;
+        assign position[3*cycle +: 3] = '0;
+      end
+    end
+
+    assign slot_position = position[3*sel_cycle +: 3];
+
+    always_ff @(posedge clk) begin
+      if (slot_position > sel_fill) begin
+        slot_sample[slot] <= '0;
+      end else begin
+        slot_sample[slot] <= source[32*sel_cycle +: 32];
+      end
+    end
+  end
+
+  // positions above a short cluster carry no tap
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_short
+    if (cluster_taps(cluster) < WINDOW) begin : g_pad
+      logic unused_pad;
+      assign unused_pad = ^windows[32*(WINDOW*cluster + cluster_taps(cluster)) +: 32*(WINDOW - cluster_taps(cluster))];
+    end
+  end
+
+  // stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_valid  <= 1'b0;
+      m1_cycle  <= 4'd0;
+      m2_valid  <= 1'b0;
+      m2_first  <= 1'b0;
+      m2_last   <= 1'b0;
+      est_valid <= 1'b0;
+    end else begin
+      m1_valid  <= sel_valid && !link_down;
+      m1_cycle  <= sel_cycle;
+      m2_valid  <= m1_valid && !link_down;
+      m2_first  <= (m1_cycle == 4'd0);
+      m2_last   <= m1_valid && (m1_cycle == 4'(CYCLES - 1)) && !link_down;
+      est_valid <= m2_last && !link_down;
+    end
+  end
+
+  // accumulators load only in multiply cycles
+  sic_clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (m2_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [15:0] operand;
+    logic        to_i;
+    logic        to_q;
+
+    if (lane_fixed(lane)) begin : g_fixed
+      localparam int CODE = lane_code(0, lane);
+      localparam bit Q    = lane_to_q(0, lane);
+      assign operand = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
+      assign to_i    = !Q;
+      assign to_q    = Q;
+    end else begin : g_dynamic
+      logic [16*16-1:0] operand_source;
+      logic [15:0]      to_i_source;
+      logic [15:0]      to_q_source;
+
+      for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
+        if (product_valid(cycle, lane)) begin : g_valid
+          localparam int CODE = lane_code(cycle, lane);
+          localparam bit Q    = lane_to_q(cycle, lane);
+          assign operand_source[16*cycle +: 16] = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
+          assign to_i_source[cycle] = !Q;
+          assign to_q_source[cycle] = Q;
+        end else begin : g_idle
+          assign operand_source[16*cycle +: 16] = '0;
+          assign to_i_source[cycle] = 1'b0;
+          assign to_q_source[cycle] = 1'b0;
+        end
+      end
+
+      assign operand = operand_source[16*m1_cycle +: 16];
+      assign to_i    = to_i_source[m1_cycle];
+      assign to_q    = to_q_source[m1_cycle];
+    end
+
+    sic_mac_lane #(
+      .ADD_I (lane_adds(lane, 1'b0)),
+      .ADD_Q (lane_adds(lane, 1'b1))
+    ) u_lane (
+      .clk       (clk),
+      .acc_clk   (acc_clk),
+      .coef      (coef_word[16*lane +: 16]),
+      .sample    (operand),
+      .to_i      (to_i),
+      .to_q      (to_q),
+      .acc_first (m2_first),
+      .acc_i     (lane_acc_i[lane]),
+      .acc_q     (lane_acc_q[lane])
+    );
+  end
+
+  // lane sums, read in the cycle after the last accumulation
+  always_comb begin
+    sum_i = '0;
+    sum_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_i = sum_i + 37'(lane_acc_i[lane]);
+      sum_q = sum_q + 37'(lane_acc_q[lane]);
+    end
+  end
+
+  assign est_i = sum_i[36:15];
+  assign est_q = sum_q[36:15];
+
+endmodule

@@ -1,0 +1,141 @@
+// Receive-image stage
+
+module sic_rx_image (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        link_down,
+  input  logic        frame_start,
+  input  logic        rx_avail,
+  input  logic [31:0] rx_data,
+  output logic        rx_pop,
+  input  logic [63:0] cfg_rx_img,
+  output logic        y_valid,
+  output logic [31:0] y_data,
+  input  logic        y_taken
+);
+
+  logic [2:0]  credit;
+  logic [6:1]  step;
+  logic        capture_clk;
+  logic [31:0] sample;
+  logic [63:0] matrix;
+
+  logic signed [15:0] coef;
+  logic [15:0]        operand;
+  logic signed [7:0]  operand_high;
+  logic signed [8:0]  operand_low;
+  logic signed [23:0] part_high;
+  logic signed [23:0] part_low;
+  logic signed [32:0] product;
+  logic signed [32:0] sum;
+  logic               sum_first;
+  logic [15:0]        y_i;
+
+  // one receive sample for each started frame, taken when the stage is free
+  assign rx_pop = rx_avail && (credit != 3'd0) && (step == 6'd0) && !y_valid && !link_down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= 3'd0;
+    end else if (link_down) begin
+      credit <= 3'd0;
+    end else if (frame_start && !rx_pop) begin
+      credit <= credit + 3'd1;
+    end else if (rx_pop && !frame_start) begin
+      credit <= credit - 3'd1;
+    end
+  end
+
+  // the sample and the matrix load at the pop
+  sic_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (rx_pop),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    sample <= rx_data;
+    matrix <= cfg_rx_img;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (link_down) begin
+      step <= '0;
+    end else begin
+      step <= {step[5:1], rx_pop};
+    end
+  end
+
+  // one product a cycle: B11 r_i, B12 r_q, B21 r_i, B22 r_q
+  always_comb begin
+    if (step[1]) begin
+      coef    = signed'(matrix[15:0]);
+      operand = sample[31:16];
+    end else if (step[2]) begin
+      coef    = signed'(matrix[31:16]);
+      operand = sample[15:0];
+    end else if (step[3]) begin
+      coef    = signed'(matrix[47:32]);
+      operand = sample[31:16];
+    end else begin
+      coef    = signed'(matrix[63:48]);
+      operand = sample[15:0];
+    end
+  end
+
+  assign operand_high = signed'(operand[15:8]);
+  assign operand_low  = signed'({1'b0, operand[7:0]});
+
+  always_ff @(posedge clk) begin
+    part_high <= coef * operand_high;
+    part_low  <= 24'(coef * operand_low);
+  end
+
+  // pair sums, then shift and saturate
+  assign product   = {{1{part_high[23]}}, part_high, 8'd0} + {{9{part_low[23]}}, part_low};
+  assign sum_first = step[2] || step[4];
+
+  always_ff @(posedge clk) begin
+    if (step[2] || step[3] || step[4] || step[5]) begin
+      sum <= (sum_first ? 33'sd0 : sum) + product;
+    end
+  end
+
+  function automatic logic [15:0] saturate(logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      y_i <= saturate(sum[32:14]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      y_data <= {y_i, saturate(sum[32:14])};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+    end else if (link_down) begin
+      y_valid <= 1'b0;
+    end else if (step[6]) begin
+      y_valid <= 1'b1;
+    end else if (y_taken) begin
+      y_valid <= 1'b0;
+    end
+  end
+
+endmodule

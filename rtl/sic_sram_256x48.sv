@@ -1,0 +1,47 @@
+// SRAM wrapper, 256x48
+
+module sic_sram_256x48 (
+  input  logic          clk,
+  input  logic          en,
+  input  logic          we,
+  input  logic [7:0]   addr,
+  input  logic [47:0]  wdata,
+  input  logic [47:0]  wmask,
+  output logic [47:0]  rdata
+);
+
+  logic [47:0] dout;
+  logic        read_d;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (we),
+    .A_REN       (en & ~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  // capture read data next to the macro pins
+  always_ff @(posedge clk) begin
+    read_d <= en & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_d) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+// Transmit-image stage
+
+module sic_tx_image (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        link_down,
+  input  logic        frame_start,
+  input  logic [27:0] tx_data,
+  input  logic [63:0] cfg_tx_img,
+  output logic [31:0] u_data
+);
+
+  logic        capture_clk;
+  logic [27:0] sample;
+  logic [63:0] matrix;
+  logic [6:1]  step;
+
+  logic signed [15:0] coef;
+  logic [13:0]        operand;
+  logic signed [6:0]  operand_high;
+  logic signed [7:0]  operand_low;
+  logic signed [22:0] part_high;
+  logic signed [22:0] part_low;
+  logic signed [30:0] product;
+  logic signed [30:0] sum;
+  logic               sum_first;
+  logic [15:0]        u_i;
+
+  // the sample and the matrix of the frame load at the frame start
+  sic_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    sample <= tx_data;
+    matrix <= cfg_tx_img;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (link_down) begin
+      step <= '0;
+    end else begin
+      step <= {step[5:1], frame_start};
+    end
+  end
+
+  // one product a cycle: A11 x_i, A12 x_q, A21 x_i, A22 x_q
+  always_comb begin
+    if (step[1]) begin
+      coef    = signed'(matrix[15:0]);
+      operand = sample[27:14];
+    end else if (step[2]) begin
+      coef    = signed'(matrix[31:16]);
+      operand = sample[13:0];
+    end else if (step[3]) begin
+      coef    = signed'(matrix[47:32]);
+      operand = sample[27:14];
+    end else begin
+      coef    = signed'(matrix[63:48]);
+      operand = sample[13:0];
+    end
+  end
+
+  assign operand_high = signed'(operand[13:7]);
+  assign operand_low  = signed'({1'b0, operand[6:0]});
+
+  always_ff @(posedge clk) begin
+    part_high <= coef * operand_high;
+    part_low  <= 23'(coef * operand_low);
+  end
+
+  // pair sums, then shift and saturate
+  assign product   = {{1{part_high[22]}}, part_high, 7'd0} + {{8{part_low[22]}}, part_low};
+  assign sum_first = step[2] || step[4];
+
+  always_ff @(posedge clk) begin
+    if (step[2] || step[3] || step[4] || step[5]) begin
+      sum <= (sum_first ? 31'sd0 : sum) + product;
+    end
+  end
+
+  function automatic logic [15:0] saturate(logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      u_i <= saturate(sum[30:12]);
+    end
+  end
+
+  // u[n] holds until step 6 of the next frame
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      u_data <= {u_i, saturate(sum[30:12])};
+    end
+  end
+
+endmodule
