@@ -1,0 +1,35 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first integration
+     - 4a6a9be
+     - synthesis, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+
+First integration
+-----------------
+
+``make synth`` on the first complete RTL stopped in ABC with
+``cmd error: unknown command '-B'``: the generated ABC script held one word a
+line, so ``map -B 0.9`` was read as two commands. The script writer has since been
+changed to write one command a line, but that version has not been run to the
+end yet. ``make test`` stopped while compiling the Verilator bench, with
+``c++: internal compiler error: Segmentation fault`` in ``Vsic_tb_sic_tb__0.o``
+at ``-O1``. No bench run, cell count, floorplan or placement exists yet.

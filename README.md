@@ -1,0 +1,59 @@
+# Sanidine-SIC canceller block
+
+`sic` is the full-duplex self-interference canceller of a cellular repeater
+chip, hardened as one flat macro on IHP SG13G2 for 115 MHz at the slow corner.
+It takes transmit and receive samples from the converter side, estimates the
+part of the transmit signal that couples into the receiver with a widely-linear
+FIR of 28 taps in four clusters, and returns the receive samples with that
+estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
+and reads subband block statistics from which it solves them.
+
+No layout picture exists yet: the flow has not reached placement.
+
+The block is not signed off. Every open item stands in `signoff/pending`.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/interface.rst | Ports, pairing, numerics, statistics, registers, resets |
+| doc/plan.rst | Units, frame schedule, latency budget, internal interfaces |
+| doc/design_review.rst | Review findings, fixes and the runs that cover them |
+| doc/integration.rst | Clocks, resets, budgets, pins and scan for the chip |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off: only
+SIGNOFF PASS is signed off), Yosys, OpenROAD, Verilator, KLayout, the IHP
+SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | CI: RTL lint, rules-script self-test, `signoff run --only lock,design` |
+| `make test` | Builds the bench with Verilator and runs every run of design.json |
+| `make synth` | Synthesis to `build/synth/sic.v` with a cell count per unit |
+| `make rules` | Manufacturability rules derived from the kit |
+| `make floorplan pdn place` | Floorplan, power grid and placement databases |
+| `make check-floorplan` | Floorplan and scan targets on the placed database |
+
+Make `build/` a link to a folder under /var/cache before you run the flow.
+The CI script empties `build/` first.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Cells | about 31,000 | not measured: synthesis stopped | first integration, 4a6a9be |
+| Cycles per sample | at most 14.0 | not measured: bench build stopped | first integration, 4a6a9be |
+| Latency | at most 42 core cycles | not measured | |
+| Placed worst setup slack | no worse than -0.43 ns | not measured | |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured | |
+| IR drop | 3% per rail | not measured | |
+| Conformance figures | all zero | not measured | |
+
+What CI runs today is short of what the block needs: the bench, mutants, the
+flow through placement, `signoff run --early` and the floorplan check are not in
+CI yet, because none of them has completed once. The run records in runs/ say
+why.
