@@ -54,15 +54,13 @@ opt -purge
 # placer's job, and ABC's own come out of placement anyway.
 set abc_script [file join $out_dir abc.script]
 set file [open $abc_script w]
-puts $file [join {
-    strash
-    dch
-    map -B 0.9 {D}
-    topo
-    stime -c
-    upsize -c {D}
-    dnsize -c {D}
-} \n]
+puts $file "strash"
+puts $file "dch"
+puts $file "map -B 0.9 {D}"
+puts $file "topo"
+puts $file "stime -c"
+puts $file "upsize -c {D}"
+puts $file "dnsize -c {D}"
 close $file
 set abc_constr [file join $out_dir abc.constr]
 set file [open $abc_constr w]
