@@ -49,12 +49,12 @@ module sic_coef_bank (
   logic [1:0]  bus_slice;
   logic [63:0] bus_rdata;
 
-  // the bus takes the bank that the array leaves free in the next cycle
+  // give the bus the idle bank
   assign bus_bank_next = !(read_next ? bank_next : cfg_bank);
   assign bus_start     = cf_req && (bus_step == 3'd0) && !bus_hold;
   assign bus_high      = cf_addr[1];
 
-  // macro pins, loaded one cycle ahead of the access
+  // register the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_a  <= 6'd0;
@@ -85,7 +85,7 @@ module sic_coef_bank (
     end
   end
 
-  // write data and byte mask, one 32-bit slice of the word
+  // register write data and mask
   always_ff @(posedge clk) begin
     if (bus_start) begin
       bus_wdata <= cf_wdata;
@@ -101,7 +101,7 @@ module sic_coef_bank (
     end
   end
 
-  // macros
+  // instantiate the banks
   sic_sram_64x64 u_bank_a_lo (
     .clk   (clk),
     .en    (en_a_lo),
@@ -142,7 +142,7 @@ module sic_coef_bank (
     .rdata (rdata_b_hi)
   );
 
-  // active word, two cycles after its read
+  // select the active word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank    <= 1'b0;
@@ -157,7 +157,7 @@ module sic_coef_bank (
 
   assign coef_word = read_bank_d2 ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
 
-  // bus access: pins in the next cycle, data two cycles later
+  // acknowledge two cycles after access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_step      <= 3'd0;

@@ -96,7 +96,7 @@ module sic_datapath #(
 
   assign tx_pop = frame_start;
 
-  // frame sequencer
+  // sequence the frames
   sic_frame_seq u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -133,7 +133,7 @@ module sic_datapath #(
     .tag_lagbase    (tag_lagbase)
   );
 
-  // transmit image and history
+  // form and store u[n]
   sic_tx_image u_tx_image (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -157,7 +157,7 @@ module sic_datapath #(
     .head_data    (head_data)
   );
 
-  // tap windows, cluster c at windows[32*(WINDOW*c + j)]
+  // hold the tap windows
   sic_tap_window #(
     .LENGTH (WINDOW - 1)
   ) u_shadow_window (
@@ -223,13 +223,13 @@ module sic_datapath #(
     .taps      (taps3)
   );
 
-  // clusters shorter than the window read zero above their last tap
+  // pad short clusters with zeros
   assign windows[32*WINDOW*0 +: 32*WINDOW] = (32*WINDOW)'(taps0);
   assign windows[32*WINDOW*1 +: 32*WINDOW] = (32*WINDOW)'(taps1);
   assign windows[32*WINDOW*2 +: 32*WINDOW] = (32*WINDOW)'(taps2);
   assign windows[32*WINDOW*3 +: 32*WINDOW] = (32*WINDOW)'(taps3);
 
-  // MAC array and coefficient banks
+  // multiply and accumulate
   sic_mac_array #(
     .LANES (LANES)
   ) u_mac (
@@ -269,7 +269,7 @@ module sic_datapath #(
     assign unused_coef = ^coef_word[127:16*LANES];
   end
 
-  // receive image and subtractor
+  // correct and cancel the receive sample
   sic_rx_image u_rx_image (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -316,8 +316,8 @@ module sic_datapath #(
   assign smp_valid = out_push;
   assign smp_e     = out_data;
 
-  // The output FIFO drains faster than frames can fill it, so a push never
-  // meets a full FIFO.
+  // The output FIFO drains faster than frames can fill it, so out_ready is
+  // only checked here and never holds a push.
   a_out_room: assert property (@(posedge clk) !(out_push && !out_ready));
 
 endmodule

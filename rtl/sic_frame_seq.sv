@@ -69,15 +69,15 @@ module sic_frame_seq (
   logic [2:0]  swap_count;
   logic        swap_cluster_hit [4];
 
-  // start a frame when the previous one reads its last word
+  // start when the last word is read
   assign read_last   = read_on && (read_index == LAST_WORD);
   assign frame_start = tx_avail && !link_down && (!read_on || read_last);
 
-  // swap at the first block start seven or more frames after frame r
+  // swap at a late enough block start
   assign block_start = (dec_phase == 5'd0) && (dec_count == 12'd0);
   assign swap_done   = frame_start && swap_pending && swap_armed && (swap_count == 3'd7) && block_start;
 
-  // delays for the history reads of this frame
+  // pick the delays of this frame
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
       swap_cluster_hit[cluster] = swap_done && pend_valid && (pend_cluster == 2'(cluster));
@@ -92,7 +92,7 @@ module sic_frame_seq (
 
   assign start_shadow = pend_valid;
 
-  // coefficient read schedule, word c in cycle S + 1 + c
+  // read word c in cycle S + 1 + c
   assign coef_read_next = frame_start || (read_on && !read_last && !link_down);
   assign coef_word_next = frame_start ? 4'd0 : read_index + 4'd1;
   assign coef_bank_next = frame_start ? (cfg_bank ^ swap_done) : frame_bank;
@@ -109,7 +109,7 @@ module sic_frame_seq (
     end
   end
 
-  // frames since the restart, up to 7, for the window positions in use
+  // count frames since the restart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= 3'd0;
@@ -124,7 +124,7 @@ module sic_frame_seq (
     end
   end
 
-  // sample select stage runs one cycle behind the reads
+  // follow the reads by one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_valid <= 1'b0;
@@ -137,7 +137,7 @@ module sic_frame_seq (
     end
   end
 
-  // window shift one cycle after the frame start
+  // shift the windows after the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_shift <= 1'b0;
@@ -150,7 +150,7 @@ module sic_frame_seq (
     end
   end
 
-  // frame tags, taken late in the frame for the subtractor
+  // tag the frame in cycle S + 12
   assign tag_step   = read_on && (read_index == TAG_WORD) && !link_down;
   assign blklen_use = block_start ? cfg_blklen : blklen_force;
   assign dec_last   = (dec_phase == 5'd31);
@@ -174,7 +174,7 @@ module sic_frame_seq (
     end
   end
 
-  // decimation and block counting
+  // count decimated samples and blocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_phase     <= 5'd0;
@@ -200,7 +200,7 @@ module sic_frame_seq (
     end
   end
 
-  // swap wait: frame r, then count frames up to seven
+  // wait for frame r, then count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_wait  <= 1'b0;

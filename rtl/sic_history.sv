@@ -41,7 +41,7 @@ module sic_history (
   logic [2:0]  bank_d;
   logic [4:0]  u_targets;
 
-  // frame steps 1 to 9
+  // step through cycles 1 to 9
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -52,7 +52,7 @@ module sic_history (
     end
   end
 
-  // targets in order: clusters 0 to 3, then the shadow window
+  // queue clusters 0 to 3, then the shadow
   always_ff @(posedge clk) begin
     if (frame_start) begin
       delay_queue <= start_delay;
@@ -63,7 +63,7 @@ module sic_history (
     end
   end
 
-  // h(n, d) = 0 for d > n until the count passes 1023
+  // mask samples before the restart
   assign delay      = delay_queue[9:0];
   assign sample     = sample_index - delay;
   assign masked     = !full && (delay > sample_index);
@@ -71,7 +71,7 @@ module sic_history (
   assign target     = step[5:1] & {5{read_queue[0]}};
   assign from_ram   = (target != 5'd0) && !masked && !zero_delay;
 
-  // sample count
+  // count samples since the restart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= 10'd0;
@@ -87,7 +87,7 @@ module sic_history (
     end
   end
 
-  // macro pins: reads in steps 2 to 6, the write of u[n] in step 7
+  // read in cycles 2 to 6, write in 7
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en0   <= 1'b0;
@@ -135,7 +135,7 @@ module sic_history (
     .rdata (rdata1)
   );
 
-  // head loads three cycles after the issue, zero-delay heads take u[n] in step 9
+  // load heads as data return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_d1   <= '0;

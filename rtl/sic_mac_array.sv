@@ -22,7 +22,7 @@ module sic_mac_array #(
   localparam int CYCLES   = 14;
   localparam int PRODUCTS = 4 * TAPS;
 
-  // tap order: window position from the top down, clusters 0 to 3 within it
+  // order taps from the top position
   function automatic int cluster_taps(int cluster);
     return TAPS / 4 + ((cluster < (TAPS % 4)) ? 1 : 0);
   endfunction
@@ -59,7 +59,7 @@ module sic_mac_array #(
     return 0;
   endfunction
 
-  // products of a multiply cycle and the taps they span
+  // map products to taps
   function automatic bit product_valid(int cycle, int lane);
     return (cycle < CYCLES) && (cycle * LANES + lane < PRODUCTS);
   endfunction
@@ -90,7 +90,7 @@ module sic_mac_array #(
     return count;
   endfunction
 
-  // operand code of a lane: slot * 2 + 1 for the q component
+  // code a lane operand as slot * 2 + q
   function automatic int lane_code(int cycle, int lane);
     int product;
     product = cycle * LANES + lane;
@@ -139,9 +139,9 @@ module sic_mac_array #(
   logic signed [36:0]       sum_i;
   logic signed [36:0]       sum_q;
 
-  // Sample select: each slot takes one window sample per cycle. Positions
-  // above the number of frames since the restart still hold older samples
-  // and read as zero here, so the windows need no clear.
+  // Select one window sample per slot. Positions above the number of frames
+  // since the restart still hold samples from before it, so they are zeroed
+  // here instead of clearing the windows.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [16*32-1:0] source;
     logic [16*3-1:0]  position;
@@ -170,7 +170,7 @@ module sic_mac_array #(
     end
   end
 
-  // positions above a short cluster carry no tap
+  // ignore positions without a tap
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_short
     if (cluster_taps(cluster) < WINDOW) begin : g_pad
       logic unused_pad;
@@ -178,7 +178,7 @@ module sic_mac_array #(
     end
   end
 
-  // stage valids
+  // track the stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_valid  <= 1'b0;
@@ -197,7 +197,7 @@ module sic_mac_array #(
     end
   end
 
-  // accumulators load only in multiply cycles
+  // clock accumulators in multiply cycles
   sic_clock_gate u_acc_gate (
     .clk     (clk),
     .enable  (m2_valid),
@@ -205,7 +205,7 @@ module sic_mac_array #(
     .gclk    (acc_clk)
   );
 
-  // lanes
+  // connect the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0] operand;
     logic        to_i;
@@ -257,7 +257,7 @@ module sic_mac_array #(
     );
   end
 
-  // lane sums, read in the cycle after the last accumulation
+  // sum the lanes after the last product
   always_comb begin
     sum_i = '0;
     sum_q = '0;

@@ -26,13 +26,13 @@ module sic_mac_lane #(
   assign sample_high = signed'(sample[15:8]);
   assign sample_low  = signed'({1'b0, sample[7:0]});
 
-  // first stage: two 16x8 partial products
+  // form two 16x8 partial products
   always_ff @(posedge clk) begin
     part_high <= coef_value * sample_high;
     part_low  <= 24'(coef_value * sample_low);
   end
 
-  // second stage: partial products joined into the accumulation
+  // add both into the accumulator
   assign product = {{3{part_high[23]}}, part_high, 8'd0} + {{11{part_low[23]}}, part_low};
 
   if (ADD_I) begin : g_acc_i

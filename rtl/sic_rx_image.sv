@@ -32,7 +32,7 @@ module sic_rx_image (
   logic               sum_first;
   logic [15:0]        y_i;
 
-  // one receive sample for each started frame, taken when the stage is free
+  // pop one sample per started frame
   assign rx_pop = rx_avail && (credit != 3'd0) && (step == 6'd0) && !y_valid && !link_down;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,7 +47,7 @@ module sic_rx_image (
     end
   end
 
-  // the sample and the matrix load at the pop
+  // capture sample and matrix
   sic_clock_gate u_capture_gate (
     .clk     (clk),
     .enable  (rx_pop),
@@ -70,7 +70,7 @@ module sic_rx_image (
     end
   end
 
-  // one product a cycle: B11 r_i, B12 r_q, B21 r_i, B22 r_q
+  // select B11 r_i, B12 r_q, B21 r_i, B22 r_q
   always_comb begin
     if (step[1]) begin
       coef    = signed'(matrix[15:0]);
@@ -95,7 +95,7 @@ module sic_rx_image (
     part_low  <= 24'(coef * operand_low);
   end
 
-  // pair sums, then shift and saturate
+  // sum pairs, then shift and saturate
   assign product   = {{1{part_high[23]}}, part_high, 8'd0} + {{9{part_low[23]}}, part_low};
   assign sum_first = step[2] || step[4];
 

@@ -52,7 +52,7 @@ module sic_subtract (
   logic [15:0]        e_i;
   logic [15:0]        e_q;
 
-  // estimate queue, two entries
+  // queue two estimates
   assign entry_in = {est_i, est_q, u_data, tag_en, tag_dec_last, tag_blk_first, tag_blk_last, tag_subband, tag_lagbase};
 
   sic_clock_gate u_entry0_gate (
@@ -103,7 +103,7 @@ module sic_subtract (
     end
   end
 
-  // the estimate at the head meets its receive sample
+  // subtract when y[n] is ready
   assign head       = read_ptr ? entry1 : entry0;
   assign compute    = entry_valid[read_ptr] && y_valid && !link_down;
   assign y_taken    = compute;
@@ -125,7 +125,7 @@ module sic_subtract (
   assign e_i = head_en ? difference(y_data[31:16], head_est_i) : y_data[31:16];
   assign e_q = head_en ? difference(y_data[15:0], head_est_q) : y_data[15:0];
 
-  // output registers
+  // register the output
   sic_clock_gate u_out_gate (
     .clk     (clk),
     .enable  (compute),

@@ -18,7 +18,7 @@ module sic_tap_window #(
   logic [(LENGTH-1)*32-1:0] body;
   logic [31:0]              head;
 
-  // the body moves once a frame and the head loads once a frame
+  // gate body and head clocks
   sic_clock_gate u_body_gate (
     .clk     (clk),
     .enable  (shift),
@@ -33,7 +33,7 @@ module sic_tap_window #(
     .gclk    (head_clk)
   );
 
-  // positions 1 and up take the next younger sample, or the shadow window
+  // shift or take the shadow
   always_ff @(posedge body_clk) begin
     if (copy) begin
       body <= copy_taps;
@@ -42,7 +42,7 @@ module sic_tap_window #(
     end
   end
 
-  // position 0 holds h(n, D)
+  // load h(n, D) into position 0
   always_ff @(posedge head_clk) begin
     head <= head_data;
   end

@@ -27,7 +27,7 @@ module sic_tx_image (
   logic               sum_first;
   logic [15:0]        u_i;
 
-  // the sample and the matrix of the frame load at the frame start
+  // capture sample and matrix
   sic_clock_gate u_capture_gate (
     .clk     (clk),
     .enable  (frame_start),
@@ -50,7 +50,7 @@ module sic_tx_image (
     end
   end
 
-  // one product a cycle: A11 x_i, A12 x_q, A21 x_i, A22 x_q
+  // select A11 x_i, A12 x_q, A21 x_i, A22 x_q
   always_comb begin
     if (step[1]) begin
       coef    = signed'(matrix[15:0]);
@@ -75,7 +75,7 @@ module sic_tx_image (
     part_low  <= 23'(coef * operand_low);
   end
 
-  // pair sums, then shift and saturate
+  // sum pairs, then shift and saturate
   assign product   = {{1{part_high[22]}}, part_high, 7'd0} + {{8{part_low[22]}}, part_low};
   assign sum_first = step[2] || step[4];
 
@@ -100,7 +100,7 @@ module sic_tx_image (
     end
   end
 
-  // u[n] holds until step 6 of the next frame
+  // hold u[n] until the next frame
   always_ff @(posedge clk) begin
     if (step[6]) begin
       u_data <= {u_i, saturate(sum[30:12])};
