@@ -22,7 +22,6 @@
     "rtl/sic_regs.sv",
     "rtl/sic_reset_sync.sv",
     "rtl/sic_sram_256x48.sv",
-    "rtl/sic_stats_add.sv",
     "rtl/sic_stats_mult_half.sv",
     "rtl/sic_stats_cross_lane.sv",
     "rtl/sic_stats_lines.sv",

@@ -72,17 +72,19 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Report timing at the slow corner
-# Clocks are still ideal, so these figures carry no clock skew.
+# Clocks are still ideal, so these figures carry no clock skew. The
+# constraints bring the derates and uncertainties, and scan_en is held at 0.
 estimate_parasitics -placement
 set report $::env(PNR_DIR)/4_place.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_design_area
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set setup_slack [sta::worst_slack -max]
+puts [format "Placement at the slow corner: WNS %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" \
+    $setup_slack [sta::total_negative_slack -max] [sta::worst_slack -min]]
+puts [format "Setup target at placement: -0.43 ns, %s" [expr {$setup_slack >= -0.43 ? "met" : "missed"}]]
 puts "Worst paths in $report"
 
 write_db $::env(PNR_DIR)/4_place.odb

@@ -77,7 +77,11 @@ splitnets
 opt_clean -purge
 
 # Count cells by unit
-tee -q -o [file join $out_dir stat.json] stat -json -liberty $stdcell_lib {*}[lmap lib $sram_libs {list -liberty $lib}]
+set stat_args [list -json -liberty $stdcell_lib]
+foreach lib $sram_libs {
+    lappend stat_args -liberty $lib
+}
+tee -q -o [file join $out_dir stat.json] stat {*}$stat_args
 set file [open [file join $out_dir stat.json]]
 set stat [dict get [json::json2dict [read $file]] modules]
 close $file
@@ -147,6 +151,9 @@ puts $report "Cells are standard cells, macros aside. Logic cells are cells less
 close $report
 
 # Flatten and write the netlist
+foreach unit $units {
+    setattr -mod -unset keep_hierarchy $unit
+}
 flatten
 opt_clean -purge
 insbuf -buf {*}$::env(SYNTH_BUFFER)

@@ -125,11 +125,11 @@ module sic_stats (
       smp_lagbase_q   <= '0;
     end else begin
       if (smp_valid) begin
-        dec_start     <= smp_dec_last;
-        phase_next    <= phase_now + smp_subband;
+        dec_start      <= smp_dec_last;
+        phase_next     <= phase_now + smp_subband;
         smp_blk_last_q <= smp_blk_last;
-        smp_subband_q <= smp_subband;
-        smp_lagbase_q <= smp_lagbase;
+        smp_subband_q  <= smp_subband;
+        smp_lagbase_q  <= smp_lagbase;
         if (smp_blk_first) begin
           last_subband <= smp_subband;
         end

@@ -27,13 +27,14 @@ module sic_stats_mixer (
   logic               last_q;
   logic               use_sin;
   logic [1:0]         operand_sel;
+  logic               negate;
+  logic               mul_flip;
   logic [4:0]         table_index;
   logic signed [15:0] table_value;
   logic signed [15:0] mul_a;
   logic signed [15:0] mul_b;
   logic signed [31:0] product;
   logic signed [31:0] held_product;
-  logic               subtract;
   logic signed [32:0] pair_sum;
   logic signed [18:0] mixed;
   logic               update;
@@ -73,19 +74,19 @@ module sic_stats_mixer (
     last_q  <= last;
   end
 
-  // operand order: ei.C eq.S eq.C ei.S ui.C uq.S uq.S uq.C ui.S ui.S
+  // operand order: ei.C eq.S eq.C -ei.S ui.C uq.S -uq.S uq.C -ui.S ui.S
   always_comb begin
     case (step)
-      4'd1:    begin operand_sel = 2'd0; use_sin = 1'b0; end
-      4'd2:    begin operand_sel = 2'd1; use_sin = 1'b1; end
-      4'd3:    begin operand_sel = 2'd1; use_sin = 1'b0; end
-      4'd4:    begin operand_sel = 2'd0; use_sin = 1'b1; end
-      4'd5:    begin operand_sel = 2'd2; use_sin = 1'b0; end
-      4'd6:    begin operand_sel = 2'd3; use_sin = 1'b1; end
-      4'd7:    begin operand_sel = 2'd3; use_sin = 1'b1; end
-      4'd8:    begin operand_sel = 2'd3; use_sin = 1'b0; end
-      4'd9:    begin operand_sel = 2'd2; use_sin = 1'b1; end
-      default: begin operand_sel = 2'd2; use_sin = 1'b1; end
+      4'd1:    begin operand_sel = 2'd0; use_sin = 1'b0; negate = 1'b0; end
+      4'd2:    begin operand_sel = 2'd1; use_sin = 1'b1; negate = 1'b0; end
+      4'd3:    begin operand_sel = 2'd1; use_sin = 1'b0; negate = 1'b0; end
+      4'd4:    begin operand_sel = 2'd0; use_sin = 1'b1; negate = 1'b1; end
+      4'd5:    begin operand_sel = 2'd2; use_sin = 1'b0; negate = 1'b0; end
+      4'd6:    begin operand_sel = 2'd3; use_sin = 1'b1; negate = 1'b0; end
+      4'd7:    begin operand_sel = 2'd3; use_sin = 1'b1; negate = 1'b1; end
+      4'd8:    begin operand_sel = 2'd3; use_sin = 1'b0; negate = 1'b0; end
+      4'd9:    begin operand_sel = 2'd2; use_sin = 1'b1; negate = 1'b1; end
+      default: begin operand_sel = 2'd2; use_sin = 1'b1; negate = 1'b0; end
     endcase
   end
 
@@ -137,14 +138,16 @@ module sic_stats_mixer (
       2'd2:    mul_a <= u_q[31:16];
       default: mul_a <= u_q[15:0];
     endcase
-    mul_b <= table_value;
+    mul_b    <= table_value;
+    mul_flip <= negate;
   end
 
   sic_stats_mult u_mult (
-    .clk (clk),
-    .a   (mul_a),
-    .b   (mul_b),
-    .p   (product)
+    .clk  (clk),
+    .a    (mul_a),
+    .b    (mul_b),
+    .flip (mul_flip),
+    .p    (product)
   );
 
   // hold the first product of each pair
@@ -155,8 +158,7 @@ module sic_stats_mixer (
   end
 
   // combine the pair and drop 14 fraction bits
-  assign subtract = (step == 4'd7) || (step == 4'd10) || (step == 4'd12);
-  assign pair_sum = subtract ? held_product - product : held_product + product;
+  assign pair_sum = 33'(held_product) + 33'(product);
 
   always_ff @(posedge clk) begin
     mixed <= 19'(pair_sum >>> 14);

@@ -4,6 +4,7 @@ module sic_stats_mult (
   input  logic               clk,
   input  logic signed [15:0] a,
   input  logic signed [15:0] b,
+  input  logic               flip,
   output logic signed [31:0] p
 );
 
@@ -44,13 +45,13 @@ module sic_stats_mult (
   assign a_single = {a[15], a};
   assign a_double = {a, 1'b0};
 
-  // radix-4 Booth digits of b
+  // radix-4 Booth digits of b, negated on flip
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       triple[i] = b_ext[2*i +: 3];
       one[i]    = triple[i][1] ^ triple[i][0];
       two[i]    = (triple[i] == 3'b100) || (triple[i] == 3'b011);
-      negate[i] = triple[i][2] && (triple[i] != 3'b111);
+      negate[i] = (triple[i][2] && (triple[i] != 3'b111)) ^ flip;
       if (one[i]) begin
         field[i] = a_single;
       end else if (two[i]) begin

@@ -6,12 +6,12 @@ module sic_stats_mult_half (
   input  logic signed [15:0] b,
   input  logic               high,
   input  logic               flip,
-  output logic [32:0]        sum_q,
-  output logic [32:0]        carry_q
+  output logic [24:0]        sum_q,
+  output logic [24:0]        carry_q
 );
 
-  // -sum(2^(16+2i)) over the four rows, modulo 2^33
-  localparam logic [32:0] ROW_BIAS = 33'h1_FFAB_0000;
+  // -sum(2^(16+2i)) over the four rows, modulo 2^25
+  localparam logic [24:0] ROW_BIAS = 25'h1AB_0000;
 
   logic [16:0]      b_ext;
   logic [16:0]      a_single;
@@ -21,15 +21,15 @@ module sic_stats_mult_half (
   logic [3:0]       two;
   logic [3:0]       negate;
   logic [3:0][16:0] field;
-  logic [4:0][32:0] rows;
-  logic [32:0]      sum_a;
-  logic [32:0]      carry_a;
-  logic [32:0]      sum_b;
-  logic [32:0]      carry_b;
-  logic [32:0]      sum_c;
-  logic [32:0]      carry_c;
+  logic [4:0][24:0] rows;
+  logic [24:0]      sum_a;
+  logic [24:0]      carry_a;
+  logic [24:0]      sum_b;
+  logic [24:0]      carry_b;
+  logic [24:0]      sum_c;
+  logic [24:0]      carry_c;
 
-  function automatic logic [32:0] majority(input logic [32:0] x, input logic [32:0] y, input logic [32:0] z);
+  function automatic logic [24:0] majority(input logic [24:0] x, input logic [24:0] y, input logic [24:0] z);
     return (x & y) | (x & z) | (y & z);
   endfunction
 
@@ -61,7 +61,7 @@ module sic_stats_mult_half (
   always_comb begin
     rows = '0;
     for (int i = 0; i < 4; i++) begin
-      rows[i] = 33'({~field[i][16], field[i][15:0]}) << (2 * i);
+      rows[i] = 25'({~field[i][16], field[i][15:0]}) << (2 * i);
     end
     for (int i = 1; i < 4; i++) begin
       rows[i][2*i-2] = negate[i-1];
@@ -78,10 +78,9 @@ module sic_stats_mult_half (
   assign sum_c   = sum_b ^ carry_b ^ rows[4];
   assign carry_c = majority(sum_b, carry_b, rows[4]) << 1;
 
-  // the high byte weighs 2^8
   always_ff @(posedge clk) begin
-    sum_q   <= high ? sum_c << 8 : sum_c;
-    carry_q <= high ? carry_c << 8 : carry_c;
+    sum_q   <= sum_c;
+    carry_q <= carry_c;
   end
 
 endmodule

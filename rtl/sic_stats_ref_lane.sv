@@ -24,106 +24,114 @@ module sic_stats_ref_lane (
 
   logic signed [15:0] op_x;
   logic signed [15:0] op_y;
+  logic               op_flip;
   logic signed [31:0] product;
   logic signed [31:0] held_product;
-  logic [47:0]        old_value;
-  logic [47:0]        first_term;
-  logic [47:0]        second_term;
-  logic [47:0]        partial_sum;
-  logic [47:0]        partial_carry;
-  logic [47:0]        new_value;
   logic               first_q;
+  logic [47:0]        old_value;
+  logic [25:0]        low_sum;
+  logic [23:0]        low_q;
+  logic [1:0]         low_carry;
+  logic signed [9:0]  high_terms;
+  logic signed [9:0]  high_terms_q;
+  logic [23:0]        old_high_q;
+  logic [23:0]        high_q;
   logic               valid1;
   logic               valid2;
   logic               valid3;
+  logic               valid4;
+  logic               valid5;
   logic               second1;
   logic               second2;
   logic               second3;
-  logic               subtract1;
-  logic               subtract2;
-  logic               subtract3;
   logic [6:0]         word1;
   logic [6:0]         word2;
   logic [6:0]         word3;
+  logic [6:0]         word4;
+  logic [6:0]         word5;
   logic               read_next;
-  logic               write_next;
 
-  // register the operands
+  // register the operands; a subtracted product is negated in the multiplier
   always_ff @(posedge clk) begin
-    op_x <= x;
-    op_y <= y;
+    op_x    <= x;
+    op_y    <= y;
+    op_flip <= second & subtract;
   end
 
   sic_stats_mult u_mult (
-    .clk (clk),
-    .a   (op_x),
-    .b   (op_y),
-    .p   (product)
+    .clk  (clk),
+    .a    (op_x),
+    .b    (op_y),
+    .flip (op_flip),
+    .p    (product)
   );
 
-  // follow each product through the multiplier
+  // follow each product, then the word through the split addition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      valid4 <= 1'b0;
+      valid5 <= 1'b0;
     end else begin
       valid1 <= issue;
       valid2 <= valid1;
       valid3 <= valid2;
+      valid4 <= valid3 & second3;
+      valid5 <= valid4;
     end
   end
 
   always_ff @(posedge clk) begin
-    second1   <= second;
-    second2   <= second1;
-    second3   <= second2;
-    subtract1 <= subtract;
-    subtract2 <= subtract1;
-    subtract3 <= subtract2;
-    word1     <= word;
-    word2     <= word1;
-    word3     <= word2;
+    second1 <= second;
+    second2 <= second1;
+    second3 <= second2;
+    word1   <= word;
+    word2   <= word1;
+    word3   <= word2;
+    word4   <= word3;
+    word5   <= word4;
   end
 
-  // add both products of the word to the stored sum, or write them on the first sample
   always_ff @(posedge clk) begin
     held_product <= product;
+    first_q      <= first;
   end
+
+  // first sample of a block writes, later ones add
+  assign old_value = first_q ? '0 : ram_rdata;
+
+  // low 24 bits of stored value and both products, with a carry of up to 2
+  assign low_sum    = {2'b00, old_value[23:0]} + {2'b00, held_product[23:0]} + {2'b00, product[23:0]};
+  assign high_terms = 10'(signed'(held_product[31:24])) + 10'(signed'(product[31:24]));
 
   always_ff @(posedge clk) begin
-    first_q <= first;
+    low_carry    <= low_sum[25:24];
+    high_terms_q <= high_terms;
   end
 
-  assign old_value   = first_q ? '0 : ram_rdata;
-  assign first_term  = 48'(held_product);
-  assign second_term = subtract3 ? ~48'(product) : 48'(product);
-
-  // carry-save the three terms; the +1 of a subtraction goes in as carry
-  assign partial_sum   = old_value ^ first_term ^ second_term;
-  assign partial_carry = {(old_value[46:0] & first_term[46:0]) |
-                          (old_value[46:0] & second_term[46:0]) |
-                          (first_term[46:0] & second_term[46:0]), 1'b0};
-
-  sic_stats_add #(
-    .WIDTH (48),
-    .BLOCK (12)
-  ) u_add (
-    .a        (partial_sum),
-    .b        (partial_carry),
-    .carry_in (subtract3),
-    .sum      (new_value)
-  );
-
+  // keep the read word, because a readback may reuse the read register
   always_ff @(posedge clk) begin
-    ram_wdata <= new_value;
+    if (valid3 && second3) begin
+      low_q      <= low_sum[23:0];
+      old_high_q <= old_value[47:24];
+    end
   end
 
-  // read while the first product is in the operand stage, write after the sum
-  assign read_next  = valid1 & ~second1;
-  assign write_next = valid3 & second3;
-  assign busy_next  = read_next | write_next;
-  assign active     = valid1 | valid2 | valid3;
+  // high 24 bits in the next cycle
+  always_ff @(posedge clk) begin
+    high_q <= old_high_q + 24'(high_terms_q) + 24'(low_carry);
+  end
+
+  // a third cycle keeps writes on the other parity from reads
+  always_ff @(posedge clk) begin
+    ram_wdata <= {high_q, low_q};
+  end
+
+  assign read_next = valid1 & ~second1;
+  assign busy_next = read_next | valid5;
+  assign active    = valid1 | valid2 | valid3 | valid4 | valid5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,9 +140,9 @@ module sic_stats_ref_lane (
       ram_addr <= '0;
     end else begin
       ram_en <= busy_next | rb_go;
-      ram_we <= write_next;
-      if (write_next) begin
-        ram_addr <= {acc_half, word3};
+      ram_we <= valid5;
+      if (valid5) begin
+        ram_addr <= {acc_half, word5};
       end else if (read_next) begin
         ram_addr <= {acc_half, word1};
       end else begin

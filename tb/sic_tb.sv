@@ -97,7 +97,7 @@ module sic_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0t ns: %s", $time / 1000, message);
+    $display("ERROR at %.1f ns: %s", $realtime, message);
     if (errors >= 20) begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish;
@@ -186,7 +186,8 @@ module sic_tb;
   end
 
   always @(posedge clk_conv) begin
-    real edge_time = $realtime;
+    real edge_time;
+    edge_time = $realtime;
     #(0.25 * CONV_PERIOD);
     conv_cycle++;
     conv_drive_edge = edge_time + CONV_PERIOD;

@@ -76,7 +76,8 @@
 
   always @(axi_observe_point) begin
     if (judge_axi) begin
-      bit axi_reset_now = axi_reset_since >= 0;
+      bit axi_reset_now;
+      axi_reset_now = axi_reset_since >= 0;
 
       // response channels are quiet while no response is valid
       if (!s_axi_bvalid && s_axi_bresp !== 2'b00) fail($sformatf("bresp %0d while bvalid is low", s_axi_bresp));
@@ -136,96 +137,121 @@
     last_arready = s_axi_arready;
   end
 
-  // Master: request phase. Returns once the slave has taken the request.
-  task automatic axi_write_request(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int timeout, output bit taken);
-    int waited = 0;
-    taken = 0;
-    @(axi_drive_point);
-    s_axi_awaddr  = addr;
-    s_axi_wdata   = data;
-    s_axi_wstrb   = strb;
-    s_axi_awvalid = 1;
-    s_axi_wvalid  = 1;
+  // Master. One process performs every bus phase, so that the many call sites
+  // stay small after Verilator has inlined them.
+  localparam int JOB_WRITE_REQUEST  = 0;
+  localparam int JOB_READ_REQUEST   = 1;
+  localparam int JOB_WRITE_RESPONSE = 2;
+  localparam int JOB_READ_RESPONSE  = 3;
+
+  event        job_start;
+  event        job_done;
+  int          job_kind;
+  logic [11:0] job_addr;
+  logic [31:0] job_wdata;
+  logic [3:0]  job_strb;
+  int          job_timeout;
+  bit          job_ok;
+  int          job_resp;
+  logic [31:0] job_rdata;
+
+  initial begin
     forever begin
-      @(axi_observe_point);
-      if (s_axi_awready && s_axi_wready) begin
-        taken = 1;
-        break;
-      end
-      if (++waited >= timeout) break;
+      int waited;
+      @(job_start);
+      waited   = 0;
+      job_ok   = 0;
+      job_resp = -1;
+      job_rdata = '0;
+      case (job_kind)
+        JOB_WRITE_REQUEST, JOB_READ_REQUEST: begin
+          @(axi_drive_point);
+          if (job_kind == JOB_WRITE_REQUEST) begin
+            s_axi_awaddr  = job_addr;
+            s_axi_wdata   = job_wdata;
+            s_axi_wstrb   = job_strb;
+            s_axi_awvalid = 1;
+            s_axi_wvalid  = 1;
+          end else begin
+            s_axi_araddr  = job_addr;
+            s_axi_arvalid = 1;
+          end
+          forever begin
+            @(axi_observe_point);
+            if (job_kind == JOB_WRITE_REQUEST ? (s_axi_awready && s_axi_wready) : s_axi_arready) begin
+              job_ok = 1;
+              break;
+            end
+            if (++waited >= job_timeout) break;
+          end
+          @(axi_drive_point);
+          s_axi_awvalid = 0;
+          s_axi_wvalid  = 0;
+          s_axi_arvalid = 0;
+          s_axi_awaddr  = 12'(rng_next());
+          s_axi_wdata   = rng_next();
+          s_axi_wstrb   = 4'(rng_next());
+          s_axi_araddr  = 12'(rng_next());
+        end
+        default: begin
+          repeat (job_kind == JOB_WRITE_RESPONSE ? bready_delay : rready_delay) begin
+            @(axi_observe_point);
+            @(axi_drive_point);
+          end
+          if (job_kind == JOB_WRITE_RESPONSE) s_axi_bready = 1;
+          else s_axi_rready = 1;
+          forever begin
+            @(axi_observe_point);
+            if (job_kind == JOB_WRITE_RESPONSE ? s_axi_bvalid : s_axi_rvalid) begin
+              job_resp  = (job_kind == JOB_WRITE_RESPONSE) ? s_axi_bresp : s_axi_rresp;
+              job_rdata = s_axi_rdata;
+              job_ok    = 1;
+              break;
+            end
+            if (++waited >= job_timeout) break;
+          end
+          @(axi_drive_point);
+          s_axi_bready = 0;
+          s_axi_rready = 0;
+        end
+      endcase
+      ->job_done;
     end
-    @(axi_drive_point);
-    s_axi_awvalid = 0;
-    s_axi_wvalid  = 0;
-    s_axi_awaddr  = 12'(rng_next());
-    s_axi_wdata   = rng_next();
-    s_axi_wstrb   = 4'(rng_next());
+  end
+
+  task automatic axi_job(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int timeout);
+    job_kind    = kind;
+    job_addr    = addr;
+    job_wdata   = data;
+    job_strb    = strb;
+    job_timeout = timeout;
+    ->job_start;
+    @(job_done);
+  endtask
+
+  // request phase: returns at the drive point after the slave took it
+  task automatic axi_write_request(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int timeout, output bit taken);
+    axi_job(JOB_WRITE_REQUEST, addr, data, strb, timeout);
+    taken = job_ok;
   endtask
 
   task automatic axi_read_request(logic [11:0] addr, int timeout, output bit taken);
-    int waited = 0;
-    taken = 0;
-    @(axi_drive_point);
-    s_axi_araddr  = addr;
-    s_axi_arvalid = 1;
-    forever begin
-      @(axi_observe_point);
-      if (s_axi_arready) begin
-        taken = 1;
-        break;
-      end
-      if (++waited >= timeout) break;
-    end
-    @(axi_drive_point);
-    s_axi_arvalid = 0;
-    s_axi_araddr  = 12'(rng_next());
+    axi_job(JOB_READ_REQUEST, addr, '0, '0, timeout);
+    taken = job_ok;
   endtask
 
-  // Master: response phase, called at a drive point just after the request
+  // response phase, called at a drive point just after the request
   task automatic axi_write_response(int timeout, output int resp, output bit answered);
-    int waited = 0;
-    answered = 0;
-    resp = -1;
-    repeat (bready_delay) begin
-      @(axi_observe_point);
-      @(axi_drive_point);
-    end
-    s_axi_bready = 1;
-    forever begin
-      @(axi_observe_point);
-      if (s_axi_bvalid) begin
-        resp = s_axi_bresp;
-        answered = 1;
-        break;
-      end
-      if (++waited >= timeout) break;
-    end
-    @(axi_drive_point);
-    s_axi_bready = 0;
+    axi_job(JOB_WRITE_RESPONSE, '0, '0, '0, timeout);
+    resp = job_resp;
+    answered = job_ok;
   endtask
 
   task automatic axi_read_response(int timeout, output logic [31:0] data, output int resp, output bit answered);
-    int waited = 0;
-    answered = 0;
-    resp = -1;
-    data = '0;
-    repeat (rready_delay) begin
-      @(axi_observe_point);
-      @(axi_drive_point);
-    end
-    s_axi_rready = 1;
-    forever begin
-      @(axi_observe_point);
-      if (s_axi_rvalid) begin
-        resp = s_axi_rresp;
-        data = s_axi_rdata;
-        answered = 1;
-        break;
-      end
-      if (++waited >= timeout) break;
-    end
-    @(axi_drive_point);
-    s_axi_rready = 0;
+    axi_job(JOB_READ_RESPONSE, '0, '0, '0, timeout);
+    resp = job_resp;
+    data = job_rdata;
+    answered = job_ok;
   endtask
 
   function automatic int access_timeout(logic [11:0] addr);
@@ -233,30 +259,29 @@
   endfunction
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output int resp);
-    bit taken;
-    bit answered;
-    axi_write_request(addr, data, strb, 8, taken);
-    if (!taken) begin
+    axi_job(JOB_WRITE_REQUEST, addr, data, strb, 8);
+    resp = -1;
+    if (!job_ok) begin
       fail($sformatf("write %h not accepted", addr));
-      resp = -1;
       return;
     end
-    axi_write_response(access_timeout(addr), resp, answered);
-    if (!answered) fail($sformatf("write %h not answered", addr));
+    axi_job(JOB_WRITE_RESPONSE, '0, '0, '0, access_timeout(addr));
+    resp = job_resp;
+    if (!job_ok) fail($sformatf("write %h not answered", addr));
   endtask
 
   task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output int resp);
-    bit taken;
-    bit answered;
-    axi_read_request(addr, 8, taken);
-    if (!taken) begin
+    axi_job(JOB_READ_REQUEST, addr, '0, '0, 8);
+    resp = -1;
+    data = '0;
+    if (!job_ok) begin
       fail($sformatf("read %h not accepted", addr));
-      resp = -1;
-      data = '0;
       return;
     end
-    axi_read_response(access_timeout(addr), data, resp, answered);
-    if (!answered) fail($sformatf("read %h not answered", addr));
+    axi_job(JOB_READ_RESPONSE, '0, '0, '0, access_timeout(addr));
+    resp = job_resp;
+    data = job_rdata;
+    if (!job_ok) fail($sformatf("read %h not answered", addr));
   endtask
 
   // Register access against the model
@@ -264,41 +289,82 @@
     return (resp == RESP_OKAY) ? "OKAY" : (resp == RESP_SLVERR) ? "SLVERR" : $sformatf("%0d", resp);
   endfunction
 
+  // Register accesses run in one process for the same reason as the master
+  localparam int REG_WRITE  = 0;
+  localparam int REG_READ   = 1;
+  localparam int REG_EXPECT = 2;
+
+  event        reg_start;
+  event        reg_done;
+  int          reg_kind;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_data;
+  logic [3:0]  reg_strb;
+  int          reg_resp_expected;
+  bit          reg_compare;
+  logic [31:0] reg_result;
+
+  initial begin
+    forever begin
+      int          resp;
+      int          model_resp;
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit          known;
+      @(reg_start);
+      if (reg_kind == REG_WRITE) begin
+        axi_write(reg_addr, reg_data, reg_strb, resp);
+        model_resp = model.write(reg_addr, reg_data, reg_strb, frame_next());
+        if (reg_resp_expected != -2 && model_resp != reg_resp_expected)
+          fail($sformatf("model answers write %h = %h with %s, the test expects %s", reg_addr, reg_data,
+                         resp_name(model_resp), resp_name(reg_resp_expected)));
+        if (model_resp != RESP_UNKNOWN && resp != model_resp)
+          fail($sformatf("write %h = %h (strobes %b): %s, expected %s", reg_addr, reg_data, reg_strb, resp_name(resp), resp_name(model_resp)));
+      end else begin
+        axi_read(reg_addr, data, resp);
+        reg_result = data;
+        if (reg_kind == REG_EXPECT) begin
+          if (resp != reg_resp_expected) fail($sformatf("read %h: %s, expected %s", reg_addr, resp_name(resp), resp_name(reg_resp_expected)));
+          if (data !== reg_data) fail($sformatf("read %h: %h, expected %h", reg_addr, data, reg_data));
+        end else begin
+          model_resp = model.read(reg_addr, expected, known);
+          if (reg_compare) begin
+            if (model_resp != RESP_UNKNOWN && resp != model_resp)
+              fail($sformatf("read %h: %s, expected %s", reg_addr, resp_name(resp), resp_name(model_resp)));
+            if (known && data !== expected) fail($sformatf("read %h: %h, expected %h", reg_addr, data, expected));
+          end
+        end
+      end
+      ->reg_done;
+    end
+  end
+
+  task automatic reg_job(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int resp_expected, bit compare);
+    reg_kind          = kind;
+    reg_addr          = addr;
+    reg_data          = data;
+    reg_strb          = strb;
+    reg_resp_expected = resp_expected;
+    reg_compare       = compare;
+    ->reg_start;
+    @(reg_done);
+  endtask
+
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int expect_resp = -2);
-    int resp;
-    int model_resp;
-    axi_write(addr, data, strb, resp);
-    model_resp = model.write(addr, data, strb, frame_next());
-    if (expect_resp != -2 && model_resp != expect_resp)
-      fail($sformatf("model answers write %h = %h with %s, the test expects %s", addr, data, resp_name(model_resp), resp_name(expect_resp)));
-    if (model_resp != RESP_UNKNOWN && resp != model_resp)
-      fail($sformatf("write %h = %h (strobes %b): %s, expected %s", addr, data, strb, resp_name(resp), resp_name(model_resp)));
+    reg_job(REG_WRITE, addr, data, strb, expect_resp, 1);
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit check = 1);
-    int          resp;
-    int          model_resp;
-    logic [31:0] expected;
-    bit          known;
-    axi_read(addr, data, resp);
-    model_resp = model.read(addr, expected, known);
-    if (!check) return;
-    if (model_resp != RESP_UNKNOWN && resp != model_resp)
-      fail($sformatf("read %h: %s, expected %s", addr, resp_name(resp), resp_name(model_resp)));
-    if (known && data !== expected) fail($sformatf("read %h: %h, expected %h", addr, data, expected));
+    reg_job(REG_READ, addr, '0, '0, 0, check);
+    data = reg_result;
   endtask
 
   task automatic reg_check(logic [11:0] addr);
-    logic [31:0] data;
-    reg_read(addr, data);
+    reg_job(REG_READ, addr, '0, '0, 0, 1);
   endtask
 
   task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, int expect_resp = RESP_OKAY);
-    logic [31:0] data;
-    int          resp;
-    axi_read(addr, data, resp);
-    if (resp != expect_resp) fail($sformatf("read %h: %s, expected %s", addr, resp_name(resp), resp_name(expect_resp)));
-    if (data !== expected) fail($sformatf("read %h: %h, expected %h", addr, data, expected));
+    reg_job(REG_EXPECT, addr, expected, '0, expect_resp, 1);
   endtask
 
   // irq follows status and enables within three AXI cycles

@@ -304,9 +304,10 @@
 
   // Driver
   always @(conv_drive_point) begin
+    int id;
     if (pending_break_cycle >= 0 && conv_cycle >= pending_break_cycle) start_break();
     if (tx_at.exists(conv_cycle)) begin
-      int id = tx_at[conv_cycle];
+      id = tx_at[conv_cycle];
       cv_tx_valid = 1;
       cv_tx_i = 14'(pairs[id].x_i);
       cv_tx_q = 14'(pairs[id].x_q);
@@ -319,7 +320,7 @@
       cv_tx_q = 14'(rng_next());
     end
     if (rx_at.exists(conv_cycle)) begin
-      int id = rx_at[conv_cycle];
+      id = rx_at[conv_cycle];
       cv_rx_valid = 1;
       cv_rx_i = 16'(pairs[id].r_i);
       cv_rx_q = 16'(pairs[id].r_q);

@@ -44,14 +44,14 @@
     return set;
   endfunction
 
-  task automatic write_bank(coef_set_t set);
+  task automatic write_bank_body(coef_set_t set);
     for (int w = 0; w < COEF_WORDS; w++) begin
       for (int s = 0; s < 4; s++) reg_write(COEF + 12'(16 * w + 4 * s), set[w][32 * s +: 32]);
     end
   endtask
 
   // Resets at time zero, configuration, a first swap with the streams running at EN = 0
-  task automatic bring_up(setup_t s);
+  task automatic bring_up_body(setup_t s);
     int waited = 0;
     axi_reset_since  = 0;
     core_reset_since = 0;
@@ -78,7 +78,7 @@
     for (int c = 0; c < 4; c++) reg_write(DELAY0 + 12'(4 * c), s.delays[c]);
     chan_image.set_word(0, s.tx_img0);
     chan_image.set_word(1, s.tx_img1);
-    write_bank(random_coefs(s.coef_range));
+    write_bank_body(random_coefs(s.coef_range));
     reg_write(SWAP, 1);
     $display("bring-up: bank B written, swap requested");
 
@@ -105,7 +105,7 @@
   // Statistics service while streaming: check status and a few words, then release
   int service_index;
 
-  task automatic service_block(int words);
+  task automatic service_block_body(int words);
     logic [31:0] data;
     wait_zone(22, 6);
     reg_check(STATUS);
@@ -129,7 +129,7 @@
   longint cross_words[SET_WORDS];
   longint ref_words[SET_WORDS];
 
-  task automatic read_block_full();
+  task automatic read_block_full_body();
     logic [31:0] low;
     logic [31:0] high;
     reg_check(BLKINFO);
@@ -155,7 +155,7 @@
     return start;
   endfunction
 
-  task automatic request_swap_safely();
+  task automatic request_swap_safely_body();
     int waited = 0;
     while (swap_frame_for(frame_next() - 3) != swap_frame_for(frame_next() + 2) || block_position() < 2) begin
       @(conv_observe_point);
@@ -181,6 +181,60 @@
     streaming = 0;
   endfunction
 
+
+  // Shared procedures each run in a process of their own, so that Verilator
+  // inlines their bodies once rather than at every call.
+  event      helper_start;
+  event      helper_done;
+  int        helper_kind;
+  setup_t    helper_setup;
+  int        helper_words;
+  coef_set_t helper_set;
+
+  initial begin
+    forever begin
+      @(helper_start);
+      case (helper_kind)
+        0: bring_up_body(helper_setup);
+        1: service_block_body(helper_words);
+        2: read_block_full_body();
+        3: write_bank_body(helper_set);
+        4: request_swap_safely_body();
+        default: ;
+      endcase
+      ->helper_done;
+    end
+  end
+
+  task automatic helper(int kind);
+    helper_kind = kind;
+    ->helper_start;
+    @(helper_done);
+  endtask
+
+  task automatic bring_up(setup_t s);
+    helper_setup = s;
+    helper(0);
+  endtask
+
+  task automatic service_block(int words);
+    helper_words = words;
+    helper(1);
+  endtask
+
+  task automatic read_block_full();
+    helper(2);
+  endtask
+
+  task automatic write_bank(coef_set_t set);
+    helper_set = set;
+    helper(3);
+  endtask
+
+  task automatic request_swap_safely();
+    helper(4);
+  endtask
+
   task automatic start_watchdog(real limit_us);
     fork
       begin
@@ -192,25 +246,34 @@
     join_none
   endtask
 
+  // Each test runs in a process of its own
+  event test_go;
+  event test_finished;
+
   task automatic run_test(string name);
     service_index = 0;
-    case (name)
-      "workload":   test_workload();
-      "line_lag0":  test_line(0);
-      "line_lag7":  test_line(7);
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "reset_conv": test_reset_conv();
-      "pairing":    test_pairing();
-      "conjugate":  test_conjugate();
-      "swap":       test_swap();
-      "readback":   test_readback();
-      "subband":    test_subband();
-      "regs":       test_regs();
-      default:      fail($sformatf("unknown test %s", name));
-    endcase
+    if (!(name inside {"workload", "line_lag0", "line_lag7", "reset_core", "reset_axi", "reset_conv",
+                       "pairing", "conjugate", "swap", "readback", "subband", "regs"})) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    ->test_go;
+    @(test_finished);
     $display("outputs checked %0d, discarded at breaks %0d", outputs_seen, outputs_discarded);
   endtask
+
+  initial begin @(test_go); if (test_name == "workload")   begin test_workload();   ->test_finished; end end
+  initial begin @(test_go); if (test_name == "line_lag0")  begin test_line(0);      ->test_finished; end end
+  initial begin @(test_go); if (test_name == "line_lag7")  begin test_line(7);      ->test_finished; end end
+  initial begin @(test_go); if (test_name == "reset_core") begin test_reset_core(); ->test_finished; end end
+  initial begin @(test_go); if (test_name == "reset_axi")  begin test_reset_axi();  ->test_finished; end end
+  initial begin @(test_go); if (test_name == "reset_conv") begin test_reset_conv(); ->test_finished; end end
+  initial begin @(test_go); if (test_name == "pairing")    begin test_pairing();    ->test_finished; end end
+  initial begin @(test_go); if (test_name == "conjugate")  begin test_conjugate();  ->test_finished; end end
+  initial begin @(test_go); if (test_name == "swap")       begin test_swap();       ->test_finished; end end
+  initial begin @(test_go); if (test_name == "readback")   begin test_readback();   ->test_finished; end end
+  initial begin @(test_go); if (test_name == "subband")    begin test_subband();    ->test_finished; end end
+  initial begin @(test_go); if (test_name == "regs")       begin test_regs();       ->test_finished; end end
 
   // Sustained workload: a standing backlog, frames back to back
   task automatic test_workload();
