@@ -22,6 +22,15 @@ Runs
      -
      -
      -
+   * - first synthesis
+     - 4d7a372
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 748,280 cells, 503,096 macros
 
 First integration
 -----------------
@@ -36,3 +45,5 @@ interpreter returned an error``, so no netlist is written and no count exists
 yet. ``make test`` stopped while compiling the Verilator bench, with
 ``c++: internal compiler error: Segmentation fault`` in ``Vsic_tb_sic_tb__0.o``
 at ``-O1``. No bench run, cell count, floorplan or placement exists yet.
+
+The first synthesis and the choice of LANES are recorded in ``synth_lanes.rst``.
