@@ -486,9 +486,12 @@ the array never reads a bank that is being written. A frame counts as started
 when its transmit sample leaves the transmit FIFO.
 
 * Writing ``SWAP`` with [0] = 1 while no swap is pending makes one pending. Let
-  frame r be the first frame that starts after the write response. The swap
-  takes effect at the first block start b with b >= r + 7. A second request
-  while one is pending gets SLVERR.
+  frame r be the first frame that starts after the core takes the write. The
+  swap takes effect at the first block start b with b >= r + 7. The core takes
+  the write between the write's data handshake and its response, so a frame
+  that starts in that interval may or may not count as r, and the order is
+  free. This moves b only when a block start falls exactly seven frames
+  after such a frame. A second request while one is pending gets SLVERR.
 * While EN = 0 and no swap is pending, a delay write takes effect at once and
   drops any pending delay. The cluster's window then holds samples of the old
   delay for up to six frames, which do not reach the output while EN = 0.
