@@ -204,10 +204,14 @@ package sic_model_pkg;
         int    word = product / LANES;
         int    lane = product % LANES;
         cplx_t sample = taps[cluster][position];
-        sum_i += longint'(coefficient(words[word], lane))     * sample.i
-               + longint'(coefficient(words[word], lane + 1)) * sample.q;
-        sum_q += longint'(coefficient(words[word], lane + 2)) * sample.i
-               + longint'(coefficient(words[word], lane + 3)) * sample.q;
+        // The coefficients go to locals first: Verilator 5.046 drops the
+        // first sum of this loop when both sums call a class method.
+        int    c_ii = signed16(words[word][CW * lane +: CW]);
+        int    c_iq = signed16(words[word][CW * (lane + 1) +: CW]);
+        int    c_qi = signed16(words[word][CW * (lane + 2) +: CW]);
+        int    c_qq = signed16(words[word][CW * (lane + 3) +: CW]);
+        sum_i += longint'(c_ii) * sample.i + longint'(c_iq) * sample.q;
+        sum_q += longint'(c_qi) * sample.i + longint'(c_qq) * sample.q;
       end
       return make_cplx(int'(floor_shift(sum_i, CW - 1)), int'(floor_shift(sum_q, CW - 1)));
     endfunction
