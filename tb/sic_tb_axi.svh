@@ -89,8 +89,10 @@
 
       // READY rules
       if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
-      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) fail("awready without both write valids");
-      if (s_axi_arready && !s_axi_arvalid) fail("arready without arvalid");
+      // The master drops its valids when it asserts the bus reset, as AXI asks,
+      // while a READY raised in the cycle before shows until the reset acts.
+      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid) && !axi_reset_now) fail("awready without both write valids");
+      if (s_axi_arready && !s_axi_arvalid && !axi_reset_now) fail("arready without arvalid");
       if (s_axi_arready && s_axi_awvalid && s_axi_wvalid) fail("read accepted while a write pair is valid");
       if (s_axi_arready && s_axi_awready) fail("read and write accepted together");
       if ((s_axi_awready || s_axi_arready) && (last_awready || last_arready) && !axi_reset_now)
