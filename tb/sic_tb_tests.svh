@@ -970,12 +970,19 @@
     if (irq !== 1'b0) fail("irq high after the core reset");
     wait_frames(60);
 
-    // a write in flight at a second reset, with the streams stopped
+    // A write in flight at a second reset, with the streams stopped. A register
+    // write is answered about two AXI cycles after its handshake, so the reset
+    // falls in the cycle in which the write is offered: the slave, idle and
+    // with the core not yet in reset, raises READY at the next edge, the core
+    // is in reset from the edge after it, and the write must get SLVERR.
     stream_stop();
     reg_write(TX_IMG0, s.tx_img0);
     reg_write(TX_IMG1, s.tx_img1);
-    axi_write_request(IRQ_EN, 32'h3, 4'hF, 8, taken);
-    assert_core_reset();
+    fork
+      axi_write_request(IRQ_EN, 32'h3, 4'hF, 8, taken);
+      assert_core_reset();
+    join
+    if (!taken) fail("write offered as the core reset fell not accepted");
     plan_break(BREAK_CORE, conv_cycle + 1, conv_cycle + 1000);
     axi_write_response(40, resp, answered);
     if (!answered || resp != RESP_SLVERR) fail($sformatf("write at the core reset: %s, expected SLVERR", resp_name(resp)));
