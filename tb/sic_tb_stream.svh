@@ -117,7 +117,8 @@
     cplx_t u;
     real   sum_i = 0.0;
     real   sum_q = 0.0;
-    if (x_mode == 1 && gen_index % 16 != 0) begin
+    // x_mode 1: every 16th sample; 2: samples 0 and 16 of every 1,024
+    if ((x_mode == 1 && gen_index % 16 != 0) || (x_mode == 2 && gen_index % 1024 != 0 && gen_index % 1024 != 16)) begin
       x_i = 0;
       x_q = 0;
     end else begin

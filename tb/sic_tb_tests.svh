@@ -672,7 +672,18 @@
     check_irq();
   endtask
 
-  // Subband and block length changed mid-block, then lag base 18 for a path at 688 samples
+  // decimated samples of the blocks that look for the path at 700 samples
+  localparam int LONG_BLOCK = 64;
+
+  // Subband and block length changed mid-block, then lag base 18 for a path at
+  // 700 samples (review case R-1: 700 = 32 * 21 + 28 shows at lags 21 and 22).
+  // For the lag checks the transmit sample is nonzero only in frames n with
+  // n mod 1024 = 0 or 16, so one decimated sample in 32 holds two impulses, at
+  // offsets 0 and 16. The echo of the first lands at offset 28 of the decimated
+  // sample 21 later, that of the second at offset 12 of the one 22 later: both
+  // lags carry the path (a transmit sample in every frame would give lag 21
+  // only 4 of its 32 samples), and no other lag from 0 to 33 pairs an echo
+  // with a transmit impulse, so the other lags hold the receive noise alone.
   task automatic test_subband();
     setup_t s = default_setup();
     int     count;
@@ -686,9 +697,10 @@
     r_mode = 1;
     x_mode = 1;
     clear_paths();
-    add_path(688, 0.6, -0.3, 0.0, 0.0);
+    add_path(700, 0.6, -0.3, 0.0, 0.0);
     noise_amplitude = 20;
     bring_up(s);
+    if (gen_index != model.n) fail($sformatf("test: sample %0d is frame %0d, so the impulses are not at n mod 16 = 0", gen_index, model.n));
     reg_write(STATUS, 32'hF);
     reg_write(RELEASE, 1);
 
@@ -713,9 +725,14 @@
       stream_start(3);
     end
 
+    // The sounding transmit for the lag checks. The echoes of the earlier
+    // transmit leave the receive stream before the first long block starts.
+    x_mode = 2;
+    wait_frames(800);
+
     // a long block at lag base 0, then one at lag base 18
     wait_zone(6, 20);
-    reg_write(BLKLEN, 15);
+    reg_write(BLKLEN, LONG_BLOCK - 1);
     count = model.stats.block_count;
     while (model.stats.block_count < count + 1) @(conv_observe_point);
     wait_zone(30, 40);
@@ -746,10 +763,26 @@
       if (k != 3 && k != 4 && magnitude[k] > other) other = magnitude[k];
     end
     if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the last block is not at lag base 18");
-    if (magnitude[3] < 2.0 * other || magnitude[4] < 2.0 * other)
-      fail("subband: the path at 688 samples does not stand out at lags 21 and 22");
-    if (base0_peak > 0.5 * magnitude[3] || base0_peak > 0.5 * magnitude[4])
-      fail("subband: the path at 688 samples shows at lag base 0");
+    if (magnitude[3] < 10.0 * other || magnitude[4] < 10.0 * other)
+      fail("subband: the path at 700 samples does not stand out at lags 21 and 22");
+    if (base0_peak > 0.1 * magnitude[3] || base0_peak > 0.1 * magnitude[4])
+      fail("subband: the path at 700 samples shows at lag base 0");
+
+    // a transmit sample in every frame, at lag base 18: the block after next has
+    // dense values in all 34 places of the lines, every word against the model
+    x_mode = 0;
+    reg_write(STATUS, 32'h1);
+    reg_write(RELEASE, 1);
+    count = model.stats.block_count;
+    stream_start(3);
+    while (model.stats.block_count < count + 1) @(conv_observe_point);
+    wait_zone(22, 20);
+    reg_write(STATUS, 32'h1);
+    reg_write(RELEASE, 1);
+    while (model.stats.block_count < count + 2) @(conv_observe_point);
+    stream_stop();
+    if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the dense block is not at lag base 18");
+    read_block_full();
   endtask
 
   // Register map
