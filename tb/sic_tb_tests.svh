@@ -1066,18 +1066,35 @@
     else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the AXI reset: %s %h, expected %h", resp_name(resp), data, model.status_word()));
     check_irq();
 
+    // the configuration survives the bus reset
+    begin
+      logic [11:0] registers[17] = '{CTRL, SWAP, STATUS, IRQ_EN, TX_IMG0, TX_IMG1, RX_IMG0, RX_IMG1, DELAY0, DELAY0 + 12'd4,
+                                      DELAY0 + 12'd8, DELAY0 + 12'd12, PENDING, SUBBAND, BLKLEN, LAGBASE, BLKINFO};
+      foreach (registers[k]) reg_check(registers[k]);
+      for (int w = 0; w < COEF_WORDS; w += 5) reg_check(COEF + 12'(16 * w + 4));
+    end
+
     // a statistics read waiting at the reset; the next read returns status
     wait_zone(22, 40);
-    while (model.n % 32 != 0) @(conv_observe_point);
-    axi_read_request(READBACK + 12'h180, 8, taken);
-    assert_axi_reset();
-    axi_wait(5);
-    release_axi_reset();
-    axi_read_request(STATUS, 200, taken);
-    axi_read_response(REG_TIMEOUT, data, resp, answered);
-    if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
-    else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset during a statistics read: %s %h, expected %h", resp_name(resp), data, model.status_word()));
-    if (!in_zone(22, 6)) fail("test: status read left the safe part of the block");
+    // The engine serves a read within a few core cycles, so a reset of at
+    // least four AXI cycles always outlasts it: the reset falls at several
+    // points of the read, before its response, with it pending or during the
+    // engine's work, and the next read must return its own register.
+    for (int offset = 0; offset <= 3; offset++) begin
+      wait_zone(22, 40);
+      while (model.n % 32 != 0) @(conv_observe_point);
+      axi_read_request(READBACK + 12'h180 + 12'(8 * offset), 8, taken);
+      if (!taken) fail("statistics read before the AXI reset not accepted");
+      axi_wait(offset);
+      assert_axi_reset();
+      axi_wait(5);
+      release_axi_reset();
+      axi_read_request(STATUS, 200, taken);
+      axi_read_response(REG_TIMEOUT, data, resp, answered);
+      if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
+      else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset %0d cycles into a statistics read: %s %h, expected %h", offset, resp_name(resp), data, model.status_word()));
+      if (!in_zone(22, 6)) fail("test: status read left the safe part of the block");
+    end
     stream_stop();
 
     // writes cut by the reset at several points
