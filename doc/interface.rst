@@ -340,6 +340,11 @@ one is held for readback. When a block ends:
   set, and the next block accumulates in the same half. The held half is not
   changed.
 
+A block ends when the engine has added the products of its last decimated
+sample, up to 260 core cycles after the output of the block's last frame. A
+``RELEASE`` written in that time frees the readback half before or after the
+block end, and a statistics read in that time returns the word of either half.
+
 Writing ``RELEASE`` frees the readback half. The block count counts every block
 end since the core reset, kept or discarded, modulo 2^16, so a gap in the counts
 of kept blocks shows how many were discarded. The first block end has count 1.
@@ -549,9 +554,13 @@ internal release, and no port behind it accepts a transfer in that time.
        keep their contents, but the history fill count restarts, so no old
        history is used. The converter side drops every sample and restarts
        pairing after the core has left reset and the flush handshake has
-       completed. The AXI slave answers every request already accepted with
-       SLVERR (reads return zero) and holds ``AWREADY``, ``WREADY`` and
-       ``ARREADY`` low while the core is in reset. ``irq`` falls.
+       completed. The AXI slave answers every request that it has accepted
+       and not yet answered with SLVERR (reads return zero; a response
+       already valid stays as it is) and holds ``AWREADY``, ``WREADY`` and
+       ``ARREADY`` low while the core is in reset. The AXI side sees the core's
+       reset at its next edge, so a READY raised in the AXI cycle in which the
+       core enters reset still completes its handshake, and that request too
+       is answered with SLVERR. ``irq`` falls.
    * - ``rst_axi_n``
      - Only the bus state and the ``irq`` register are reset. The
        configuration and the statistics are kept. A write whose request had
