@@ -109,7 +109,10 @@ Verification plan).
        keeps lags 0 to 15 only, so delays from 512 up are unobservable.
      - Lag lines of 34 values and a programmable lag base b (0 to 18) for both
        sets, so blocks can cover lags 0 to 33.
-     - Run ``conjugate`` (lag base 18 case) against the model.
+     - Run ``subband``: a path at delay 700 with a sounding transmit, every
+       word of a lag base 0 and a lag base 18 block against the model, the
+       path at lags 21 and 22 at least 10 times every other lag and absent at
+       lag base 0, then a block at lag base 18 with a dense transmit.
    * - R-2
      - high
      - A flush after a lost receive sample leaves the frame of the unpaired
@@ -117,8 +120,10 @@ Verification plan).
      - A flush and a converter reset discard every frame that has not joined
        its receive sample. Pairing restarts only after the core has
        acknowledged, by a four-phase handshake.
-     - Runs ``pairing`` and ``reset_conv``: every output after the flush
-       against a restarted model.
+     - Runs ``pairing`` (a lost receive sample, a transmit valid with no
+       partner) and ``reset_conv`` (reset 0, 3 and 7 cycles after a transmit
+       sample at lag 7): every output after the break against a restarted
+       model.
    * - R-3
      - high
      - An asynchronous assertion of the AXI reset clears AXI registers that
@@ -126,8 +131,10 @@ Verification plan).
        partial write.
      - Both the core and the AXI reset assert and release on their own clock,
        so the clears are timed synchronous paths.
-     - Run ``reset_axi`` (write whole or not at all) and static timing of the
-       reset paths in both modes.
+     - Run ``reset_axi``: writes cut at seven points whole or not at all,
+       every configuration register after the reset, an access in the first
+       cycle after it, the streams undisturbed; static timing of the reset
+       paths in both modes.
    * - R-4
      - high
      - A core reset during a waiting statistics read hangs the bus, and an AXI
@@ -135,7 +142,10 @@ Verification plan).
      - The slave answers accepted requests with SLVERR while the core is in
        reset, and after an AXI reset keeps READY low until the core has
        finished the old request.
-     - Runs ``reset_core`` and ``reset_axi``.
+     - Runs ``reset_core`` (a waiting statistics read and a write offered as
+       the reset falls both get SLVERR, an access in the first cycle after
+       it) and ``reset_axi`` (a statistics read cut at four points, the next
+       read returns its own register).
    * - R-5
      - medium
      - A delay written while the canceller is on moves its cluster at a block
@@ -143,4 +153,6 @@ Verification plan).
      - With the canceller on, a delay is held pending and applies only with
        the swap. A delay write while a swap is pending, or for a second
        cluster, gets SLVERR.
-     - Run ``swap``.
+     - Run ``swap``: PENDING and DELAY reads, SLVERR for a second cluster
+       and for delay, coefficient and swap writes while a swap is pending,
+       every output against the model before and from the swap frame on.
