@@ -208,6 +208,34 @@ module sic_tb;
     #(cycles * core_period);
   endtask
 
+  // Known answers of the model's estimate. Verilator 5.046 once compiled the
+  // estimate loop so that its real sum was always zero, which every run then
+  // blamed on the RTL; this catches such a miscompilation before any run.
+  function automatic void model_self_check();
+    logic [127:0] words[COEF_WORDS];
+    cplx_t        taps[4][CLUSTER_TAPS];
+    cplx_t        est;
+    foreach (words[w]) words[w] = '0;
+    foreach (taps[c, j]) taps[c][j] = make_cplx(0, 0);
+    taps[0][0] = make_cplx(1000, -3000);
+    taps[3][6] = make_cplx(-2000, 500);
+    // tap 24 (cluster 0, j = 0) in word 12, lanes 0 to 3: Cii, Ciq, Cqi, Cqq
+    words[12][15:0]  = 16'sd16384;
+    words[12][31:16] = 16'sd8192;
+    words[12][47:32] = -16'sd16384;
+    words[12][63:48] = 16'sd4096;
+    // tap 3 (cluster 3, j = 6) in word 1, lanes 4 to 7
+    words[1][79:64]   = 16'sd32767;
+    words[1][95:80]   = -16'sd32768;
+    words[1][111:96]  = 16'sd1;
+    words[1][127:112] = -16'sd1;
+    est = sic_mac::estimate(words, taps);
+    // i: (16384*1000 + 8192*-3000 + 32767*-2000 - 32768*500) / 2^15 = -2749.9, floored
+    // q: (-16384*1000 + 4096*-3000 + 1*-2000 - 1*500) / 2^15 = -875.1, floored
+    if (est.i != -2750 || est.q != -876)
+      fail($sformatf("model self-check: estimate %0d %0d, expected -2750 -876", est.i, est.q));
+  endfunction
+
   `include "sic_tb_axi.svh"
   `include "sic_tb_stream.svh"
   `include "sic_tb_tests.svh"
@@ -227,6 +255,7 @@ module sic_tb;
     stream_idle_inputs();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s, core period %.3f ns", test_name, core_period);
+    model_self_check();
     run_test(test_name);
     finish_bench();
   end

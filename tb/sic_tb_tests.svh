@@ -762,7 +762,10 @@
       $display("subband: lag %0d |X1| %.3e", 18 + k, magnitude[k]);
       if (k != 3 && k != 4 && magnitude[k] > other) other = magnitude[k];
     end
+    $display("subband: |X1| at lags 21 and 22 %.3e %.3e, largest at another lag %.3e, at lag base 0 %.3e",
+             magnitude[3], magnitude[4], other, base0_peak);
     if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the last block is not at lag base 18");
+    if (other <= 0.0 || base0_peak <= 0.0) fail("test: the receive noise left no trace at the other lags");
     if (magnitude[3] < 10.0 * other || magnitude[4] < 10.0 * other)
       fail("subband: the path at 700 samples does not stand out at lags 21 and 22");
     if (base0_peak > 0.1 * magnitude[3] || base0_peak > 0.1 * magnitude[4])
