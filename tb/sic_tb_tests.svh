@@ -672,7 +672,18 @@
     check_irq();
   endtask
 
-  // Subband and block length changed mid-block, then lag base 18 for a path at 688 samples
+  // decimated samples of the blocks that look for the path at 700 samples
+  localparam int LONG_BLOCK = 64;
+
+  // Subband and block length changed mid-block, then lag base 18 for a path at
+  // 700 samples (review case R-1: 700 = 32 * 21 + 28 shows at lags 21 and 22).
+  // For the lag checks the transmit sample is nonzero only in frames n with
+  // n mod 1024 = 0 or 16, so one decimated sample in 32 holds two impulses, at
+  // offsets 0 and 16. The echo of the first lands at offset 28 of the decimated
+  // sample 21 later, that of the second at offset 12 of the one 22 later: both
+  // lags carry the path (a transmit sample in every frame would give lag 21
+  // only 4 of its 32 samples), and no other lag from 0 to 33 pairs an echo
+  // with a transmit impulse, so the other lags hold the receive noise alone.
   task automatic test_subband();
     setup_t s = default_setup();
     int     count;
@@ -686,9 +697,10 @@
     r_mode = 1;
     x_mode = 1;
     clear_paths();
-    add_path(688, 0.6, -0.3, 0.0, 0.0);
+    add_path(700, 0.6, -0.3, 0.0, 0.0);
     noise_amplitude = 20;
     bring_up(s);
+    if (gen_index != model.n) fail($sformatf("test: sample %0d is frame %0d, so the impulses are not at n mod 16 = 0", gen_index, model.n));
     reg_write(STATUS, 32'hF);
     reg_write(RELEASE, 1);
 
@@ -713,9 +725,14 @@
       stream_start(3);
     end
 
+    // The sounding transmit for the lag checks. The echoes of the earlier
+    // transmit leave the receive stream before the first long block starts.
+    x_mode = 2;
+    wait_frames(800);
+
     // a long block at lag base 0, then one at lag base 18
     wait_zone(6, 20);
-    reg_write(BLKLEN, 15);
+    reg_write(BLKLEN, LONG_BLOCK - 1);
     count = model.stats.block_count;
     while (model.stats.block_count < count + 1) @(conv_observe_point);
     wait_zone(30, 40);
@@ -745,11 +762,30 @@
       $display("subband: lag %0d |X1| %.3e", 18 + k, magnitude[k]);
       if (k != 3 && k != 4 && magnitude[k] > other) other = magnitude[k];
     end
+    $display("subband: |X1| at lags 21 and 22 %.3e %.3e, largest at another lag %.3e, at lag base 0 %.3e",
+             magnitude[3], magnitude[4], other, base0_peak);
     if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the last block is not at lag base 18");
-    if (magnitude[3] < 2.0 * other || magnitude[4] < 2.0 * other)
-      fail("subband: the path at 688 samples does not stand out at lags 21 and 22");
-    if (base0_peak > 0.5 * magnitude[3] || base0_peak > 0.5 * magnitude[4])
-      fail("subband: the path at 688 samples shows at lag base 0");
+    if (other <= 0.0 || base0_peak <= 0.0) fail("test: the receive noise left no trace at the other lags");
+    if (magnitude[3] < 10.0 * other || magnitude[4] < 10.0 * other)
+      fail("subband: the path at 700 samples does not stand out at lags 21 and 22");
+    if (base0_peak > 0.1 * magnitude[3] || base0_peak > 0.1 * magnitude[4])
+      fail("subband: the path at 700 samples shows at lag base 0");
+
+    // a transmit sample in every frame, at lag base 18: the block after next has
+    // dense values in all 34 places of the lines, every word against the model
+    x_mode = 0;
+    reg_write(STATUS, 32'h1);
+    reg_write(RELEASE, 1);
+    count = model.stats.block_count;
+    stream_start(3);
+    while (model.stats.block_count < count + 1) @(conv_observe_point);
+    wait_zone(22, 20);
+    reg_write(STATUS, 32'h1);
+    reg_write(RELEASE, 1);
+    while (model.stats.block_count < count + 2) @(conv_observe_point);
+    stream_stop();
+    if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the dense block is not at lag base 18");
+    read_block_full();
   endtask
 
   // Register map
@@ -970,12 +1006,19 @@
     if (irq !== 1'b0) fail("irq high after the core reset");
     wait_frames(60);
 
-    // a write in flight at a second reset, with the streams stopped
+    // A write in flight at a second reset, with the streams stopped. A register
+    // write is answered about two AXI cycles after its handshake, so the reset
+    // falls in the cycle in which the write is offered: the slave, idle and
+    // with the core not yet in reset, raises READY at the next edge, the core
+    // is in reset from the edge after it, and the write must get SLVERR.
     stream_stop();
     reg_write(TX_IMG0, s.tx_img0);
     reg_write(TX_IMG1, s.tx_img1);
-    axi_write_request(IRQ_EN, 32'h3, 4'hF, 8, taken);
-    assert_core_reset();
+    fork
+      axi_write_request(IRQ_EN, 32'h3, 4'hF, 8, taken);
+      assert_core_reset();
+    join
+    if (!taken) fail("write offered as the core reset fell not accepted");
     plan_break(BREAK_CORE, conv_cycle + 1, conv_cycle + 1000);
     axi_write_response(40, resp, answered);
     if (!answered || resp != RESP_SLVERR) fail($sformatf("write at the core reset: %s, expected SLVERR", resp_name(resp)));
@@ -1026,18 +1069,35 @@
     else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the AXI reset: %s %h, expected %h", resp_name(resp), data, model.status_word()));
     check_irq();
 
+    // the configuration survives the bus reset
+    begin
+      logic [11:0] registers[17] = '{CTRL, SWAP, STATUS, IRQ_EN, TX_IMG0, TX_IMG1, RX_IMG0, RX_IMG1, DELAY0, DELAY0 + 12'd4,
+                                      DELAY0 + 12'd8, DELAY0 + 12'd12, PENDING, SUBBAND, BLKLEN, LAGBASE, BLKINFO};
+      foreach (registers[k]) reg_check(registers[k]);
+      for (int w = 0; w < COEF_WORDS; w += 5) reg_check(COEF + 12'(16 * w + 4));
+    end
+
     // a statistics read waiting at the reset; the next read returns status
     wait_zone(22, 40);
-    while (model.n % 32 != 0) @(conv_observe_point);
-    axi_read_request(READBACK + 12'h180, 8, taken);
-    assert_axi_reset();
-    axi_wait(5);
-    release_axi_reset();
-    axi_read_request(STATUS, 200, taken);
-    axi_read_response(REG_TIMEOUT, data, resp, answered);
-    if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
-    else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset during a statistics read: %s %h, expected %h", resp_name(resp), data, model.status_word()));
-    if (!in_zone(22, 6)) fail("test: status read left the safe part of the block");
+    // The engine serves a read within a few core cycles, so a reset of at
+    // least four AXI cycles always outlasts it: the reset falls at several
+    // points of the read, before its response, with it pending or during the
+    // engine's work, and the next read must return its own register.
+    for (int offset = 0; offset <= 3; offset++) begin
+      wait_zone(22, 40);
+      while (model.n % 32 != 0) @(conv_observe_point);
+      axi_read_request(READBACK + 12'h180 + 12'(8 * offset), 8, taken);
+      if (!taken) fail("statistics read before the AXI reset not accepted");
+      axi_wait(offset);
+      assert_axi_reset();
+      axi_wait(5);
+      release_axi_reset();
+      axi_read_request(STATUS, 200, taken);
+      axi_read_response(REG_TIMEOUT, data, resp, answered);
+      if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
+      else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset %0d cycles into a statistics read: %s %h, expected %h", offset, resp_name(resp), data, model.status_word()));
+      if (!in_zone(22, 6)) fail("test: status read left the safe part of the block");
+    end
     stream_stop();
 
     // writes cut by the reset at several points
