@@ -227,19 +227,9 @@ foreach {role master_name parent wrapper} $roles {
         $orient [microns $x] [microns $y] $on_track $pins]
 }
 
-# Check the macro placement
+# Keep a channel between every two SRAMs
 foreach {role master_name parent wrapper} $roles {
     set box [$macro($role) getBBox]
-    if {[$box xMin] < $core_left || [$box yMin] < $core_bottom ||
-        [$box xMax] > $core_right || [$box yMax] > $core_top} {
-        error "$role lies outside the core"
-    }
-    if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        error "$role is off the manufacturing grid"
-    }
-    if {[$macro($role) getOrient] ni {R0 MX}} {
-        error "$role is rotated"
-    }
     foreach {other other_master other_parent other_wrapper} $roles {
         if {$other eq $role} {
             continue
@@ -391,6 +381,14 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no side"
     }
 }
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
 
 # Block the reserved tracks
 source $::env(RULES_DIR)/reserved_tracks.tcl

@@ -5,28 +5,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Connect every supply pin
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-# Check that every supply pin is connected
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    error "$unconnected supply pins are unconnected"
-}
-
 # Geometry from the technology LEF, in um
 #   Metal4 and Metal5 wires are at least 0.20 wide and 0.21 apart, or 0.24
 #   beside a shape 0.39 wide or more over a run of 1 um or more.

@@ -6,23 +6,16 @@ foreach lib $::env(LIB_SLOW) {
 }
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] checks.tcl]
+
+set started [clock seconds]
+proc step_done {name} {
+    global started
+    puts [format "place: %s done at %d s" $name [expr {[clock seconds] - $started}]]
+}
 
 # Read the functional constraints
-# Every warning while reading means a name that matches nothing.
-utl::teeStringBegin
-read_sdc $::env(SDC_FUNC)
-set log [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-[0-9]+\]} $log]} {
-    error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
-}
-
-# Stop on unconstrained endpoints and unclocked registers
-utl::teeStringBegin
-check_setup -verbose
-set log [utl::teeStringEnd]
-if {[regexp {Warning: There (is|are) [0-9]+} $log]} {
-    error "the timing setup is incomplete"
-}
+read_constraints $::env(SDC_FUNC)
 
 # Estimate wires with the platform's layer values
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -32,42 +25,44 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(RULES_DIR)/padding.tcl
 set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
 
+# Place roughly by wire length, to order the scan chains
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
+step_done "first global placement"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] stitch.tcl]
+step_done "scan stitching"
+
 # Place globally, driven by timing and congestion
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+step_done "global placement"
 
 # Give every tie cell its own load
 foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
     repair_tie_fanout [join $tie /]
 }
 
-# Repair slew, capacitance and fanout
-# The functional constraints hold scan_en at 0, and repair_design skips a
-# constant net. Free it for the repair, so that its tree to every scan
-# flip-flop is buffered for shift mode, and hold it again for the reports.
+# Buffer the ports, then repair slew, capacitance and fanout
+# The functional constraints hold scan_en at 0, and both commands skip a
+# constant net. Free it for them, so that its tree to every scan flip-flop
+# is buffered for shift mode, and hold it again for the reports.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+step_done "repair_design"
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+step_done "detailed placement"
 
 # Connect the new cells to the supplies
 global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    error "$unconnected supply pins are unconnected"
-}
+check_supplies
+check_macros
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -89,3 +84,4 @@ puts "Worst paths in $report"
 
 write_db $::env(PNR_DIR)/4_place.odb
 save_image -resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1400}] $::env(PNR_DIR)/place.png
+step_done "reports"

@@ -26,11 +26,21 @@ export QT_QPA_PLATFORM := offscreen
 
 PNR_OPENROAD = openroad -exit -no_init -threads $(THREADS) -log $(basename $@).log
 
+# Check each stage's database in both modes: constraints that match nothing or
+# leave an endpoint open, illegal macros and unconnected supply pins stop it.
+CHECK_INPUTS := flow/checks.tcl flow/check_stage.tcl $(SDC_FILES) $(LIB_SLOW)
+define check_stage
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+		CHECK_DB=$@ CHECK_SDC=$$sdc openroad -exit -no_init \
+			-log $(basename $@)_check_$$(basename $$sdc .sdc).log flow/check_stage.tcl || exit 1; \
+	done
+endef
+
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(PNR_NETLIST) $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
-	$(RULES_DIR)/reserved_tracks.tcl
-SCAN_INPUTS := flow/scan.tcl $(PNR_DIR)/2_floorplan.odb $(LIB_SLOW)
-PDN_INPUTS := flow/pdn.tcl $(PNR_DIR)/2_1_scan.odb $(RULES_DIR)/reserved_tracks.tcl
-PLACE_INPUTS := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(LIB_SLOW) $(SDC_FILES) \
+	$(RULES_DIR)/reserved_tracks.tcl $(CHECK_INPUTS)
+SCAN_INPUTS := flow/scan.tcl $(PNR_DIR)/2_floorplan.odb $(CHECK_INPUTS)
+PDN_INPUTS := flow/pdn.tcl $(PNR_DIR)/2_1_scan.odb $(RULES_DIR)/reserved_tracks.tcl $(CHECK_INPUTS)
+PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(PNR_DIR)/3_pdn.odb $(CHECK_INPUTS) \
 	$(RULES_DIR)/padding.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
@@ -38,18 +48,21 @@ $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha
 	$(PNR_OPENROAD) flow/floorplan.tcl
+	$(check_stage)
 
 $(PNR_DIR)/2_1_scan.sha: $(SCAN_INPUTS) always
 	$(call content_stamp,$(SCAN_INPUTS))
 
 $(PNR_DIR)/2_1_scan.odb: $(PNR_DIR)/2_1_scan.sha
 	$(PNR_OPENROAD) flow/scan.tcl
+	$(check_stage)
 
 $(PNR_DIR)/3_pdn.sha: $(PDN_INPUTS) always
 	$(call content_stamp,$(PDN_INPUTS))
 
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.sha
 	$(PNR_OPENROAD) flow/pdn.tcl
+	$(check_stage)
 
 $(PNR_DIR)/4_place.sha: $(PLACE_INPUTS) always
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -57,6 +70,7 @@ $(PNR_DIR)/4_place.sha: $(PLACE_INPUTS) always
 
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 	$(PNR_OPENROAD) flow/place.tcl
+	$(check_stage)
 
 .PHONY: floorplan scan pdn place check-floorplan
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -67,3 +81,12 @@ place: $(PNR_DIR)/4_place.odb
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PNR_DIR)/4_place.odb
 	openroad -exit -no_init -log $(PNR_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Show that the stage checks stop on each kind of fault
+.PHONY: stage-checks-test check-floorplan-test
+stage-checks-test: $(PNR_DIR)/2_floorplan.odb
+	scripts/test_stage_checks.sh
+
+# Show that the floorplan check fails on a setting that breaks a target
+check-floorplan-test: $(PNR_DIR)/4_place.odb
+	scripts/test_check_floorplan.sh

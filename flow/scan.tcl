@@ -29,8 +29,17 @@ proc count_flops {block} {
 puts "Flip-flops before: [count_flops $block]"
 
 # Replace every flip-flop by its scan twin
-# This must come before the power grid, since scan_replace crashes on this
-# kit once the grid exists.
+# scan_replace crashes on this kit on a cell whose supply pins are connected,
+# so the flops are taken off the supplies first and put back after.
+foreach inst [$block getInsts] {
+    if {[has_pins [$inst getMaster] {CLK D}]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                $iterm disconnect
+            }
+        }
+    }
+}
 scan_replace
 
 # Hold each flip-flop on its own output until the chains are stitched
@@ -75,5 +84,8 @@ dict for {name count} $counts {
         error "$count flip-flops of $name have no scan twin"
     }
 }
+
+# Connect the new masters' supply pins
+global_connect
 
 write_db $::env(PNR_DIR)/2_1_scan.odb

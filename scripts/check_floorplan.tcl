@@ -394,6 +394,138 @@ foreach inst [$block getInsts] {
 puts "scan: $flops flip-flops, $scan_flops scan flip-flops, $enabled enabled from scan_en"
 verdict scan [expr {$flops > 0 && $scan_flops == $flops && $enabled == $flops}]
 
+# Scan chains from scan_in to scan_out
+proc clock_domain {net} {
+    global domain_of
+    if {[info exists domain_of($net)]} {
+        return $domain_of($net)
+    }
+    set domain "undriven"
+    foreach bterm [$net getBTerms] {
+        set domain [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            set domain [expr {$input eq "NULL" ? "cell [$driver getName]" : [clock_domain [$input getNet]]}]
+        }
+    }
+    set domain_of($net) $domain
+    return $domain
+}
+proc scan_loads {net} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend loads [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD"} {
+            lappend loads [list flop $inst]
+        } elseif {$pin eq "D" && [string match sg13g2_dllrq_* $master]} {
+            lappend loads [list latch $inst]
+        } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $loads
+}
+proc source_kind {net} {
+    foreach bterm [$net getBTerms] {
+        return port
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [source_kind [[$driver findITerm A] getNet]]
+        }
+        if {[$driver findITerm SCD] ne "NULL"} {
+            return [clock_domain [[$driver findITerm CLK] getNet]]
+        }
+    }
+    return logic
+}
+set ok 1
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set flops_in_chain 0
+    set latches 0
+    set domains {}
+    set domain ""
+    set last ""
+    set end ""
+    while {$net ne "NULL"} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            puts "chains: chain $chain has [llength $loads] scan loads on net [$net getName]"
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        set item_domain [clock_domain [[$item findITerm [expr {$kind eq "latch" ? "GATE_N" : "CLK"}]] getNet]]
+        if {$kind eq "latch"} {
+            if {$item_domain ne $domain} {
+                puts "chains: lockup latch [$item getName] is not clocked from $domain"
+                set ok 0
+            }
+            incr latches
+            set domain ""
+        } else {
+            if {[info exists in_chain($item)]} {
+                puts "chains: [$item getName] is in chains $in_chain($item) and $chain"
+                set ok 0
+                break
+            }
+            set in_chain($item) $chain
+            if {$domain ne "" && $domain ne $item_domain} {
+                puts "chains: chain $chain goes from $domain to $item_domain without a lockup latch"
+                set ok 0
+            }
+            if {$item_domain ni $domains} {
+                lappend domains $item_domain
+            }
+            set domain $item_domain
+            set last $item
+            incr flops_in_chain
+        }
+        set net [[$item findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        puts "chains: chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"
+        set ok 0
+        continue
+    }
+    set captures [source_kind [[$last findITerm D] getNet]]
+    puts "chains: $chain, [join $domains { }], $flops_in_chain flops, $latches lockup latches, ends on [$last getName]"
+    if {$captures ne "logic" && $captures ne $domain} {
+        puts "chains: chain $chain ends on a flop that captures [expr {$captures eq "port" ? "a port" : $captures}]"
+        set ok 0
+    }
+    if {$chain == 7 ? $domains ne "clk_conv" : "clk_conv" in $domains} {
+        puts "chains: chain $chain mixes the converter domain with the others"
+        set ok 0
+    }
+    incr chained $flops_in_chain
+}
+puts "chains: $chained of $scan_flops scan flip-flops in a chain"
+verdict chains [expr {$ok && $chained == $scan_flops && $scan_flops > 0}]
+
 # Routing layers: signals up to Metal5, power on its own layers
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set ok 1
