@@ -83,5 +83,8 @@ puts [format "Setup target at placement: -0.43 ns, %s" [expr {$setup_slack >= -0
 puts "Worst paths in $report"
 
 write_db $::env(PNR_DIR)/4_place.odb
-save_image -resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1400}] $::env(PNR_DIR)/place.png
+
+# Draw the cells and macros without the grid
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PNR_DIR)/place.png
 step_done "reports"
