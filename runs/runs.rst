@@ -22,6 +22,15 @@ Runs
      -
      -
      -
+   * - placement
+     - aa15713
+     - placement
+     - +0.072
+     - 0.000
+     - -0.693
+     - 0 (trial global route)
+     - 0 (check_placement)
+     - 1,469,358
 
 First integration
 -----------------
@@ -36,3 +45,15 @@ interpreter returned an error``, so no netlist is written and no count exists
 yet. ``make test`` stopped while compiling the Verilator bench, with
 ``c++: internal compiler error: Segmentation fault`` in ``Vsic_tb_sic_tb__0.o``
 at ``-O1``. No bench run, cell count, floorplan or placement exists yet.
+
+Placement
+---------
+
+The flow ran from the synthesized netlist through placement at the slow corner
+with ideal clocks, and every path meets setup with 0.072 ns to spare. Each
+stage now checks its database in both modes, and eight scan chains are
+stitched by location. The hold figure is the SRAMs' data-input hold time before
+any clock tree. Area counts the standard cells (966,262 um2) and the SRAMs
+(503,096 um2). The early sign-off run fails only its ``sdc`` check, on port
+budgets that the sign-off configuration does not give. The Placement run record
+has the worst paths, the wall times and what was not checked.
