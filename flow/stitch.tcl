@@ -34,7 +34,7 @@ proc clock_port {net} {
     return $port
 }
 
-# Source of a data net through buffers: a port, a flop's domain or logic
+# Find what drives a data net through buffers: a port, a domain or logic
 proc data_source {net} {
     foreach bterm [$net getBTerms] {
         return "port"
@@ -154,7 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set domains($chain) [concat [lreplace $domains($chain) $index $index] [list [lindex $domains($chain) $index]]]
 }
 
-# Tie net for the lockup latches' reset
+# Find a tie net for the lockup latches' reset
 set tie_net ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq [lindex $::env(SYNTH_TIEHI) 0]} {

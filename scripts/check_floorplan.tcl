@@ -394,7 +394,7 @@ foreach inst [$block getInsts] {
 puts "scan: $flops flip-flops, $scan_flops scan flip-flops, $enabled enabled from scan_en"
 verdict scan [expr {$flops > 0 && $scan_flops == $flops && $enabled == $flops}]
 
-# Scan chains from scan_in to scan_out
+# Trace the scan chains from scan_in to scan_out
 proc clock_domain {net} {
     global domain_of
     if {[info exists domain_of($net)]} {
