@@ -314,3 +314,122 @@ crosses through a ``sic_sync``.
 A converter reset resets the core side of all three FIFOs through a synchronized
 copy, and a core reset resets their converter side the same way. The output FIFO
 is not emptied by a flush.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1 with its long side east-west, sized for 52%
+utilization of the core by the synthesized standard-cell area plus the SRAM
+area. The first synthesis gives 748,300 um2 of cells and 503,100 um2 of SRAMs,
+so the core is 2,407,600 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Core
+     - 1,835.52
+     - 1,311.66
+   * - Die, with the supply rings
+     - 1,898.88
+     - 1,357.02
+   * - RM_IHPSG13_1P_256x48 (S0, S1)
+     - 596.48
+     - 118.78
+   * - RM_IHPSG13_1P_512x32 (H0, H1)
+     - 416.64
+     - 191.34
+   * - RM_IHPSG13_1P_64x64 (C0 to C3)
+     - 784.48
+     - 64.36
+
+The floorplan follows the data flow. The coefficient SRAMs are stacked at the
+east edge, because the MAC lanes are the widest consumers of SRAM data: C0 and
+C2 face lanes 0 to 3 from above and below, and C1 and C3 face lanes 4 to 7. The
+converter FIFOs, the receive-image stage and the subtractor sit in the middle
+band between the two lane groups, next to the converter pins on the east edge.
+The statistics SRAMs (S0 above S1) and the history SRAMs (H0 above H1) are
+stacked at the west edge. Each pair faces its own band of logic, and the pinless
+edges of S1 and H0 face each other. The AXI4-Lite port and ``irq`` enter on the
+north edge between S0 and C1, and the scan ports on the south edge.
+
+.. code-block:: text
+
+               north: AXI4-Lite, irq
+   +-----------------------------------------------------------+
+   | S0 256x48  (pins south)            |  C1 64x64 (pins S)   |
+   |   statistics engine, AXI slave,    |  MAC lanes 4-7       |
+   |   registers                        |  C3 64x64 (pins N)   |
+   | S1 256x48  (pins north)            |  FIFOs, rx image,    | east: converter
+   |                                    |  subtractor          | streams, clk_conv
+   | H0 512x32  (pins south)            |  C0 64x64 (pins S)   |
+   |   tap windows, tx image, sequencer |  MAC lanes 0-3       |
+   | H1 512x32  (pins north)            |  C2 64x64 (pins N)   |
+   |  clock band along the south edge --------------------->  |
+   +-----------------------------------------------------------+
+   southwest corner: clk_core, clk_axi, rst_core_n     south: scan
+
+Every SRAM has its pins on its south edge. No SRAM is rotated, and an SRAM
+whose logic lies to its north is mirrored about the x axis (MX). Every SRAM keeps a halo of 30 um, and every channel
+between two SRAMs is at least 40 um wide. A band of rows along the south edge
+is kept free of SRAMs for the clock trunk and the scan ports. The floorplan
+stage fails if a channel is narrower than 40 um or if a macro is rotated, off
+the grid, overlapping or outside the core.
+
+Clocks
+------
+
+``clk_core`` and ``clk_axi`` enter at the southwest corner. The core tree is
+built by script in three parts:
+
+* A trunk runs east from the port in the south band and turns north up the
+  middle of the core, where it splits into an H-tree of equal quadrants.
+* Every clock gate whose registers spread over several quadrants gets a copy
+  in each quadrant that holds enough of them.
+* Each tap and each gate output drives a leaf tree of clusters of at most eight
+  sinks, the fanout limit of the kit's Liberty.
+
+Clock wire above the leaf level runs on Metal4 and Metal5 only, with a
+double-width rule. Early leaf trees are delayed at their root to the latest
+one. SRAM clocks may lead the registers by up to the SRAM read margin, because
+the SRAM read paths are the longest in the block. The AXI tree runs beside the
+core trunk and is balanced to the core tree at the AXI registers, because paths
+between ``clk_core`` and ``clk_axi`` are timed as synchronous. The converter
+tree has its own root at the east edge. The budget at the slow corner is 2.7 ns
+of insertion delay from the ``clk_core`` port and 0.6 ns of skew over every
+core register and SRAM clock pin.
+
+Power grid
+----------
+
+TopMetal2 straps run east-west and TopMetal1 straps north-south over the whole
+core, with a ring on both, and the supply pins are the TopMetal2 straps. The
+Metal1 rails are joined to TopMetal1 by via stacks placed between the reserved
+Metal4 tracks. The rail pitch of 3.78 um is nine Metal5 pitches, so the rails
+lie 0, 0.42, 0.84 and 1.26 um from a reserved Metal5 track in turn, and the
+Metal5 pad under a TopVia1 is clear of the reserved track only at some of these
+offsets. Each stack therefore steps on Metal2 by 0, 0.42 or 0.84 um as its
+rail's phase requires. The grid stage checks that every rail reaches TopMetal1
+and that no power shape lies on a reserved track. Each SRAM gets Metal5 stripes
+between the reserved tracks across its Metal4 supply pins (VDD!, VDDARRAY!,
+VSS!), joined to TopMetal1. The drop limit is 3% on each rail.
+
+Manufacturability rules
+-----------------------
+
+A rules stage reads the installed kit and writes restrictions that only add to
+the kit's own:
+
+* Padding of one site on each side for 4:1 muxes (``sg13g2_mux4_1``), full
+  adders (the kit has none) and every cell with six or more signal pins, which
+  includes every scan flip-flop. Fill cells do not count as a neighbour.
+* Routing obstructions on every fourth Metal4 track (x pitch 0.48 um) and every
+  fourth Metal5 track (y pitch 0.42 um), counted from the die origin, wide
+  enough that no shape of the block comes within spacing of the track.
+* The clock layer rule above.
+
+The conformance report counts unpadded listed cells, clock wire below Metal4 on
+nets above the leaf level, and block wire on reserved tracks, on the routed
+database. All three must be zero.

@@ -11,6 +11,9 @@ TECH_LEF := $(STDCELL_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF := $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
+# Wire RC from the installed flow's platform for the kit
+FLOW_HOME ?= /opt/orfs/flow
+
 # Liberty by corner. The SRAMs' fast corner is characterised at -55 C, the
 # standard cells' at -40 C.
 STDCELL_LIB_SLOW := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
