@@ -18,12 +18,14 @@ The block is not signed off. Every open item stands in `signoff/pending`.
 
 ## Documents
 
+The documents are in doc/, in reStructuredText.
+
 | Document | Contents |
 |---|---|
-| doc/interface.rst | Ports, pairing, numerics, statistics, registers, resets |
-| doc/plan.rst | Units, frame schedule, latency budget, internal interfaces |
-| doc/design_review.rst | Review findings, fixes and the runs that cover them |
-| doc/integration.rst | Clocks, resets, budgets, pins and scan for the chip |
+| Interface specification | Ports, pairing, numerics, statistics, registers, resets |
+| Design plan | Units, frame schedule, latency, internal interfaces, floorplan, clocks, power grid |
+| Design review | Review findings, fixes and the runs that cover them |
+| Integration notes | Clocks, resets, budgets, pins and scan for the chip |
 
 ## Tools
 
@@ -35,7 +37,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: RTL lint, rules-script self-test, `signoff run --only lock,design`, synthesis, the flow through placement and its checks |
+| `bash .ci/run` | CI: lint, self-tests, bench, coverage and mutants, the flow through placement, its checks and the early sign-off |
 | `make test` | Builds the bench with Verilator and runs every run of design.json |
 | `make synth` | Synthesis to `build/synth/sic.v` with a cell count per unit |
 | `make rules` | Manufacturability rules derived from the kit |
@@ -51,16 +53,19 @@ The CI script empties `build/` first.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 | 47,264 after synthesis, 61,408 placed | placement, aa15713 |
-| Cycles per sample | at most 14.0 | not measured: bench build stopped | first integration, 4a6a9be |
-| Latency | at most 42 core cycles | not measured | |
+| Cells | about 31,000 (ceiling 62,000) | 47,272 after synthesis, 61,408 placed | first synthesis, 4d7a372; placement, aa15713 |
+| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, a93e235 |
+| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, a93e235 |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.4% branches | `signoff run --only coverage,mutants`, a93e235 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only coverage,mutants`, a93e235 |
 | Placed worst setup slack | no worse than -0.43 ns | +0.072 ns | placement, aa15713 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured | |
-| IR drop | 3% per rail | not measured | |
-| Conformance figures | all zero | not measured | |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured: no clock tree yet | |
+| IR drop | 3% per rail | not measured: no routed database yet | |
+| Conformance figures | all zero | not measured: no routed database yet | |
 
-What CI runs today is short of what the block needs: the bench, mutants and
-`signoff run --early` are not in CI yet. The early run fails its `sdc` check on
-port budgets that the sign-off configuration does not give yet (see the
-Placement run record). The flow through placement takes about five minutes at
-four threads.
+CI runs the RTL lint, the rules and stage-check self-tests, the bench, `signoff
+run --only lock,design,bench,goals,coverage,mutants`, synthesis, the flow
+through placement, the floorplan check with its self-test, and `signoff run
+--early` on the placed database. The flow through placement takes about five
+minutes at four threads. Clock tree, routing, GDS and a whole sign-off run have
+not been made yet.
