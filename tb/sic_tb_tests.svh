@@ -1079,20 +1079,27 @@
 
     // a statistics read waiting at the reset; the next read returns status
     wait_zone(22, 40);
-    // The engine serves a read within a few core cycles, so a reset of at
-    // least four AXI cycles always outlasts it: the reset falls at several
-    // points of the read, before its response, with it pending or during the
-    // engine's work, and the next read must return its own register.
+    // The read is placed among the ref-set updates of a decimated sample,
+    // which at lag base 0 use that memory in every cycle for about 250 core
+    // cycles. The engine holds back its next word for the read, so the read
+    // ends within a few core cycles and the reset outlasts it. Were the read
+    // to wait for the updates instead, READY must stay low after the release
+    // until the core has finished it. The reset falls at several points of
+    // the read, and the next read must return its own register.
     for (int offset = 0; offset <= 3; offset++) begin
+      int released;
       wait_zone(22, 40);
       while (model.n % 32 != 0) @(conv_observe_point);
-      axi_read_request(READBACK + 12'h180 + 12'(8 * offset), 8, taken);
+      axi_wait(20);
+      axi_read_request(READBACK + 12'h400 + 12'(8 * (40 + offset)), 8, taken);
       if (!taken) fail("statistics read before the AXI reset not accepted");
       axi_wait(offset);
       assert_axi_reset();
       axi_wait(5);
       release_axi_reset();
+      released = axi_cycle;
       axi_read_request(STATUS, 200, taken);
+      $display("reset_axi: reset %0d cycles into a ref-set read, next read taken %0d cycles after the release", offset, axi_cycle - released);
       axi_read_response(REG_TIMEOUT, data, resp, answered);
       if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
       else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset %0d cycles into a statistics read: %s %h, expected %h", offset, resp_name(resp), data, model.status_word()));
