@@ -90,7 +90,7 @@ proc output_terms {inst} {
     return $outputs
 }
 
-# Find where a net leads: chain flops by their SCD pin and output ports,
+# Find where a net leads: chain flops by their SCD pin and scan outputs,
 # through buffers, inverters and latches, with the number of inversions
 proc follow {net parity depth} {
     set found {}
@@ -98,7 +98,7 @@ proc follow {net parity depth} {
         return $found
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*\]} [$bterm getName]]} {
             lappend found [list port [$bterm getName] $parity]
         }
     }
