@@ -317,8 +317,12 @@ proc judge {kind net_name layer_name x1 y1 x2 y2} {
     }
 }
 
+set routed_nets 0
 foreach net [$block getNets] {
     set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
     foreach shape [wire_shapes $net] {
         lassign $shape kind layer_name x1 y1 x2 y2
         judge "[expr {$kind eq {via} ? {via} : {wire}}]" $name $layer_name $x1 $y1 $x2 $y2
@@ -356,9 +360,12 @@ if {$checked == 0} {
     fail "no routed shape on Metal4 or Metal5 in $design"
 }
 
-set ok [expr {$unpadded == 0 && $low_segments == 0 && $reserved_hits == 0}]
+puts "conformance: $routed_nets routed nets"
+
+# Judge only a routed design, since the clock figure means nothing before
+set ok [expr {$unpadded == 0 && $low_segments == 0 && $reserved_hits == 0 && $routed_nets > 0}]
 puts "check-conformance: unpadded cells $unpadded, clock wire below $clock_floor $low_segments,\
-    reserved-track shapes $reserved_hits, [expr {$ok ? {PASS} : {FAIL}}]"
+    reserved-track shapes $reserved_hits[expr {$routed_nets ? {} : {, no routed net}}], [expr {$ok ? {PASS} : {FAIL}}]"
 if {!$ok} {
     exit 1
 }
