@@ -37,9 +37,32 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make rules` | Manufacturability rules derived from the kit |
 | `make floorplan pdn place` | Floorplan, power grid and placement databases |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make own-checks` | The checks that `signoff` does not make (see Own checks) |
+| `make own-checks-test` | Each own check on its bad inputs in `tests/cases`, which must fail |
 
 Make `build/` a link to a folder under /var/cache before you run the flow.
 The CI script empties `build/` first.
+
+## Own checks
+
+Each check prints its progress and ends with one line that gives its figures
+and PASS or FAIL. The line is also kept in `build/checks/NAME.result`, in the
+form that `signoff/pending` takes. A missing file or tool, a crash or a time-out
+is a FAIL. Set the make variable in the table to check another design.
+
+| Target | What it checks | Reads (variable) | Limit |
+|---|---|---|---|
+| `check-reset-x` | Four-state Icarus run with the kit's cell and SRAM models: each reset applied and released with all clocks running, then the control outputs sampled | `build/synth/sic.v` (`RESET_X_NETLIST`) | no X or Z |
+| `check-scan` | Chains traced from `scan_in` to `scan_out`, the shift clock at every chain element, then a pattern shifted through all eight chains | `build/pnr/final.odb`, written out as a netlist (`SCAN_DESIGN`) | every bit back after the chain length |
+| `check-clock-tree` | Propagated `clk_core` at the slow corner over core register and SRAM clock pins, from the clock edge at the port | `build/pnr/final.odb` (`CLOCK_TREE_DB`), SPEF if given (`CLOCK_TREE_SPEF`), else placement estimates | insertion 2.7 ns, skew 0.6 ns |
+| `check-outline` | Synthesized area with macros over the core, and die and core aspect | `build/pnr/final.odb` (`OUTLINE_DB`), `build/synth/sic.v` | 52% within 0.5, 1.4 within 0.01, long side east-west |
+| `check-conformance` | Listed cells without a free site on each side, clock wire below Metal4 on nets above the leaf level, and block shapes on or within spacing of reserved Metal4 and Metal5 tracks | `build/pnr/final.odb` (`CONFORMANCE_DB`), `build/rules` | all three zero, on a routed design |
+
+The scan bench forces the clock pin of every chain element to one bench clock
+after it has checked that the tree delivers the shift clock there, because the
+kit's cell models have no delay and a deeper clock path would otherwise let a
+value race through. Fill cells may sit in the free site beside a listed cell,
+and decap cells may not.
 
 ## Targets and results
 
