@@ -114,7 +114,7 @@ proc tree_output {inst pin} {
                 if {[sta::liberty_port_direction $port] eq "input"} {
                     lappend inputs [$port bus_name]
                 } else {
-                    lappend outputs [list [$port bus_name] [string map {( "" ) "" " " ""} [[lindex [list $port] 0] function]]]
+                    lappend outputs [list [$port bus_name] [string map {( "" ) "" " " ""} [$port function]]]
                 }
             }
             $ports finish
