@@ -153,7 +153,6 @@ module reset_x_tb;
   integer hold_cycles;
   integer steps;
   integer bad_samples;
-  integer samples;
   integer step_bad;
   integer first_bad [0:CONTROLS-1];
   integer words;
@@ -183,7 +182,6 @@ module reset_x_tb;
 
     steps = 0;
     bad_samples = 0;
-    samples = 0;
     line_number = 0;
     repeat (4) @(posedge clk_core);
 
@@ -225,7 +223,6 @@ module reset_x_tb;
         for (index = 0; index < CONTROLS; index = index + 1) first_bad[index] = 0;
         for (cycle = 0; cycle < SAMPLE_CYCLES; cycle = cycle + 1) begin
           @(negedge clk_core);
-          samples = samples + 1;
           for (index = 0; index < CONTROLS; index = index + 1) begin
             if (controls[index] !== 1'b0 && controls[index] !== 1'b1) begin
               step_bad = step_bad + 1;
