@@ -341,9 +341,10 @@ one is held for readback. When a block ends:
   changed.
 
 A block ends when the engine has added the products of its last decimated
-sample, up to 260 core cycles after the output of the block's last frame. A
-``RELEASE`` written in that time frees the readback half before or after the
-block end, and a statistics read in that time returns the word of either half.
+sample, up to 405 core cycles after the output of the block's last frame. This
+holds at every lag base and with statistics reads at any rate. A ``RELEASE``
+written in that time frees the readback half before or after the block end, and
+a statistics read in that time returns the word of either half.
 
 Writing ``RELEASE`` frees the readback half. The block count counts every block
 end since the core reset, kept or discarded, modulo 2^16, so a gap in the counts
@@ -479,9 +480,9 @@ Address 0x800 + 8i + 4h reads word i of the readback half: i = 0 to 127 is the
 cross set and i = 128 to 255 is word i - 128 of the ref set. The low word (h = 0)
 returns bits [31:0] and latches bits [47:32]. The high word (h = 1) returns the
 latched bits sign-extended to 32 bits, whatever i it names, so read the low word
-first. Writes get SLVERR. A read may wait for up to 260 core cycles while the
-engine updates its accumulators. Before the first block end the readback half is
-undefined.
+first. Writes get SLVERR. A low-word read may wait briefly for the engine while it
+updates its accumulators, and ``RVALID`` rises at most 5 AXI cycles after the
+read address handshake. Before the first block end the readback half is undefined.
 
 Swaps and cluster delays
 ~~~~~~~~~~~~~~~~~~~~~~~~
