@@ -22,6 +22,9 @@
   localparam int REG_TIMEOUT   = 16;
   localparam int STATS_TIMEOUT = 150;
 
+  // AXI cycles from the address handshake of a statistics read to RVALID
+  localparam int STATS_READ_CYCLES = 5;
+
   // reset bookkeeping, in AXI cycles of the input edge (-1 while high)
   int  axi_reset_since;
   int  core_reset_since;
@@ -73,6 +76,10 @@
   bit          last_awready;
   bit          last_arready;
   int          axi_reset_seen;
+  int          read_taken_cycle = -1;
+  logic [11:0] read_taken_addr;
+  int          stats_reads;
+  int          stats_read_slowest;
 
   always @(axi_observe_point) begin
     if (judge_axi) begin
@@ -111,6 +118,25 @@
         if (last_bvalid && !last_bready && (!s_axi_bvalid || s_axi_bresp !== last_bresp)) fail("write response changed before it was taken");
         if (last_rvalid && !last_rready && (!s_axi_rvalid || s_axi_rresp !== last_rresp || s_axi_rdata !== last_rdata))
           fail("read response changed before it was taken");
+      end
+
+      // statistics read time, from the edge that takes the address to the edge that raises RVALID
+      if (axi_reset_now) begin
+        read_taken_cycle = -1;
+      end else if (s_axi_rvalid && !last_rvalid && read_taken_cycle >= 0) begin
+        int cycles;
+        cycles = axi_cycle - read_taken_cycle - 1;
+        if (read_taken_addr >= READBACK) begin
+          stats_reads++;
+          if (cycles > stats_read_slowest) stats_read_slowest = cycles;
+          if (cycles > STATS_READ_CYCLES)
+            fail($sformatf("statistics read %h: RVALID %0d AXI cycles after the address handshake, above %0d", read_taken_addr, cycles, STATS_READ_CYCLES));
+        end
+        read_taken_cycle = -1;
+      end
+      if (!axi_reset_now && s_axi_arvalid && s_axi_arready) begin
+        read_taken_cycle = axi_cycle;
+        read_taken_addr  = s_axi_araddr;
       end
 
       // one response for each accepted request

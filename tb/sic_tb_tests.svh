@@ -260,6 +260,8 @@
     ->test_go;
     @(test_finished);
     $display("outputs checked %0d, discarded at breaks %0d", outputs_seen, outputs_discarded);
+    $display("statistics reads timed %0d, slowest %0d AXI cycles from the address handshake to RVALID (at most %0d)",
+             stats_reads, stats_read_slowest, STATS_READ_CYCLES);
   endtask
 
   initial begin @(test_go); if (test_name == "workload")   begin test_workload();   ->test_finished; end end
@@ -626,6 +628,18 @@
       reg_check(READBACK + 12'(8 * index));
       reg_check(READBACK + 12'(8 * index + 4));
     end
+
+    // ref-set reads among the ref-set updates, which at lag base 0 fill that
+    // memory's cycles from about 30 to 270 core cycles after a decimated sample
+    for (int k = 0; k < 4; k++) begin
+      int target = (model.n / 32 + 1) * 32;
+      while (model.n < target) @(conv_observe_point);
+      axi_wait(15 + 10 * k);
+      index = SET_WORDS + 5 + 29 * k;
+      reg_check(READBACK + 12'(8 * index));
+      reg_check(READBACK + 12'(8 * index + 4));
+    end
+    $display("readback: ref-set reads during the ref-set updates, slowest read so far %0d AXI cycles", stats_read_slowest);
 
     // no release: two more blocks end and are discarded
     count = model.stats.info_count;
