@@ -13,6 +13,12 @@
     bit  measure;
   } pair_t;
 
+  // Core cycles from the output of a block's last frame to the block end, and
+  // the first frame of a block by which the previous block has surely ended.
+  // The extra frame covers the jitter of the output synchronizer.
+  localparam int BLOCK_END_CYCLES = 405;
+  localparam int SETTLED_FRAMES   = (BLOCK_END_CYCLES + 13) / 14 + 1;
+
   localparam int BREAK_FLUSH = 1;
   localparam int BREAK_CONV  = 2;
   localparam int BREAK_CORE  = 3;
@@ -44,6 +50,14 @@
   logic [15:0] hold_q;
   int       conv_reset_since;
   int       conv_reset_released;
+
+  // block end timing
+  bit       block_end_armed;
+  real      block_end_edge;
+  int       block_end_lagbase;
+  int       block_ends_timed;
+  real      block_end_worst[int];
+  real      axi_edge_time;
 
   // stream generator state
   bit       streaming;
@@ -251,7 +265,7 @@
       waited++;
     end
     if (exp_q.size() > 0) fail($sformatf("%0d outputs missing after the streams stopped", exp_q.size()));
-    core_wait(300);
+    core_wait(BLOCK_END_CYCLES);
   endtask
 
   // the first frame that can start now, counted from the last restart
@@ -350,6 +364,12 @@
     if (magnitude_q < 0) magnitude_q = -magnitude_q;
     if (magnitude_i > out_peak) out_peak = magnitude_i;
     if (magnitude_q > out_peak) out_peak = magnitude_q;
+    // a block end that must raise irq is timed from this output
+    if (model.stats.event_done || model.stats.event_overrun) begin
+      block_end_armed   = irq === 1'b0 && model.irq();
+      block_end_edge    = out_edge;
+      block_end_lagbase = model.stats.lagbase;
+    end
     if (pairs[id].measure) begin
       real latency = (out_edge - pairs[id].tx_edge) / core_period;
       if (latency > latency_max) latency_max = latency;
@@ -426,6 +446,32 @@
                      model.last_y.i, model.last_y.q, model.last_est.i, model.last_est.q));
     record_output(id, out_edge, out_i, out_q);
   endfunction
+
+  // Block end monitor. irq follows the status within three AXI cycles, so it
+  // must rise within the bound plus six core cycles of the last frame's output.
+  always @(posedge clk_axi) axi_edge_time = $realtime;
+
+  always @(axi_observe_point) begin
+    if (block_end_armed) begin
+      real cycles;
+      cycles = (axi_edge_time - block_end_edge) / core_period;
+      if (axi_reset_since >= 0 || core_reset_since >= 0 || !model.irq()) begin
+        block_end_armed = 0;
+      end else if (irq === 1'b1) begin
+        block_ends_timed++;
+        if (!block_end_worst.exists(block_end_lagbase) || cycles > block_end_worst[block_end_lagbase])
+          block_end_worst[block_end_lagbase] = cycles;
+        if (cycles > BLOCK_END_CYCLES + 6)
+          fail($sformatf("block end at lag base %0d: irq rose %.1f core cycles after the last frame's output, above %0d",
+                         block_end_lagbase, cycles, BLOCK_END_CYCLES + 6));
+        block_end_armed = 0;
+      end else if (cycles > BLOCK_END_CYCLES + 6) begin
+        fail($sformatf("block end at lag base %0d: irq still low %.1f core cycles after the last frame's output",
+                       block_end_lagbase, cycles));
+        block_end_armed = 0;
+      end
+    end
+  end
 
   function automatic bit conv_in_reset(int settle);
     return conv_reset_since >= 0 && conv_cycle - conv_reset_since >= settle;

@@ -107,7 +107,7 @@
 
   task automatic service_block_body(int words);
     logic [31:0] data;
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     if (irq !== model.irq()) fail($sformatf("irq is %b, expected %b", irq, model.irq()));
     reg_check(BLKINFO);
@@ -117,10 +117,10 @@
       reg_check(READBACK + 12'(8 * service_index));
       reg_check(READBACK + 12'(8 * service_index + 4));
     end
-    if (!in_zone(22, 6)) fail("test: statistics service left the safe part of the block");
+    if (!in_zone(SETTLED_FRAMES, 6)) fail("test: statistics service left the safe part of the block");
     reg_write(STATUS, 32'h0000_000F);
     reg_write(RELEASE, 1);
-    if (!in_zone(22, 5)) fail("test: release left the safe part of the block");
+    if (!in_zone(SETTLED_FRAMES, 5)) fail("test: release left the safe part of the block");
     check_irq();
   endtask
 
@@ -260,6 +260,10 @@
     ->test_go;
     @(test_finished);
     $display("outputs checked %0d, discarded at breaks %0d", outputs_seen, outputs_discarded);
+    foreach (block_end_worst[lagbase])
+      $display("block ends at lag base %0d: irq at most %.1f core cycles after the last frame's output (at most %0d)",
+               lagbase, block_end_worst[lagbase], BLOCK_END_CYCLES + 6);
+    $display("block ends timed %0d", block_ends_timed);
     $display("statistics reads timed %0d, slowest %0d AXI cycles from the address handshake to RVALID (at most %0d)",
              stats_reads, stats_read_slowest, STATS_READ_CYCLES);
   endtask
@@ -364,7 +368,7 @@
     settle_break();
     model.flag_pair_error();
     wait_frames(20);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     check_irq();
     reg_write(STATUS, 32'h4);
@@ -381,7 +385,7 @@
     settle_break();
     model.flag_pair_error();
     wait_frames(20);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     reg_write(STATUS, 32'h4);
 
@@ -398,7 +402,7 @@
     settle_break();
     model.flag_pair_error();
     wait_frames(20);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     reg_write(STATUS, 32'h4);
 
@@ -414,7 +418,7 @@
     settle_break();
     model.flag_pair_error();
     wait_frames(20);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     reg_write(STATUS, 32'h4);
     check_irq();
@@ -434,7 +438,7 @@
     settle_break();
     model.flag_overflow();
     wait_frames(30);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     check_irq();
     reg_write(STATUS, 32'h8);
@@ -484,7 +488,7 @@
     reg_write(RELEASE, 1);
     stream_start(1);
     while (model.stats.info_count < 2) @(conv_observe_point);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_write(STATUS, 32'hF);
     reg_write(RELEASE, 1);
     while (model.stats.info_count < 3) @(conv_observe_point);
@@ -555,7 +559,7 @@
     reg_expect(PENDING, 32'h0001_2064);
     while (model.n < swap_at + 24) @(conv_observe_point);
     $display("swap: taken at frame %0d, now at frame %0d", swap_at, model.n);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_expect(SWAP, 32'h0);
     reg_expect(PENDING, 32'h0);
     reg_expect(DELAY0 + 12'd8, 100);
@@ -644,7 +648,7 @@
     // no release: two more blocks end and are discarded
     count = model.stats.info_count;
     while (model.stats.block_count < count + 2) @(conv_observe_point);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     $display("readback: held block %0d, %0d blocks ended", count, model.stats.block_count);
     if (!model.status[1]) fail("test: no overrun happened");
     reg_check(STATUS);
@@ -664,13 +668,13 @@
     path_sign = -path_sign;
 
     // low word before the block end, high word after it
-    wait_zone(22, 12);
+    wait_zone(SETTLED_FRAMES, 12);
     index = 0;
     reg_read(READBACK + 12'(8 * index), low);
     reg_write(RELEASE, 1);
-    if (!in_zone(22, 6)) fail("test: release left the safe part of the block");
+    if (!in_zone(SETTLED_FRAMES, 6)) fail("test: release left the safe part of the block");
     while (model.stats.info_count == count) @(conv_observe_point);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_read(READBACK + 12'(8 * 5 + 4), high);
     if (high !== {{16{held_before[index][47]}}, held_before[index][47:32]})
       fail($sformatf("high word after the block end is %h, expected the latched %h", high, held_before[index][47:32]));
@@ -793,7 +797,7 @@
     count = model.stats.block_count;
     stream_start(3);
     while (model.stats.block_count < count + 1) @(conv_observe_point);
-    wait_zone(22, 20);
+    wait_zone(SETTLED_FRAMES, 20);
     reg_write(STATUS, 32'h1);
     reg_write(RELEASE, 1);
     while (model.stats.block_count < count + 2) @(conv_observe_point);
@@ -925,7 +929,7 @@
     check_irq();
     stream_start(2);
     while (model.stats.block_count < 2) @(conv_observe_point);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     reg_check(BLKINFO);
     for (int enables = 0; enables < 16; enables++) begin
@@ -950,7 +954,7 @@
     settle_break();
     model.flag_overflow();
     wait_frames(10);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(STATUS);
     if (model.status != 4'hF) fail($sformatf("test: status %h, expected all four bits", model.status));
     for (int enables = 0; enables < 16; enables++) begin
@@ -964,12 +968,12 @@
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       reg_write(IRQ_EN, 32'h1 << bit_index);
       check_irq();
-      wait_zone(22, 6);
+      wait_zone(SETTLED_FRAMES, 6);
       reg_write(STATUS, 32'h100 | (32'h1 << bit_index));
       reg_check(STATUS);
       check_irq();
     end
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_write(RELEASE, 0);
     reg_check(STATUS);
     reg_write(RELEASE, 1);
@@ -1049,7 +1053,7 @@
     reg_write(IRQ_EN, 1);
     stream_start(3);
     while (model.stats.block_count < 1) @(conv_observe_point);
-    wait_zone(22, 6);
+    wait_zone(SETTLED_FRAMES, 6);
     reg_check(BLKINFO);
     reg_check(STATUS);
     check_irq();
@@ -1072,7 +1076,7 @@
     wait_frames(20);
 
     // irq and READY low during the reset, an access in the first cycle after it
-    wait_zone(22, 40);
+    wait_zone(SETTLED_FRAMES, 40);
     check_irq();
     assert_axi_reset();
     axi_wait(6);
@@ -1092,7 +1096,7 @@
     end
 
     // a statistics read waiting at the reset; the next read returns status
-    wait_zone(22, 40);
+    wait_zone(SETTLED_FRAMES, 40);
     // The read is placed among the ref-set updates of a decimated sample,
     // which at lag base 0 use that memory in every cycle for about 250 core
     // cycles. The engine holds back its next word for the read, so the read
@@ -1102,7 +1106,7 @@
     // the read, and the next read must return its own register.
     for (int offset = 0; offset <= 3; offset++) begin
       int released;
-      wait_zone(22, 40);
+      wait_zone(SETTLED_FRAMES, 40);
       while (model.n % 32 != 0) @(conv_observe_point);
       axi_wait(20);
       axi_read_request(READBACK + 12'h400 + 12'(8 * (40 + offset)), 8, taken);
@@ -1117,7 +1121,7 @@
       axi_read_response(REG_TIMEOUT, data, resp, answered);
       if (!taken || !answered) fail("STATUS read after the reset during a statistics read not served");
       else if (resp != RESP_OKAY || data !== model.status_word()) fail($sformatf("STATUS after the reset %0d cycles into a statistics read: %s %h, expected %h", offset, resp_name(resp), data, model.status_word()));
-      if (!in_zone(22, 6)) fail("test: status read left the safe part of the block");
+      if (!in_zone(SETTLED_FRAMES, 6)) fail("test: status read left the safe part of the block");
     end
     stream_stop();
 
@@ -1208,7 +1212,7 @@
       conv_wait(30);
       settle_break();
       wait_frames(40);
-      wait_zone(22, 6);
+      wait_zone(SETTLED_FRAMES, 6);
       reg_check(STATUS);
       reg_check(CTRL);
       reg_check(TX_IMG0);
