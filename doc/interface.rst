@@ -341,10 +341,10 @@ one is held for readback. When a block ends:
   changed.
 
 A block ends when the engine has added the products of its last decimated
-sample, up to 405 core cycles after the output of the block's last frame. This
-holds at every lag base and with statistics reads at any rate. A ``RELEASE``
-written in that time frees the readback half before or after the block end, and
-a statistics read in that time returns the word of either half.
+sample. This is at most 350 core cycles after the output of the block's last
+frame, plus 2 core cycles for each low-word statistics read in that time. A
+``RELEASE`` written in that time frees the readback half before or after the
+block end, and a statistics read in that time returns the word of either half.
 
 Writing ``RELEASE`` frees the readback half. The block count counts every block
 end since the core reset, kept or discarded, modulo 2^16, so a gap in the counts
