@@ -16,7 +16,7 @@
   // Core cycles from the output of a block's last frame to the block end, and
   // the first frame of a block by which the previous block has surely ended.
   // The extra frame covers the jitter of the output synchronizer.
-  localparam int BLOCK_END_CYCLES = 405;
+  localparam int BLOCK_END_CYCLES = 350;
   localparam int SETTLED_FRAMES   = (BLOCK_END_CYCLES + 13) / 14 + 1;
 
   localparam int BREAK_FLUSH = 1;
@@ -55,6 +55,7 @@
   bit       block_end_armed;
   real      block_end_edge;
   int       block_end_lagbase;
+  int       block_end_reads;
   int       block_ends_timed;
   real      block_end_worst[int];
   real      axi_edge_time;
@@ -369,6 +370,7 @@
       block_end_armed   = irq === 1'b0 && model.irq();
       block_end_edge    = out_edge;
       block_end_lagbase = model.stats.lagbase;
+      block_end_reads   = 0;
     end
     if (pairs[id].measure) begin
       real latency = (out_edge - pairs[id].tx_edge) / core_period;
@@ -447,25 +449,28 @@
     record_output(id, out_edge, out_i, out_q);
   endfunction
 
-  // Block end monitor. irq follows the status within three AXI cycles, so it
-  // must rise within the bound plus six core cycles of the last frame's output.
+  // Block end monitor. Each low-word statistics read adds two core cycles to
+  // the bound, and irq follows the status within three AXI cycles.
   always @(posedge clk_axi) axi_edge_time = $realtime;
 
   always @(axi_observe_point) begin
     if (block_end_armed) begin
       real cycles;
+      int  limit;
+      if (s_axi_arvalid && s_axi_arready && s_axi_araddr >= READBACK && !s_axi_araddr[2]) block_end_reads++;
       cycles = (axi_edge_time - block_end_edge) / core_period;
+      limit  = BLOCK_END_CYCLES + 2 * block_end_reads + 6;
       if (axi_reset_since >= 0 || core_reset_since >= 0 || !model.irq()) begin
         block_end_armed = 0;
       end else if (irq === 1'b1) begin
         block_ends_timed++;
         if (!block_end_worst.exists(block_end_lagbase) || cycles > block_end_worst[block_end_lagbase])
           block_end_worst[block_end_lagbase] = cycles;
-        if (cycles > BLOCK_END_CYCLES + 6)
+        if (cycles > limit)
           fail($sformatf("block end at lag base %0d: irq rose %.1f core cycles after the last frame's output, above %0d",
-                         block_end_lagbase, cycles, BLOCK_END_CYCLES + 6));
+                         block_end_lagbase, cycles, limit));
         block_end_armed = 0;
-      end else if (cycles > BLOCK_END_CYCLES + 6) begin
+      end else if (cycles > limit) begin
         fail($sformatf("block end at lag base %0d: irq still low %.1f core cycles after the last frame's output",
                        block_end_lagbase, cycles));
         block_end_armed = 0;

@@ -261,7 +261,7 @@
     @(test_finished);
     $display("outputs checked %0d, discarded at breaks %0d", outputs_seen, outputs_discarded);
     foreach (block_end_worst[lagbase])
-      $display("block ends at lag base %0d: irq at most %.1f core cycles after the last frame's output (at most %0d)",
+      $display("block ends at lag base %0d: irq at most %.1f core cycles after the last frame's output (at most %0d without reads)",
                lagbase, block_end_worst[lagbase], BLOCK_END_CYCLES + 6);
     $display("block ends timed %0d", block_ends_timed);
     $display("statistics reads timed %0d, slowest %0d AXI cycles from the address handshake to RVALID (at most %0d)",
