@@ -119,8 +119,10 @@ bus-reset rule of review case R-4 (READY stays low after the release until the
 core has finished the old request) cannot be reached with the RTL. Run
 ``reset_axi`` cuts a ref-set read placed among the ref-set updates. With mutant
 32 the slave then holds READY low for 111 to 114 AXI cycles after the release
-and that run passes. With mutant 32 and the ``busy`` term removed from the
-slave's idle condition, the next read returns the old word and the run fails.
+and that run passes (measured again on 3d6b98d). The earlier record also found
+that with mutant 32 and the ``busy`` term removed from the slave's idle
+condition the next read returns the old word and the run fails. That was not
+repeated.
 
 The figures below were measured at the line rate in a scratch copy of the bench
 with probes inside the design. They are 15 to 16 core cycles (one frame at the
