@@ -17,7 +17,7 @@ module sic_rx_image (
 
   logic [2:0]  credit;
   logic [6:1]  step;
-  logic        capture_clk;
+  logic        operand_clk;
   logic [31:0] sample;
   logic [63:0] matrix;
 
@@ -47,19 +47,6 @@ module sic_rx_image (
     end
   end
 
-  // capture sample and matrix
-  sic_clock_gate u_capture_gate (
-    .clk     (clk),
-    .enable  (rx_pop),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    sample <= rx_data;
-    matrix <= cfg_rx_img;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -70,22 +57,27 @@ module sic_rx_image (
     end
   end
 
-  // select B11 r_i, B12 r_q, B21 r_i, B22 r_q
-  always_comb begin
-    if (step[1]) begin
-      coef    = signed'(matrix[15:0]);
-      operand = sample[31:16];
-    end else if (step[2]) begin
-      coef    = signed'(matrix[31:16]);
-      operand = sample[15:0];
-    end else if (step[3]) begin
-      coef    = signed'(matrix[47:32]);
-      operand = sample[31:16];
+  // Shift the sample and matrix after the capture, so that the multiplier
+  // reads fixed bits (B11 r_i, B12 r_q, B21 r_i, B22 r_q) without a select.
+  sic_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (rx_pop || step[1] || step[2] || step[3]),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (rx_pop) begin
+      sample <= {rx_data[15:0], rx_data[31:16]};
+      matrix <= cfg_rx_img;
     end else begin
-      coef    = signed'(matrix[63:48]);
-      operand = sample[15:0];
+      sample <= {sample[15:0], sample[31:16]};
+      matrix <= {16'd0, matrix[63:16]};
     end
   end
+
+  assign coef    = signed'(matrix[15:0]);
+  assign operand = sample[15:0];
 
   assign operand_high = signed'(operand[15:8]);
   assign operand_low  = signed'({1'b0, operand[7:0]});
