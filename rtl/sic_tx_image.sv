@@ -11,10 +11,12 @@ module sic_tx_image (
   output logic [31:0] u_data
 );
 
-  logic        capture_clk;
+  logic        operand_clk;
   logic [27:0] sample;
   logic [63:0] matrix;
   logic [6:1]  step;
+  logic        sum_take;
+  logic        sum_clear;
 
   logic signed [15:0] coef;
   logic [13:0]        operand;
@@ -24,21 +26,7 @@ module sic_tx_image (
   logic signed [22:0] part_low;
   logic signed [30:0] product;
   logic signed [30:0] sum;
-  logic               sum_first;
   logic [15:0]        u_i;
-
-  // capture sample and matrix
-  sic_clock_gate u_capture_gate (
-    .clk     (clk),
-    .enable  (frame_start),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    sample <= tx_data;
-    matrix <= cfg_tx_img;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,22 +38,27 @@ module sic_tx_image (
     end
   end
 
-  // select A11 x_i, A12 x_q, A21 x_i, A22 x_q
-  always_comb begin
-    if (step[1]) begin
-      coef    = signed'(matrix[15:0]);
-      operand = sample[27:14];
-    end else if (step[2]) begin
-      coef    = signed'(matrix[31:16]);
-      operand = sample[13:0];
-    end else if (step[3]) begin
-      coef    = signed'(matrix[47:32]);
-      operand = sample[27:14];
+  // Shift the sample and matrix after the capture, so that the multiplier
+  // reads fixed bits (A11 x_i, A12 x_q, A21 x_i, A22 x_q) without a select.
+  sic_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (frame_start || step[1] || step[2] || step[3]),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (frame_start) begin
+      sample <= {tx_data[13:0], tx_data[27:14]};
+      matrix <= cfg_tx_img;
     end else begin
-      coef    = signed'(matrix[63:48]);
-      operand = sample[13:0];
+      sample <= {sample[13:0], sample[27:14]};
+      matrix <= {16'd0, matrix[63:16]};
     end
   end
+
+  assign coef    = signed'(matrix[15:0]);
+  assign operand = sample[13:0];
 
   assign operand_high = signed'(operand[13:7]);
   assign operand_low  = signed'({1'b0, operand[6:0]});
@@ -75,13 +68,26 @@ module sic_tx_image (
     part_low  <= 23'(coef * operand_low);
   end
 
+  // decode the sum steps a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_take  <= 1'b0;
+      sum_clear <= 1'b0;
+    end else if (link_down) begin
+      sum_take  <= 1'b0;
+      sum_clear <= 1'b0;
+    end else begin
+      sum_take  <= step[1] || step[2] || step[3] || step[4];
+      sum_clear <= step[1] || step[3];
+    end
+  end
+
   // sum pairs, then shift and saturate
-  assign product   = {{1{part_high[22]}}, part_high, 7'd0} + {{8{part_low[22]}}, part_low};
-  assign sum_first = step[2] || step[4];
+  assign product = {{1{part_high[22]}}, part_high, 7'd0} + {{8{part_low[22]}}, part_low};
 
   always_ff @(posedge clk) begin
-    if (step[2] || step[3] || step[4] || step[5]) begin
-      sum <= (sum_first ? 31'sd0 : sum) + product;
+    if (sum_take) begin
+      sum <= (sum_clear ? 31'sd0 : sum) + product;
     end
   end
 
