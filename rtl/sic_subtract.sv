@@ -34,14 +34,14 @@ module sic_subtract (
   localparam int ENTRY = 90;
 
   logic [ENTRY-1:0] entry_in;
-  logic             entry0_clk;
-  logic             entry1_clk;
-  logic [ENTRY-1:0] entry0;
-  logic [ENTRY-1:0] entry1;
-  logic [1:0]       entry_valid;
-  logic             write_ptr;
-  logic             read_ptr;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
   logic [ENTRY-1:0] head;
+  logic [ENTRY-1:0] tail;
+  logic             head_valid;
+  logic             tail_valid;
   logic             compute;
   logic             out_clk;
   logic             out_valid;
@@ -52,60 +52,57 @@ module sic_subtract (
   logic [15:0]        e_i;
   logic [15:0]        e_q;
 
-  // queue two estimates
-  assign entry_in = {est_i, est_q, u_data, tag_en, tag_dec_last, tag_blk_first, tag_blk_last, tag_subband, tag_lagbase};
+  // Queue two estimates with the oldest always in the head register, so that
+  // the subtractor reads it without a select.
+  assign entry_in  = {est_i, est_q, u_data, tag_en, tag_dec_last, tag_blk_first, tag_blk_last, tag_subband, tag_lagbase};
+  assign head_load = (est_valid && (!head_valid || compute)) || (compute && tail_valid);
+  assign tail_load = est_valid && head_valid && (!compute || tail_valid);
 
-  sic_clock_gate u_entry0_gate (
+  sic_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (est_valid && !write_ptr),
+    .enable  (head_load),
     .scan_en (scan_en),
-    .gclk    (entry0_clk)
+    .gclk    (head_clk)
   );
 
-  sic_clock_gate u_entry1_gate (
+  sic_clock_gate u_tail_gate (
     .clk     (clk),
-    .enable  (est_valid && write_ptr),
+    .enable  (tail_load),
     .scan_en (scan_en),
-    .gclk    (entry1_clk)
+    .gclk    (tail_clk)
   );
 
-  always_ff @(posedge entry0_clk) begin
-    entry0 <= entry_in;
+  always_ff @(posedge head_clk) begin
+    head <= tail_valid ? tail : entry_in;
   end
 
-  always_ff @(posedge entry1_clk) begin
-    entry1 <= entry_in;
+  always_ff @(posedge tail_clk) begin
+    tail <= entry_in;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      write_ptr   <= 1'b0;
-      read_ptr    <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else if (link_down) begin
-      entry_valid <= 2'b00;
-      write_ptr   <= 1'b0;
-      read_ptr    <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      for (int index = 0; index < 2; index++) begin
-        if (est_valid && (write_ptr == 1'(index))) begin
-          entry_valid[index] <= 1'b1;
-        end else if (compute && (read_ptr == 1'(index))) begin
-          entry_valid[index] <= 1'b0;
-        end
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (compute) begin
+        head_valid <= 1'b0;
       end
-      if (est_valid) begin
-        write_ptr <= !write_ptr;
-      end
-      if (compute) begin
-        read_ptr <= !read_ptr;
+      if (tail_load) begin
+        tail_valid <= 1'b1;
+      end else if (compute) begin
+        tail_valid <= 1'b0;
       end
     end
   end
 
   // subtract when y[n] is ready
-  assign head       = read_ptr ? entry1 : entry0;
-  assign compute    = entry_valid[read_ptr] && y_valid && !link_down;
+  assign compute    = head_valid && y_valid && !link_down;
   assign y_taken    = compute;
   assign head_est_i = signed'(head[89:68]);
   assign head_est_q = signed'(head[67:46]);
