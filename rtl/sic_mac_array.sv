@@ -68,28 +68,6 @@ module sic_mac_array #(
     return (cycle * LANES) / 4;
   endfunction
 
-  function automatic int tap_count(int cycle);
-    int count;
-    count = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (product_valid(cycle, lane)) begin
-        count = (cycle * LANES + lane) / 4 - first_tap(cycle) + 1;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic int slot_count();
-    int count;
-    count = 1;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (tap_count(cycle) > count) begin
-        count = tap_count(cycle);
-      end
-    end
-    return count;
-  endfunction
-
   // code a lane operand as slot * 2 + q
   function automatic int lane_code(int cycle, int lane);
     int product;
@@ -99,19 +77,6 @@ module sic_mac_array #(
 
   function automatic bit lane_to_q(int cycle, int lane);
     return ((cycle * LANES + lane) % 4) >= 2;
-  endfunction
-
-  function automatic bit lane_fixed(int lane);
-    bit fixed;
-    fixed = 1'b1;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (!product_valid(cycle, lane)) begin
-        fixed = 1'b0;
-      end else if ((lane_code(cycle, lane) != lane_code(0, lane)) || (lane_to_q(cycle, lane) != lane_to_q(0, lane))) begin
-        fixed = 1'b0;
-      end
-    end
-    return fixed;
   endfunction
 
   function automatic bit lane_adds(int lane, bit to_q);
@@ -125,47 +90,50 @@ module sic_mac_array #(
     return adds;
   endfunction
 
-  localparam int SLOTS = slot_count();
-
   logic                     m1_valid;
   logic [3:0]               m1_cycle;
   logic                     m2_valid;
   logic                     m2_first;
   logic                     m2_last;
   logic                     acc_clk;
-  logic [31:0]              slot_sample [SLOTS];
   logic signed [34:0]       lane_acc_i [LANES];
   logic signed [34:0]       lane_acc_q [LANES];
   logic signed [36:0]       sum_i;
   logic signed [36:0]       sum_q;
 
-  // Select one window sample per slot. Positions above the number of frames
-  // since the restart still hold samples from before it, so they are zeroed
-  // here instead of clearing the windows.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic [16*32-1:0] source;
+  // Select each lane's operand a cycle ahead, into a register of its own.
+  // Positions above the number of frames since the restart still hold samples
+  // from before it, so they are zeroed here instead of clearing the windows.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [16*16-1:0] source;
     logic [16*3-1:0]  position;
-    logic [2:0]       slot_position;
+    logic [2:0]       lane_position;
+    logic [15:0]      operand;
 
     for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
-      localparam int TAP = first_tap(cycle) + slot;
-      if ((cycle < CYCLES) && (slot < tap_count(cycle))) begin : g_used
+      if (product_valid(cycle, lane)) begin : g_used
+        localparam int CODE  = lane_code(cycle, lane);
+        localparam int TAP   = first_tap(cycle) + CODE / 2;
         localparam int INDEX = tap_cluster(TAP) * WINDOW + tap_position(TAP);
-        assign source[32*cycle +: 32]  = windows[32*INDEX +: 32];
+        localparam int HALF  = (CODE % 2 == 1) ? 0 : 16;
+        assign source[16*cycle +: 16] = windows[32*INDEX + HALF +: 16];
         assign position[3*cycle +: 3] = 3'(tap_position(TAP));
       end else begin : g_unused
-        assign source[32*cycle +: 32]  = '0;
+        assign source[16*cycle +: 16] = '0;
         assign position[3*cycle +: 3] = '0;
       end
     end
 
-    assign slot_position = position[3*sel_cycle +: 3];
+    assign lane_position = position[3*sel_cycle +: 3];
 
+    // Keep lanes that share an operand on separate registers, because one
+    // register would reach multipliers far apart through long wires.
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (slot_position > sel_fill) begin
-        slot_sample[slot] <= '0;
+      if (lane_position > sel_fill) begin
+        operand <= '0;
       end else begin
-        slot_sample[slot] <= source[32*sel_cycle +: 32];
+        operand <= source[16*sel_cycle +: 16];
       end
     end
   end
@@ -207,38 +175,12 @@ module sic_mac_array #(
 
   // connect the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [15:0] operand;
-    logic        to_i;
-    logic        to_q;
+    logic [15:0] to_i_source;
+    logic [15:0] to_q_source;
 
-    if (lane_fixed(lane)) begin : g_fixed
-      localparam int CODE = lane_code(0, lane);
-      localparam bit Q    = lane_to_q(0, lane);
-      assign operand = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
-      assign to_i    = !Q;
-      assign to_q    = Q;
-    end else begin : g_dynamic
-      logic [16*16-1:0] operand_source;
-      logic [15:0]      to_i_source;
-      logic [15:0]      to_q_source;
-
-      for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
-        if (product_valid(cycle, lane)) begin : g_valid
-          localparam int CODE = lane_code(cycle, lane);
-          localparam bit Q    = lane_to_q(cycle, lane);
-          assign operand_source[16*cycle +: 16] = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
-          assign to_i_source[cycle] = !Q;
-          assign to_q_source[cycle] = Q;
-        end else begin : g_idle
-          assign operand_source[16*cycle +: 16] = '0;
-          assign to_i_source[cycle] = 1'b0;
-          assign to_q_source[cycle] = 1'b0;
-        end
-      end
-
-      assign operand = operand_source[16*m1_cycle +: 16];
-      assign to_i    = to_i_source[m1_cycle];
-      assign to_q    = to_q_source[m1_cycle];
+    for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
+      assign to_i_source[cycle] = !lane_to_q(cycle, lane);
+      assign to_q_source[cycle] = lane_to_q(cycle, lane);
     end
 
     sic_mac_lane #(
@@ -248,9 +190,9 @@ module sic_mac_array #(
       .clk       (clk),
       .acc_clk   (acc_clk),
       .coef      (coef_word[16*lane +: 16]),
-      .sample    (operand),
-      .to_i      (to_i),
-      .to_q      (to_q),
+      .sample    (g_operand[lane].operand),
+      .to_i      (to_i_source[m1_cycle]),
+      .to_q      (to_q_source[m1_cycle]),
       .acc_first (m2_first),
       .acc_i     (lane_acc_i[lane]),
       .acc_q     (lane_acc_q[lane])
