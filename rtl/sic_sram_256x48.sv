@@ -11,7 +11,6 @@ module sic_sram_256x48 (
 );
 
   logic [47:0] dout;
-  logic        read_d;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -33,15 +32,11 @@ module sic_sram_256x48 (
     .A_BIST_BM   ('0)
   );
 
-  // capture read data next to the macro pins
+  // Capture the read data next to the macro pins in every cycle. The macro
+  // holds its output between reads, so a load enable would only add a
+  // multiplexer to the read path.
   always_ff @(posedge clk) begin
-    read_d <= en & ~we;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_d) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule
