@@ -36,10 +36,9 @@ module sic_coef_bank (
   logic [63:0] rdata_b_lo;
   logic [63:0] rdata_b_hi;
 
-  logic         read_bank;
-  logic         read_bank_d1;
-  logic [127:0] word_a;
-  logic [127:0] word_b;
+  logic        read_bank;
+  logic        read_bank_d1;
+  logic        read_bank_d2;
 
   logic        bus_start;
   logic        bus_bank;
@@ -143,36 +142,21 @@ module sic_coef_bank (
     .rdata (rdata_b_hi)
   );
 
-  // select the active word
+  // register the active word for the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank    <= 1'b0;
       read_bank_d1 <= 1'b0;
+      read_bank_d2 <= 1'b0;
     end else begin
       read_bank    <= bank_next;
       read_bank_d1 <= read_bank;
+      read_bank_d2 <= read_bank_d1;
     end
   end
 
-  assign word_a = {rdata_a_hi, rdata_a_lo};
-  assign word_b = {rdata_b_hi, rdata_b_lo};
-
-  // Give each 16-bit lane slice its own copy of the select, kept through
-  // synthesis. A single register would drive all 128 multiplexers through a
-  // long buffer chain in front of the lane multipliers.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    logic slice_bank;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slice_bank <= 1'b0;
-      end else begin
-        slice_bank <= read_bank_d1;
-      end
-    end
-
-    assign coef_word[16*slice +: 16] = slice_bank ? word_b[16*slice +: 16] : word_a[16*slice +: 16];
+  always_ff @(posedge clk) begin
+    coef_word <= read_bank_d2 ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
   end
 
   // acknowledge two cycles after access

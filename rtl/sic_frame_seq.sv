@@ -52,6 +52,11 @@ module sic_frame_seq (
   logic        frame_bank;
   logic [2:0]  fill_count;
   logic [2:0]  read_fill;
+  logic        pick_valid;
+  logic [3:0]  pick_cycle;
+  logic [2:0]  pick_fill;
+  logic        start_d;
+  logic [3:0]  copy_d;
 
   logic [4:0]  dec_phase;
   logic [11:0] dec_count;
@@ -124,28 +129,39 @@ module sic_frame_seq (
     end
   end
 
-  // follow the reads by one cycle
+  // Follow the reads by two cycles, so that the samples meet their words
+  // after the coefficient register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sel_valid <= 1'b0;
-      sel_cycle <= 4'd0;
-      sel_fill  <= 3'd0;
+      pick_valid <= 1'b0;
+      pick_cycle <= 4'd0;
+      pick_fill  <= 3'd0;
+      sel_valid  <= 1'b0;
+      sel_cycle  <= 4'd0;
+      sel_fill   <= 3'd0;
     end else begin
-      sel_valid <= read_on && !link_down;
-      sel_cycle <= read_index;
-      sel_fill  <= read_fill;
+      pick_valid <= read_on && !link_down;
+      pick_cycle <= read_index;
+      pick_fill  <= read_fill;
+      sel_valid  <= pick_valid && !link_down;
+      sel_cycle  <= pick_cycle;
+      sel_fill   <= pick_fill;
     end
   end
 
-  // shift the windows after the start
+  // shift the windows two cycles after the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_d      <= 1'b0;
+      copy_d       <= 4'd0;
       window_shift <= 1'b0;
       window_copy  <= 4'd0;
     end else begin
-      window_shift <= frame_start;
+      start_d      <= frame_start;
+      window_shift <= start_d;
+      window_copy  <= copy_d;
       for (int cluster = 0; cluster < 4; cluster++) begin
-        window_copy[cluster] <= swap_cluster_hit[cluster];
+        copy_d[cluster] <= swap_cluster_hit[cluster];
       end
     end
   end

@@ -79,25 +79,18 @@ module sic_mac_array #(
     return ((cycle * LANES + lane) % 4) >= 2;
   endfunction
 
-  function automatic bit lane_adds(int lane, bit to_q);
-    bit adds;
-    adds = 1'b0;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (product_valid(cycle, lane) && (lane_to_q(cycle, lane) == to_q)) begin
-        adds = 1'b1;
-      end
-    end
-    return adds;
-  endfunction
-
   logic                     m1_valid;
   logic [3:0]               m1_cycle;
   logic                     m2_valid;
   logic                     m2_first;
   logic                     m2_last;
   logic                     acc_clk;
-  logic signed [34:0]       lane_acc_i [LANES];
-  logic signed [34:0]       lane_acc_q [LANES];
+  logic signed [23:0]       part_high [LANES];
+  logic signed [23:0]       part_low [LANES];
+  logic [LANES-1:0]         add_i;
+  logic [LANES-1:0]         add_q;
+  logic signed [36:0]       acc_i;
+  logic signed [36:0]       acc_q;
   logic signed [36:0]       sum_i;
   logic signed [36:0]       sum_q;
 
@@ -154,26 +147,16 @@ module sic_mac_array #(
       m2_valid  <= 1'b0;
       m2_first  <= 1'b0;
       m2_last   <= 1'b0;
-      est_valid <= 1'b0;
     end else begin
       m1_valid  <= sel_valid && !link_down;
       m1_cycle  <= sel_cycle;
       m2_valid  <= m1_valid && !link_down;
       m2_first  <= (m1_cycle == 4'd0);
       m2_last   <= m1_valid && (m1_cycle == 4'(CYCLES - 1)) && !link_down;
-      est_valid <= m2_last && !link_down;
     end
   end
 
-  // clock accumulators in multiply cycles
-  sic_clock_gate u_acc_gate (
-    .clk     (clk),
-    .enable  (m2_valid),
-    .scan_en (scan_en),
-    .gclk    (acc_clk)
-  );
-
-  // connect the lanes
+  // multiply in the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0] to_i_source;
     logic [15:0] to_q_source;
@@ -183,33 +166,46 @@ module sic_mac_array #(
       assign to_q_source[cycle] = lane_to_q(cycle, lane);
     end
 
-    sic_mac_lane #(
-      .ADD_I (lane_adds(lane, 1'b0)),
-      .ADD_Q (lane_adds(lane, 1'b1))
-    ) u_lane (
+    sic_mac_lane u_lane (
       .clk       (clk),
-      .acc_clk   (acc_clk),
       .coef      (coef_word[16*lane +: 16]),
       .sample    (g_operand[lane].operand),
       .to_i      (to_i_source[m1_cycle]),
       .to_q      (to_q_source[m1_cycle]),
-      .acc_first (m2_first),
-      .acc_i     (lane_acc_i[lane]),
-      .acc_q     (lane_acc_q[lane])
+      .part_high (part_high[lane]),
+      .part_low  (part_low[lane]),
+      .add_i     (add_i[lane]),
+      .add_q     (add_q[lane])
     );
   end
 
-  // sum the lanes after the last product
+  // Sum the partial products of every lane into one accumulator per
+  // component. The sum of the last product is the estimate, so it goes to the
+  // subtractor without a cycle for lane sums. Terms are masked rather than
+  // skipped, so that synthesis builds one adder tree.
   always_comb begin
-    sum_i = '0;
-    sum_q = '0;
+    sum_i = m2_first ? 37'sd0 : acc_i;
+    sum_q = m2_first ? 37'sd0 : acc_q;
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_i = sum_i + 37'(lane_acc_i[lane]);
-      sum_q = sum_q + 37'(lane_acc_q[lane]);
+      sum_i = sum_i + (37'(add_i[lane] ? part_high[lane] : 24'sd0) <<< 8) + 37'(add_i[lane] ? part_low[lane] : 24'sd0);
+      sum_q = sum_q + (37'(add_q[lane] ? part_high[lane] : 24'sd0) <<< 8) + 37'(add_q[lane] ? part_low[lane] : 24'sd0);
     end
   end
 
-  assign est_i = sum_i[36:15];
-  assign est_q = sum_q[36:15];
+  sic_clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (m2_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_i <= sum_i;
+    acc_q <= sum_q;
+  end
+
+  assign est_valid = m2_last && !link_down;
+  assign est_i     = sum_i[36:15];
+  assign est_q     = sum_q[36:15];
 
 endmodule
