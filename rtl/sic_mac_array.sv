@@ -94,14 +94,14 @@ module sic_mac_array #(
   logic signed [36:0]       sum_i;
   logic signed [36:0]       sum_q;
 
-  // Select each lane's operand a cycle ahead, into a register of its own.
-  // Positions above the number of frames since the restart still hold samples
-  // from before it, so they are zeroed here instead of clearing the windows.
+  // Select each lane's sample a cycle ahead of its multiply. Positions above
+  // the number of frames since the restart still hold samples from before it,
+  // so they are zeroed here instead of clearing the windows.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     logic [16*16-1:0] source;
     logic [16*3-1:0]  position;
     logic [2:0]       lane_position;
-    logic [15:0]      operand;
+    logic [15:0]      sample;
 
     for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
       if (product_valid(cycle, lane)) begin : g_used
@@ -118,17 +118,7 @@ module sic_mac_array #(
     end
 
     assign lane_position = position[3*sel_cycle +: 3];
-
-    // Keep lanes that share an operand on separate registers, because one
-    // register would reach multipliers far apart through long wires.
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (lane_position > sel_fill) begin
-        operand <= '0;
-      end else begin
-        operand <= source[16*sel_cycle +: 16];
-      end
-    end
+    assign sample        = (lane_position > sel_fill) ? 16'd0 : source[16*sel_cycle +: 16];
   end
 
   // ignore positions without a tap
@@ -167,15 +157,15 @@ module sic_mac_array #(
     end
 
     sic_mac_lane u_lane (
-      .clk       (clk),
-      .coef      (coef_word[16*lane +: 16]),
-      .sample    (g_operand[lane].operand),
-      .to_i      (to_i_source[m1_cycle]),
-      .to_q      (to_q_source[m1_cycle]),
-      .part_high (part_high[lane]),
-      .part_low  (part_low[lane]),
-      .add_i     (add_i[lane]),
-      .add_q     (add_q[lane])
+      .clk         (clk),
+      .sample_next (g_operand[lane].sample),
+      .to_i        (to_i_source[m1_cycle]),
+      .to_q        (to_q_source[m1_cycle]),
+      .coef        (coef_word[16*lane +: 16]),
+      .part_high   (part_high[lane]),
+      .part_low    (part_low[lane]),
+      .add_i       (add_i[lane]),
+      .add_q       (add_q[lane])
     );
   end
 
