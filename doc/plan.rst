@@ -56,7 +56,9 @@ Units
        ``sic_clock_gate``, ``sic_sync``, ``sic_reset_sync``. Every SRAM, clock
        gate and synchronizer is instantiated only through these. Each SRAM
        wrapper captures the macro output in a register next to its pins, so
-       read data appear two cycles after the address is registered.
+       read data appear two cycles after the address is registered. The
+       capture register loads in every cycle, because the macro holds its
+       output between reads.
 
 Frame schedule
 --------------
@@ -79,22 +81,30 @@ one frame overlap the pipeline tail of the previous one.
        u[n] is ready by S_f + 5 and is written to the history.
    * - S_f to S_f + 13
      - Coefficient reads: word c of the active bank is read in cycle S_f + c.
-   * - S_f + 2 to S_f + 15
+   * - S_f + 2
+     - The windows shift, after the last sample select of the previous frame.
+   * - S_f + 3 to S_f + 16
+     - Sample selects. In cycle S_f + 3 + c each lane takes its window sample
+       for multiply cycle c and registers its radix-4 Booth digits.
+   * - S_f + 4 to S_f + 17
      - Multiply cycles c = 0 to 13. In cycle c lane l forms product
        p = c * LANES + l (see the tap order). The window heads (j = 0) are
        used only in the last cycles, by which time the history reads and u[n]
        are ready.
-   * - after S_f + 15
-     - The windows shift. The lane accumulators are summed, the estimate waits
-       for the receive sample, the receive-image result is subtracted and the
-       output is written to the output FIFO.
+   * - S_f + 5 to S_f + 18
+     - Accumulate cycles. One adder tree for each component sums the partial
+       products of every lane into its accumulator. The sum formed in
+       S_f + 18 is the estimate.
+   * - after S_f + 18
+     - The estimate waits for the receive sample, the receive-image result is
+       subtracted and the output is written to the output FIFO.
 
-Coefficient words are read two cycles ahead of their multiply cycle, because the
-SRAM read data are registered next to the macro. The schedule above is the
-planned one; the RTL may shift a step by a cycle where the latency budget allows.
-Multipliers are pipelined over
-two stages, and no cycle holds more than one multiplier stage or one adder wider
-than 24 bits after a multiplier.
+Coefficient words are read four cycles ahead of their multiply cycle, because the
+SRAM read data are registered next to the macro and the word of the active bank
+is registered again in front of the lanes. The schedule above is the planned
+one; the RTL may shift a step by a cycle where the latency budget allows.
+Multipliers are pipelined over two stages, and no cycle holds more than one
+multiplier stage or one adder wider than 24 bits after a multiplier.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -111,10 +121,10 @@ Latency budget
      - 2
    * - Multiply cycles of the frame
      - 14
-   * - Multiplier and accumulator pipeline
-     - 4
-   * - Lane sums, subtraction and saturation
-     - 4
+   * - Coefficient and sample registers, multiplier and accumulator pipeline
+     - 5
+   * - Subtraction and saturation
+     - 3
    * - Output FIFO write, synchronizer with one late resolution, output register
      - 9
    * - Total against the bound of 42
