@@ -34,14 +34,9 @@ module sic_subtract (
   localparam int ENTRY = 90;
 
   logic [ENTRY-1:0] entry_in;
-  logic             head_load;
-  logic             tail_load;
   logic             head_clk;
-  logic             tail_clk;
   logic [ENTRY-1:0] head;
-  logic [ENTRY-1:0] tail;
   logic             head_valid;
-  logic             tail_valid;
   logic             compute;
   logic             out_clk;
   logic             out_valid;
@@ -52,54 +47,35 @@ module sic_subtract (
   logic [15:0]        e_i;
   logic [15:0]        e_q;
 
-  // Queue two estimates with the oldest always in the head register, so that
-  // the subtractor reads it without a select.
-  assign entry_in  = {est_i, est_q, u_data, tag_en, tag_dec_last, tag_blk_first, tag_blk_last, tag_subband, tag_lagbase};
-  assign head_load = (est_valid && (!head_valid || compute)) || (compute && tail_valid);
-  assign tail_load = est_valid && head_valid && (!compute || tail_valid);
+  // Hold one estimate in a fixed register. The receive sample of a pair
+  // reaches the core at most 7 converter cycles after its transmit sample, so
+  // y[n] is ready well before the estimate of the next frame.
+  assign entry_in = {est_i, est_q, u_data, tag_en, tag_dec_last, tag_blk_first, tag_blk_last, tag_subband, tag_lagbase};
 
   sic_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load),
+    .enable  (est_valid),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
 
-  sic_clock_gate u_tail_gate (
-    .clk     (clk),
-    .enable  (tail_load),
-    .scan_en (scan_en),
-    .gclk    (tail_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    head <= tail_valid ? tail : entry_in;
-  end
-
-  always_ff @(posedge tail_clk) begin
-    tail <= entry_in;
+    head <= entry_in;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
     end else if (link_down) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
-      end else if (compute) begin
-        head_valid <= 1'b0;
-      end
-      if (tail_load) begin
-        tail_valid <= 1'b1;
-      end else if (compute) begin
-        tail_valid <= 1'b0;
-      end
+    end else if (est_valid) begin
+      head_valid <= 1'b1;
+    end else if (compute) begin
+      head_valid <= 1'b0;
     end
   end
+
+  a_one_estimate: assert property (@(posedge clk) disable iff (link_down) !(est_valid && head_valid && !compute));
 
   // subtract when y[n] is ready
   assign compute    = head_valid && y_valid && !link_down;
