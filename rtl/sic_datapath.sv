@@ -67,6 +67,7 @@ module sic_datapath #(
   logic [127:0]           coef_word;
   logic                   sel_valid;
   logic [3:0]             sel_cycle;
+  logic [13:0]            sel_hot;
   logic [2:0]             sel_fill;
   logic                   window_shift;
   logic [3:0]             window_copy;
@@ -122,6 +123,7 @@ module sic_datapath #(
     .coef_bank_next (coef_bank_next),
     .sel_valid      (sel_valid),
     .sel_cycle      (sel_cycle),
+    .sel_hot        (sel_hot),
     .sel_fill       (sel_fill),
     .window_shift   (window_shift),
     .window_copy    (window_copy),
@@ -239,6 +241,7 @@ module sic_datapath #(
     .link_down (link_down),
     .sel_valid (sel_valid),
     .sel_cycle (sel_cycle),
+    .sel_hot   (sel_hot),
     .sel_fill  (sel_fill),
     .windows   (windows),
     .coef_word (coef_word[16*LANES-1:0]),

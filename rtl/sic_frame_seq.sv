@@ -30,6 +30,7 @@ module sic_frame_seq (
 
   output logic        sel_valid,
   output logic [3:0]  sel_cycle,
+  output logic [13:0] sel_hot,
   output logic [2:0]  sel_fill,
 
   output logic        window_shift,
@@ -130,7 +131,8 @@ module sic_frame_seq (
   end
 
   // Follow the reads by two cycles, so that the samples meet their words
-  // after the coefficient register.
+  // after the coefficient register. The window select takes the cycle as a
+  // one-hot copy, decoded a cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
@@ -138,6 +140,7 @@ module sic_frame_seq (
       pick_fill  <= 3'd0;
       sel_valid  <= 1'b0;
       sel_cycle  <= 4'd0;
+      sel_hot    <= 14'd0;
       sel_fill   <= 3'd0;
     end else begin
       pick_valid <= read_on && !link_down;
@@ -146,6 +149,9 @@ module sic_frame_seq (
       sel_valid  <= pick_valid && !link_down;
       sel_cycle  <= pick_cycle;
       sel_fill   <= pick_fill;
+      for (int cycle = 0; cycle < 14; cycle++) begin
+        sel_hot[cycle] <= pick_valid && !link_down && (pick_cycle == 4'(cycle));
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module sic_mac_array #(
   input  logic                    link_down,
   input  logic                    sel_valid,
   input  logic [3:0]              sel_cycle,
+  input  logic [13:0]             sel_hot,
   input  logic [2:0]              sel_fill,
   input  logic [4*WINDOW*32-1:0]  windows,
   input  logic [16*LANES-1:0]     coef_word,
@@ -85,6 +86,7 @@ module sic_mac_array #(
   logic                     m2_first;
   logic                     m2_last;
   logic                     acc_clk;
+  logic [WINDOW-1:0]        live;
   logic signed [23:0]       part_high [LANES];
   logic signed [23:0]       part_low [LANES];
   logic [LANES-1:0]         add_i;
@@ -97,28 +99,35 @@ module sic_mac_array #(
   // Select each lane's sample a cycle ahead of its multiply. Positions above
   // the number of frames since the restart still hold samples from before it,
   // so they are zeroed here instead of clearing the windows.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
-    logic [16*16-1:0] source;
-    logic [16*3-1:0]  position;
-    logic [2:0]       lane_position;
-    logic [15:0]      sample;
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      live[position] = (3'(position) <= sel_fill);
+    end
+  end
 
-    for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [15:0] term [CYCLES];
+    logic [15:0] sample;
+
+    for (genvar cycle = 0; cycle < CYCLES; cycle++) begin : g_cycle
       if (product_valid(cycle, lane)) begin : g_used
-        localparam int CODE  = lane_code(cycle, lane);
-        localparam int TAP   = first_tap(cycle) + CODE / 2;
-        localparam int INDEX = tap_cluster(TAP) * WINDOW + tap_position(TAP);
-        localparam int HALF  = (CODE % 2 == 1) ? 0 : 16;
-        assign source[16*cycle +: 16] = windows[32*INDEX + HALF +: 16];
-        assign position[3*cycle +: 3] = 3'(tap_position(TAP));
+        localparam int CODE     = lane_code(cycle, lane);
+        localparam int TAP      = first_tap(cycle) + CODE / 2;
+        localparam int INDEX    = tap_cluster(TAP) * WINDOW + tap_position(TAP);
+        localparam int HALF     = (CODE % 2 == 1) ? 0 : 16;
+        localparam int POSITION = tap_position(TAP);
+        assign term[cycle] = (sel_hot[cycle] && live[POSITION]) ? windows[32*INDEX + HALF +: 16] : 16'd0;
       end else begin : g_unused
-        assign source[16*cycle +: 16] = '0;
-        assign position[3*cycle +: 3] = '0;
+        assign term[cycle] = 16'd0;
       end
     end
 
-    assign lane_position = position[3*sel_cycle +: 3];
-    assign sample        = (lane_position > sel_fill) ? 16'd0 : source[16*sel_cycle +: 16];
+    always_comb begin
+      sample = 16'd0;
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        sample = sample | term[cycle];
+      end
+    end
   end
 
   // ignore positions without a tap
