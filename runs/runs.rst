@@ -40,6 +40,15 @@ Runs
      - 0 (trial global route)
      - 0 (check_placement)
      - 1,469,358
+   * - select paths
+     - d45d3c2
+     - placement
+     - +1.051
+     - 0.000
+     - -0.690
+     - not run
+     - 0 (check_placement)
+     - 1,410,588
 
 First integration
 -----------------
@@ -68,3 +77,11 @@ any clock tree. Area counts the standard cells (966,262 um2) and the SRAMs
 (503,096 um2). The early sign-off run fails only its ``sdc`` check, on port
 budgets that the sign-off configuration does not give. The Placement run record
 has the worst paths, the wall times and what was not checked.
+
+Select paths
+------------
+
+The RTL moved the selects out of the cycles of the multipliers and adders that
+they fed, with the port cycle counts unchanged. WNS went from +0.072 to +1.051 ns and
+the synthesized count from 47,264 to 41,327 cells. The Select paths before the
+multipliers run record has the paths, the changes and what was not checked.

@@ -53,12 +53,12 @@ The CI script empties `build/` first.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 47,272 after synthesis, 61,408 placed | first synthesis, 4d7a372; placement, aa15713 |
-| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, a93e235 |
-| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, a93e235 |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.4% branches | `signoff run --only coverage,mutants`, a93e235 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only coverage,mutants`, a93e235 |
-| Placed worst setup slack | no worse than -0.43 ns | +0.072 ns | placement, aa15713 |
+| Cells | about 31,000 (ceiling 62,000) | 41,327 after synthesis, 53,911 placed | select paths, d45d3c2 |
+| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, d45d3c2 |
+| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, d45d3c2 |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.6% branches | `signoff run --only coverage,mutants`, d45d3c2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only coverage,mutants`, d45d3c2 |
+| Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | select paths, d45d3c2 |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | not measured: no clock tree yet | |
 | IR drop | 3% per rail | not measured: no routed database yet | |
 | Conformance figures | all zero | not measured: no routed database yet | |
