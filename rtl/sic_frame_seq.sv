@@ -130,9 +130,7 @@ module sic_frame_seq (
     end
   end
 
-  // Follow the reads by two cycles, so that the samples meet their words
-  // after the coefficient register. The window select takes the cycle as a
-  // one-hot copy, decoded a cycle ahead.
+  // follow the reads by two cycles, with a one-hot copy of the cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;

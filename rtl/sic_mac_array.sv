@@ -178,10 +178,8 @@ module sic_mac_array #(
     );
   end
 
-  // Sum the partial products of every lane into one accumulator per
-  // component. The sum of the last product is the estimate, so it goes to the
-  // subtractor without a cycle for lane sums. Terms are masked rather than
-  // skipped, so that synthesis builds one adder tree.
+  // Sum the lanes into one accumulator per component. The terms are masked
+  // rather than skipped, so that synthesis builds one adder tree, not a chain.
   always_comb begin
     sum_i = m2_first ? 37'sd0 : acc_i;
     sum_q = m2_first ? 37'sd0 : acc_q;
@@ -203,6 +201,7 @@ module sic_mac_array #(
     acc_q <= sum_q;
   end
 
+  // send the sum of the last product as the estimate
   assign est_valid = m2_last && !link_down;
   assign est_i     = sum_i[36:15];
   assign est_q     = sum_q[36:15];

@@ -34,9 +34,8 @@ module sic_mac_lane (
     end
   end
 
-  // Register the digits instead of the sample, so that the recoding is done
-  // a cycle ahead. Lanes that share a sample keep separate registers, because
-  // one register would reach multipliers far apart through long wires.
+  // Keep lanes that share a sample on separate digit registers, because one
+  // register would reach multipliers far apart through long wires.
   (* keep *)
   always_ff @(posedge clk) begin
     one <= one_next;
