@@ -142,7 +142,7 @@ module sic_coef_bank (
     .rdata (rdata_b_hi)
   );
 
-  // select the active word
+  // register the active word for the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank    <= 1'b0;
@@ -155,7 +155,9 @@ module sic_coef_bank (
     end
   end
 
-  assign coef_word = read_bank_d2 ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
+  always_ff @(posedge clk) begin
+    coef_word <= read_bank_d2 ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
+  end
 
   // acknowledge two cycles after access
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,6 +11,7 @@ module sic_mac_array #(
   input  logic                    link_down,
   input  logic                    sel_valid,
   input  logic [3:0]              sel_cycle,
+  input  logic [13:0]             sel_hot,
   input  logic [2:0]              sel_fill,
   input  logic [4*WINDOW*32-1:0]  windows,
   input  logic [16*LANES-1:0]     coef_word,
@@ -68,28 +69,6 @@ module sic_mac_array #(
     return (cycle * LANES) / 4;
   endfunction
 
-  function automatic int tap_count(int cycle);
-    int count;
-    count = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (product_valid(cycle, lane)) begin
-        count = (cycle * LANES + lane) / 4 - first_tap(cycle) + 1;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic int slot_count();
-    int count;
-    count = 1;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (tap_count(cycle) > count) begin
-        count = tap_count(cycle);
-      end
-    end
-    return count;
-  endfunction
-
   // code a lane operand as slot * 2 + q
   function automatic int lane_code(int cycle, int lane);
     int product;
@@ -101,71 +80,52 @@ module sic_mac_array #(
     return ((cycle * LANES + lane) % 4) >= 2;
   endfunction
 
-  function automatic bit lane_fixed(int lane);
-    bit fixed;
-    fixed = 1'b1;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (!product_valid(cycle, lane)) begin
-        fixed = 1'b0;
-      end else if ((lane_code(cycle, lane) != lane_code(0, lane)) || (lane_to_q(cycle, lane) != lane_to_q(0, lane))) begin
-        fixed = 1'b0;
-      end
-    end
-    return fixed;
-  endfunction
-
-  function automatic bit lane_adds(int lane, bit to_q);
-    bit adds;
-    adds = 1'b0;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      if (product_valid(cycle, lane) && (lane_to_q(cycle, lane) == to_q)) begin
-        adds = 1'b1;
-      end
-    end
-    return adds;
-  endfunction
-
-  localparam int SLOTS = slot_count();
-
   logic                     m1_valid;
   logic [3:0]               m1_cycle;
   logic                     m2_valid;
   logic                     m2_first;
   logic                     m2_last;
   logic                     acc_clk;
-  logic [31:0]              slot_sample [SLOTS];
-  logic signed [34:0]       lane_acc_i [LANES];
-  logic signed [34:0]       lane_acc_q [LANES];
+  logic [WINDOW-1:0]        live;
+  logic signed [23:0]       part_high [LANES];
+  logic signed [23:0]       part_low [LANES];
+  logic [LANES-1:0]         add_i;
+  logic [LANES-1:0]         add_q;
+  logic signed [36:0]       acc_i;
+  logic signed [36:0]       acc_q;
   logic signed [36:0]       sum_i;
   logic signed [36:0]       sum_q;
 
-  // Select one window sample per slot. Positions above the number of frames
-  // since the restart still hold samples from before it, so they are zeroed
-  // here instead of clearing the windows.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic [16*32-1:0] source;
-    logic [16*3-1:0]  position;
-    logic [2:0]       slot_position;
+  // Select each lane's sample a cycle ahead of its multiply. Positions above
+  // the number of frames since the restart still hold samples from before it,
+  // so they are zeroed here instead of clearing the windows.
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      live[position] = (3'(position) <= sel_fill);
+    end
+  end
 
-    for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
-      localparam int TAP = first_tap(cycle) + slot;
-      if ((cycle < CYCLES) && (slot < tap_count(cycle))) begin : g_used
-        localparam int INDEX = tap_cluster(TAP) * WINDOW + tap_position(TAP);
-        assign source[32*cycle +: 32]  = windows[32*INDEX +: 32];
-        assign position[3*cycle +: 3] = 3'(tap_position(TAP));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [15:0] term [CYCLES];
+    logic [15:0] sample;
+
+    for (genvar cycle = 0; cycle < CYCLES; cycle++) begin : g_cycle
+      if (product_valid(cycle, lane)) begin : g_used
+        localparam int CODE     = lane_code(cycle, lane);
+        localparam int TAP      = first_tap(cycle) + CODE / 2;
+        localparam int INDEX    = tap_cluster(TAP) * WINDOW + tap_position(TAP);
+        localparam int HALF     = (CODE % 2 == 1) ? 0 : 16;
+        localparam int POSITION = tap_position(TAP);
+        assign term[cycle] = (sel_hot[cycle] && live[POSITION]) ? windows[32*INDEX + HALF +: 16] : 16'd0;
       end else begin : g_unused
-        assign source[32*cycle +: 32]  = '0;
-        assign position[3*cycle +: 3] = '0;
+        assign term[cycle] = 16'd0;
       end
     end
 
-    assign slot_position = position[3*sel_cycle +: 3];
-
-    always_ff @(posedge clk) begin
-      if (slot_position > sel_fill) begin
-        slot_sample[slot] <= '0;
-      end else begin
-        slot_sample[slot] <= source[32*sel_cycle +: 32];
+    always_comb begin
+      sample = 16'd0;
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        sample = sample | term[cycle];
       end
     end
   end
@@ -186,18 +146,49 @@ module sic_mac_array #(
       m2_valid  <= 1'b0;
       m2_first  <= 1'b0;
       m2_last   <= 1'b0;
-      est_valid <= 1'b0;
     end else begin
       m1_valid  <= sel_valid && !link_down;
       m1_cycle  <= sel_cycle;
       m2_valid  <= m1_valid && !link_down;
       m2_first  <= (m1_cycle == 4'd0);
       m2_last   <= m1_valid && (m1_cycle == 4'(CYCLES - 1)) && !link_down;
-      est_valid <= m2_last && !link_down;
     end
   end
 
-  // clock accumulators in multiply cycles
+  // multiply in the lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [15:0] to_i_source;
+    logic [15:0] to_q_source;
+
+    for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
+      assign to_i_source[cycle] = !lane_to_q(cycle, lane);
+      assign to_q_source[cycle] = lane_to_q(cycle, lane);
+    end
+
+    sic_mac_lane u_lane (
+      .clk         (clk),
+      .sample_next (g_operand[lane].sample),
+      .to_i        (to_i_source[m1_cycle]),
+      .to_q        (to_q_source[m1_cycle]),
+      .coef        (coef_word[16*lane +: 16]),
+      .part_high   (part_high[lane]),
+      .part_low    (part_low[lane]),
+      .add_i       (add_i[lane]),
+      .add_q       (add_q[lane])
+    );
+  end
+
+  // Sum the lanes into one accumulator per component. The terms are masked
+  // rather than skipped, so that synthesis builds one adder tree, not a chain.
+  always_comb begin
+    sum_i = m2_first ? 37'sd0 : acc_i;
+    sum_q = m2_first ? 37'sd0 : acc_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_i = sum_i + (37'(add_i[lane] ? part_high[lane] : 24'sd0) <<< 8) + 37'(add_i[lane] ? part_low[lane] : 24'sd0);
+      sum_q = sum_q + (37'(add_q[lane] ? part_high[lane] : 24'sd0) <<< 8) + 37'(add_q[lane] ? part_low[lane] : 24'sd0);
+    end
+  end
+
   sic_clock_gate u_acc_gate (
     .clk     (clk),
     .enable  (m2_valid),
@@ -205,69 +196,14 @@ module sic_mac_array #(
     .gclk    (acc_clk)
   );
 
-  // connect the lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [15:0] operand;
-    logic        to_i;
-    logic        to_q;
-
-    if (lane_fixed(lane)) begin : g_fixed
-      localparam int CODE = lane_code(0, lane);
-      localparam bit Q    = lane_to_q(0, lane);
-      assign operand = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
-      assign to_i    = !Q;
-      assign to_q    = Q;
-    end else begin : g_dynamic
-      logic [16*16-1:0] operand_source;
-      logic [15:0]      to_i_source;
-      logic [15:0]      to_q_source;
-
-      for (genvar cycle = 0; cycle < 16; cycle++) begin : g_cycle
-        if (product_valid(cycle, lane)) begin : g_valid
-          localparam int CODE = lane_code(cycle, lane);
-          localparam bit Q    = lane_to_q(cycle, lane);
-          assign operand_source[16*cycle +: 16] = (CODE % 2 == 1) ? slot_sample[CODE / 2][15:0] : slot_sample[CODE / 2][31:16];
-          assign to_i_source[cycle] = !Q;
-          assign to_q_source[cycle] = Q;
-        end else begin : g_idle
-          assign operand_source[16*cycle +: 16] = '0;
-          assign to_i_source[cycle] = 1'b0;
-          assign to_q_source[cycle] = 1'b0;
-        end
-      end
-
-      assign operand = operand_source[16*m1_cycle +: 16];
-      assign to_i    = to_i_source[m1_cycle];
-      assign to_q    = to_q_source[m1_cycle];
-    end
-
-    sic_mac_lane #(
-      .ADD_I (lane_adds(lane, 1'b0)),
-      .ADD_Q (lane_adds(lane, 1'b1))
-    ) u_lane (
-      .clk       (clk),
-      .acc_clk   (acc_clk),
-      .coef      (coef_word[16*lane +: 16]),
-      .sample    (operand),
-      .to_i      (to_i),
-      .to_q      (to_q),
-      .acc_first (m2_first),
-      .acc_i     (lane_acc_i[lane]),
-      .acc_q     (lane_acc_q[lane])
-    );
+  always_ff @(posedge acc_clk) begin
+    acc_i <= sum_i;
+    acc_q <= sum_q;
   end
 
-  // sum the lanes after the last product
-  always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      sum_i = sum_i + 37'(lane_acc_i[lane]);
-      sum_q = sum_q + 37'(lane_acc_q[lane]);
-    end
-  end
-
-  assign est_i = sum_i[36:15];
-  assign est_q = sum_q[36:15];
+  // send the sum of the last product as the estimate
+  assign est_valid = m2_last && !link_down;
+  assign est_i     = sum_i[36:15];
+  assign est_q     = sum_q[36:15];
 
 endmodule
