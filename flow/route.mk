@@ -1,0 +1,148 @@
+# Clock tree, routing, finishing and hand-off views
+
+# Cells kept out of every repair. Delay cells stay usable for hold.
+ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+	sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Clock trunk
+TRUNK_BUFFER := sg13g2_buf_16
+TRUNK_SPACING := 800
+TRUNK_BAND := 20
+TRUNK_OFFSET := 10
+TRUNK_LEVELS := 2
+
+# Leaf trees and their balance
+CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_MACRO_CLUSTER_DIAMETER := 400
+CTS_BUF_DISTANCE := 300
+CTS_GATE_SPLIT := 8
+CTS_GATE_SINKS := 64
+CTS_DELAY_BUFFER := sg13g2_buf_2
+CTS_DELAY_STEP := 0.12
+CTS_BALANCE_TOLERANCE := 0.04
+CTS_SRAM_LEAD := 0.0
+CTS_MAX_INSERTION := 2.7
+CTS_MAX_SKEW := 0.6
+
+# Timing repair
+SETUP_MARGIN := 0.0
+HOLD_MARGIN := 0.05
+
+# Global and detailed routing
+CLOCK_LAYERS := Metal4-Metal5
+GRT_ADJUST_METAL2 := 0.65
+GRT_ADJUST_METAL3 := 0.5
+GRT_ADJUST_UPPER := 0.15
+ANTENNA_ITERATIONS := 5
+ANTENNA_MARGIN := 10
+DRT_END_ITERATION := 64
+
+# Finishing
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+RCX_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STDCELL_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+VIEWS_DIR := build/views
+
+export ROUTE_DONT_USE TRUNK_BUFFER TRUNK_SPACING TRUNK_BAND TRUNK_OFFSET TRUNK_LEVELS
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+export CTS_GATE_SPLIT CTS_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_SRAM_LEAD
+export CTS_MAX_INSERTION CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+export CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_ITERATIONS ANTENNA_MARGIN
+export DRT_END_ITERATION FILL_CELLS RCX_RULES STREAM_MAP STDCELL_GDS SRAM_GDS VIEWS_DIR
+
+CTS_SETTINGS := $(ROUTE_DONT_USE) $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_BAND) $(TRUNK_OFFSET) \
+	$(TRUNK_LEVELS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_CLUSTER_DIAMETER) \
+	$(CTS_BUF_DISTANCE) $(CTS_GATE_SPLIT) $(CTS_GATE_SINKS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP) \
+	$(CTS_BALANCE_TOLERANCE) $(CTS_SRAM_LEAD) $(CTS_MAX_INSERTION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) \
+	$(HOLD_MARGIN) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+GRT_SETTINGS := $(ROUTE_DONT_USE) $(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) \
+	$(GRT_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+ROUTE_SETTINGS := $(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(THREADS)
+FINISH_SETTINGS := $(FILL_CELLS) $(THREADS)
+
+RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+CTS_INPUTS := flow/cts.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
+	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
+GRT_INPUTS := flow/grt.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
+ROUTE_INPUTS := flow/route.tcl $(PNR_DIR)/5_1_grt.odb
+FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
+GDS_INPUTS := flow/gds.py $(PNR_DIR)/final.odb $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STREAM_MAP) \
+	$(STDCELL_GDS) $(SRAM_GDS)
+VIEWS_INPUTS := flow/views.tcl $(PNR_DIR)/final.odb $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SDC_FILES) \
+	$(RCX_RULES)
+
+# Clock tree
+$(PNR_DIR)/4_cts.sha: $(CTS_INPUTS) always
+	$(call content_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha
+	$(PNR_OPENROAD) flow/cts.tcl
+
+# Global route
+$(PNR_DIR)/5_1_grt.sha: $(GRT_INPUTS) always
+	$(call content_stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.sha
+	$(PNR_OPENROAD) flow/grt.tcl
+
+# Detailed route
+$(PNR_DIR)/5_2_route.sha: $(ROUTE_INPUTS) always
+	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.sha
+	$(PNR_OPENROAD) flow/route.tcl
+
+# Fill, final database, netlist, parasitics and constraints
+FINISH_OUTPUTS := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.sdc \
+	$(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_typ.spef $(PNR_DIR)/final_fast.spef
+
+$(PNR_DIR)/final.sha: $(FINISH_INPUTS) always
+	$(call content_stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
+
+$(FINISH_OUTPUTS) &: $(PNR_DIR)/final.sha
+	openroad -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/final.log flow/finish.tcl
+
+# Layout for the decks
+$(PNR_DIR)/final_gds.sha: $(GDS_INPUTS) always
+	$(call content_stamp,$(GDS_INPUTS))
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha
+	$(PYTHON_EXE) flow/gds.py > $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
+	@tail -5 $(PNR_DIR)/final_gds.log
+
+# Hand-off views, one session for each timing corner
+VIEW_CORNERS := slow typ fast
+VIEWS := $(VIEWS_DIR)/sic.lef $(VIEWS_DIR)/sic.v $(VIEWS_DIR)/sic.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sic_$(corner).lib $(VIEWS_DIR)/sic_$(corner).spef)
+
+$(VIEWS_DIR)/views.sha: $(VIEWS_INPUTS) always
+	$(call content_stamp,$(VIEWS_INPUTS))
+
+$(VIEWS) &: $(VIEWS_DIR)/views.sha
+	@for corner in $(VIEW_CORNERS); do \
+		echo "views: $$corner corner"; \
+		VIEW_CORNER=$$corner openroad -exit -no_init -threads $(THREADS) \
+			-log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+.PHONY: cts grt route finish gds views signoff
+cts: $(PNR_DIR)/4_cts.odb
+grt: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+finish: $(FINISH_OUTPUTS)
+gds: $(PNR_DIR)/final.gds
+views: $(VIEWS)
+
+# Sign-off from synthesis on
+# The project's own checks run whatever the verdict, and either failure fails
+# the target.
+signoff: gds views
+	@status=0; \
+	signoff run -j $(THREADS) signoff/sic.toml --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
