@@ -582,9 +582,15 @@ proc log_slack {stage} {
 }
 
 # Repair setup, then hold at both corners
+# The functional constraints hold scan_en at 0, which hides the scan paths.
+# Hold is repaired with scan_en free, so that every chain hop is fixed too.
 log_slack "Before repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+log_slack "With scan_en free"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+log_slack "With scan_en free, after hold repair"
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement
