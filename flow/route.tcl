@@ -1,0 +1,91 @@
+# Detailed route of sic
+
+read_db $::env(PNR_DIR)/5_1_grt.odb
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# Stop unless global route finished without overflow
+set overflow [odb::dbIntProperty_find $block global_route_overflow]
+if {$overflow eq "NULL"} {
+    error "the global route left no overflow count in the database"
+}
+if {[$overflow getValue] != 0} {
+    error "the global route left an overflow of [$overflow getValue]"
+}
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+
+proc count_violations {file} {
+    if {![file exists $file]} {
+        error "the router wrote no violation report"
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc route {pass} {
+    set started [clock seconds]
+    set violations $::env(PNR_DIR)/5_2_route_drc.rpt
+    file delete $violations
+    detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    set count [count_violations $violations]
+    puts "Detailed route, $pass: $count violations after [expr {[clock seconds] - $started}] s"
+    return $count
+}
+
+# Route
+set violations [route "first pass"]
+
+# Repair antennas the router left, and route again
+utl::teeStringBegin
+check_antennas
+set antenna_log [utl::teeStringEnd]
+if {![regexp -line {Found (\d+) net violations} $antenna_log line nets]} {
+    error "no count in the antenna check"
+}
+if {$nets > 0} {
+    puts "Antenna check after routing: $nets nets over the ratio, repairing"
+    repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS)
+    set violations [route "after antenna repair"]
+    utl::teeStringBegin
+    check_antennas -report_file $::env(PNR_DIR)/5_2_route_antennas.rpt
+    set antenna_log [utl::teeStringEnd]
+    regexp -line {Found (\d+) net violations} $antenna_log line nets
+}
+
+# Clock layers above the leaves
+# Report the wire on each layer for the double-width clock nets.
+set lengths [dict create]
+set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $starts} {
+            set last {}
+        } elseif {$opcode in $points} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {}} {
+                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                dict incr lengths [[$decoder getLayer] getName] $length
+            }
+            set last $point
+        }
+    }
+}
+dict for {layer length} $lengths {
+    puts [format "Double-width clock wire on %s: %.0f um" $layer [ord::dbu_to_microns $length]]
+}
+
+puts "Detailed route: $violations violations, $nets antenna nets"
+check_placement -verbose
+write_db $::env(PNR_DIR)/5_2_route.odb
