@@ -110,10 +110,70 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
+# Grid cell of a point in the free-space grid
+proc grid_cell {x y} {
+    global grid
+    set column [expr {min(max(0, ($x - [dict get $grid x0]) / [dict get $grid step]), [dict get $grid columns] - 1)}]
+    set row [expr {min(max(0, ($y - [dict get $grid y0]) / [dict get $grid step]), [dict get $grid rows] - 1)}]
+    return [expr {$row * [dict get $grid columns] + $column}]
+}
+
+# Steps from a cell to every other cell of the grid. A step across x is
+# always allowed, since Metal5 crosses the SRAMs, but a step across y only
+# between free cells, since the SRAMs block every vertical layer.
+proc grid_distances {start} {
+    global grid
+    set columns [dict get $grid columns]
+    set free [dict get $grid free]
+    set distance [lrepeat [llength $free] -1]
+    lset distance $start 0
+    set queue [list $start]
+    set head 0
+    while {$head < [llength $queue]} {
+        set cell [lindex $queue $head]
+        incr head
+        set next [expr {[lindex $distance $cell] + 1}]
+        set column [expr {$cell % $columns}]
+        set neighbours {}
+        if {$column > 0} {
+            lappend neighbours [expr {$cell - 1}]
+        }
+        if {$column < $columns - 1} {
+            lappend neighbours [expr {$cell + 1}]
+        }
+        if {[lindex $free $cell]} {
+            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                    lappend neighbours $other
+                }
+            }
+        }
+        foreach other $neighbours {
+            if {[lindex $distance $other] < 0} {
+                lset distance $other $next
+                lappend queue $other
+            }
+        }
+    }
+    return $distance
+}
+
+# Nearest tap by routing distance where the tap has a distance map, else by
+# Manhattan distance
 proc nearest_tap {x y taps} {
+    global tap_distance
+    set cell [grid_cell $x $y]
     set best {}
     foreach {tap tap_x tap_y} $taps {
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        set name [$tap getName]
+        if {[info exists tap_distance($name)]} {
+            set distance [lindex $tap_distance($name) $cell]
+            if {$distance < 0} {
+                continue
+            }
+        } else {
+            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        }
         if {$best eq {} || $distance < $best_distance} {
             set best $tap
             set best_distance $distance
@@ -366,8 +426,10 @@ proc delay_group {group count master_name} {
 
 # Delay every group that arrives early against the target, in rounds, so
 # that each round sees the effect of the last. With no target given, the
-# latest group in the first round sets it. From the second round on, the
-# delay of one buffer is taken from what the last round gained.
+# first round takes the latest group once the given share of the sinks is
+# counted, so that a few late groups do not set the insertion delay. From
+# the second round on, the delay of one buffer is taken from what the last
+# round gained.
 proc balance_groups {name sinks roots target sram_lead} {
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
     set step $::env(CTS_DELAY_STEP)
@@ -377,10 +439,20 @@ proc balance_groups {name sinks roots target sram_lead} {
         estimate_parasitics -placement
         set groups [group_arrivals $sinks $roots $sram_lead]
         if {$target eq {}} {
-            set target 0.0
+            set ranked {}
+            set total 0
             dict for {group entry} $groups {
                 lassign $entry arrivals lead
-                set target [expr {max($target, [mean $arrivals] + $lead)}]
+                lappend ranked [list [expr {[mean $arrivals] + $lead}] [llength $arrivals]]
+                incr total [llength $arrivals]
+            }
+            set covered 0
+            foreach entry [lsort -real -index 0 $ranked] {
+                lassign $entry target count
+                incr covered $count
+                if {$covered >= $::env(CTS_BALANCE_SHARE) * $total} {
+                    break
+                }
             }
         }
         set gains {}
@@ -415,11 +487,106 @@ proc balance_groups {name sinks roots target sram_lead} {
     return $target
 }
 
+# Move each tap, a few times over, to the middle of the sinks that are
+# nearest to it by routing distance, and return the cells of the taps that
+# keep sinks
+proc settle_taps {tap_cells sink_cells} {
+    for {set round 0} {$round < 4} {incr round} {
+        set maps [lmap cell $tap_cells {grid_distances $cell}]
+        set members [lrepeat [llength $tap_cells] {}]
+        foreach cell $sink_cells {
+            set best -1
+            for {set index 0} {$index < [llength $maps]} {incr index} {
+                set distance [lindex $maps $index $cell]
+                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] $cell]
+        }
+        set moved {}
+        foreach cells $members {
+            if {$cells eq {}} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach cell $cells {
+                lassign [cell_centre $cell] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set middle_x [expr {$sum_x / [llength $cells]}]
+            set middle_y [expr {$sum_y / [llength $cells]}]
+            set best {}
+            foreach cell [lsort -unique $cells] {
+                lassign [cell_centre $cell] x y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $cell
+                    set best_distance $distance
+                }
+            }
+            lappend moved $best
+        }
+        set tap_cells $moved
+    }
+    return $tap_cells
+}
+
+# Corner points of a shortest free path between two cells, so that a trunk
+# laid along them crosses no SRAM upright
+proc free_path {from to} {
+    global grid
+    set columns [dict get $grid columns]
+    set distance [grid_distances $to]
+    if {[lindex $distance $from] < 0} {
+        error "no free path between grid cells $from and $to"
+    }
+    set free [dict get $grid free]
+    set cells [list $from]
+    set cell $from
+    while {$cell != $to} {
+        set here [lindex $distance $cell]
+        set steps {}
+        if {$cell % $columns > 0} {
+            lappend steps [expr {$cell - 1}]
+        }
+        if {$cell % $columns < $columns - 1} {
+            lappend steps [expr {$cell + 1}]
+        }
+        if {[lindex $free $cell]} {
+            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                    lappend steps $other
+                }
+            }
+        }
+        foreach other $steps {
+            if {[lindex $distance $other] == $here - 1} {
+                set cell $other
+                break
+            }
+        }
+        lappend cells $cell
+    }
+    set points [list [cell_centre $from]]
+    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        set before [lindex $cells [expr {$index - 1}]]
+        set after [lindex $cells [expr {$index + 1}]]
+        if {[lindex $cells $index] - $before != $after - [lindex $cells $index]} {
+            lappend points [cell_centre [lindex $cells $index]]
+        }
+    }
+    lappend points [cell_centre $to]
+    return $points
+}
+
 # Core trunk
 # The trunk leaves the clk_core port at the southwest corner, runs east in
-# the band of rows kept free along the south edge, turns north up the middle
-# of the core and splits there into an H-tree of quadrants over the whole
-# core. Every sink on the port's net then moves to its nearest tap.
+# the band of rows kept free along the south edge and turns north up the
+# middle of the core, which no SRAM crosses.
 set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
 set band_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(TRUNK_BAND)]}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -433,31 +600,119 @@ set centre_net [lay_trunk clk_core $core_port_net \
     $spacing $::env(TRUNK_BUFFER)]
 set root_input [[$block findInst clk_core_trunk_0] findITerm A]
 
-# Split each part into quadrants and put a buffer at the centre of each, so
-# that every net of the tree is an H of four equal branches
-set parts [list [list $centre_net $centre_x $centre_y [expr {[$core dx] / 2}] [expr {[$core dy] / 2}]]]
-for {set level 1} {$level <= $::env(TRUNK_LEVELS)} {incr level} {
-    set next {}
-    set index 0
-    foreach part $parts {
-        lassign $part net x y half_x half_y
-        set half_x [expr {$half_x / 2}]
-        set half_y [expr {$half_y / 2}]
-        foreach side_y {-1 1} {
-            foreach side_x {-1 1} {
-                set point_x [expr {$x + $side_x * $half_x}]
-                set point_y [expr {$y + $side_y * $half_y}]
-                set child [add_buffer clk_core_tree_${level}_$index $::env(TRUNK_BUFFER) $point_x $point_y $net]
-                lappend next [list $child $point_x $point_y $half_x $half_y]
-                incr index
+# Free space
+# The SRAMs block Metal1 to Metal4, so no wire crosses one upright. Regions
+# are measured in steps over a grid that may cross an SRAM only across x.
+set step [ord::microns_to_dbu $::env(TRUNK_GRID)]
+set grid [dict create x0 [$core xMin] y0 [$core yMin] step $step \
+    columns [expr {[$core dx] / $step + 1}] rows [expr {[$core dy] / $step + 1}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set free {}
+for {set row 0} {$row < [dict get $grid rows]} {incr row} {
+    set y [expr {[$core yMin] + $row * $step + $step / 2}]
+    for {set column 0} {$column < [dict get $grid columns]} {incr column} {
+        set x [expr {[$core xMin] + $column * $step + $step / 2}]
+        set open 1
+        foreach box $macro_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set open 0
+                break
             }
         }
+        lappend free $open
     }
-    set parts $next
+}
+dict set grid free $free
+
+proc cell_centre {cell} {
+    global grid
+    set columns [dict get $grid columns]
+    set step [dict get $grid step]
+    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
+        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
+}
+
+# Place the taps
+# The taps start on a regular array and move, a few times over, to the
+# middle of the sinks that are nearest to them by routing distance, so that
+# no tap region spans an SRAM row.
+set sinks [lmap iterm [net_loads $core_port_net] {expr {$iterm eq $root_input ? [continue] : $iterm}}]
+set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
+set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
+set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
+set tap_cells {}
+for {set row 0} {$row < $down} {incr row} {
+    for {set column 0} {$column < $across} {incr column} {
+        set x [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / (2 * $across)}]
+        set y [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $down)}]
+        set cell [grid_cell $x $y]
+        # move off an SRAM to the nearest free cell in the same column
+        for {set offset 0} {![lindex $free $cell]} {incr offset} {
+            foreach candidate [list [expr {$cell - $offset * [dict get $grid columns]}] \
+                    [expr {$cell + $offset * [dict get $grid columns]}]] {
+                if {$candidate >= 0 && $candidate < [llength $free] && [lindex $free $candidate]} {
+                    set cell $candidate
+                    break
+                }
+            }
+        }
+        lappend tap_cells $cell
+    }
+}
+set tap_cells [settle_taps $tap_cells $sink_cells]
+
+# Feed the taps from a spine
+# The spine runs up and down the middle of the core from its centre. On each
+# side one buffer drives a buffer at the height of each row of taps, and each
+# tap takes its clock from the buffer of its row, so every tap is three
+# stages below the centre.
+set levels [lsort -integer -index 2 [lmap cell [lsort -integer -unique $tap_cells] {list $cell {*}[cell_centre $cell]}]]
+set merge [ord::microns_to_dbu $::env(TRUNK_LEVEL_MERGE)]
+set rows {}
+foreach level $levels {
+    lassign $level cell x y
+    if {[llength $rows] && $y - [lindex $rows end 0] <= $merge} {
+        lset rows end 1 [concat [lindex $rows end 1] $cell]
+    } else {
+        lappend rows [list $y $cell]
+    }
 }
 set taps {}
-foreach part $parts {
-    lappend taps {*}[lrange $part 0 2]
+set spine 0
+foreach side {above below} {
+    set side_rows {}
+    foreach row $rows {
+        if {($side eq "above") == ([lindex $row 0] >= $centre_y)} {
+            lappend side_rows $row
+        }
+    }
+    if {$side_rows eq {}} {
+        continue
+    }
+    if {[llength $side_rows] > $::env(CTS_CLUSTER_SIZE)} {
+        error "[llength $side_rows] rows of taps $side the centre, more than one spine buffer may drive"
+    }
+    set heights [lmap row $side_rows {lindex $row 0}]
+    set side_y [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+    set side_net [add_buffer clk_core_spine_$spine $::env(TRUNK_BUFFER) $centre_x $side_y $centre_net]
+    incr spine
+    foreach row $side_rows {
+        lassign $row y cells
+        set row_net [add_buffer clk_core_spine_$spine $::env(TRUNK_BUFFER) $centre_x $y $side_net]
+        incr spine
+        foreach cell $cells {
+            lassign [cell_centre $cell] tap_x tap_y
+            set tap [add_buffer clk_core_tap_[expr {[llength $taps] / 3}] $::env(TRUNK_BUFFER) \
+                $tap_x $tap_y $row_net]
+            set tap_distance([$tap getName]) [grid_distances $cell]
+            lappend taps $tap $tap_x $tap_y
+        }
+    }
 }
 set moved [assign_to_taps $core_port_net $root_input $taps]
 set tap_nets [lmap {net x y} $taps {set net}]
@@ -470,7 +725,7 @@ foreach {net x y} $taps {
 }
 set taps $kept
 set tap_nets [lmap {net x y} $taps {set net}]
-log "clk_core trunk: [llength $tap_nets] taps with sinks, $pruned empty branches removed"
+log "clk_core trunk: $spine spine buffers, [llength $tap_nets] taps with sinks, $pruned empty branches removed"
 foreach net $tap_nets {
     lassign [[driver_of $net] getLocation] x y
     log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] \
@@ -514,12 +769,50 @@ set axi_root_input [[$block findInst clk_axi_trunk_0] findITerm A]
 assign_to_taps $axi_port_net $axi_root_input [list $axi_net $axi_x $axi_y]
 log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
 
+# Converter clock
+# Its registers lie on both sides of an SRAM row by the east edge, so they
+# get taps of their own, each fed from the port along a free path.
+set conv_port_net [[$block findBTerm clk_conv] getNet]
+set conv_gated [gated_nets $conv_port_net]
+set conv_sinks [net_loads $conv_port_net]
+set conv_cells [lmap iterm $conv_sinks {grid_cell {*}[pin_location $iterm]}]
+set port_box [[$block findBTerm clk_conv] getBBox]
+set port_cell [grid_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set start_cells {}
+set sorted [lsort -integer -index 1 [lmap cell $conv_cells {list $cell [expr {$cell / [dict get $grid columns]}]}]]
+for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
+    lappend start_cells [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $::env(CONV_TAPS))}] 0]
+}
+set conv_tap_cells [settle_taps $start_cells $conv_cells]
+set conv_taps {}
+foreach cell $conv_tap_cells {
+    set index [expr {[llength $conv_taps] / 3}]
+    set net [lay_trunk clk_conv_tap$index $conv_port_net [free_path $port_cell $cell] $spacing $::env(TRUNK_BUFFER)]
+    lassign [cell_centre $cell] x y
+    set tap_distance([$net getName]) [grid_distances $cell]
+    lappend conv_taps $net $x $y
+}
+set conv_moved [dict create]
+foreach iterm $conv_sinks {
+    set tap [nearest_tap {*}[pin_location $iterm] $conv_taps]
+    $iterm disconnect
+    $iterm connect $tap
+    dict lappend conv_moved [$tap getName] $iterm
+}
+set conv_tap_nets [lmap {net x y} $conv_taps {set net}]
+log "clk_conv trunk: [llength $conv_tap_nets] taps"
+foreach net $conv_tap_nets {
+    lassign [[driver_of $net] getLocation] x y
+    set count [expr {[dict exists $conv_moved [$net getName]] ? [llength [dict get $conv_moved [$net getName]]] : 0}]
+    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] $count]
+}
+
 # Leaf trees
 # Each tap, each clock gate output and the converter clock get a tree of
 # their own. Clusters of at most eight sinks keep every clock net within the
 # kit's fanout limit.
-set conv_port_net [[$block findBTerm clk_conv] getNet]
-set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_port_net [gated_nets $conv_port_net]]
+set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_tap_nets $conv_gated]
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -620,42 +913,30 @@ if {$insertion > $::env(CTS_MAX_INSERTION) || $skew > $::env(CTS_MAX_SKEW)} {
     error "the clk_core tree misses its insertion delay or skew limit"
 }
 
-# Double width above the leaves
-# Every clock net that drives no register or SRAM clock pin takes the
-# double-width rule, and global routing keeps such nets on the clock layers.
+# Double width on the trunks
+# Every net from a clock port down to the root of a leaf tree takes the
+# double-width rule. Global routing keeps these, and every other clock net
+# above the leaves, on the clock layers.
 set rule [dict get $clock_rule ndr]
 create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
 set double_width [$block findNonDefaultRule $rule]
-set sink_pins [dict create]
-foreach clock {clk_core clk_axi clk_conv} {
-    foreach iterm [clock_sinks $clock] {
-        dict set sink_pins $iterm 1
-    }
-}
 set queue [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
-set upper 0
+set trunk_nets 0
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set leaf 0
-    foreach iterm [net_loads $net] {
-        if {[dict exists $sink_pins $iterm]} {
-            set leaf 1
-            continue
-        }
-        set inst [$iterm getInst]
-        foreach output {X GCLK} {
-            set pin [$inst findITerm $output]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-                lappend queue [$pin getNet]
-            }
-        }
+    $net setNonDefaultRule $double_width
+    incr trunk_nets
+    if {[dict exists $roots [$net getName]]} {
+        continue
     }
-    if {!$leaf} {
-        $net setNonDefaultRule $double_width
-        incr upper
+    foreach iterm [net_loads $net] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+        }
     }
 }
-puts "Clock nets above the leaves with $rule: $upper"
+puts "Trunk nets with $rule: $trunk_nets"
 
 write_db $::env(PNR_DIR)/4_cts.odb

@@ -117,16 +117,20 @@ log_slack "Global route"
 
 # Repair slew, capacitance and timing on the routed wires
 # Nets that must detour around an SRAM are much longer here than placement
-# estimated.
+# estimated. Legalizing the repairs moves cells and reroutes their nets, so
+# the repair runs again on what that leaves.
 set started [clock seconds]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 incr overflow [legalize]
 log_slack "After repair_design"
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-incr overflow [legalize]
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    incr overflow [legalize]
+    log_slack "After timing repair round $round"
+}
 log "Repair at global route: [expr {[clock seconds] - $started}] s"
 
 # Repair antennas
