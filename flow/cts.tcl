@@ -1,0 +1,942 @@
+# Clock tree of sic
+
+# Read the placed design at the slow and fast corners
+define_corners slow fast
+foreach lib $::env(LIB_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LIB_FAST) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PNR_DIR)/4_place.odb
+read_sdc $::env(SDC_FUNC)
+set_thread_count $::env(THREADS)
+set_dont_use $::env(ROUTE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(RULES_DIR)/clock_rule.tcl
+
+# Estimate clock wires on Metal4
+# The platform's clock wire is about four times as resistive as Metal4. The
+# trunk and every level above the leaves route on Metal4 and Metal5 only,
+# and the leaf wires are short.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layer Metal4
+
+# The leaf trees hang below the trunk, so the tree builder finds no path
+# from a clock source when it balances them, and says so for every sink.
+suppress_message CTS 179
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set report $::env(PNR_DIR)/4_cts.rpt
+set report_file [open $report w]
+
+proc um {dbu} {
+    return [format %.1f [ord::dbu_to_microns $dbu]]
+}
+
+proc log {text} {
+    global report_file
+    puts $text
+    puts $report_file $text
+}
+
+# Add a clock buffer centred on a point, driven by a net, and return its
+# output net
+proc add_buffer {name master_name x y input_net} {
+    global block
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Loads of a net other than its driver
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Chain buffers along a path of points, no farther apart than the spacing,
+# and return the output net of the last one
+proc lay_trunk {clock input_net points spacing master_name} {
+    set net $input_net
+    set count 0
+    lassign [lindex $points 0] x y
+    set net [add_buffer ${clock}_trunk_$count $master_name $x $y $net]
+    foreach point [lrange $points 1 end] {
+        lassign $point next_x next_y
+        set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        set steps [expr {max(1, int(ceil(double($length) / $spacing)))}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            set along [expr {double($step) / $steps}]
+            incr count
+            set net [add_buffer ${clock}_trunk_$count $master_name \
+                [expr {round($x + ($next_x - $x) * $along)}] \
+                [expr {round($y + ($next_y - $y) * $along)}] $net]
+        }
+        set x $next_x
+        set y $next_y
+    }
+    return $net
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Grid cell of a point in the free-space grid
+proc grid_cell {x y} {
+    global grid
+    set column [expr {min(max(0, ($x - [dict get $grid x0]) / [dict get $grid step]), [dict get $grid columns] - 1)}]
+    set row [expr {min(max(0, ($y - [dict get $grid y0]) / [dict get $grid step]), [dict get $grid rows] - 1)}]
+    return [expr {$row * [dict get $grid columns] + $column}]
+}
+
+# Steps from a cell to every other cell of the grid. A step across x is
+# always allowed, since Metal5 crosses the SRAMs, but a step across y only
+# between free cells, since the SRAMs block every vertical layer.
+proc grid_distances {start} {
+    global grid
+    set columns [dict get $grid columns]
+    set free [dict get $grid free]
+    set distance [lrepeat [llength $free] -1]
+    lset distance $start 0
+    set queue [list $start]
+    set head 0
+    while {$head < [llength $queue]} {
+        set cell [lindex $queue $head]
+        incr head
+        set next [expr {[lindex $distance $cell] + 1}]
+        set column [expr {$cell % $columns}]
+        set neighbours {}
+        if {$column > 0} {
+            lappend neighbours [expr {$cell - 1}]
+        }
+        if {$column < $columns - 1} {
+            lappend neighbours [expr {$cell + 1}]
+        }
+        if {[lindex $free $cell]} {
+            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                    lappend neighbours $other
+                }
+            }
+        }
+        foreach other $neighbours {
+            if {[lindex $distance $other] < 0} {
+                lset distance $other $next
+                lappend queue $other
+            }
+        }
+    }
+    return $distance
+}
+
+# Nearest tap by routing distance where the tap has a distance map, else by
+# Manhattan distance
+proc nearest_tap {x y taps} {
+    global tap_distance
+    set cell [grid_cell $x $y]
+    set best {}
+    foreach {tap tap_x tap_y} $taps {
+        set name [$tap getName]
+        if {[info exists tap_distance($name)]} {
+            set distance [lindex $tap_distance($name) $cell]
+            if {$distance < 0} {
+                continue
+            }
+        } else {
+            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        }
+        if {$best eq {} || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Move every load of a clock net but the given one to the nearest tap
+proc assign_to_taps {net keep taps} {
+    set moved {}
+    foreach iterm [net_loads $net] {
+        if {$iterm eq $keep} {
+            continue
+        }
+        set tap [nearest_tap {*}[pin_location $iterm] $taps]
+        $iterm disconnect
+        $iterm connect $tap
+        dict lappend moved [$tap getName] $iterm
+    }
+    return $moved
+}
+
+# Remove buffers left without loads, working up from the taps
+proc prune_buffers {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[llength [net_loads $net]]} {
+                continue
+            }
+            set driver [driver_of $net]
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            lappend next $input
+            incr removed
+        }
+        set nets [lsort -unique $next]
+    }
+    return $removed
+}
+
+# Clock sinks by gate output: the leaf nets below every clock gate
+proc gated_nets {clock_net} {
+    set nets {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        set gclk [$inst findITerm GCLK]
+        if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+            lappend nets [$gclk getNet]
+        }
+    }
+    return $nets
+}
+
+# Halve a list of sinks across the longer side of their extent until no
+# part holds more than the given number
+proc bisect_sinks {sinks most} {
+    if {[llength $sinks] <= $most} {
+        return [list $sinks]
+    }
+    set points [lmap iterm $sinks {list $iterm {*}[pin_location $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
+    return [concat [bisect_sinks $low $most] [bisect_sinks $high $most]]
+}
+
+# Give a clock gate a copy in each tap region that holds at least the given
+# number of its sinks. Sinks in smaller regions join the nearest region that
+# keeps a gate, and a region with more sinks than a copy may drive is halved
+# until each part fits. Each gate moves to the centre of its sinks and takes
+# its clock from that region's tap. Returns the gated nets.
+proc split_gate {gate taps least most} {
+    global block
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set regions [dict create]
+    foreach iterm [net_loads $gated_net] {
+        dict lappend regions [nearest_tap {*}[pin_location $iterm] $taps] $iterm
+    }
+    set sizes [lsort -integer -decreasing -index 1 [lmap {tap sinks} $regions {list $tap [llength $sinks]}]]
+    set kept {}
+    foreach entry $sizes {
+        lassign $entry tap count
+        if {$count >= $least || $kept eq {}} {
+            lappend kept $tap
+        }
+    }
+    set kept_taps {}
+    foreach {tap x y} $taps {
+        if {$tap in $kept} {
+            lappend kept_taps $tap $x $y
+        }
+    }
+    set groups [dict create]
+    dict for {tap sinks} $regions {
+        if {$tap in $kept} {
+            dict lappend groups $tap {*}$sinks
+            continue
+        }
+        set index [lsearch -exact $taps $tap]
+        set home [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
+        dict lappend groups $home {*}$sinks
+    }
+    set parts {}
+    foreach tap $kept {
+        foreach sinks [bisect_sinks [dict get $groups $tap] $most] {
+            lappend parts $tap $sinks
+        }
+    }
+
+    set nets {}
+    set copy 0
+    set master [$gate getMaster]
+    foreach {tap sinks} $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [pin_location $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$copy == 0} {
+            set inst $gate
+            set net $gated_net
+        } else {
+            set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
+            $net setSigType CLOCK
+            foreach pin {GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm GCLK] connect $net
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $inst setLocation [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}] \
+            [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] ne "NULL"} {
+            $clock disconnect
+        }
+        $clock connect $tap
+        lappend nets $net
+        incr copy
+    }
+    return $nets
+}
+
+# Root net of the leaf group that holds a sink, and the pin through which
+# the root net reaches it. Each SRAM is a group of its own, so that its delay
+# reaches no clock gate that shares its branch.
+proc sink_group {iterm roots} {
+    set entry $iterm
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [list $net $entry]
+    }
+    while {![dict exists $roots [$net getName]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            return {}
+        }
+        set entry [$driver findITerm A]
+        set net [$entry getNet]
+    }
+    return [list $net $entry]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock arrival at the slow corner for each leaf group of a set of sinks.
+# A group that holds only SRAM clock pins is led by the given time.
+proc group_arrivals {sinks roots sram_lead} {
+    set groups [dict create]
+    foreach iterm $sinks {
+        set group [sink_group $iterm $roots]
+        if {$group eq {}} {
+            error "clock sink [pin_name $iterm] is below no leaf tree"
+        }
+        set arrival [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
+        set lead [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_lead : 0.0}]
+        set arrivals {}
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] arrivals group_lead
+            set lead [expr {min($lead, $group_lead)}]
+        }
+        set first [pin_name $iterm]
+        if {[dict exists $groups $group]} {
+            set first [lindex [dict get $groups $group] 2]
+        }
+        dict set groups $group [list [lappend arrivals $arrival] $lead $first]
+    }
+    return $groups
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Log each leaf group with its arrivals
+proc log_groups {name sinks roots} {
+    estimate_parasitics -placement
+    set rows {}
+    dict for {group entry} [group_arrivals $sinks $roots 0.0] {
+        lassign $group net pin
+        set arrivals [lsort -real [lindex $entry 0]]
+        lappend rows [list [$net getName] [pin_name $pin] [llength $arrivals] \
+            [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end]]
+    }
+    log [format "%-8s %-44s %-52s %6s %6s %6s %6s" clock "root net" "entry pin" sinks min mean max]
+    foreach row [lsort -real -index 4 $rows] {
+        log [format "%-8s %-44s %-52s %6d %6.3f %6.3f %6.3f" $name {*}$row]
+    }
+}
+
+# Delay a leaf group by a chain of buffers ahead of its entry pin, placed
+# at the driver of its net
+proc delay_group {group count master_name} {
+    global delay_count
+    lassign $group net entry
+    set driver [driver_of [$entry getNet]]
+    if {$driver eq "NULL"} {
+        lassign [pin_location $entry] x y
+    } else {
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+        set input [$entry getNet]
+        $entry disconnect
+        set output [add_buffer clock_delay_$delay_count $master_name $x $y $input]
+        $entry connect $output
+        incr delay_count
+    }
+}
+
+# Delay every group that arrives early against the target, in rounds, so
+# that each round sees the effect of the last. With no target given, the
+# first round takes the latest group once the given share of the sinks is
+# counted, so that a few late groups do not set the insertion delay. From
+# the second round on, the delay of one buffer is taken from what the last
+# round gained.
+proc balance_groups {name sinks roots target sram_lead} {
+    set tolerance $::env(CTS_BALANCE_TOLERANCE)
+    set step $::env(CTS_DELAY_STEP)
+    set last [dict create]
+    for {set round 1} {$round <= 6} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        set groups [group_arrivals $sinks $roots $sram_lead]
+        if {$target eq {}} {
+            set ranked {}
+            set total 0
+            dict for {group entry} $groups {
+                lassign $entry arrivals lead
+                lappend ranked [list [expr {[mean $arrivals] + $lead}] [llength $arrivals]]
+                incr total [llength $arrivals]
+            }
+            set covered 0
+            foreach entry [lsort -real -index 0 $ranked] {
+                lassign $entry target count
+                incr covered $count
+                if {$covered >= $::env(CTS_BALANCE_SHARE) * $total} {
+                    break
+                }
+            }
+        }
+        set gains {}
+        dict for {group entry} $groups {
+            lassign $entry arrivals lead first
+            if {[dict exists $last $first]} {
+                lassign [dict get $last $first] count before
+                lappend gains [expr {([mean $arrivals] - $before) / $count}]
+            }
+        }
+        if {[llength $gains]} {
+            set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+        }
+        set last [dict create]
+        set added 0
+        dict for {group entry} $groups {
+            lassign $entry arrivals lead first
+            set short [expr {$target - $lead - [mean $arrivals]}]
+            if {$short > $tolerance} {
+                set count [expr {max(1, int($short / $step))}]
+                delay_group $group $count $::env(CTS_DELAY_BUFFER)
+                dict set last $first [list $count [mean $arrivals]]
+                incr added $count
+            }
+        }
+        log [format "%s balance round %d: %d groups, target %.3f ns, buffer delay %.3f ns, %d delay buffers added" \
+            $name $round [dict size $groups] $target $step $added]
+        if {$added == 0} {
+            return $target
+        }
+    }
+    return $target
+}
+
+# Move each tap, a few times over, to the middle of the sinks that are
+# nearest to it by routing distance, and return the cells of the taps that
+# keep sinks
+proc settle_taps {tap_cells sink_cells} {
+    for {set round 0} {$round < 4} {incr round} {
+        set maps [lmap cell $tap_cells {grid_distances $cell}]
+        set members [lrepeat [llength $tap_cells] {}]
+        foreach cell $sink_cells {
+            set best -1
+            for {set index 0} {$index < [llength $maps]} {incr index} {
+                set distance [lindex $maps $index $cell]
+                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] $cell]
+        }
+        set moved {}
+        foreach cells $members {
+            if {$cells eq {}} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach cell $cells {
+                lassign [cell_centre $cell] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set middle_x [expr {$sum_x / [llength $cells]}]
+            set middle_y [expr {$sum_y / [llength $cells]}]
+            set best {}
+            foreach cell [lsort -unique $cells] {
+                lassign [cell_centre $cell] x y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $cell
+                    set best_distance $distance
+                }
+            }
+            lappend moved $best
+        }
+        set tap_cells $moved
+    }
+    return $tap_cells
+}
+
+# Corner points of a shortest free path between two cells, so that a trunk
+# laid along them crosses no SRAM upright
+proc free_path {from to} {
+    global grid
+    set columns [dict get $grid columns]
+    set distance [grid_distances $to]
+    if {[lindex $distance $from] < 0} {
+        error "no free path between grid cells $from and $to"
+    }
+    set free [dict get $grid free]
+    set cells [list $from]
+    set cell $from
+    while {$cell != $to} {
+        set here [lindex $distance $cell]
+        set steps {}
+        if {$cell % $columns > 0} {
+            lappend steps [expr {$cell - 1}]
+        }
+        if {$cell % $columns < $columns - 1} {
+            lappend steps [expr {$cell + 1}]
+        }
+        if {[lindex $free $cell]} {
+            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                    lappend steps $other
+                }
+            }
+        }
+        foreach other $steps {
+            if {[lindex $distance $other] == $here - 1} {
+                set cell $other
+                break
+            }
+        }
+        lappend cells $cell
+    }
+    set points [list [cell_centre $from]]
+    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        set before [lindex $cells [expr {$index - 1}]]
+        set after [lindex $cells [expr {$index + 1}]]
+        if {[lindex $cells $index] - $before != $after - [lindex $cells $index]} {
+            lappend points [cell_centre [lindex $cells $index]]
+        }
+    }
+    lappend points [cell_centre $to]
+    return $points
+}
+
+# Core trunk
+# The trunk leaves the clk_core port at the southwest corner, runs east in
+# the band of rows kept free along the south edge and turns north up the
+# middle of the core, which no SRAM crosses.
+set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
+set band_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(TRUNK_BAND)]}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set start_x [expr {[$core xMin] + [ord::microns_to_dbu 10]}]
+
+set core_port_net [[$block findBTerm clk_core] getNet]
+set gated [gated_nets $core_port_net]
+set centre_net [lay_trunk clk_core $core_port_net \
+    [list [list $start_x $band_y] [list $centre_x $band_y] [list $centre_x $centre_y]] \
+    $spacing $::env(TRUNK_BUFFER)]
+set root_input [[$block findInst clk_core_trunk_0] findITerm A]
+
+# Free space
+# The SRAMs block Metal1 to Metal4, so no wire crosses one upright. Regions
+# are measured in steps over a grid that may cross an SRAM only across x.
+set step [ord::microns_to_dbu $::env(TRUNK_GRID)]
+set grid [dict create x0 [$core xMin] y0 [$core yMin] step $step \
+    columns [expr {[$core dx] / $step + 1}] rows [expr {[$core dy] / $step + 1}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set free {}
+for {set row 0} {$row < [dict get $grid rows]} {incr row} {
+    set y [expr {[$core yMin] + $row * $step + $step / 2}]
+    for {set column 0} {$column < [dict get $grid columns]} {incr column} {
+        set x [expr {[$core xMin] + $column * $step + $step / 2}]
+        set open 1
+        foreach box $macro_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set open 0
+                break
+            }
+        }
+        lappend free $open
+    }
+}
+dict set grid free $free
+
+proc cell_centre {cell} {
+    global grid
+    set columns [dict get $grid columns]
+    set step [dict get $grid step]
+    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
+        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
+}
+
+# Place the taps
+# The taps start on a regular array and move, a few times over, to the
+# middle of the sinks that are nearest to them by routing distance, so that
+# no tap region spans an SRAM row.
+set sinks [lmap iterm [net_loads $core_port_net] {expr {$iterm eq $root_input ? [continue] : $iterm}}]
+set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
+set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
+set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
+set tap_cells {}
+for {set row 0} {$row < $down} {incr row} {
+    for {set column 0} {$column < $across} {incr column} {
+        set x [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / (2 * $across)}]
+        set y [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $down)}]
+        set cell [grid_cell $x $y]
+        # move off an SRAM to the nearest free cell in the same column
+        for {set offset 0} {![lindex $free $cell]} {incr offset} {
+            foreach candidate [list [expr {$cell - $offset * [dict get $grid columns]}] \
+                    [expr {$cell + $offset * [dict get $grid columns]}]] {
+                if {$candidate >= 0 && $candidate < [llength $free] && [lindex $free $candidate]} {
+                    set cell $candidate
+                    break
+                }
+            }
+        }
+        lappend tap_cells $cell
+    }
+}
+set tap_cells [settle_taps $tap_cells $sink_cells]
+
+# Feed the taps from a spine
+# The spine runs up and down the middle of the core from its centre. On each
+# side one buffer drives a buffer at the height of each row of taps, and each
+# tap takes its clock from the buffer of its row, so every tap is three
+# stages below the centre.
+set levels [lsort -integer -index 2 [lmap cell [lsort -integer -unique $tap_cells] {list $cell {*}[cell_centre $cell]}]]
+set merge [ord::microns_to_dbu $::env(TRUNK_LEVEL_MERGE)]
+set rows {}
+foreach level $levels {
+    lassign $level cell x y
+    if {[llength $rows] && $y - [lindex $rows end 0] <= $merge} {
+        lset rows end 1 [concat [lindex $rows end 1] $cell]
+    } else {
+        lappend rows [list $y $cell]
+    }
+}
+set taps {}
+set spine 0
+foreach side {above below} {
+    set side_rows {}
+    foreach row $rows {
+        if {($side eq "above") == ([lindex $row 0] >= $centre_y)} {
+            lappend side_rows $row
+        }
+    }
+    if {$side_rows eq {}} {
+        continue
+    }
+    if {[llength $side_rows] > $::env(CTS_CLUSTER_SIZE)} {
+        error "[llength $side_rows] rows of taps $side the centre, more than one spine buffer may drive"
+    }
+    set heights [lmap row $side_rows {lindex $row 0}]
+    set side_y [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+    set side_net [add_buffer clk_core_spine_$spine $::env(TRUNK_BUFFER) $centre_x $side_y $centre_net]
+    incr spine
+    foreach row $side_rows {
+        lassign $row y cells
+        set row_net [add_buffer clk_core_spine_$spine $::env(TRUNK_BUFFER) $centre_x $y $side_net]
+        incr spine
+        foreach cell $cells {
+            lassign [cell_centre $cell] tap_x tap_y
+            set tap [add_buffer clk_core_tap_[expr {[llength $taps] / 3}] $::env(TRUNK_BUFFER) \
+                $tap_x $tap_y $row_net]
+            set tap_distance([$tap getName]) [grid_distances $cell]
+            lappend taps $tap $tap_x $tap_y
+        }
+    }
+}
+set moved [assign_to_taps $core_port_net $root_input $taps]
+set tap_nets [lmap {net x y} $taps {set net}]
+set pruned [prune_buffers $tap_nets]
+set kept {}
+foreach {net x y} $taps {
+    if {[dict exists $moved [$net getName]]} {
+        lappend kept $net $x $y
+    }
+}
+set taps $kept
+set tap_nets [lmap {net x y} $taps {set net}]
+log "clk_core trunk: $spine spine buffers, [llength $tap_nets] taps with sinks, $pruned empty branches removed"
+foreach net $tap_nets {
+    lassign [[driver_of $net] getLocation] x y
+    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] \
+        [llength [dict get $moved [$net getName]]]]
+}
+
+# Split clock gates across taps
+# A gate whose registers spread over several tap regions would need a wide
+# tree of its own, late against every other. It gets a copy in each region
+# that holds enough of its registers instead.
+set core_gated {}
+foreach net $gated {
+    set gate [driver_of $net]
+    set nets [split_gate $gate $taps $::env(CTS_GATE_SPLIT) $::env(CTS_GATE_SINKS)]
+    if {[llength $nets] > 1} {
+        log "[$gate getName]: [llength $nets] copies"
+    }
+    lappend core_gated {*}$nets
+}
+
+# AXI trunk
+# clk_axi enters beside clk_core and runs beside its trunk to the middle of
+# the core, then north to the centre of its own registers.
+set axi_port_net [[$block findBTerm clk_axi] getNet]
+set sum_x 0
+set sum_y 0
+set axi_loads [net_loads $axi_port_net]
+foreach iterm $axi_loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set axi_x [expr {$sum_x / [llength $axi_loads]}]
+set axi_y [expr {$sum_y / [llength $axi_loads]}]
+set offset [ord::microns_to_dbu $::env(TRUNK_OFFSET)]
+set axi_net [lay_trunk clk_axi $axi_port_net \
+    [list [list $start_x [expr {$band_y + $offset}]] [list [expr {$centre_x + $offset}] [expr {$band_y + $offset}]] \
+        [list [expr {$centre_x + $offset}] $axi_y] [list $axi_x $axi_y]] \
+    $spacing $::env(TRUNK_BUFFER)]
+set axi_root_input [[$block findInst clk_axi_trunk_0] findITerm A]
+assign_to_taps $axi_port_net $axi_root_input [list $axi_net $axi_x $axi_y]
+log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
+
+# Converter clock
+# Its registers lie on both sides of an SRAM row by the east edge, so they
+# get taps of their own, each fed from the port along a free path.
+set conv_port_net [[$block findBTerm clk_conv] getNet]
+set conv_gated [gated_nets $conv_port_net]
+set conv_sinks [net_loads $conv_port_net]
+set conv_cells [lmap iterm $conv_sinks {grid_cell {*}[pin_location $iterm]}]
+set port_box [[$block findBTerm clk_conv] getBBox]
+set port_cell [grid_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set start_cells {}
+set sorted [lsort -integer -index 1 [lmap cell $conv_cells {list $cell [expr {$cell / [dict get $grid columns]}]}]]
+for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
+    lappend start_cells [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $::env(CONV_TAPS))}] 0]
+}
+set conv_tap_cells [settle_taps $start_cells $conv_cells]
+set conv_taps {}
+foreach cell $conv_tap_cells {
+    set index [expr {[llength $conv_taps] / 3}]
+    set net [lay_trunk clk_conv_tap$index $conv_port_net [free_path $port_cell $cell] $spacing $::env(TRUNK_BUFFER)]
+    lassign [cell_centre $cell] x y
+    set tap_distance([$net getName]) [grid_distances $cell]
+    lappend conv_taps $net $x $y
+}
+set conv_moved [dict create]
+foreach iterm $conv_sinks {
+    set tap [nearest_tap {*}[pin_location $iterm] $conv_taps]
+    $iterm disconnect
+    $iterm connect $tap
+    dict lappend conv_moved [$tap getName] $iterm
+}
+set conv_tap_nets [lmap {net x y} $conv_taps {set net}]
+log "clk_conv trunk: [llength $conv_tap_nets] taps"
+foreach net $conv_tap_nets {
+    lassign [[driver_of $net] getLocation] x y
+    set count [expr {[dict exists $conv_moved [$net getName]] ? [llength [dict get $conv_moved [$net getName]]] : 0}]
+    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] $count]
+}
+
+# Leaf trees
+# Each tap, each clock gate output and the converter clock get a tree of
+# their own. Clusters of at most eight sinks keep every clock net within the
+# kit's fanout limit.
+set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_tap_nets $conv_gated]
+clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -apply_ndr none \
+    -dont_use_dummy_load
+
+# Balance the leaf trees
+# Early trees are delayed at their root to the latest one. SRAM clocks may
+# lead the registers, because the SRAM read paths are the longest. The AXI
+# registers are brought to the core target, since paths between the two
+# clocks are timed as synchronous.
+proc clock_sinks {clock} {
+    return [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {sta::sta_to_db_pin $pin}]
+}
+
+set_propagated_clock [all_clocks]
+set roots [dict create]
+foreach net $leaf_roots {
+    dict set roots [$net getName] 1
+}
+set delay_count 0
+set core_sinks [clock_sinks clk_core]
+estimate_parasitics -placement
+foreach net [list $centre_net {*}$tap_nets $axi_net] {
+    set pin [sta::find_pin "[[driver_of $net] getName]/X"]
+    log [format "%-28s arrival %.3f ns, slew %.3f ns" [$net getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
+log_groups clk_core $core_sinks $roots
+set target [balance_groups clk_core $core_sinks $roots {} $::env(CTS_SRAM_LEAD)]
+balance_groups clk_axi [clock_sinks clk_axi] $roots $target 0.0
+balance_groups clk_conv [clock_sinks clk_conv] $roots {} 0.0
+log_groups clk_core $core_sinks $roots
+log_groups clk_axi [clock_sinks clk_axi] $roots
+log_groups clk_conv [clock_sinks clk_conv] $roots
+
+# Constraints with the tree
+# The port budgets now count from the mean arrival of the built tree. Every
+# warning while reading is a name that matches nothing.
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC_FUNC)
+set sdc_log [utl::teeStringEnd]
+if {[regexp {\[WARNING STA-[0-9]+\]} $sdc_log]} {
+    error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
+}
+
+proc log_slack {stage} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        log [format "%s, %s corner: WNS %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" $stage $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner]]
+    }
+}
+
+# Repair setup, then hold at both corners
+# The functional constraints hold scan_en at 0, which hides the scan paths.
+# Hold is repaired with scan_en free, so that every chain hop is fixed too.
+log_slack "Before repair"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+log_slack "With scan_en free"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+log_slack "With scan_en free, after hold repair"
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+log_slack "After repair"
+
+# Insertion delay and skew over the core registers and SRAM clock pins
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap iterm $core_sinks {get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise}]]
+set insertion [lindex $arrivals end]
+set skew [expr {$insertion - [lindex $arrivals 0]}]
+set axi_arrivals [lmap iterm [clock_sinks clk_axi] {get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise}]
+log [format "clk_core at the slow corner: insertion delay %.3f ns (limit %.3f), skew %.3f ns (limit %.3f) over %d sinks" \
+    $insertion $::env(CTS_MAX_INSERTION) $skew $::env(CTS_MAX_SKEW) [llength $arrivals]]
+log [format "clk_axi registers: mean arrival %.3f ns against %.3f ns for clk_core" \
+    [mean $axi_arrivals] [mean $arrivals]]
+log_groups clk_conv [clock_sinks clk_conv] $roots
+report_clock_skew > $::env(PNR_DIR)/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 3 >> $report
+close $report_file
+if {$insertion > $::env(CTS_MAX_INSERTION) || $skew > $::env(CTS_MAX_SKEW)} {
+    error "the clk_core tree misses its insertion delay or skew limit"
+}
+
+# Double width on the trunks
+# Every net from a clock port down to the root of a leaf tree takes the
+# double-width rule. Global routing keeps these, and every other clock net
+# above the leaves, on the clock layers.
+set rule [dict get $clock_rule ndr]
+create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
+set double_width [$block findNonDefaultRule $rule]
+set queue [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
+set trunk_nets 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    $net setNonDefaultRule $double_width
+    incr trunk_nets
+    if {[dict exists $roots [$net getName]]} {
+        continue
+    }
+    foreach iterm [net_loads $net] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+        }
+    }
+}
+puts "Trunk nets with $rule: $trunk_nets"
+
+write_db $::env(PNR_DIR)/4_cts.odb
