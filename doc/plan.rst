@@ -330,8 +330,8 @@ Floorplan
 
 The outline is a rectangle of 1.4:1 with its long side east-west, sized for 52%
 utilization of the core by the synthesized standard-cell area plus the SRAM
-area. The first synthesis gives 748,300 um2 of cells and 503,100 um2 of SRAMs,
-so the core is 2,407,600 um2:
+area. The synthesis of the frozen RTL gives 701,800 um2 of cells and 503,100
+um2 of SRAMs, so the core is 2,314,600 um2:
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +340,11 @@ so the core is 2,407,600 um2:
      - Width (um)
      - Height (um)
    * - Core
-     - 1,835.52
-     - 1,311.66
+     - 1,800.96
+     - 1,285.20
    * - Die, with the supply rings
-     - 1,898.88
-     - 1,357.02
+     - 1,864.32
+     - 1,330.56
    * - RM_IHPSG13_1P_256x48 (S0, S1)
      - 596.48
      - 118.78

@@ -72,15 +72,23 @@ kit's cell models have no delay and a deeper clock path would otherwise let a
 value race through. Fill cells may sit in the free site beside a listed cell,
 and decap cells may not.
 
+## RTL freeze
+
+The RTL is frozen at commit c190b08. Its synthesis gives 41,327 cells (7,791
+flip-flops) and 701,787 um2 of standard cells, with 503,096 um2 of SRAMs. At 52%
+utilization the core is 1,800.96 um by 1,285.20 um (2,314,594 um2) and the die
+is 1,864.32 um by 1,330.56 um. A later RTL change needs a reason from a report,
+a review or a failing test.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 31,000 (ceiling 62,000) | 41,327 after synthesis, 53,911 placed | select paths, d45d3c2 |
-| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, d45d3c2 |
-| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, d45d3c2 |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.6% branches | `signoff run --only coverage,mutants`, d45d3c2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only coverage,mutants`, d45d3c2 |
+| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, c190b08 |
+| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, c190b08 |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.8% branches | `signoff run --only bench,coverage,mutants`, c190b08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only bench,coverage,mutants`, c190b08 |
 | Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | select paths, d45d3c2 |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | not measured: no clock tree yet | |
 | IR drop | 3% per rail | not measured: no routed database yet | |
