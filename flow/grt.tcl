@@ -113,6 +113,11 @@ set started [clock seconds]
 set overflow [route_overflow [list -allow_congestion \
     -congestion_report_file $::env(PNR_DIR)/5_1_grt_congestion.rpt]]
 log "Global route: overflow $overflow after [expr {[clock seconds] - $started}] s"
+if {$overflow > 0} {
+    close $report_file
+    write_db $::env(PNR_DIR)/5_1_grt_overflow.odb
+    error "global route left an overflow of $overflow: see 5_1_grt_overflow.odb"
+}
 log_slack "Global route"
 
 # Repair slew, capacitance and timing on the routed wires

@@ -42,7 +42,7 @@ GRT_ADJUST_UPPER := 0.15
 GRT_REPAIR_ROUNDS := 2
 MAX_WIRE_LENGTH := 500
 ANTENNA_ITERATIONS := 5
-ANTENNA_MARGIN := 10
+ANTENNA_MARGIN := 30
 DRT_END_ITERATION := 64
 
 # Finishing
@@ -152,3 +152,8 @@ signoff: gds views
 	signoff run -j $(THREADS) signoff/sic.toml --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Show that the back-end checks stop on damaged inputs
+.PHONY: route-checks-test
+route-checks-test: $(PNR_DIR)/5_1_grt.odb $(FINISH_OUTPUTS)
+	scripts/test_route_checks.sh

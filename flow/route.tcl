@@ -48,7 +48,29 @@ if {![regexp -line {Found (\d+) net violations} $antenna_log line nets]} {
 }
 if {$nets > 0} {
     puts "Antenna check after routing: $nets nets over the ratio, repairing"
-    repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS)
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas sg13g2_antennanp -iterations 1
+
+    # Legalize the new diodes alone
+    # A diode can land where the placement checks refuse it. Every other cell
+    # is locked, so that no routed cell moves.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set violations [route "after antenna repair"]
     utl::teeStringBegin
     check_antennas -report_file $::env(PNR_DIR)/5_2_route_antennas.rpt
@@ -87,5 +109,8 @@ dict for {layer length} $lengths {
 }
 
 puts "Detailed route: $violations violations, $nets antenna nets"
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+    write_db $::env(PNR_DIR)/5_2_route_failed.odb
+    error "placement check after routing: $message, see 5_2_route_failed.odb"
+}
 write_db $::env(PNR_DIR)/5_2_route.odb
