@@ -6,10 +6,10 @@ RUN_CHECK := scripts/run_check.sh
 EXPECT_FAIL := scripts/expect_fail.sh
 
 # Designs under check
-RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_DESIGN ?= $(PNR_DIR)/final.odb
 CLOCK_TREE_DB ?= $(PNR_DIR)/final.odb
-CLOCK_TREE_SPEF ?= $(wildcard $(PNR_DIR)/final.spef)
+CLOCK_TREE_SPEF ?= $(wildcard $(PNR_DIR)/final_slow.spef)
 OUTLINE_DB ?= $(PNR_DIR)/final.odb
 OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
 CONFORMANCE_DB ?= $(PNR_DIR)/final.odb
@@ -45,7 +45,7 @@ check-reset-x:
 # The AXI reset is never applied, so the bus outputs must be found unknown
 check-reset-x-test:
 	@$(EXPECT_FAIL) check-reset-x 'X or Z samples' $(RUN_CHECK) check-reset-x 1200 $(CHECKS_DIR)/test/reset_x.result \
-		scripts/check_reset_x.sh $(RESET_X_NETLIST) tests/cases/reset_x_no_axi.txt $(CHECKS_DIR)/test/reset_x
+		scripts/check_reset_x.sh $(SYNTH_NETLIST) tests/cases/reset_x_no_axi.txt $(CHECKS_DIR)/test/reset_x
 
 # Scan shift check
 check-scan:

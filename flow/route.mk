@@ -157,3 +157,9 @@ signoff: gds views
 .PHONY: route-checks-test
 route-checks-test: $(PNR_DIR)/5_1_grt.odb $(FINISH_OUTPUTS)
 	scripts/test_route_checks.sh
+
+# Picture of the routed block for the README
+.PHONY: picture
+picture: $(PNR_DIR)/final.odb
+	PICTURE_DB=$(PNR_DIR)/final.odb PICTURE_PNG=doc/layout_final.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -log $(PNR_DIR)/picture.log scripts/layout_picture.tcl

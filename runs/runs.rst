@@ -49,6 +49,15 @@ Runs
      - not run
      - 0 (check_placement)
      - 1,410,588
+   * - first full pass
+     - 33e189d
+     - GDS, whole sign-off
+     - -0.387
+     - -0.916
+     - -0.037
+     - 0
+     - 0
+     - 2,480,600 die, 995,170 cells
 
 First integration
 -----------------
@@ -85,3 +94,5 @@ The RTL moved the selects out of the cycles of the multipliers and adders that
 they fed, with the port cycle counts unchanged. WNS went from +0.072 to +1.051 ns and
 the synthesized count from 47,264 to 41,327 cells. The Select paths before the
 multipliers run record has the paths, the changes and what was not checked.
+
+The first pass to GDS and the whole sign-off run are in the record First full pass.

@@ -2,6 +2,9 @@
 include = "signoff/sic.limits.toml"
 design = "design.json"
 
+# clk_axi is clk_core divided by 2 beside the clock generator, edges aligned
+related_clocks = [["clk_axi", "clk_core"]]
+
 [files]
 synth = "build/synth/sic.v"
 odb = "build/pnr/final.odb"
@@ -62,3 +65,60 @@ output_ns = [0.0, 8.7]
 name = ["irq"]
 modes = ["shift"]
 output_ns = [0.0, 8.7]
+
+# Responses are OKAY (00) or SLVERR (10), never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# Registers are 32-bit words, so the byte address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide and word-aligned"
+
+# Crossings between clk_conv and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_out.rd_gray", "u_fifo_out.wr_gray", "u_fifo_rx.rd_gray", "u_fifo_rx.wr_gray", "u_fifo_tx.rd_gray", "u_fifo_tx.wr_gray", "u_fifo_out.rd_bin[2]"]
+reason = "Gray-coded FIFO pointers, two flip-flops in the reading domain; the top bit of a Gray count equals the top bit of its binary count, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.flush_ack", "u_pairing.flush_req", "u_pairing.cause_overflow", "u_pairing.cause_pair_err"]
+reason = "four-phase flush handshake; the cause flags are held stable while flush_req is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_tx.g_entry[*].entry_data", "u_fifo_rx.g_entry[*].entry_data", "u_fifo_out.g_entry[*].entry_data"]
+reason = "FIFO words are written in the source domain and read only after the synchronized write pointer has passed them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage1"]
+reason = "core reset, asserted and released on clk_core by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_conv_n"]
+to = ["u_reset_conv.stage1"]
+reason = "converter reset, asserted and released on clk_conv by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_reset_axi.stage1"]
+reason = "AXI reset, asserted and released on clk_axi by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_conv.stage2"]
+reason = "the converter reset reaches the core side of the FIFOs through a synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage2"]
+reason = "the core reset reaches the converter side of the FIFOs through a synchronizer on clk_conv"

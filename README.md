@@ -8,13 +8,17 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-![Placed design](doc/layout_place.png)
+![Routed design](doc/layout_final.png)
 
-The picture shows the placed design: statistics and history SRAMs stacked in
-the west, coefficient SRAMs in the east with the converter ports between them,
-and the AXI4-Lite port on the north edge.
+The picture (`make picture`) shows the routed block of the first full pass:
+statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
+with the converter ports between them, and the AXI4-Lite port on the north
+edge. Power nets are left out.
 
-The block is not signed off. Every open item stands in `signoff/pending`.
+The block is not signed off. The first whole `signoff run` passes DRC, LVS,
+IR drop, equivalence, crossings and gate-level simulation, and leaves setup and
+hold slack, slew and fanout, one antenna net and the conformance report open.
+Every open item stands in `signoff/pending`.
 
 ## Documents
 
@@ -60,7 +64,7 @@ is a FAIL. Set the make variable in the table to check another design.
 
 | Target | What it checks | Reads (variable) | Limit |
 |---|---|---|---|
-| `check-reset-x` | Four-state Icarus run with the kit's cell and SRAM models: each reset applied and released with all clocks running, then the control outputs sampled | `build/synth/sic.v` (`RESET_X_NETLIST`) | no X or Z |
+| `check-reset-x` | Four-state Icarus run with the kit's cell and SRAM models: each reset applied and released with all clocks running, then the control outputs sampled | `build/pnr/final.v` (`RESET_X_NETLIST`) | no X or Z |
 | `check-scan` | Chains traced from `scan_in` to `scan_out`, the shift clock at every chain element, then a pattern shifted through all eight chains | `build/pnr/final.odb`, written out as a netlist (`SCAN_DESIGN`) | every bit back after the chain length |
 | `check-clock-tree` | Propagated `clk_core` at the slow corner over core register and SRAM clock pins, from the clock edge at the port | `build/pnr/final.odb` (`CLOCK_TREE_DB`), SPEF if given (`CLOCK_TREE_SPEF`), else placement estimates | insertion 2.7 ns, skew 0.6 ns |
 | `check-outline` | Synthesized area with macros over the core, and die and core aspect | `build/pnr/final.odb` (`OUTLINE_DB`), `build/synth/sic.v` | 52% within 0.5, 1.4 within 0.01, long side east-west |
@@ -84,19 +88,24 @@ a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,327 after synthesis, 53,911 placed | select paths, d45d3c2 |
-| Cycles per sample | at most 14.0 | 14 | `signoff run --only bench,goals`, c190b08 |
-| Latency | at most 42 core cycles | 31.82 | `signoff run --only bench,goals`, c190b08 |
+| Cells | about 31,000 (ceiling 62,000) | 41,327 after synthesis, 41,335 in sign-off's count | first full pass, 33e189d |
+| Cycles per sample | at most 14.0 | 14 | first full pass, 33e189d |
+| Latency | at most 42 core cycles | 31.82 | first full pass, 33e189d |
 | Line and branch coverage | at least 90% | 99.8% lines, 99.8% branches | `signoff run --only bench,coverage,mutants`, c190b08 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only bench,coverage,mutants`, c190b08 |
-| Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | select paths, d45d3c2 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured: no clock tree yet | |
-| IR drop | 3% per rail | not measured: no routed database yet | |
-| Conformance figures | all zero | not measured: no routed database yet | |
+| Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | first full pass, 33e189d |
+| Setup and hold slack, all modes and corners | at least 0 | -0.387 ns setup (slow), -0.037 ns hold (fast), 3 endpoints each | first full pass, 33e189d |
+| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.31 ns, 0.49 ns (extracted, slow corner) | first full pass, 33e189d |
+| IR drop | at most 3% per rail | passes (figure in the run record) | first full pass, 33e189d |
+| DRC, LVS | clean | clean | first full pass, 33e189d |
+| Antenna | none over the ratio | 1 net (243.78 against 200) | first full pass, 33e189d |
+| Slew, fanout | kit limits, fanout 8 | 73 slew and 29 fanout misses | first full pass, 33e189d |
+| Conformance figures | all zero | 1,884 unpadded cells, 3,219 clock wire segments below Metal4, 0 on reserved tracks | first full pass, 33e189d |
 
-CI runs the RTL lint, the rules and stage-check self-tests, the bench, `signoff
-run --only lock,design,bench,goals,coverage,mutants`, synthesis, the flow
-through placement, the floorplan check with its self-test, and `signoff run
---early` on the placed database. The flow through placement takes about five
-minutes at four threads. Clock tree, routing, GDS and a whole sign-off run have
-not been made yet.
+CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
+bench, `signoff run --only lock,design,bench,goals,coverage,mutants`, synthesis,
+the flow through placement, the floorplan check, `signoff run --early` on the
+placed database, the reset check on the synthesized netlist and the scan shift
+on the placed database, in about eleven minutes. `make signoff` runs everything
+from synthesis to GDS and the hand-off views (about an hour at four threads),
+then the whole sign-off run and the own checks.
