@@ -61,6 +61,14 @@ constant response bits and four unread address bits). Both pass since the
 configuration lists the synchronizers, FIFO words, resets and the related
 core and AXI clocks, and gives the reasons for the six port bits.
 
+Static IR drop is 0.21% on VDD and 0.23% on VSS (2.76 mV worst), fed over the
+block's 19 TopMetal2 pin straps, so the chip's own grid above is not counted.
+Power is 59.5 mW in the workload run at the typical corner. The run was
+repeated with ``--record`` once crossings and structure were listed. It ended
+``SIGNOFF OPEN sic (not signed off): 26 passed; open: antenna, slack,
+electrical`` and wrote the figures to the runs table of sign-off
+(``runs/signoff.csv``).
+
 What fails:
 
 .. code-block:: text

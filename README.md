@@ -96,7 +96,8 @@ a review or a failing test.
 | Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | first full pass, 33e189d |
 | Setup and hold slack, all modes and corners | at least 0 | -0.387 ns setup (slow), -0.037 ns hold (fast), 3 endpoints each | first full pass, 33e189d |
 | Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.31 ns, 0.49 ns (extracted, slow corner) | first full pass, 33e189d |
-| IR drop | at most 3% per rail | passes (figure in the run record) | first full pass, 33e189d |
+| IR drop | at most 3% per rail | 0.21% VDD, 0.23% VSS (static, fed at the 19 TopMetal2 pin straps) | first full pass, 33e189d |
+| Power | | 59.5 mW, workload run, typical corner | first full pass, 33e189d |
 | DRC, LVS | clean | clean | first full pass, 33e189d |
 | Antenna | none over the ratio | 1 net (243.78 against 200) | first full pass, 33e189d |
 | Slew, fanout | kit limits, fanout 8 | 73 slew and 29 fanout misses | first full pass, 33e189d |
