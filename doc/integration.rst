@@ -78,3 +78,33 @@ Scan
 In shift mode every clock port runs at 25 MHz and ``scan_en`` is high. The eight
 chains are ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` holds every reset
 inactive and opens every clock gate while it is high. Keep it low in operation.
+
+In the first full pass, chains 0 to 6 hold 1,022 or 1,023 flip-flops each.
+Their flip-flops are on clk_core, except that chain 4 ends with the 89 clk_axi
+flip-flops behind a lockup latch. Chain 7 holds the 633 clk_conv flip-flops.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed macro into
+``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``sic.lef``
+   * - Liberty, one for each corner
+     - ``sic_slow.lib``, ``sic_typ.lib``, ``sic_fast.lib``
+   * - Netlist
+     - ``sic.v``
+   * - Parasitics, one for each corner
+     - ``sic_slow.spef``, ``sic_typ.spef``, ``sic_fast.spef``
+   * - Constraints
+     - ``sic.sdc``
+
+Each Liberty view is written in an OpenROAD session of its own, so that no
+corner's delays leak into another's. The views of the current release come
+from a layout that is not signed off. Its open items are in the README.
