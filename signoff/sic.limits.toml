@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 cells; the ceiling is twice that
+# the specification estimates 31,000 cells; the ceiling is twice that. The frozen
+# RTL synthesizes to 41,327 cells at LANES = 8, which stays the planned size.
 cells = 62000
 
 [limits]
@@ -82,3 +83,9 @@ max = 14.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 42.0
+
+# outline fixed at RTL freeze (c190b08): 52% utilization counting the SRAMs,
+# core 1,800.96 x 1,285.20 um, die 1,864.32 x 1,330.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 2480600
