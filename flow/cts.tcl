@@ -14,6 +14,8 @@ set_thread_count $::env(THREADS)
 set_dont_use $::env(ROUTE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(RULES_DIR)/clock_rule.tcl
+source [file join [file dirname [info script]] padding.tcl]
+pad_cells
 
 # Estimate clock wires on Metal4
 # The platform's clock wire is about four times as resistive as Metal4. The
@@ -824,6 +826,70 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -apply_ndr none \
     -dont_use_dummy_load
 
+# Split clock nets over the fanout limit
+# The tree builder's root buffer of a short tree drives every cluster below
+# it directly, up to 32 of them. Its loads are halved by position until each
+# part holds at most CTS_CLUSTER_SIZE, and each part gets a buffer of its own.
+# The loop runs until no clock net in the tree drives more than that, so a
+# net split into more parts than the limit is split again one level up.
+proc clock_tree_nets {} {
+    global block
+    set nets {}
+    set pending [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach pin {X GCLK} {
+                set output [$inst findITerm $pin]
+                if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set split_count 0
+set most $::env(CTS_CLUSTER_SIZE)
+for {set round 1} {$round <= 4} {incr round} {
+    set over 0
+    foreach net [clock_tree_nets] {
+        set loads [net_loads $net]
+        if {[llength $loads] <= $most || [driver_of $net] eq "NULL"} {
+            continue
+        }
+        incr over
+        foreach part [bisect_sinks $loads $most] {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $part {
+                lassign [pin_location $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set output [add_buffer clock_split_$split_count [lindex $::env(CTS_BUFFERS) end] \
+                [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $net]
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr split_count
+        }
+    }
+    log "Fanout split round $round: $over nets over $most loads split"
+    if {$over == 0} {
+        break
+    }
+}
+log "Fanout split: $split_count buffers added"
+
 # Balance the leaf trees
 # Early trees are delayed at their root to the latest one. SRAM clocks may
 # lead the registers, because the SRAM read paths are the longest. The AXI
@@ -874,6 +940,15 @@ proc log_slack {stage} {
     }
 }
 
+# Buffer the scan enable of the gate copies
+# Every copy of a clock gate shares the original's scan enable and enable
+# nets. The functional constraints hold scan_en at 0 and repair_design skips
+# a constant net, so it is freed here, as at placement.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup, then hold at both corners
 # The functional constraints hold scan_en at 0, which hides the scan paths.
 # Hold is repaired with scan_en free, so that every chain hop is fixed too.
@@ -891,6 +966,19 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 log_slack "After repair"
+check_padding "clock tree"
+
+# Stop on a clock net over the fanout limit
+set over {}
+foreach net [clock_tree_nets] {
+    if {[llength [net_loads $net]] > $most && [driver_of $net] ne "NULL"} {
+        lappend over "[$net getName] ([llength [net_loads $net]])"
+    }
+}
+if {$over ne {}} {
+    error "[llength $over] clock nets drive more than $most loads: [lrange $over 0 9]"
+}
+log "Clock nets: every driven net within $most loads"
 
 # Insertion delay and skew over the core registers and SRAM clock pins
 estimate_parasitics -placement

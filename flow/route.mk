@@ -72,10 +72,10 @@ ROUTE_SETTINGS := $(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(THREADS)
 FINISH_SETTINGS := $(FILL_CELLS) $(THREADS)
 
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-CTS_INPUTS := flow/cts.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
+CTS_INPUTS := flow/cts.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
 	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
-GRT_INPUTS := flow/grt.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
-ROUTE_INPUTS := flow/route.tcl $(PNR_DIR)/5_1_grt.odb
+GRT_INPUTS := flow/grt.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
+ROUTE_INPUTS := flow/route.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/5_1_grt.odb
 FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
 GDS_INPUTS := flow/gds.py $(PNR_DIR)/final.odb $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STREAM_MAP) \
 	$(STDCELL_GDS) $(SRAM_GDS)
