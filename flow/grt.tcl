@@ -30,6 +30,8 @@ if {[regexp {\[WARNING STA-[0-9]+\]} $sdc_log]} {
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $::env(ROUTE_DONT_USE)
+source [file join [file dirname [info script]] padding.tcl]
+pad_cells
 
 # Check the track grid and the reserved tracks
 # Tracks must lie on the 0.48 um x and 0.42 um y pitch from the die origin on
@@ -124,14 +126,18 @@ log_slack "Global route"
 # Nets that must detour around an SRAM are much longer here than placement
 # estimated. Legalizing the repairs moves cells and reroutes their nets, so
 # the repair runs again on what that leaves.
+# The scan enable nets are freed for repair_design, which skips a constant
+# net, so that they meet the slew limit in shift mode.
 set started [clock seconds]
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_en]
 incr overflow [legalize]
 log_slack "After repair_design"
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN)
     set_case_analysis 0 [get_ports scan_en]
     incr overflow [legalize]
     log_slack "After timing repair round $round"
@@ -151,6 +157,7 @@ if {[regexp -nocase -line {^.*overflow.*$} $repair_log line]} {
 }
 incr overflow [legalize]
 check_placement -verbose
+check_padding "global route"
 utl::teeStringBegin
 check_antennas -report_file $::env(PNR_DIR)/5_1_grt_antennas.rpt
 set antenna_log [utl::teeStringEnd]

@@ -3,6 +3,8 @@
 read_db $::env(PNR_DIR)/5_1_grt.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] padding.tcl]
+pad_cells
 
 # Stop unless global route finished without overflow
 set overflow [odb::dbIntProperty_find $block global_route_overflow]
@@ -40,19 +42,26 @@ proc route {pass} {
 set violations [route "first pass"]
 
 # Repair antennas the router left, and route again
-utl::teeStringBegin
-check_antennas
-set antenna_log [utl::teeStringEnd]
-if {![regexp -line {Found (\d+) net violations} $antenna_log line nets]} {
-    error "no count in the antenna check"
+# Each round reroutes the nets that it touched, which can break the rule on
+# another net, so the rounds go on until none is left or three have run.
+proc count_antennas {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set antenna_log [utl::teeStringEnd]
+    if {![regexp -line {Found (\d+) net violations} $antenna_log line nets]} {
+        error "no count in the antenna check"
+    }
+    return $nets
 }
-if {$nets > 0} {
-    puts "Antenna check after routing: $nets nets over the ratio, repairing"
+
+set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
+for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
+    puts "Antenna check after routing: $nets nets over the ratio, repair round $round"
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
 
     # Legalize the new diodes alone
     # A diode can land where the placement checks refuse it. Every other cell
@@ -71,11 +80,8 @@ if {$nets > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set violations [route "after antenna repair"]
-    utl::teeStringBegin
-    check_antennas -report_file $::env(PNR_DIR)/5_2_route_antennas.rpt
-    set antenna_log [utl::teeStringEnd]
-    regexp -line {Found (\d+) net violations} $antenna_log line nets
+    set violations [route "after antenna repair round $round"]
+    set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
 }
 
 # Clock layers above the leaves
@@ -109,8 +115,12 @@ dict for {layer length} $lengths {
 }
 
 puts "Detailed route: $violations violations, $nets antenna nets"
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_placement -verbose; check_padding "detailed route"} message]} {
     write_db $::env(PNR_DIR)/5_2_route_failed.odb
     error "placement check after routing: $message, see 5_2_route_failed.odb"
+}
+if {$violations || $nets} {
+    write_db $::env(PNR_DIR)/5_2_route_failed.odb
+    error "detailed route left $violations violations and $nets antenna nets, see 5_2_route_failed.odb"
 }
 write_db $::env(PNR_DIR)/5_2_route.odb
