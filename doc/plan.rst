@@ -399,7 +399,10 @@ built by script in three parts:
 * Every clock gate whose registers spread over several quadrants gets a copy
   in each quadrant that holds enough of them.
 * Each tap and each gate output drives a leaf tree of clusters of at most eight
-  sinks, the fanout limit of the kit's Liberty.
+  sinks, the fanout limit of the kit's Liberty. The stock tree builder builds
+  these trees with a buffer every 100 um. Where its root still drives more
+  than eight clusters, the loads are halved by position until each part
+  holds eight or fewer, and each part gets a buffer of its own.
 
 Clock wire above the leaf level runs on Metal4 and Metal5 only, with a
 double-width rule. Early leaf trees are delayed at their root to the latest
@@ -409,7 +412,33 @@ core trunk and is balanced to the core tree at the AXI registers, because paths
 between ``clk_core`` and ``clk_axi`` are timed as synchronous. The converter
 tree has its own root at the east edge. The budget at the slow corner is 2.7 ns
 of insertion delay from the ``clk_core`` port and 0.6 ns of skew over every
-core register and SRAM clock pin.
+core register and SRAM clock pin. It is spent by level as follows, with the
+figures that the clock tree stage estimated at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Estimated
+   * - Trunk, port to the centre of the core
+     - 0.70 ns
+     - 0.64 ns
+   * - Spine and tap buffers
+     - 0.65 ns
+     - 0.41 to 0.60 ns
+   * - Leaf trees, with delay buffers to the latest
+     - 1.35 ns
+     - 1.11 to 1.30 ns
+   * - Total insertion delay
+     - 2.70 ns
+     - 2.36 ns
+   * - Skew over core registers and SRAM clocks
+     - 0.60 ns
+     - 0.24 ns
+
+The scan enable and enable pins of every gate copy share the original gate's
+nets, so these nets are buffered again once the copies exist.
 
 Power grid
 ----------
