@@ -104,7 +104,7 @@ a review or a failing test.
 | Conformance figures | all zero | 1,884 unpadded cells, 3,219 clock wire segments below Metal4, 0 on reserved tracks | first full pass, 33e189d |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
-bench, `signoff run --only lock,design,bench,goals,coverage,mutants`, synthesis,
+bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
 the flow through placement, the floorplan check, `signoff run --early` on the
 placed database, the reset check on the synthesized netlist and the scan shift
 on the placed database, in about eleven minutes. `make signoff` runs everything
