@@ -94,10 +94,16 @@ check-conformance: $(RULES_OUTPUTS)
 	@CONFORMANCE_DESIGN=$(CONFORMANCE_DB) $(RUN_CHECK) $@ 1800 $(CHECKS_DIR)/$@.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
 
+# The clean case must pass. The faults must fail, and so must clock wire on a
+# trunk net that also clocks a flip-flop or carries an antenna diode.
 check-conformance-test: $(RULES_OUTPUTS)
 	@CONFORMANCE_DESIGN=tests/cases/conformance_clean.def $(RUN_CHECK) check-conformance 300 \
 		$(CHECKS_DIR)/test/conformance.result $(CHECK_OPENROAD) scripts/check_conformance.tcl
 	@CONFORMANCE_DESIGN=tests/cases/conformance_faults.def $(EXPECT_FAIL) check-conformance \
 		'unpadded cells 2, clock wire below Metal4 1, reserved-track shapes 4' \
 		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_faults.result \
+		$(CHECK_OPENROAD) scripts/check_conformance.tcl
+	@CONFORMANCE_DESIGN=tests/cases/conformance_mixed.def $(EXPECT_FAIL) check-conformance \
+		'unpadded cells 0, clock wire below Metal4 2, reserved-track shapes 0' \
+		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_mixed.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl

@@ -95,8 +95,10 @@ if {$padded == 0} {
 
 # Clock nets above the leaf level
 # The clock network is traced from the clock ports through buffers,
-# inverters and clock gates. A net that drives only such cells is above the
-# leaf level, and a net that drives a register, latch or SRAM is a leaf net.
+# inverters and clock gates. A net that drives at least one of these is above
+# the leaf level, even if it also drives a register, latch or SRAM. Antenna
+# diodes and fill cells are left out, since antenna repair adds diodes to
+# trunk nets.
 proc tree_output {inst pin} {
     global tree_role
     set master [$inst getMaster]
@@ -143,8 +145,31 @@ foreach name $clock_ports {
 if {[llength $pending] == 0} {
     fail "no clock port of $clock_ports in $design"
 }
+proc clock_sink {inst pin} {
+    global sink_pins
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    set name [$master getName]
+    if {![info exists sink_pins($name)]} {
+        set cell [sta::find_liberty_cell $name]
+        if {$cell eq "" || $cell eq "NULL"} {
+            fail "no Liberty cell for $name on the clock network"
+        }
+        set sink_pins($name) {}
+        foreach arcs [$cell timing_arc_sets] {
+            if {[$arcs role] in {{Reg Clk to Q} {Latch En to Q}}} {
+                lappend sink_pins($name) [[$arcs from] bus_name]
+            }
+        }
+    }
+    return [expr {$pin in $sink_pins($name)}]
+}
+
 set trunk_nets {}
 set leaf_nets 0
+set mixed_nets 0
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -152,25 +177,42 @@ while {[llength $pending]} {
         continue
     }
     set seen([$net getName]) 1
-    set sinks 0
+    set tree_loads 0
+    set sink_loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set output [tree_output [$iterm getInst] [[$iterm getMTerm] getName]]
-        if {$output eq "NULL"} {
-            incr sinks
-        } elseif {[$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {$master_name eq "sg13g2_antennanp" || [string match sg13g2_fill* $master_name]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set output [tree_output $inst $pin]
+        if {$output ne "NULL"} {
+            incr tree_loads
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        } elseif {[clock_sink $inst $pin]} {
+            incr sink_loads
         }
     }
-    if {$sinks} {
+    if {$tree_loads == 0} {
         incr leaf_nets
-    } else {
-        lappend trunk_nets $net
+        continue
+    }
+    lappend trunk_nets $net
+    if {$sink_loads} {
+        incr mixed_nets
+        if {$mixed_nets <= $shown_per_figure} {
+            puts "conformance: mixed net [$net getName], $tree_loads tree cells and $sink_loads register, latch or SRAM clock pins"
+        }
     }
 }
-puts "conformance: clock network of $clock_ports, [llength $trunk_nets] nets above the leaf level, $leaf_nets leaf nets"
+puts "conformance: clock network of $clock_ports, [llength $trunk_nets] nets above the leaf level,\
+    $mixed_nets of them mixed, $leaf_nets leaf nets"
 
 # Walk the shapes of a routed net: segments and the metal of its vias
 proc wire_shapes {net} {
