@@ -95,15 +95,20 @@ check-conformance: $(RULES_OUTPUTS)
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
 
 # The clean case must pass. The faults must fail, and so must clock wire on a
-# trunk net that also clocks a flip-flop or carries an antenna diode.
+# trunk net that also clocks a flip-flop or carries an antenna diode, and
+# clock wire outside the exemption next to wire inside it.
 check-conformance-test: $(RULES_OUTPUTS)
 	@CONFORMANCE_DESIGN=tests/cases/conformance_clean.def $(RUN_CHECK) check-conformance 300 \
 		$(CHECKS_DIR)/test/conformance.result $(CHECK_OPENROAD) scripts/check_conformance.tcl
 	@CONFORMANCE_DESIGN=tests/cases/conformance_faults.def $(EXPECT_FAIL) check-conformance \
-		'unpadded cells 2, clock wire below Metal4 1, reserved-track shapes 4' \
+		'unpadded cells 2, clock wire below Metal4 0, reserved-track shapes 4' \
 		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_faults.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
 	@CONFORMANCE_DESIGN=tests/cases/conformance_mixed.def $(EXPECT_FAIL) check-conformance \
 		'unpadded cells 0, clock wire below Metal4 2, reserved-track shapes 0' \
 		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_mixed.result \
+		$(CHECK_OPENROAD) scripts/check_conformance.tcl
+	@CONFORMANCE_DESIGN=tests/cases/conformance_exempt.def $(EXPECT_FAIL) check-conformance \
+		'unpadded cells 0, clock wire below Metal4 2, reserved-track shapes 0' \
+		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_exempt.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl

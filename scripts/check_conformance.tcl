@@ -215,6 +215,7 @@ puts "conformance: clock network of $clock_ports, [llength $trunk_nets] nets abo
     $mixed_nets of them mixed, $leaf_nets leaf nets"
 
 # Walk the shapes of a routed net: segments and the metal of its vias
+# A via's metal also carries the via's bottom layer and origin.
 proc wire_shapes {net} {
     set shapes {}
     set wire [$net getWire]
@@ -243,7 +244,7 @@ proc wire_shapes {net} {
                     if {[$layer getType] eq "ROUTING"} {
                         lappend shapes [list via [$layer getName] [expr {$origin_x + [$box xMin]}] \
                             [expr {$origin_y + [$box yMin]}] [expr {$origin_x + [$box xMax]}] \
-                            [expr {$origin_y + [$box yMax]}]]
+                            [expr {$origin_y + [$box yMax]}] [[$via getBottomLayer] getName] $origin_x $origin_y]
                     }
                 }
             } else {
@@ -255,36 +256,138 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+# Clock wire below Metal4, by cause
+# Wire over a cell of the net and short pieces on the via stack at a cell pin
+# are exempt, as the Design plan states under Manufacturability rules. The
+# kit's minimum-area rule sets how long a stack piece may be.
 set floor_level [[$tech findLayer $clock_floor] getRoutingLevel]
-set low_segments 0
-set low_length 0
-set low_nets 0
+set causes {footprint pin_stack via_stack planar}
+set exempt_causes {footprint pin_stack}
+array set cause_text {
+    footprint "over a cell of the net"
+    pin_stack "at a cell pin's via stack"
+    via_stack "at another via stack"
+    planar "planar run"
+}
+foreach cause $causes {
+    set cause_segments($cause) 0
+    set cause_length($cause) 0
+}
+
+proc inside_box {x1 y1 x2 y2 boxes} {
+    foreach box $boxes {
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        if {$x1 >= $box_x1 && $y1 >= $box_y1 && $x2 <= $box_x2 && $y2 <= $box_y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc near_point {x1 y1 x2 y2 points reach} {
+    foreach point $points {
+        lassign $point x y
+        if {$x1 >= $x - $reach && $y1 >= $y - $reach && $x2 <= $x + $reach && $y2 <= $y + $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Take each low layer's minimum-area length at minimum width
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $floor_level} {
+        continue
+    }
+    set area [expr {[$layer getArea] * [ord::microns_to_dbu 1] ** 2}]
+    set patch_length([$layer getName]) [expr {int(round($area / [$layer getWidth]))}]
+    puts "conformance: [$layer getName] minimum area [$layer getArea] um2, [microns $patch_length([$layer getName])] um\
+        at minimum width"
+}
+
+set planar_runs {}
+set counted_nets 0
 set unrouted 0
 foreach net $trunk_nets {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
         incr unrouted
     }
-    set found 0
-    foreach shape [wire_shapes $net] {
+    set footprints {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set shapes [wire_shapes $net]
+
+    # Find the vias, and those from Metal1 within a cell of the net
+    set vias {}
+    set pin_vias {}
+    foreach shape $shapes {
+        lassign $shape kind layer_name x1 y1 x2 y2 bottom x y
+        if {$kind ne "via" || $layer_name ne $bottom} {
+            continue
+        }
+        lappend vias [list $x $y]
+        if {[[$tech findLayer $bottom] getRoutingLevel] == 1 && [inside_box $x $y $x $y $footprints]} {
+            lappend pin_vias [list $x $y]
+        }
+    }
+
+    # Sort each segment below the floor by cause
+    set counted 0
+    foreach shape $shapes {
         lassign $shape kind layer_name x1 y1 x2 y2
         set layer [$tech findLayer $layer_name]
         if {$kind ne "segment" || [$layer getRoutingLevel] >= $floor_level} {
             continue
         }
-        incr found
-        incr low_length [expr {max($x2 - $x1, $y2 - $y1)}]
-        if {$low_segments + $found <= $shown_per_figure} {
-            puts "conformance: clock wire on $layer_name in [$net getName] at\
-                [microns $x1] [microns $y1] [microns $x2] [microns $y2]"
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        set reach $patch_length($layer_name)
+        if {[inside_box $x1 $y1 $x2 $y2 $footprints]} {
+            set cause footprint
+        } elseif {$length <= $reach && [near_point $x1 $y1 $x2 $y2 $pin_vias $reach]} {
+            set cause pin_stack
+        } elseif {$length <= $reach && [near_point $x1 $y1 $x2 $y2 $vias $reach]} {
+            set cause via_stack
+        } else {
+            set cause planar
+            lappend planar_runs [list $length [$net getName] $layer_name $x1 $y1 $x2 $y2]
+        }
+        incr cause_segments($cause)
+        incr cause_length($cause) $length
+        if {$cause ni $exempt_causes} {
+            incr counted
         }
     }
-    if {$found} {
-        incr low_segments $found
-        incr low_nets
+    if {$counted} {
+        incr counted_nets
     }
 }
-puts "conformance: $low_segments clock wire segments below $clock_floor on $low_nets nets above the leaf level,\
-    [microns $low_length] um"
+
+# Report the causes and the longest planar runs
+set exempt_segments 0
+set exempt_length 0
+set counted_segments 0
+set counted_length 0
+puts "conformance: clock wire below $clock_floor on nets above the leaf level, by cause:"
+foreach cause $causes {
+    set verdict [expr {$cause in $exempt_causes ? "exempt" : "counted"}]
+    puts [format "conformance:   %-28s %6d segments %10.3f um, %s" $cause_text($cause) $cause_segments($cause) \
+        [ord::dbu_to_microns $cause_length($cause)] $verdict]
+    incr ${verdict}_segments $cause_segments($cause)
+    incr ${verdict}_length $cause_length($cause)
+}
+set shown 0
+foreach run [lsort -integer -decreasing -index 0 $planar_runs] {
+    if {[incr shown] > $shown_per_figure} {
+        break
+    }
+    lassign $run length net_name layer_name x1 y1 x2 y2
+    puts "conformance: planar run of [microns $length] um on $layer_name in $net_name at\
+        [microns $x1] [microns $y1] [microns $x2] [microns $y2]"
+}
+puts "conformance: $exempt_segments clock wire segments below $clock_floor exempt, [microns $exempt_length] um,\
+    $counted_segments counted on $counted_nets nets, [microns $counted_length] um"
 if {$unrouted} {
     fail "$unrouted clock nets above the leaf level have no routing"
 }
@@ -405,8 +508,8 @@ if {$checked == 0} {
 puts "conformance: $routed_nets routed nets"
 
 # Judge only a routed design, since the clock figure means nothing before
-set ok [expr {$unpadded == 0 && $low_segments == 0 && $reserved_hits == 0 && $routed_nets > 0}]
-puts "check-conformance: unpadded cells $unpadded, clock wire below $clock_floor $low_segments,\
+set ok [expr {$unpadded == 0 && $counted_segments == 0 && $reserved_hits == 0 && $routed_nets > 0}]
+puts "check-conformance: unpadded cells $unpadded, clock wire below $clock_floor $counted_segments,\
     reserved-track shapes $reserved_hits[expr {$routed_nets ? {} : {, no routed net}}], [expr {$ok ? {PASS} : {FAIL}}]"
 if {!$ok} {
     exit 1

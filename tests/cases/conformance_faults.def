@@ -1,4 +1,4 @@
-# Conformance test case: two padded cells abutted, a Metal2 clock trunk and three shapes on reserved tracks
+# Conformance test case: two padded cells abutted, exempt Metal2 clock wire over a buffer and three shapes on reserved tracks
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
