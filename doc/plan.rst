@@ -442,4 +442,22 @@ the kit's own:
 
 The conformance report counts unpadded listed cells, clock wire below Metal4 on
 nets above the leaf level, and block wire on reserved tracks, on the routed
-database. All three must be zero.
+database. All three must be zero. A clock net is above the leaf level if it
+drives at least one clock buffer, inverter or clock gate, even when it also
+drives registers, latches or SRAMs. Antenna diodes and fill cells are not
+counted as loads.
+
+The kit's cells have their pins on Metal1, so a clock net reaches each pin
+through a stack of Via1, Via2 and Via3, and the kit's minimum area of
+0.144 um2 on Metal2 and Metal3 makes every landing of that stack at least
+0.72 um long at the minimum width of 0.2 um. Clock wire below Metal4 is
+therefore exempt in two cases:
+
+* A segment that lies wholly within the placement outline of a cell that the
+  net connects to.
+* A segment whose drawn rectangle is at most 0.72 um long and lies wholly
+  within 0.72 um, in x and in y, of the centre of a Via1 inside such a cell.
+
+Every other segment below Metal4 is counted, including short pieces at vias
+that do not land on a cell pin. The report prints the exempt wire as a figure
+of its own.
