@@ -13,8 +13,10 @@ CLOCK_TREE_SPEF ?= $(wildcard $(PNR_DIR)/final_slow.spef)
 OUTLINE_DB ?= $(PNR_DIR)/final.odb
 OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
 CONFORMANCE_DB ?= $(PNR_DIR)/final.odb
+ABSTRACT_LEF ?= $(VIEWS_DIR)/sic.lef
+ABSTRACT_DESIGN ?= $(PNR_DIR)/final.odb
 
-OWN_CHECKS := check-reset-x check-scan check-clock-tree check-outline check-conformance
+OWN_CHECKS := check-reset-x check-scan check-clock-tree check-outline check-conformance check-abstract
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 
@@ -101,3 +103,18 @@ check-conformance-test: $(RULES_OUTPUTS)
 		'unpadded cells 2, clock wire below Metal4 1, reserved-track shapes 4' \
 		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_faults.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
+
+# Abstract check
+check-abstract: $(RULES_OUTPUTS)
+	@ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_DESIGN=$(ABSTRACT_DESIGN) $(RUN_CHECK) $@ 600 $(CHECKS_DIR)/$@.result \
+		$(CHECK_OPENROAD) scripts/check_abstract.tcl
+
+# Two Metal4 tracks and one Metal5 track are blocked outside the SRAM, one of
+# them by a wide obstruction at the narrow spacing, and one more inside it
+check-abstract-test: $(RULES_OUTPUTS)
+	@ABSTRACT_LEF=tests/cases/abstract_open.lef ABSTRACT_DESIGN=tests/cases/abstract_layout.def \
+		$(RUN_CHECK) check-abstract 300 $(CHECKS_DIR)/test/abstract.result $(CHECK_OPENROAD) scripts/check_abstract.tcl
+	@ABSTRACT_LEF=tests/cases/abstract_blocked.lef ABSTRACT_DESIGN=tests/cases/abstract_layout.def \
+		$(EXPECT_FAIL) check-abstract '419 open outside the SRAMs, Metal5 51 reserved tracks, 50 open' \
+		$(RUN_CHECK) check-abstract 300 $(CHECKS_DIR)/test/abstract_blocked.result \
+		$(CHECK_OPENROAD) scripts/check_abstract.tcl

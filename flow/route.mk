@@ -79,8 +79,9 @@ ROUTE_INPUTS := flow/route.tcl $(PNR_DIR)/5_1_grt.odb
 FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
 GDS_INPUTS := flow/gds.py $(PNR_DIR)/final.odb $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STREAM_MAP) \
 	$(STDCELL_GDS) $(SRAM_GDS)
-VIEWS_INPUTS := flow/views.tcl $(PNR_DIR)/final.odb $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SDC_FILES) \
-	$(RCX_RULES)
+VIEWS_INPUTS := flow/views.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_typ.spef \
+	$(PNR_DIR)/final_fast.spef $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SDC_FILES) $(RULES_DIR)/reserved_tracks.tcl \
+	scripts/check_abstract.tcl
 
 # Clock tree
 $(PNR_DIR)/4_cts.sha: $(CTS_INPUTS) always
@@ -121,10 +122,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha
 	$(PYTHON_EXE) flow/gds.py > $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
 	@tail -5 $(PNR_DIR)/final_gds.log
 
-# Hand-off views, one session for each timing corner
+# Hand-off views, one session for each timing corner and one for the shift
+# constraints. The abstract is read back and its reserved tracks checked
+# before the views count as made.
 VIEW_CORNERS := slow typ fast
-VIEWS := $(VIEWS_DIR)/sic.lef $(VIEWS_DIR)/sic.v $(VIEWS_DIR)/sic.sdc \
+VIEWS := $(addprefix $(VIEWS_DIR)/,sic.lef sic.v sic_pg.v sic_func.sdc sic_shift.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sic_$(corner).lib $(VIEWS_DIR)/sic_$(corner).spef)
+VIEWS_RUN ?= unnamed
+VIEW_OPENROAD = openroad -exit -no_init -threads $(THREADS)
+export VIEWS_RUN
 
 $(VIEWS_DIR)/views.sha: $(VIEWS_INPUTS) always
 	$(call content_stamp,$(VIEWS_INPUTS))
@@ -132,9 +138,13 @@ $(VIEWS_DIR)/views.sha: $(VIEWS_INPUTS) always
 $(VIEWS) &: $(VIEWS_DIR)/views.sha
 	@for corner in $(VIEW_CORNERS); do \
 		echo "views: $$corner corner"; \
-		VIEW_CORNER=$$corner openroad -exit -no_init -threads $(THREADS) \
+		VIEW_CORNER=$$corner VIEW_MODE=func $(VIEW_OPENROAD) \
 			-log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	@echo "views: shift constraints"
+	@VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_OPENROAD) -log $(VIEWS_DIR)/views_shift.log flow/views.tcl
+	@ln -sfn $$(realpath -m --relative-to=$(VIEWS_DIR) $(PNR_DIR)/final.gds) $(VIEWS_DIR)/sic.gds
+	@$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF=$(VIEWS_DIR)/sic.lef ABSTRACT_DESIGN=$(PNR_DIR)/final.odb
 
 .PHONY: cts grt route finish gds views signoff
 cts: $(PNR_DIR)/4_cts.odb
