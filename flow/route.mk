@@ -146,6 +146,14 @@ $(VIEWS) &: $(VIEWS_DIR)/views.sha
 	@ln -sfn $$(realpath -m --relative-to=$(VIEWS_DIR) $(PNR_DIR)/final.gds) $(VIEWS_DIR)/sic.gds
 	@$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF=$(VIEWS_DIR)/sic.lef ABSTRACT_DESIGN=$(PNR_DIR)/final.odb
 
+# Port and crossing slack of the views, one session for each corner
+.PHONY: views-timing
+views-timing: $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(VIEW_OPENROAD) -log $(VIEWS_DIR)/timing_$$corner.log scripts/views_timing.tcl \
+			| grep '^views-timing:' || exit 1; \
+	done
+
 .PHONY: cts grt route finish gds views signoff
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
