@@ -1,9 +1,120 @@
 Integration notes
 =================
 
-The canceller is delivered as a hard macro named ``sic``. The repeater chip
-carries two instances, one per direction, and both use the same views. This note
-tells you what the chip must provide around the macro.
+The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
+1,330.56 um. The repeater chip carries two instances, one per direction, and both
+use the same views.
+
+The figures come from the first full pass and name the run that measured them.
+Three runs are quoted: the sign-off run of the first full pass, the project's own
+checks on the same layout, and the hand-off views built from that layout at
+commit a520e0c (``make views`` and ``make views-timing``). The layout hash in the
+header of every view (306086446490bbb1) is the one that the sign-off run read.
+The block is not signed off yet, and its open items are listed under Targets
+and results in the project overview.
+
+Placement
+---------
+
+Every fourth Metal4 track (1.92 um apart in x) and every fourth Metal5 track
+(1.68 um apart in y), counted from the block origin, is reserved for the chip's
+converter control wiring. Place each instance so that its origin, the lower-left
+corner of the placed outline, lies on a reserved track of your own grid in both
+layers. The origin must therefore be a multiple of 1.92 um in x and of 1.68 um
+in y from your first reserved Metal4 and Metal5 tracks. The outline is exactly
+971 reserved Metal4 periods wide and 792 reserved Metal5 periods high, so this
+holds in all four allowed orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Placed as
+     - Corner where ``clk_core`` and ``clk_axi`` enter
+     - Converter edge
+     - AXI4-Lite edge
+   * - N
+     - drawn
+     - southwest
+     - east
+     - north
+   * - FN
+     - mirrored about the y axis
+     - southeast
+     - west
+     - north
+   * - FS
+     - mirrored about the x axis
+     - northwest
+     - east
+     - south
+   * - S
+     - rotated by 180 degrees
+     - northeast
+     - west
+     - south
+
+The rotations by 90 and 270 degrees are not allowed, because they would turn the
+reserved tracks and the pin layers against the kit's routing directions. Place
+the clock generator beside the corner in the table.
+
+Pins and abstract
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (N)
+     - Layer
+     - Ports
+     - Pin centres (um from the origin)
+   * - West
+     - Metal3
+     - ``clk_core``, ``clk_axi``, ``rst_core_n``
+     - y 26.04, 29.40, 32.76
+   * - East
+     - Metal3
+     - ``cv_*``, ``clk_conv``, ``rst_conv_n``
+     - y 638.82 to 759.78
+   * - North
+     - Metal2
+     - ``s_axi_*``, ``irq``, ``rst_axi_n``
+     - x 760.80 to 914.88
+   * - South
+     - Metal2
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 920.64 to 943.68
+
+The abstract blocks Metal1 to Metal3, TopMetal1 and TopMetal2 over the whole
+outline. On Metal4 and Metal5 it leaves a band of 0.62 um open around every
+reserved track outside the SRAMs, which is the 0.2 um reserved wire with 0.21 um
+of spacing on each side. The obstructions between the bands are declared with
+``DESIGNRULEWIDTH 0.2``, so that a wire on a reserved track needs only 0.21 um
+from them, the spacing that the block's own wires kept from the track. A router
+that ignores ``DESIGNRULEWIDTH`` applies the 0.24 um that the kit asks beside a
+wide shape and will see every reserved track blocked. Over each SRAM both layers
+are blocked whole. ``make views`` reads the abstract back and fails if a reserved
+track is blocked anywhere outside the SRAMs. A track counts as over an SRAM
+where a wire on it would come within spacing of the SRAM outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reserved tracks
+     - Open outside the SRAMs
+     - Open over their whole length
+     - Run
+   * - Metal4
+     - 972
+     - 972
+     - 252
+     - views at a520e0c
+   * - Metal5
+     - 793
+     - 793
+     - 392
+     - views at a520e0c
 
 Clocks
 ------
@@ -13,98 +124,277 @@ Clocks
 
    * - Port
      - Frequency
-     - What the chip provides
+     - Insertion delay, slow / typ / fast (ns)
+     - Run
    * - ``clk_core``
      - 115 MHz
-     - From the clock generator, entering at the southwest corner. The
-       macro's own tree has an insertion delay of at most 2.7 ns at the slow
-       corner.
+     - 2.071 / 1.325 / 0.913
+     - sign-off
    * - ``clk_axi``
      - 57.5 MHz
-     - ``clk_core`` divided by 2 beside the clock generator, with rising edges
-       aligned to every other ``clk_core`` edge. Paths between the two are
-       timed as synchronous, so the chip must keep the skew between the two
-       ports within the budget of the macro's Liberty view.
+     - 2.144 / 1.362 / 0.933
+     - sign-off
    * - ``clk_conv``
      - 61.44 MHz
-     - From the converter side. Asynchronous to the other two.
+     - 1.205 / 0.764 / 0.522
+     - sign-off
+
+The insertion delay is the mean clock arrival at the registers behind the ports,
+counted from the edge at the clock port. Over every register and SRAM clock pin
+``clk_core`` arrives within 2.31 ns with a skew of 0.49 ns at the slow corner
+(own check of the clock tree, on the flow's extraction).
+
+``clk_axi`` is ``clk_core`` divided by two beside the clock generator, and its
+rising edges coincide with every other rising edge of ``clk_core``. The block
+times the paths between the two as synchronous paths with both edges at their
+ports at the same time. You must balance the two clock paths up to the ports so
+that the ``clk_axi`` edge arrives no more than 0.082 ns after and no more than
+0.222 ns before the ``clk_core`` edge at the fast corner. These limits are the
+hold slack that is left between the two domains after the 50 ps hold uncertainty
+of the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - A skew at the ports that eats the hold slack
+     - Run
+   * - ``clk_core`` to ``clk_axi``
+     - 2.904
+     - 0.082
+     - ``clk_axi`` late
+     - views at a520e0c
+   * - ``clk_axi`` to ``clk_core``
+     - 2.485
+     - 0.222
+     - ``clk_axi`` early
+     - views at a520e0c
+
+``clk_conv`` is asynchronous to the other two. Every path between it and
+``clk_core`` passes a synchronizer and is bounded to one core period without
+clock latency, so its tree needs no balance against theirs.
 
 Drive the clock ports with a cell no weaker than ``sg13g2_buf_8`` and every other
-input with a cell no weaker than ``sg13g2_buf_4``. Every output is characterized
-for a load of 10 fF.
+input with a cell no weaker than ``sg13g2_buf_4``. The block was signed off with
+these drivers and a load of 10 fF on every output.
 
 Resets
 ------
 
-Each domain has its own active-low reset, synchronized inside the macro. Hold a
-reset low for at least four cycles of its clock while the clock runs. The
-outcome of each reset alone is stated in the Interface specification, Resets.
-The converter streams may run while the core or the AXI side is in reset. The
-samples are then dropped and pairing starts again after the reset.
+Each domain has its own active-low reset, synchronized inside the block. Hold a
+reset low for at least four cycles of its clock while the clock runs. It takes
+effect two to three cycles after the input falls, and each reset can be applied
+alone. The behaviour below is stated in the Interface specification, Resets, and
+the own reset check found no unknown value on the control outputs after each
+reset alone in the first full pass.
 
-Signal budgets
---------------
+.. list-table::
+   :header-rows: 1
 
-The macro's Liberty views are timed from the mean clock arrival at its
-registers.
+   * - Reset
+     - While it is low
+     - After the release
+   * - ``rst_core_n``
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low.
+       Requests already accepted are answered with SLVERR, and reads return zero.
+       ``irq`` is low. Converter samples are dropped, ``cv_out_valid`` is low
+       and the output data hold the last sample.
+     - The configuration is at its reset values with bank A active, so the
+       canceller is off. The memories keep their contents. Pairing starts again
+       once the flush handshake has completed.
+   * - ``rst_axi_n``
+     - Every READY, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low, and
+       a pending response is lost. A write that had reached the core is done in
+       full or not at all. The configuration, the statistics and the converter
+       streams are not affected.
+     - The READY outputs stay low until the core has finished the access in
+       progress, and then the slave serves new requests.
+   * - ``rst_conv_n``
+     - ``cv_out_valid`` and the output data are zero, input samples are dropped
+       and all three FIFOs are emptied. The core discards every frame in flight
+       and restarts without setting a status bit. The AXI4-Lite port is not
+       affected.
+     - Pairing starts again at most 16 converter cycles after the release. A
+       sample in the first converter cycle after the release is dropped.
+
+Port budgets
+------------
+
+The port delays of the constraints count from the mean clock arrival at the
+block's registers, not from the edge at the clock port. The Liberty views carry
+this for you, because their setup, hold and output arcs are referred to the clock
+ports. The sign-off run of the first full pass met every port path at every
+corner, and its failing endpoints are all inside the block. The slack that is
+left beyond each budget is:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay outside the macro
-   * - ``cv_*``
+     - Budget outside the block (ns)
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - Run
+   * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
-     - 7.3 ns
-   * - ``s_axi_*``, ``irq``
+     - 7.3 in, 0 minimum
+     - 6.111
+     - 0.066
+     - views at a520e0c
+   * - ``cv_out_*``
+     - ``clk_conv``
+     - 7.3 out, 0 minimum
+     - 7.673
+     - 0.142
+     - views at a520e0c
+   * - ``s_axi_*`` inputs
      - ``clk_axi``
-     - 8.7 ns
+     - 8.7 in, 0 minimum
+     - 5.358
+     - 0.041
+     - views at a520e0c
+   * - ``s_axi_*`` outputs
+     - ``clk_axi``
+     - 8.7 out, 0 minimum
+     - 7.010
+     - 0.152
+     - views at a520e0c
+   * - ``irq``
+     - ``clk_axi``
+     - 8.7 out, 0 minimum
+     - 7.547
+     - 0.161
+     - views at a520e0c
 
-Pins and abstract
------------------
+These slacks are estimates on the flow's own extraction (see Views).
 
-Converter streams and ``clk_conv`` are on the east edge, the AXI4-Lite port and
-``irq`` on the north edge, scan on the south edge, and ``clk_core``, ``clk_axi``
-and ``rst_core_n`` on the west edge within 40 um of the southwest corner. Signal
-pins are on Metal2 to Metal5. The supply pins VDD and VSS are straps on
-TopMetal2. Every fourth Metal4 and Metal5 track, counted from the macro origin,
-is reserved for the chip's converter control wiring and is left open in the
-abstract outside the SRAMs, so the chip can route those tracks across the macro.
+Power
+-----
+
+The supply pins are the block's TopMetal2 straps, which run east-west over the
+whole core. TopMetal1 straps run north-south below them, and both layers are
+blocked in the abstract. Join your grid to the TopMetal2 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shapes on TopMetal2
+     - Width (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 17 straps and 2 ring segments
+     - 2.2, ring 5.0
+     - 75.6
+   * - ``VSS``
+     - 17 straps and 2 ring segments
+     - 2.2, ring 5.0
+     - 75.6, offset 37.8 from ``VDD``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop inside the block, fed at its pins
+     - 0.21% on ``VDD`` (2.5 mV), 0.23% on ``VSS`` (2.76 mV)
+     - sign-off
+   * - Share of the 3% drop limit that is left for the chip's grid
+     - 2.79% on ``VDD``, 2.77% on ``VSS``
+     - sign-off
+   * - Power of one instance in the workload run, typical corner
+     - 59.5 mW, about 50 mA at 1.2 V
+     - sign-off
+
+The drop and power are estimates, because the activity comes from a simulation
+without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
 ----
 
-In shift mode every clock port runs at 25 MHz and ``scan_en`` is high. The eight
-chains are ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` holds every reset
-inactive and opens every clock gate while it is high. Keep it low in operation.
+In shift mode the tester drives all three clock ports from one 25 MHz clock and
+holds ``scan_en`` high. While ``scan_en`` is high every clock gate is open and
+every synchronized reset is held inactive. Keep ``scan_en`` low in operation.
+Both signed-off modes hold ``scan_en`` at a constant, so its transitions are not
+timed. Change it only while the clocks are stopped. The scan ports are timed
+against the clock of their chain with 20% of its period outside the block.
 
-In the first full pass, chains 0 to 6 hold 1,022 or 1,023 flip-flops each.
-Their flip-flops are on clk_core, except that chain 4 ends with the 89 clk_axi
-flip-flops behind a lockup latch. Chain 7 holds the 633 clk_conv flip-flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Clock
+     - Run
+   * - 0, 2, 4
+     - 1,022 each
+     - ``clk_core``, with chain 4 ending in the 89 ``clk_axi`` flip-flops
+       behind the lockup latch ``scan_lockup_4_0``
+     - own scan check
+   * - 1, 3, 5, 6
+     - 1,023 each
+     - ``clk_core``
+     - own scan check
+   * - 7
+     - 633
+     - ``clk_conv``
+     - own scan check
+
+A full load takes 1,023 shift cycles, 40.9 us at 25 MHz. No chain crosses
+between ``clk_conv`` and the core clocks.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed macro into
-``build/views``:
+``make views`` writes the views into ``build/views``, and ``make signoff`` builds
+them before it runs sign-off. The first line of every view names the commit,
+the run (``VIEWS_RUN``) and the layout that made it. ``make views-timing`` times
+the netlist with the constraints and parasitics views at each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Run on it
+     - Not run
    * - Abstract
      - ``sic.lef``
-   * - Liberty, one for each corner
+     - Read back by ``make views``, reserved tracks and pins checked
+     - No routing or grid trial at chip level
+   * - Liberty, func mode
      - ``sic_slow.lib``, ``sic_typ.lib``, ``sic_fast.lib``
+     - Read by ``make views-timing``
+     - No comparison with the timing of the netlist. There is no model of the
+       shift mode
    * - Netlist
-     - ``sic.v``
-   * - Parasitics, one for each corner
+     - ``sic.v``, ``sic_pg.v`` with supply pins
+     - ``sic.v`` is the same as the netlist of the finished layout, and
+       ``make views-timing`` links and times it
+     - ``sic_pg.v`` was not compared with the layout or simulated
+   * - Parasitics
      - ``sic_slow.spef``, ``sic_typ.spef``, ``sic_fast.spef``
+     - Read by ``make views-timing``
+     - Not compared with the parasitics that sign-off extracted
    * - Constraints
-     - ``sic.sdc``
+     - ``sic_func.sdc``, ``sic_shift.sdc``
+     - ``sic_func.sdc`` read by ``make views-timing`` on ``sic.v``
+     - ``sic_shift.sdc`` is not read back by make
+   * - Layout
+     - ``sic.gds``, a link to ``build/pnr/final.gds`` (``make gds``)
+     - DRC and LVS in the sign-off run, clean
+     - Both treat the SRAMs as black boxes
 
-Each Liberty view is written in an OpenROAD session of its own, so that no
-corner's delays leak into another's. The views of the current release come
-from a layout that is not signed off. Its open items are in the README.
+The Liberty and parasitics views are estimates, and their headers say so. The
+kit's extraction rules are nominal only, so the slow and fast parasitics are the
+nominal capacitance scaled by 1.12 and 0.88, and the SRAMs enter extraction as
+their LEF abstracts. The SRAM timing is the kit's own Liberty at all three
+corners, with the fast SRAM corner at -55 C while the cells are at -40 C. The
+views use the flow's own extraction. On it the views' timing run gives a worst
+setup slack of -0.607 ns at the slow corner, where the sign-off run gives a
+worst setup slack of -0.387 ns on its own extraction. Use ``sic_pg.v`` for
+checks that need supply pins, and ``sic.v`` for timing.

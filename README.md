@@ -29,7 +29,7 @@ The documents are in doc/, in reStructuredText.
 | Interface specification | Ports, pairing, numerics, statistics, registers, resets |
 | Design plan | Units, frame schedule, latency, internal interfaces, floorplan, clocks, power grid |
 | Design review | Review findings, fixes and the runs that cover them |
-| Integration notes | Clocks, resets, budgets, pins and scan for the chip |
+| Integration notes | Placement, pins, clocks, resets, port budgets, power, scan and views for the chip |
 
 ## Tools
 
@@ -49,6 +49,8 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make stage-checks-test` | Shows the stage checks stop on each kind of fault |
 | `make check-floorplan` | Floorplan, scan chain and layer targets on the placed database |
 | `make check-floorplan-test` | Shows the floorplan check fail on a changed setting and an unstitched database |
+| `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
+| `make views-timing` | Port and clock-crossing slack of the views at each corner |
 | `make own-checks` | The checks that `signoff` does not make (see Own checks) |
 | `make own-checks-test` | Each own check on its bad inputs in `tests/cases`, which must fail |
 
@@ -69,6 +71,7 @@ is a FAIL. Set the make variable in the table to check another design.
 | `check-clock-tree` | Propagated `clk_core` at the slow corner over core register and SRAM clock pins, from the clock edge at the port | `build/pnr/final.odb` (`CLOCK_TREE_DB`), SPEF if given (`CLOCK_TREE_SPEF`), else placement estimates | insertion 2.7 ns, skew 0.6 ns |
 | `check-outline` | Synthesized area with macros over the core, and die and core aspect | `build/pnr/final.odb` (`OUTLINE_DB`), `build/synth/sic.v` | 52% within 0.5, 1.4 within 0.01, long side east-west |
 | `check-conformance` | Listed cells without a free site on each side, clock wire below Metal4 on nets above the leaf level, and block shapes on or within spacing of reserved Metal4 and Metal5 tracks | `build/pnr/final.odb` (`CONFORMANCE_DB`), `build/rules` | all three zero, on a routed design |
+| `check-abstract` | Reserved Metal4 and Metal5 tracks of the abstract that a wire can use outside the SRAMs, by the kit's spacing table, and its pins against the layout's ports | `build/views/sic.lef` (`ABSTRACT_LEF`), `build/pnr/final.odb` (`ABSTRACT_DESIGN`), `build/rules` | every reserved track open, supply pins on TopMetal2 alone |
 
 The scan bench forces the clock pin of every chain element to one bench clock
 after it has checked that the tree delivers the shift clock there, because the
