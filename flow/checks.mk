@@ -109,8 +109,9 @@ check-abstract: $(RULES_OUTPUTS)
 	@ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_DESIGN=$(ABSTRACT_DESIGN) $(RUN_CHECK) $@ 600 $(CHECKS_DIR)/$@.result \
 		$(CHECK_OPENROAD) scripts/check_abstract.tcl
 
-# Two Metal4 tracks and one Metal5 track are blocked outside the SRAM, one of
-# them by a wide obstruction at the narrow spacing, and one more inside it
+# A wide obstruction at the narrow spacing blocks two Metal4 tracks and a shape
+# across a Metal5 track blocks it, outside the SRAM. A shape on a track over the
+# SRAM must not count.
 check-abstract-test: $(RULES_OUTPUTS)
 	@ABSTRACT_LEF=tests/cases/abstract_open.lef ABSTRACT_DESIGN=tests/cases/abstract_layout.def \
 		$(RUN_CHECK) check-abstract 300 $(CHECKS_DIR)/test/abstract.result $(CHECK_OPENROAD) scripts/check_abstract.tcl

@@ -149,7 +149,7 @@ $(VIEWS) &: $(VIEWS_DIR)/views.sha
 # Port and crossing slack of the views, one session for each corner
 .PHONY: views-timing
 views-timing: $(VIEWS)
-	@for corner in $(VIEW_CORNERS); do \
+	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(VIEW_OPENROAD) -log $(VIEWS_DIR)/timing_$$corner.log scripts/views_timing.tcl \
 			| grep '^views-timing:' || exit 1; \
 	done
