@@ -18,90 +18,6 @@ if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 
-# Keep clock nets above the leaf level off Metal2 and Metal3
-# Global route gives every pin's routing cell guides on Metal1 to Metal3 for
-# pin access, and the detailed router then joins pins that share or adjoin a
-# routing cell on those layers. On nets that drive a clock buffer, inverter
-# or gate, the Metal2 and Metal3 guides are taken out and Metal4 covers each
-# pin's cell instead, so such a net climbs from each pin straight to Metal4.
-proc clock_tree_output {iterm} {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "CLK" && [regexp {^sg13g2_s?lgcp_} $master]} {
-        return [$inst findITerm GCLK]
-    }
-    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate4sd\d)_} $master]} {
-        return [$inst findITerm X]
-    }
-    if {$pin eq "A" && [regexp {^sg13g2_inv_} $master]} {
-        return [$inst findITerm Y]
-    }
-    return "NULL"
-}
-
-proc upper_clock_nets {} {
-    set block [ord::get_db_block]
-    set upper {}
-    set pending [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
-    set seen [dict create]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set drives_tree 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set output [clock_tree_output $iterm]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                set drives_tree 1
-                lappend pending [$output getNet]
-            }
-        }
-        if {$drives_tree} {
-            lappend upper $net
-        }
-    }
-    return $upper
-}
-
-proc lift_clock_guides {} {
-    set tech [ord::get_db_tech]
-    set metal4 [$tech findLayer Metal4]
-    set metal3 [$tech findLayer Metal3]
-    set nets [upper_clock_nets]
-    set removed 0
-    foreach net $nets {
-        set covered [dict create]
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] eq "Metal4"} {
-                set box [$guide getBox]
-                dict set covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-            }
-        }
-        foreach guide [$net getGuides] {
-            set layer [[$guide getLayer] getName]
-            if {$layer ni {Metal2 Metal3}} {
-                continue
-            }
-            set box [$guide getBox]
-            set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {$layer eq "Metal3" && ![dict exists $covered $key]} {
-                odb::dbGuide_create $net $metal4 $metal3 $box 0
-                dict set covered $key 1
-            }
-            odb::dbGuide_destroy $guide
-            incr removed
-        }
-    }
-    puts "Clock guides: $removed Metal2 and Metal3 guides taken off [llength $nets] nets above the leaf level"
-}
-
 proc count_violations {file} {
     if {![file exists $file]} {
         error "the router wrote no violation report"
@@ -123,7 +39,6 @@ proc route {pass} {
 }
 
 # Route
-lift_clock_guides
 set violations [route "first pass"]
 
 # Repair antennas the router left, and route again
