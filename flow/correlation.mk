@@ -1,6 +1,8 @@
 # Slack correlation against sign-off's parasitics
 
 CORRELATION_DIR := build/correlation
+# Read before pnr.mk, which sets the same
+PNR_DIR ?= build/pnr
 CORRELATION_COUNT := 200
 # Sign-off's own output, of a whole run on build/pnr/final.odb
 SIGNOFF_OUT ?= build/signoff/sic
@@ -72,12 +74,17 @@ else
 endif
 
 # Nets across the coefficient SRAM rows, at placement and at global route
+COEF_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
 .PHONY: sram-crossings
 sram-crossings:
 	@mkdir -p $(CORRELATION_DIR)
 	for stage in 4_place 5_1_grt; do \
 		CROSSINGS_DB=$(PNR_DIR)/$$stage.odb CROSSINGS_OUT=$(CORRELATION_DIR)/crossings_$$stage \
-		CROSSINGS_PATHS=$(CORRELATION_COUNT) openroad -exit -no_init -threads $(THREADS) scripts/sram_crossings.tcl \
+		CROSSINGS_PATHS=$(CORRELATION_COUNT) CROSSINGS_MACRO=$(COEF_SRAM) openroad -exit -no_init -threads $(THREADS) scripts/sram_crossings.tcl \
 			> $(CORRELATION_DIR)/crossings_$$stage.log 2>&1 || { tail -20 $(CORRELATION_DIR)/crossings_$$stage.log; exit 1; }; \
 		cat $(CORRELATION_DIR)/crossings_$$stage.txt; \
 	done
+
+.PHONY: correlation-test
+correlation-test:
+	scripts/test_correlation.sh
