@@ -9,8 +9,8 @@ SIGNOFF_OUT ?= build/signoff/sic
 
 # Sign-off reads the standard cells from the installed flow's platform and
 # the SRAMs from the kit.
-SIGNOFF_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
-SIGNOFF_LIB_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_FAST)
+SIGNOFF_LIB_SLOW := $(LIB_SLOW)
+SIGNOFF_LIB_FAST := $(LIB_FAST)
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_FAST := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 

@@ -21,7 +21,7 @@ pad_cells
 # The platform's clock wire is about four times as resistive as Metal4. The
 # trunk and every level above the leaves route on Metal4 and Metal5 only,
 # and the leaf wires are short.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer Metal4
 
 # The leaf trees hang below the trunk, so the tree builder finds no path

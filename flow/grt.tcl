@@ -28,7 +28,7 @@ set sdc_log [utl::teeStringEnd]
 if {[regexp {\[WARNING STA-[0-9]+\]} $sdc_log]} {
     error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use $::env(ROUTE_DONT_USE)
 source [file join [file dirname [info script]] padding.tcl]
 pad_cells

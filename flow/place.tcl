@@ -17,8 +17,8 @@ proc step_done {name} {
 # Read the functional constraints
 read_constraints $::env(SDC_FUNC)
 
-# Estimate wires with the platform's layer values
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Estimate wires
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Pad the listed cells before any placement

@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl $(PNR_NETLIST) $(TECH_LEF) $(STDCELL_LEF)
 SCAN_INPUTS := flow/scan.tcl $(PNR_DIR)/2_floorplan.odb $(CHECK_INPUTS)
 PDN_INPUTS := flow/pdn.tcl $(PNR_DIR)/2_1_scan.odb $(RULES_DIR)/reserved_tracks.tcl $(CHECK_INPUTS)
 PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(PNR_DIR)/3_pdn.odb $(CHECK_INPUTS) \
-	$(RULES_DIR)/padding.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+	$(RULES_DIR)/padding.tcl flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL))

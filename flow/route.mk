@@ -34,7 +34,7 @@ CTS_MAX_SKEW := 0.6
 # Global route repairs setup with a margin, because its estimates read
 # better than extraction on the paths that detour round an SRAM row.
 SETUP_MARGIN := 0.0
-HOLD_MARGIN := 0.05
+HOLD_MARGIN := 0.07
 GRT_SETUP_MARGIN := 0.3
 
 # Global and detailed routing
@@ -74,7 +74,7 @@ GRT_SETTINGS := $(ROUTE_DONT_USE) $(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJ
 ROUTE_SETTINGS := $(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(THREADS)
 FINISH_SETTINGS := $(FILL_CELLS) $(THREADS)
 
-RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_FILE := flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 CTS_INPUTS := flow/cts.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
 	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
 GRT_INPUTS := flow/grt.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)

@@ -22,9 +22,17 @@ STDCELL_LIB_FAST := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_LIB_TYP := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 SRAM_LIB_FAST := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
-LIB_SLOW := $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-LIB_TYP := $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
-LIB_FAST := $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+# Liberty for timing after synthesis
+# Sign-off times the cells with the installed flow's copy of their Liberty
+# (revision 0.1.3, against the kit's 0.1.4), which is faster. The back end
+# times with the same files, so that its repairs and sign-off agree.
+# Synthesis keeps the kit's. The flow's SRAM copies differ from the kit's only
+# by a unit error, so the kit's SRAM files serve.
+TIMING_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+LIB_SLOW := $(TIMING_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
+LIB_TYP := $(TIMING_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_TYP)
+LIB_FAST := $(TIMING_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_FAST)
 
 # Constraints by mode
 SDC_FUNC := constraints/func.sdc
