@@ -405,12 +405,14 @@ proc log_groups {name sinks roots} {
 }
 
 # Delay a leaf group by a chain of buffers ahead of its entry pin, placed
-# at the driver of its net
+# at the driver of its net. An SRAM's chain is placed at its clock pin
+# instead, so that the tree's own buffer and not a delay buffer drives the
+# long wire to the SRAM edge.
 proc delay_group {group count master_name} {
     global delay_count
     lassign $group net entry
     set driver [driver_of [$entry getNet]]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [[[$entry getInst] getMaster] isBlock]} {
         lassign [pin_location $entry] x y
     } else {
         set box [$driver getBBox]

@@ -166,11 +166,14 @@ gds: $(PNR_DIR)/final.gds
 views: $(VIEWS)
 
 # Sign-off from synthesis on
+# The run records its figures in runs/signoff.csv. Its DRC jobs run side by
+# side, so it takes more cores than a flow stage.
+SIGNOFF_JOBS := 10
 # The project's own checks run whatever the verdict, and either failure fails
 # the target.
 signoff: gds views
 	@status=0; \
-	signoff run -j $(THREADS) signoff/sic.toml --out build/signoff/full || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/sic.toml --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
