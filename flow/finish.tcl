@@ -3,7 +3,7 @@
 foreach lib $::env(LIB_SLOW) {
     read_liberty $lib
 }
-read_db $::env(PNR_DIR)/5_2_route.odb
+read_db $::env(PNR_DIR)/5_3_eco.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 

@@ -45,6 +45,14 @@ ANTENNA_ITERATIONS := 5
 ANTENNA_MARGIN := 10
 DRT_END_ITERATION := 64
 
+# ECO on the routed database
+# Via3 and TopVia1 have no resistance in the tech LEF. Extraction in the ECO
+# takes the same cut values as sign-off's, in ohms.
+ECO_ROUNDS := 3
+ECO_SETUP_MARGIN := 0.1
+ECO_HOLD_MARGIN := 0.05
+ECO_VIA_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+
 # Finishing
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -58,6 +66,7 @@ export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_DIAME
 export CTS_GATE_SPLIT CTS_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_SHARE CTS_SRAM_LEAD
 export CTS_MAX_INSERTION CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 export CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_REPAIR_ROUNDS MAX_WIRE_LENGTH ANTENNA_ITERATIONS ANTENNA_MARGIN
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VIA_RESISTANCE
 export DRT_END_ITERATION FILL_CELLS RCX_RULES STREAM_MAP STDCELL_GDS SRAM_GDS VIEWS_DIR
 
 CTS_SETTINGS := $(ROUTE_DONT_USE) $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_BAND) $(TRUNK_OFFSET) \
@@ -69,6 +78,9 @@ GRT_SETTINGS := $(ROUTE_DONT_USE) $(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJ
 	$(GRT_ADJUST_UPPER) $(GRT_REPAIR_ROUNDS) $(MAX_WIRE_LENGTH) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 ROUTE_SETTINGS := $(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(THREADS)
+ECO_SETTINGS := $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_VIA_RESISTANCE) $(ROUTE_DONT_USE) \
+	$(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(DRT_END_ITERATION) \
+	$(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 FINISH_SETTINGS := $(FILL_CELLS) $(THREADS)
 
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -76,7 +88,9 @@ CTS_INPUTS := flow/cts.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_
 	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
 GRT_INPUTS := flow/grt.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
 ROUTE_INPUTS := flow/route.tcl $(PNR_DIR)/5_1_grt.odb
-FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
+ECO_INPUTS := flow/eco.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RCX_RULES) $(RC_FILE) \
+	$(RULES_DIR)/padding.tcl $(RULES_DIR)/padded_cells.txt
+FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_3_eco.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
 GDS_INPUTS := flow/gds.py $(PNR_DIR)/final.odb $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STREAM_MAP) \
 	$(STDCELL_GDS) $(SRAM_GDS)
 VIEWS_INPUTS := flow/views.tcl $(PNR_DIR)/final.odb $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SDC_FILES) \
@@ -102,6 +116,13 @@ $(PNR_DIR)/5_2_route.sha: $(ROUTE_INPUTS) always
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.sha
 	$(PNR_OPENROAD) flow/route.tcl
+
+# Last repairs on the routed database
+$(PNR_DIR)/5_3_eco.sha: $(ECO_INPUTS) always
+	$(call content_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.sha
+	$(PNR_OPENROAD) flow/eco.tcl
 
 # Fill, final database, netlist, parasitics and constraints
 FINISH_OUTPUTS := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.sdc \
@@ -136,10 +157,11 @@ $(VIEWS) &: $(VIEWS_DIR)/views.sha
 			-log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 
-.PHONY: cts grt route finish gds views signoff
+.PHONY: cts grt route eco finish gds views signoff
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(FINISH_OUTPUTS)
 gds: $(PNR_DIR)/final.gds
 views: $(VIEWS)

@@ -59,7 +59,7 @@ check unrouted $? "the global route left no overflow count"
 # Finishing on a database with no wires extracts nothing
 echo "test_route_checks: finishing without wires"
 mkdir -p "$work/wireless"
-cp "$PNR_DIR/4_cts.odb" "$work/wireless/5_2_route.odb"
+cp "$PNR_DIR/4_cts.odb" "$work/wireless/5_3_eco.odb"
 PNR_DIR=$work/wireless openroad -exit -no_init -threads "$THREADS" flow/finish.tcl > "$work/wireless.log" 2>&1
 check wireless $? "no parasitics written for the typ corner"
 
