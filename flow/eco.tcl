@@ -309,16 +309,46 @@ proc end_incremental_route {} {
 }
 
 # Detailed route, counting the violations left
-# A pin without an access point (DRT-1231) stops the router. Its lines are
-# kept in the report so that the nets can be found.
+# The router can stop on wires that it wrote itself and reads back from the
+# database (DRT-1010, a jog at an SRAM or port pin read as a diagonal), or on
+# a pin without an access point (DRT-1231). The wires of the nets named are
+# removed and the route is run again, from their global route guides.
 proc route {pass} {
+    global block
     set started [clock seconds]
     set violations $::env(PNR_DIR)/5_3_eco_drc.rpt
-    file delete $violations
-    if {[catch {logged detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) \
-            -verbose 1} message]} {
-        write_db $::env(PNR_DIR)/5_3_eco_failed.odb
-        error "detailed route, $pass: $message, see 5_3_eco_failed.odb"
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $violations
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) \
+            -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set names {}
+        foreach line [regexp -all -inline -line {^.*DRT-(?:1010|1231).*$} $text] {
+            if {[regexp {on net (\S+)} $line -> name] && $name ni $names} {
+                lappend names $name
+            }
+        }
+        if {$attempt > 5 || [llength $names] == 0} {
+            write_db $::env(PNR_DIR)/5_3_eco_failed.odb
+            error "detailed route, $pass: $message, see 5_3_eco_failed.odb"
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "detailed route, $pass: no net $name to unroute"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        log "Detailed route, $pass: stopped with $message, [llength $names] nets unrouted, attempt [expr {$attempt + 1}]"
     }
     if {![file exists $violations]} {
         error "the router wrote no violation report"

@@ -56,6 +56,13 @@ cp "$PNR_DIR/4_cts.odb" "$work/unrouted/5_1_grt.odb"
 PNR_DIR=$work/unrouted openroad -exit -no_init flow/route.tcl > "$work/unrouted.log" 2>&1
 check unrouted $? "the global route left no overflow count"
 
+# ECO on a database that was never routed
+echo "test_route_checks: ECO without a detailed route"
+mkdir -p "$work/eco"
+cp "$PNR_DIR/4_cts.odb" "$work/eco/5_2_route.odb"
+PNR_DIR=$work/eco openroad -exit -no_init -threads "$THREADS" flow/eco.tcl > "$work/eco.log" 2>&1
+check eco $? "the database holds no detailed route"
+
 # Finishing on a database with no wires extracts nothing
 echo "test_route_checks: finishing without wires"
 mkdir -p "$work/wireless"
