@@ -309,10 +309,9 @@ proc end_incremental_route {} {
 }
 
 # Detailed route, counting the violations left
-# The router can stop on wires that it wrote itself and reads back from the
-# database (DRT-1010, a jog at an SRAM or port pin read as a diagonal), or on
-# a pin without an access point (DRT-1231). The wires of the nets named are
-# removed and the route is run again, from their global route guides.
+# The router can stop on a pin without an access point (DRT-1231) or on a
+# diagonal it reads into its own wires (DRT-1010). The wires of the nets
+# named are removed and the route is run again, from their guides.
 proc route {pass} {
     global block
     set started [clock seconds]
@@ -493,6 +492,28 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$overflow > 0} {
         write_db $::env(PNR_DIR)/5_3_eco_failed.odb
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
+    }
+    # Unroute the nets with an extended wire end, once
+    # The router reads such an end, which it writes at SRAM and port pins,
+    # back from the database as a diagonal and stops (DRT-1010). Later rounds
+    # route in the same session and rely on the retry in route.
+    if {$round == 1} {
+        set extended 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set decoder [odb::dbWireDecoder]
+            $decoder begin [$net getWire]
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr extended
+                    break
+                }
+            }
+        }
+        log "Round $round: $extended nets with extended wire ends unrouted"
     }
     set violations [route "round $round"]
 
