@@ -317,6 +317,25 @@ proc route {pass} {
     set started [clock seconds]
     set violations $::env(PNR_DIR)/5_3_eco_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
+        # Keep guides only on the nets to be routed
+        # The database holds guides of every net from global route, and the
+        # router routes each net that has them, routed or not.
+        set open 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+                $net clearTracks
+            } elseif {[$net getTermCount] > 1} {
+                if {[llength [$net getGuides]] == 0} {
+                    error "detailed route, $pass: net [$net getName] has neither wire nor guide"
+                }
+                incr open
+            }
+        }
+        log "Detailed route, $pass: $open nets to route"
         file delete $violations
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) \
@@ -493,10 +512,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         write_db $::env(PNR_DIR)/5_3_eco_failed.odb
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
     }
-    # Unroute the nets with an extended wire end, once
+    # Unroute the nets with an extended wire end, while they have guides
     # The router reads such an end, which it writes at SRAM and port pins,
-    # back from the database as a diagonal and stops (DRT-1010). Later rounds
-    # route in the same session and rely on the retry in route.
+    # back from the database as a diagonal and stops (DRT-1010). In the first
+    # run of the routed database 46 of them stopped it.
     if {$round == 1} {
         set extended 0
         foreach net [$block getNets] {
