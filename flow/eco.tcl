@@ -317,23 +317,16 @@ proc route {pass} {
     set started [clock seconds]
     set violations $::env(PNR_DIR)/5_3_eco_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
-        # Keep guides only on the nets to be routed
-        # The database holds guides of every net from global route, and the
-        # router routes each net that has them, routed or not.
+        # Stop on a net that has neither wire nor guide
         set open 0
         foreach net [$block getNets] {
-            if {[$net isSpecial]} {
+            if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getTermCount] < 2} {
                 continue
             }
-            if {[$net getWire] ne "NULL"} {
-                $net clearGuides
-                $net clearTracks
-            } elseif {[$net getTermCount] > 1} {
-                if {[llength [$net getGuides]] == 0} {
-                    error "detailed route, $pass: net [$net getName] has neither wire nor guide"
-                }
-                incr open
+            if {[llength [$net getGuides]] == 0} {
+                error "detailed route, $pass: net [$net getName] has neither wire nor guide"
             }
+            incr open
         }
         log "Detailed route, $pass: $open nets to route"
         file delete $violations
@@ -512,27 +505,21 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         write_db $::env(PNR_DIR)/5_3_eco_failed.odb
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
     }
-    # Unroute the nets with an extended wire end, while they have guides
-    # The router reads such an end, which it writes at SRAM and port pins,
-    # back from the database as a diagonal and stops (DRT-1010). In the first
-    # run of the routed database 46 of them stopped it.
+    # Unroute every signal net in the first round
+    # Wires read back from the database route badly. Routed afresh next to
+    # them, 2,454 nets gave 568,861 shorts, spacing and area violations in
+    # the first iteration, and 46 jogs at SRAM and port pins were read as
+    # diagonals (DRT-1010). Within the session the router keeps its own
+    # wires, so later rounds unroute only the changed nets.
     if {$round == 1} {
-        set extended 0
+        set unrouted 0
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-                continue
-            }
-            set decoder [odb::dbWireDecoder]
-            $decoder begin [$net getWire]
-            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr extended
-                    break
-                }
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
             }
         }
-        log "Round $round: $extended nets with extended wire ends unrouted"
+        log "Round $round: every signal net unrouted, $unrouted wires removed, guides kept"
     }
     set violations [route "round $round"]
 
