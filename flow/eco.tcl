@@ -78,9 +78,9 @@ if {[llength $listed_masters] == 0} {
 remove_fillers
 
 # Set the cut resistances for extraction
-# The tech LEF gives Via3 and TopVia1 none. The values match the extraction
-# of sign-off and are put back before the database is written, so that later
-# stages see the kit's technology unchanged.
+# The values are those of sign-off's extraction. The values read with the
+# database are put back before it is written, so that later stages see the
+# technology as the route stage left it.
 set kit_resistance [dict create]
 foreach {name ohms} $::env(ECO_VIA_RESISTANCE) {
     set layer [$tech findLayer $name]
@@ -573,6 +573,8 @@ foreach {label kind} {"Slew violators" slew "Capacitance violators" capacitance 
     log [format {%-34s %12d %12d} $label [dict get $first $kind] [dict get $last $kind]]
 }
 log "ECO stage: [expr {[clock seconds] - $started}] s"
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $report
 
 # Put the kit's cut resistances back and write the database
 dict for {name ohms} $kit_resistance {

@@ -46,8 +46,8 @@ ANTENNA_MARGIN := 10
 DRT_END_ITERATION := 64
 
 # ECO on the routed database
-# Via3 and TopVia1 have no resistance in the tech LEF. Extraction in the ECO
-# takes the same cut values as sign-off's, in ohms.
+# Extraction in the ECO takes the cut resistances of sign-off's extraction, in
+# ohms. The tech LEF gives Via3 and TopVia1 none.
 ECO_ROUNDS := 3
 ECO_SETUP_MARGIN := 0.1
 ECO_HOLD_MARGIN := 0.05

@@ -58,6 +58,15 @@ Runs
      - 0
      - 0
      - 2,480,600 die, 995,170 cells
+   * - ECO, first run
+     - 729894b
+     - ECO, finish
+     - -0.342 (own extraction)
+     - -0.359
+     - +0.052
+     - 0
+     - 0
+     - 1,499,933 with SRAMs
 
 First integration
 -----------------
@@ -96,3 +105,13 @@ the synthesized count from 47,264 to 41,327 cells. The Select paths before the
 multipliers run record has the paths, the changes and what was not checked.
 
 The first pass to GDS and the whole sign-off run are in the record First full pass.
+
+ECO, first run
+--------------
+
+The new ECO stage repaired the routed database of the first full pass in three
+rounds. Slew misses went from 73 to none, the antenna net was repaired and fast
+hold became +0.052 ns. Setup at the slow corner stayed at -0.342 ns on the
+flow's own extraction, on the register read-back path. The record ECO on the
+first full pass has the rounds, the router problems that were found and what
+was not checked.
