@@ -549,6 +549,8 @@ foreach {label kind} {"Slew violators" slew "Capacitance violators" capacitance 
     log [format {%-34s %12d %12d} $label [dict get $first $kind] [dict get $last $kind]]
 }
 log "ECO stage: [expr {[clock seconds] - $started}] s"
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $report
 
 # Write the database
 check_placement -verbose
