@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported each fault with the case that
-shows it. A second review of the plan added five cases (R-1 to R-5). The table
+shows it. A second review of the plan added five cases (R-1 to R-5). Three findings from
+reading the back-end scripts during closure follow them (F-1 to F-3). The table
 keeps each fault, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value (see the
 Verification plan).
@@ -156,3 +157,38 @@ Verification plan).
      - Run ``swap``: PENDING and DELAY reads, SLVERR for a second cluster
        and for delay, coefficient and swap writes while a swap is pending,
        every output against the model before and from the swap frame on.
+   * - F-1
+     - medium
+     - The conformance report took a clock net for a leaf net as soon as one
+       load was a register, SRAM clock pin or diode, so a trunk net that also
+       drove one register left the clock-wire figure.
+     - A net is above the leaf level whenever it drives a clock buffer,
+       inverter or gate. Diodes and fill are ignored, and mixed nets are
+       counted and printed.
+     - ``make check-conformance-test``: ``tests/cases/conformance_mixed.def``
+       must count 2, where the old rule counted 0. On the closure run the
+       report lists 2 mixed nets.
+   * - F-2
+     - low
+     - The clock tree script holds about 940 lines and 30 procedures, and its
+       leaf trees over the fanout limit were not caught by the stage.
+     - The stock tree builder builds every leaf tree under the taps and gate
+       copies, with a buffer every 100 um. Roots still over eight loads are
+       split by position, and the stage stops on any clock net over eight.
+       The trunk, taps, gate copies and balance stay in the script, which was
+       not shortened.
+     - Clock tree stage line ``Clock nets: every driven net within 8 loads``,
+       sign-off ``electrical`` (fanout) and ``clocks``, and ``gatesim`` on
+       the final netlist, in the closure run.
+   * - F-3
+     - medium
+     - The four coefficient SRAMs cross the east half as rows that no
+       vertical layer passes, so nets between a lane band and the middle
+       band detour round their west ends (1.81 times their Manhattan length
+       at global route, on 105 of the worst 200 setup paths).
+     - Timing repair at global route with sign-off's Liberty, wire values
+       fitted to extraction and a 0.3 ns setup margin, then the ECO stage on
+       extracted parasitics. The SRAMs were not moved, and a move was not
+       tried.
+     - ``make sram-crossings`` and ``make correlation`` (record
+       "Correlation"), sign-off ``slack`` in the closure run.

@@ -412,8 +412,10 @@ core trunk and is balanced to the core tree at the AXI registers, because paths
 between ``clk_core`` and ``clk_axi`` are timed as synchronous. The converter
 tree has its own root at the east edge. The budget at the slow corner is 2.7 ns
 of insertion delay from the ``clk_core`` port and 0.6 ns of skew over every
-core register and SRAM clock pin. It is spent by level as follows, with the
-figures that the clock tree stage estimated at placement:
+core register and SRAM clock pin. It is spent by level as follows. The
+estimates are the clock tree stage's, on placement, and the last column is the
+project's clock tree check on the extracted slow corner, both from the
+closure run:
 
 .. list-table::
    :header-rows: 1
@@ -421,21 +423,31 @@ figures that the clock tree stage estimated at placement:
    * - Level
      - Budget
      - Estimated
+     - Extracted
    * - Trunk, port to the centre of the core
      - 0.70 ns
-     - 0.64 ns
+     - 0.62 ns
+     -
    * - Spine and tap buffers
      - 0.65 ns
-     - 0.41 to 0.60 ns
+     - 0.41 to 0.57 ns
+     -
    * - Leaf trees, with delay buffers to the latest
      - 1.35 ns
-     - 1.11 to 1.30 ns
+     - 1.21 to 1.37 ns
+     -
    * - Total insertion delay
      - 2.70 ns
-     - 2.36 ns
+     - 2.40 ns
+     - 2.49 ns
    * - Skew over core registers and SRAM clocks
      - 0.60 ns
-     - 0.24 ns
+     - 0.28 ns
+     - 0.52 ns
+
+Note that the extracted skew leaves less than 0.1 ns of margin. A delay chain
+that balances an SRAM is placed at the SRAM's clock pin, so that a tree buffer
+and not a delay buffer drives the wire to the SRAM edge.
 
 The scan enable and enable pins of every gate copy share the original gate's
 nets, so these nets are buffered again once the copies exist.
