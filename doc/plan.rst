@@ -429,11 +429,11 @@ closure run:
      - 0.62 ns
      -
    * - Spine and tap buffers
-     - 0.65 ns
+     - 0.60 ns
      - 0.41 to 0.57 ns
      -
    * - Leaf trees, with delay buffers to the latest
-     - 1.35 ns
+     - 1.40 ns
      - 1.21 to 1.37 ns
      -
    * - Total insertion delay
