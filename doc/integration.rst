@@ -5,13 +5,12 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-The figures come from the first full pass and name the run that measured them.
-Three runs are quoted: the sign-off run of the first full pass, the project's own
-checks on the same layout, and the hand-off views built from that layout at
-commit a520e0c (``make views`` and ``make views-timing``). The layout hash in the
-header of every view (306086446490bbb1) is the one that the sign-off run read.
-The block is not signed off yet, and its open items are listed under Targets
-and results in the project overview.
+The figures come from the closure run at commit be7d474 and name the check that
+measured them: its sign-off run, the project's own checks on the same layout,
+and the hand-off views built from that layout (``make views`` and ``make
+views-timing``). Sign-off passed every check of the command. The block is not
+signed off, because the conformance report still counts 2,384 clock wire
+segments below Metal4 (see Targets and results in the project overview).
 
 Placement
 ---------
@@ -109,12 +108,12 @@ where a wire on it would come within spacing of the SRAM outline.
      - 972
      - 972
      - 252
-     - views at a520e0c
+     - views at be7d474
    * - Metal5
      - 793
      - 793
      - 392
-     - views at a520e0c
+     - views at be7d474
 
 Clocks
 ------
@@ -128,28 +127,28 @@ Clocks
      - Run
    * - ``clk_core``
      - 115 MHz
-     - 2.071 / 1.325 / 0.913
+     - 2.155 / 1.375 / 0.946
      - sign-off
    * - ``clk_axi``
      - 57.5 MHz
-     - 2.144 / 1.362 / 0.933
+     - 2.164 / 1.376 / 0.950
      - sign-off
    * - ``clk_conv``
      - 61.44 MHz
-     - 1.205 / 0.764 / 0.522
+     - 1.297 / 0.823 / 0.565
      - sign-off
 
 The insertion delay is the mean clock arrival at the registers behind the ports,
 counted from the edge at the clock port. Over every register and SRAM clock pin
-``clk_core`` arrives within 2.31 ns with a skew of 0.49 ns at the slow corner
+``clk_core`` arrives within 2.49 ns with a skew of 0.52 ns at the slow corner
 (own check of the clock tree, on the flow's extraction).
 
 ``clk_axi`` is ``clk_core`` divided by two beside the clock generator, and its
 rising edges coincide with every other rising edge of ``clk_core``. The block
 times the paths between the two as synchronous paths with both edges at their
 ports at the same time. You must balance the two clock paths up to the ports so
-that the ``clk_axi`` edge arrives no more than 0.082 ns after and no more than
-0.222 ns before the ``clk_core`` edge at the fast corner. These limits are the
+that the ``clk_axi`` edge arrives no more than 0.130 ns after and no more than
+0.234 ns before the ``clk_core`` edge at the fast corner. These limits are the
 hold slack that is left between the two domains after the 50 ps hold uncertainty
 of the constraints:
 
@@ -162,15 +161,15 @@ of the constraints:
      - A skew at the ports that eats the hold slack
      - Run
    * - ``clk_core`` to ``clk_axi``
-     - 2.904
-     - 0.082
+     - 2.926
+     - 0.130
      - ``clk_axi`` late
-     - views at a520e0c
+     - views at be7d474
    * - ``clk_axi`` to ``clk_core``
-     - 2.485
-     - 0.222
+     - 1.944
+     - 0.234
      - ``clk_axi`` early
-     - views at a520e0c
+     - views at be7d474
 
 ``clk_conv`` is asynchronous to the other two. Every path between it and
 ``clk_core`` passes a synchronizer and is bounded to one core period without
@@ -188,7 +187,7 @@ reset low for at least four cycles of its clock while the clock runs. It takes
 effect two to three cycles after the input falls, and each reset can be applied
 alone. The behaviour below is stated in the Interface specification, Resets, and
 the own reset check found no unknown value on the control outputs after each
-reset alone in the first full pass.
+reset alone in the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +224,7 @@ Port budgets
 The port delays of the constraints count from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The Liberty views carry
 this for you, because their setup, hold and output arcs are referred to the clock
-ports. The sign-off run of the first full pass met every port path at every
-corner, and its failing endpoints are all inside the block. The slack that is
+ports. The sign-off run of the closure run met every port path at every corner. The slack that is
 left beyond each budget is:
 
 .. list-table::
@@ -241,35 +239,36 @@ left beyond each budget is:
    * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
      - 7.3 in, 0 minimum
-     - 6.111
-     - 0.066
-     - views at a520e0c
+     - 6.623
+     - 0.079
+     - views at be7d474
    * - ``cv_out_*``
      - ``clk_conv``
      - 7.3 out, 0 minimum
-     - 7.673
-     - 0.142
-     - views at a520e0c
+     - 7.741
+     - 0.125
+     - views at be7d474
    * - ``s_axi_*`` inputs
      - ``clk_axi``
      - 8.7 in, 0 minimum
-     - 5.358
-     - 0.041
-     - views at a520e0c
+     - 5.992
+     - 0.070
+     - views at be7d474
    * - ``s_axi_*`` outputs
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.010
-     - 0.152
-     - views at a520e0c
+     - 7.184
+     - 0.142
+     - views at be7d474
    * - ``irq``
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.547
-     - 0.161
-     - views at a520e0c
+     - 7.583
+     - 0.153
+     - views at be7d474
 
-These slacks are estimates on the flow's own extraction (see Views).
+These slacks are estimates on the flow's own extraction (see Views), which
+agrees with sign-off's to 1 ps on the whole block.
 
 Power
 -----
@@ -301,13 +300,13 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - Value
      - Run
    * - Static drop inside the block, fed at its pins
-     - 0.21% on ``VDD`` (2.5 mV), 0.23% on ``VSS`` (2.76 mV)
+     - 0.24% on ``VDD`` (2.84 mV), 0.26% on ``VSS`` (3.07 mV)
      - sign-off
    * - Share of the 3% drop limit that is left for the chip's grid
-     - 2.79% on ``VDD``, 2.77% on ``VSS``
+     - 2.76% on ``VDD``, 2.74% on ``VSS``
      - sign-off
    * - Power of one instance in the workload run, typical corner
-     - 59.5 mW, about 50 mA at 1.2 V
+     - 61.3 mW, about 51 mA at 1.2 V
      - sign-off
 
 The drop and power are estimates, because the activity comes from a simulation
@@ -394,7 +393,8 @@ kit's extraction rules are nominal only, so the slow and fast parasitics are the
 nominal capacitance scaled by 1.12 and 0.88, and the SRAMs enter extraction as
 their LEF abstracts. The SRAM timing is the kit's own Liberty at all three
 corners, with the fast SRAM corner at -55 C while the cells are at -40 C. The
-views use the flow's own extraction. On it the views' timing run gives a worst
-setup slack of -0.607 ns at the slow corner, where the sign-off run gives a
-worst setup slack of -0.387 ns on its own extraction. Use ``sic_pg.v`` for
+views use the flow's own extraction and sign-off's cell Liberty. On them the
+views' timing run gives a worst setup slack of 0.092 ns at the slow corner and
+a worst hold slack of 0.032 ns at the fast corner, where sign-off gives 0.092 ns
+and 0.033 ns. Use ``sic_pg.v`` for
 checks that need supply pins, and ``sic.v`` for timing.

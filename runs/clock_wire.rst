@@ -91,6 +91,11 @@ Figures on later passes, with the same report:
      - 1,437
      - 2,381
      - 11,178
+   * - Closure run
+     - 1,303
+     - 1,451
+     - 2,384
+     - 11,708
 
 The figure stays open. The detailed router in this installation has no
 per-net layer range and keeps pin access inside the global router's cells, so

@@ -67,6 +67,42 @@ Runs
      - 0
      - 0
      - 1,499,933 with SRAMs
+   * - second pass (tree trial, kit Liberty)
+     - ee61aa1
+     - GDS, whole sign-off
+     - -0.017
+     - -0.017
+     - -0.024
+     - 0
+     - 0
+     - 1,004,300 cells
+   * - third pass (sign-off Liberty, fitted wires)
+     - 6693ae4
+     - GDS, sign-off timing only
+     - +0.002 (flow)
+     - 0.000
+     - -0.012
+     - 0
+     - 0
+     - not recorded
+   * - ECO on the third pass
+     - 79bc09e
+     - ECO, one round
+     - +0.191 (flow)
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - not recorded
+   * - closure run
+     - be7d474
+     - GDS, whole sign-off, own checks
+     - +0.092
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 2,480,590 die, 1,013,244 cells
 
 First integration
 -----------------
@@ -115,3 +151,12 @@ hold became +0.052 ns. Setup at the slow corner stayed at -0.342 ns on the
 flow's own extraction, on the register read-back path. The record ECO on the
 first full pass has the rounds, the router problems that were found and what
 was not checked.
+
+Closure
+-------
+
+The classes of the first full pass were fixed at their causes, one record each:
+Padding, Clock tree fanout and slew, Antennas, Setup and hold closure (with
+Correlation), ECO with extraction in its own session, and Clock wire below
+Metal4. The closure run passed sign-off and every own check but the
+conformance report, whose clock wire figure stays open (record Closure run).
