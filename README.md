@@ -8,17 +8,17 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
+The block is not signed off. The closure run (commit be7d474) ends `SIGNOFF
+PASS`, and every own check passes but the conformance report, which counts
+2,384 clock wire segments below Metal4 on nets above the leaf level. That
+figure is the one item in `signoff/pending`. No release has been made.
+
 ![Routed design](doc/layout_final.png)
 
-The picture (`make picture`) shows the routed block of the first full pass:
+The picture (`make picture`) shows the routed block of the closure run:
 statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
 with the converter ports between them, and the AXI4-Lite port on the north
 edge. Power nets are left out.
-
-The block is not signed off. The first whole `signoff run` passes DRC, LVS,
-IR drop, equivalence, crossings and gate-level simulation, and leaves setup and
-hold slack, slew and fanout, one antenna net and the conformance report open.
-Every open item stands in `signoff/pending`.
 
 ## Documents
 
@@ -49,7 +49,12 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make stage-checks-test` | Shows the stage checks stop on each kind of fault |
 | `make check-floorplan` | Floorplan, scan chain and layer targets on the placed database |
 | `make check-floorplan-test` | Shows the floorplan check fail on a changed setting and an unstitched database |
+| `make cts grt route` | Clock tree, global route and detailed route, each stopping on an unpadded listed cell |
+| `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
+| `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
+| `make signoff` | Every stage, the whole `signoff run` with `--record`, and the own checks |
+| `make correlation sram-crossings` | Estimate against extraction on the worst paths, and nets that cross an SRAM row |
 | `make views-timing` | Port and clock-crossing slack of the views at each corner |
 | `make own-checks` | The checks that `signoff` does not make (see Own checks) |
 | `make own-checks-test` | Each own check on its bad inputs in `tests/cases`, which must fail |
@@ -91,25 +96,27 @@ a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,327 after synthesis, 41,335 in sign-off's count | first full pass, 33e189d |
-| Cycles per sample | at most 14.0 | 14 | first full pass, 33e189d |
-| Latency | at most 42 core cycles | 31.82 | first full pass, 33e189d |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.8% branches | `signoff run --only bench,coverage,mutants`, c190b08 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only bench,coverage,mutants`, c190b08 |
-| Placed worst setup slack | no worse than -0.43 ns | +1.051 ns | first full pass, 33e189d |
-| Setup and hold slack, all modes and corners | at least 0 | -0.387 ns setup (slow), -0.037 ns hold (fast), 3 endpoints each | first full pass, 33e189d |
-| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.31 ns, 0.49 ns (extracted, slow corner) | first full pass, 33e189d |
-| IR drop | at most 3% per rail | 0.21% VDD, 0.23% VSS (static, fed at the 19 TopMetal2 pin straps) | first full pass, 33e189d |
-| Power | | 59.5 mW, workload run, typical corner | first full pass, 33e189d |
-| DRC, LVS | clean | clean | first full pass, 33e189d |
-| Antenna | none over the ratio | 1 net (243.78 against 200) | first full pass, 33e189d |
-| Slew, fanout | kit limits, fanout 8 | 73 slew and 29 fanout misses | first full pass, 33e189d |
-| Conformance figures | all zero | 1,884 unpadded cells, 3,219 clock wire segments below Metal4, 0 on reserved tracks | first full pass, 33e189d |
+| Cells | about 31,000 (ceiling 62,000) | 41,335 in sign-off's count | closure run, be7d474 |
+| Cycles per sample | at most 14.0 | 14 | closure run, be7d474 |
+| Latency | at most 42 core cycles | 31.82 | closure run, be7d474 |
+| Line and branch coverage | at least 90% | 99.75% lines, 99.8% branches | closure run, be7d474 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | closure run, be7d474 |
+| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | closure run, be7d474 |
+| Placed worst setup slack | no worse than -0.43 ns | +1.250 ns | closure run, be7d474 |
+| Setup and hold slack, all modes and corners | at least 0 | +0.092 ns setup (slow), +0.033 ns hold (fast) | closure run, be7d474 |
+| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.49 ns, 0.52 ns (extracted, slow corner) | closure run, be7d474 |
+| IR drop | at most 3% per rail | 0.24% VDD, 0.26% VSS (static, fed at the 19 TopMetal2 pin straps) | closure run, be7d474 |
+| Power | | 61.3 mW, workload run, typical corner (estimate) | closure run, be7d474 |
+| DRC, LVS | clean | clean | closure run, be7d474 |
+| Antenna | none over the ratio | none | closure run, be7d474 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | no miss | closure run, be7d474 |
+| Conformance figures | all zero | 0 unpadded cells, 2,384 clock wire segments below Metal4, 0 on reserved tracks | closure run, be7d474 |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
 bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
 the flow through placement, the floorplan check, `signoff run --early` on the
 placed database, the reset check on the synthesized netlist and the scan shift
 on the placed database, in about eleven minutes. `make signoff` runs everything
-from synthesis to GDS and the hand-off views (about an hour at four threads),
-then the whole sign-off run and the own checks.
+from synthesis to GDS, the ECO stage and the hand-off views (about 50 minutes
+at four threads), then the whole sign-off run with `--record` and the own
+checks (about 30 minutes more).
