@@ -159,4 +159,4 @@ The classes of the first full pass were fixed at their causes, one record each:
 Padding, Clock tree fanout and slew, Antennas, Setup and hold closure (with
 Correlation), ECO with extraction in its own session, and Clock wire below
 Metal4. The closure run passed sign-off and every own check but the
-conformance report, whose clock wire figure stays open (record Closure run).
+conformance report, whose clock wire figure stays open (record Closure run and release 1.0).

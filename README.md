@@ -11,7 +11,9 @@ and reads subband block statistics from which it solves them.
 The block is not signed off. The closure run (commit be7d474) ends `SIGNOFF
 PASS`, and every own check passes but the conformance report, which counts
 2,384 clock wire segments below Metal4 on nets above the leaf level. That
-figure is the one item in `signoff/pending`. No release has been made.
+figure is the one item in `signoff/pending`. Release 1.0 is commit be7d474 as
+the closure run built it, and `signoff run signoff/sic.toml --release` passed on
+that build. Later commits change only records and documents.
 
 ![Routed design](doc/layout_final.png)
 
