@@ -965,6 +965,25 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Pin columns
+# Reserved-track obstructions cover every fourth Metal4 track. A tree cell
+# pin under one has no straight via stack to Metal4, and the router runs its
+# clock net on Metal2 and Metal3 instead. Each cell on a clock net above the
+# leaf level moves to the nearest sites where all its pins on such nets have
+# a free Metal4 track, and stays locked there.
+source [file join [file dirname [info script]] clock_nets.tcl]
+source $::env(RULES_DIR)/padding.tcl
+set trunk [trunk_clock_nets]
+lassign [place_pin_columns $trunk $padded_cells $padding_sites $::env(TRUNK_PIN_REACH)] moved cells unmoved
+log "Pin columns: $cells cells on [llength $trunk] clock nets above the leaf level, $moved moved"
+if {[llength $unmoved]} {
+    error "[llength $unmoved] cells have no pin columns within $::env(TRUNK_PIN_REACH) sites: [lrange $unmoved 0 9]"
+}
+set blocked [blocked_pins $trunk]
+if {[llength $blocked]} {
+    error "[llength $blocked] pins on clock nets above the leaf level lack a free Metal4 track"
+}
 check_placement -verbose
 global_connect
 log_slack "After repair"

@@ -54,6 +54,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set ::flow_dir [file dirname [info script]]
 source $::flow_dir/wire_rc.tcl
+source $::flow_dir/clock_nets.tcl
 set_dont_use $::env(ROUTE_DONT_USE)
 
 # Route as the global route stage did
@@ -497,6 +498,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         write_db $::env(PNR_DIR)/5_3_eco_failed.odb
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
     }
+    # The clock nets above the leaf level are held as special nets, so that
+    # the router keeps their wire on the clock layers.
+    set held [hold_trunk_nets [trunk_clock_nets]]
     set violations [route "round $round"]
 
     # Repair antennas with diodes, legalized alone
@@ -519,6 +523,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set violations [route "round $round, antenna pass $pass"]
         set nets [antenna_nets]
     }
+    release_trunk_nets $held
+    set nets [antenna_nets]
     if {$nets > 0 || $violations > 0} {
         write_db $::env(PNR_DIR)/5_3_eco_failed.odb
         error "round $round left $nets antenna nets and $violations routing violations, see 5_3_eco_failed.odb"

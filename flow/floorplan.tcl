@@ -376,6 +376,37 @@ set south_middle [expr {($core_left + $core_right) / 2}]
 place_side [side_ports {scan_en scan_in* scan_out*}] south \
     [expr {$south_middle - 100 * $dbu}] [expr {$south_middle + 100 * $dbu}] 3
 
+# Clock ports midway between reserved Metal5 tracks
+# A clock net leaves its port with the double-width rule, by a via stack to
+# Metal5. Beside a reserved track that wire would come within spacing of it,
+# so each clock port moves to the Metal5 track midway between two.
+source $::env(RULES_DIR)/reserved_tracks.tcl
+set period [ord::microns_to_dbu [dict get $reserved_tracks Metal5 period]]
+set offset [ord::microns_to_dbu [dict get $reserved_tracks Metal5 offset]]
+foreach name {clk_core clk_axi clk_conv} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift [expr {$period / 2 - ($y - $offset) % $period}]
+    place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list [microns $x] [microns [expr {$y + $shift}]]] \
+        -pin_size [list [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]]] \
+        -force_to_die_boundary
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $name} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach other [$bpin getBoxes] {
+                if {[$other getTechLayer] eq [$box getTechLayer] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
+                    abs(([$other yMin] + [$other yMax]) / 2 - $y - $shift) < 2 * $track_y} {
+                    error "clock port $name moved within two tracks of port [$bterm getName]"
+                }
+            }
+        }
+    }
+    puts "Clock port $name: [microns $shift] um in y, to [microns [expr {$y + $shift}]] um"
+}
+
 foreach bterm [$block getBTerms] {
     if {![info exists assigned([$bterm getName])]} {
         error "port [$bterm getName] has no side"
@@ -391,7 +422,6 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
 # Block the reserved tracks
-source $::env(RULES_DIR)/reserved_tracks.tcl
 reserve_tracks [list 0 0 [microns $die_width] [microns $die_height]]
 
 write_db $::env(PNR_DIR)/2_floorplan.odb

@@ -174,6 +174,20 @@ if {![regexp -line {Found (\d+) net violations} $antenna_log line nets]} {
 log "Antenna check at global route: $nets nets over the ratio"
 global_connect
 
+# Pin columns
+# The tree cells stay where the tree stage put them, locked, but a diode or
+# a resized cell on a clock net above the leaf level can still sit with its
+# pin under a reserved Metal4 track.
+source [file join [file dirname [info script]] clock_nets.tcl]
+set blocked [blocked_pins [trunk_clock_nets]]
+log "Pin columns: [llength $blocked] pins on clock nets above the leaf level without a free Metal4 track"
+if {[llength $blocked]} {
+    close $report_file
+    write_db $::env(PNR_DIR)/5_1_grt_failed.odb
+    error "pins without a free Metal4 track: [lmap iterm [lrange $blocked 0 9] {
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}], see 5_1_grt_failed.odb"
+}
+
 # Timing with global-route parasitics
 log_slack "Global route, final"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -28,9 +28,9 @@ proc count_violations {file} {
     return $count
 }
 
-proc route {pass} {
+proc route {pass {name 5_2_route_drc.rpt}} {
     set started [clock seconds]
-    set violations $::env(PNR_DIR)/5_2_route_drc.rpt
+    set violations $::env(PNR_DIR)/$name
     file delete $violations
     detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
     set count [count_violations $violations]
@@ -38,7 +38,34 @@ proc route {pass} {
     return $count
 }
 
-# Route
+# Clock pass
+# The clock nets above the leaf level route first and alone, on the clock
+# layers only, so that every pin climbs to Metal4 by a straight via stack.
+# The tree stage placed their pins under free Metal4 tracks. The other nets'
+# guides are off for this pass.
+source [file join [file dirname [info script]] clock_nets.tcl]
+set trunk [trunk_clock_nets]
+set blocked [blocked_pins $trunk]
+if {[llength $blocked]} {
+    error "[llength $blocked] pins on clock nets above the leaf level lack a free Metal4 track"
+}
+set keep [dict create]
+foreach net $trunk {
+    dict set keep [$net getName] 1
+}
+set taken [take_guides $keep]
+set_routing_layers -signal $::env(CLOCK_LAYERS) -clock $::env(CLOCK_LAYERS)
+set violations [route "clock pass, [llength $trunk] nets" 5_2_route_clock_drc.rpt]
+if {$violations} {
+    write_db $::env(PNR_DIR)/5_2_route_failed.odb
+    error "the clock pass left $violations violations, see 5_2_route_clock_drc.rpt and 5_2_route_failed.odb"
+}
+
+# Route the other nets round the clock nets
+# The clock nets are held as special nets, which the router keeps.
+set held [hold_trunk_nets $trunk]
+put_guides $taken
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set violations [route "first pass"]
 
 # Repair antennas the router left, and route again
@@ -84,14 +111,17 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
     set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
 }
 
+release_trunk_nets $held
+set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
+
 # Clock layers above the leaves
-# Report the wire on each layer for the double-width clock nets.
+# Report the wire on each layer for the clock nets above the leaf level.
 set lengths [dict create]
 set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
     $odb::dbWireDecoder_VWIRE]
 set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
         continue
     }
     set decoder [odb::dbWireDecoder]
@@ -111,7 +141,7 @@ foreach net [$block getNets] {
     }
 }
 dict for {layer length} $lengths {
-    puts [format "Double-width clock wire on %s: %.0f um" $layer [ord::dbu_to_microns $length]]
+    puts [format "Clock wire above the leaf level on %s: %.0f um" $layer [ord::dbu_to_microns $length]]
 }
 
 puts "Detailed route: $violations violations, $nets antenna nets"

@@ -56,6 +56,21 @@ cp "$PNR_DIR/4_cts.odb" "$work/unrouted/5_1_grt.odb"
 PNR_DIR=$work/unrouted openroad -exit -no_init flow/route.tcl > "$work/unrouted.log" 2>&1
 check unrouted $? "the global route left no overflow count"
 
+# Detailed route with a tree cell moved until a pin lies under a reserved
+# Metal4 track
+echo "test_route_checks: detailed route with a clock pin under a reserved track"
+mkdir -p "$work/column"
+edit_db "$PNR_DIR/5_1_grt.odb" "$work/column/5_1_grt.odb" '
+source flow/clock_nets.tcl
+set trunk [trunk_clock_nets]
+set inst [[lindex [dict values [trunk_cells $trunk]] 0 0] getInst]
+for {set step 0} {$step < 8 && [llength [blocked_pins $trunk]] == 0} {incr step} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 480}] $y
+}'
+PNR_DIR=$work/column openroad -exit -no_init flow/route.tcl > "$work/column.log" 2>&1
+check column $? "lack a free Metal4 track"
+
 # ECO on a database that was never routed
 echo "test_route_checks: ECO without a detailed route"
 mkdir -p "$work/eco"
