@@ -381,7 +381,7 @@ proc wire_patches {nets} {
     set file [file join $::env(PNR_DIR) patches.def]
     write_def $file
     set tech [ord::get_db_tech]
-    set pattern {(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)}
+    set pattern {(?:ROUTED|NEW)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+MASK\s+\d+)*\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)}
     set patches [dict create]
     set stream [open $file]
     set section ""
