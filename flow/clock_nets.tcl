@@ -305,6 +305,45 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
     return [list $moved [dict size $cells] $unmoved]
 }
 
+# Tree cell states
+# Antenna repair unlocks a cell when it puts a diode on one of its pins, and
+# the legalizer then mirrors it to its row, which can put a pin under a
+# reserved track. Each stage that repairs keeps the tree cells' states from
+# its start and puts back any that a repair unlocked.
+proc trunk_cell_states {nets} {
+    set block [ord::get_db_block]
+    set states [dict create]
+    dict for {name iterms} [trunk_cells $nets] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            dict set states $name [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $states
+}
+
+proc relock_trunk_cells {states} {
+    set block [ord::get_db_block]
+    set relocked 0
+    dict for {name state} $states {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "tree cell $name is gone"
+        }
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            lassign $state x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            incr relocked
+        }
+    }
+    if {$relocked} {
+        puts "Tree cells: $relocked unlocked by a repair, put back and locked"
+    }
+    return $relocked
+}
+
 # Guides of the other nets
 # The clock pass routes the trunk nets alone, so the other nets' guides are
 # taken off for it and put back after.

@@ -55,6 +55,7 @@ read_sdc $::env(SDC_FUNC)
 set ::flow_dir [file dirname [info script]]
 source $::flow_dir/wire_rc.tcl
 source $::flow_dir/clock_nets.tcl
+set trunk_states [trunk_cell_states [trunk_clock_nets]]
 set_dont_use $::env(ROUTE_DONT_USE)
 
 # Route as the global route stage did
@@ -270,7 +271,9 @@ proc clock_nets {} {
 }
 
 # Legalize some cells with every other one locked
+# Tree cells that a repair unlocked go back as they were.
 proc legalize_only {movable} {
+    relock_trunk_cells $::trunk_states
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

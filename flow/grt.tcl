@@ -101,8 +101,12 @@ proc log_slack {stage} {
 }
 
 # Legalize what a step moved and route the nets it touched
+# Tree cells that a repair unlocked go back first (see clock_nets.tcl).
+source [file join [file dirname [info script]] clock_nets.tcl]
+set trunk_states [trunk_cell_states [trunk_clock_nets]]
 proc legalize {} {
     global_route -start_incremental
+    relock_trunk_cells $::trunk_states
     detailed_placement
     set overflow [route_overflow -end_incremental]
     if {$overflow > 0} {
@@ -178,7 +182,6 @@ global_connect
 # The tree cells stay where the tree stage put them, locked, but a diode or
 # a resized cell on a clock net above the leaf level can still sit with its
 # pin under a reserved Metal4 track.
-source [file join [file dirname [info script]] clock_nets.tcl]
 set blocked [blocked_pins [trunk_clock_nets]]
 log "Pin columns: [llength $blocked] pins on clock nets above the leaf level without a free Metal4 track"
 if {[llength $blocked]} {

@@ -45,6 +45,7 @@ proc route {pass {name 5_2_route_drc.rpt}} {
 # guides are off for this pass.
 source [file join [file dirname [info script]] clock_nets.tcl]
 set trunk [trunk_clock_nets]
+set trunk_states [trunk_cell_states $trunk]
 set blocked [blocked_pins $trunk]
 if {[llength $blocked]} {
     error "[llength $blocked] pins on clock nets above the leaf level lack a free Metal4 track"
@@ -92,7 +93,9 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
 
     # Legalize the new diodes alone
     # A diode can land where the placement checks refuse it. Every other cell
-    # is locked, so that no routed cell moves.
+    # is locked, so that no routed cell moves, and tree cells that the repair
+    # unlocked go back as they were.
+    relock_trunk_cells $trunk_states
     set locked {}
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} {
