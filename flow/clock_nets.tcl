@@ -379,9 +379,13 @@ proc put_guides {taken} {
 
 # Hold routed trunk nets
 # While the other nets route, each trunk net is a special net whose wire is
-# copied into special shapes, which the router keeps and routes round. Its
-# guides are taken off meanwhile. Release removes the copy, makes the net a
-# signal net again, with its wire as it was, and gives back its guides.
+# copied into special shapes, which the router keeps and routes round. The
+# wire itself is detached, since the router rewrites every net's wire when it
+# ends, and the guides are taken off. Release removes the copy, makes the net
+# a signal net again, attaches its wire as it was and gives back its guides.
+# The router must then run without its own pin access, which would skip the
+# pins of special nets and fail as it writes the access points back; the
+# access points of the clock pass serve.
 proc wire_boxes {wire} {
     set boxes {}
     set paths [odb::dbWirePathItr]
@@ -489,23 +493,33 @@ proc hold_trunk_nets {nets} {
             }
         }
         set guides [take_net_guides $net]
+        $wire detach
         $net setSpecial
-        dict set held [$net getName] $guides
+        dict set held [$net getName] [list $wire $guides]
     }
     return $held
 }
 
 proc release_trunk_nets {held} {
     set block [ord::get_db_block]
-    dict for {name guides} $held {
+    dict for {name state} $held {
+        lassign $state wire guides
         set net [$block findNet $name]
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
-        if {[$net getWire] eq "NULL"} {
-            error "trunk net $name lost its wire while held"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
+        $wire attach $net
         put_guides $guides
     }
+}
+
+# Access points for new cells, with the clock nets released meanwhile
+proc held_pin_access {nets held} {
+    release_trunk_nets $held
+    pin_access
+    return [hold_trunk_nets $nets]
 }

@@ -308,7 +308,7 @@ proc end_incremental_route {} {
 # The router can stop on a pin without an access point (DRT-1231) or on a
 # diagonal it reads into its own wires (DRT-1010). The wires of the nets
 # named are removed and the route is run again, from their guides.
-proc route {pass} {
+proc route {pass args} {
     global block
     set started [clock seconds]
     set violations $::env(PNR_DIR)/5_3_eco_drc.rpt
@@ -328,7 +328,7 @@ proc route {pass} {
         file delete $violations
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) \
-            -verbose 1} message]
+            -verbose 1 {*}$args} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
             break
@@ -502,9 +502,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
     }
     # The clock nets above the leaf level are held as special nets, so that
-    # the router keeps their wire on the clock layers.
-    set held [hold_trunk_nets [trunk_clock_nets]]
-    set violations [route "round $round"]
+    # the router keeps their wire on the clock layers. New cells get their
+    # access points first, since the router must then run without its own
+    # (see clock_nets.tcl).
+    pin_access
+    set trunk [trunk_clock_nets]
+    set held [hold_trunk_nets $trunk]
+    set violations [route "round $round" -no_pin_access]
 
     # Repair antennas with diodes, legalized alone
     set nets [antenna_nets]
@@ -523,7 +527,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         }
         log "Round $round: [dict size $diodes] diodes inserted"
         legalize_only $diodes
-        set violations [route "round $round, antenna pass $pass"]
+        set held [held_pin_access $trunk $held]
+        set violations [route "round $round, antenna pass $pass" -no_pin_access]
         set nets [antenna_nets]
     }
     release_trunk_nets $held

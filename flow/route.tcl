@@ -28,11 +28,11 @@ proc count_violations {file} {
     return $count
 }
 
-proc route {pass {name 5_2_route_drc.rpt}} {
+proc route {pass name args} {
     set started [clock seconds]
     set violations $::env(PNR_DIR)/$name
     file delete $violations
-    detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 {*}$args
     set count [count_violations $violations]
     puts "Detailed route, $pass: $count violations after [expr {[clock seconds] - $started}] s"
     return $count
@@ -63,11 +63,12 @@ if {$violations} {
 }
 
 # Route the other nets round the clock nets
-# The clock nets are held as special nets, which the router keeps.
+# The clock nets are held as special nets, which the router keeps, and the
+# router takes the clock pass's access points (see clock_nets.tcl).
 set held [hold_trunk_nets $trunk]
 put_guides $taken
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
-set violations [route "first pass"]
+set violations [route "first pass" 5_2_route_drc.rpt -no_pin_access]
 
 # Repair antennas the router left, and route again
 # Each round reroutes the nets that it touched, which can break the rule on
@@ -110,7 +111,8 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set violations [route "after antenna repair round $round"]
+    set held [held_pin_access $trunk $held]
+    set violations [route "after antenna repair round $round" 5_2_route_drc.rpt -no_pin_access]
     set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
 }
 

@@ -97,7 +97,39 @@ Figures on later passes, with the same report:
      - 2,384
      - 11,708
 
-The figure stays open. The detailed router in this installation has no
-per-net layer range and keeps pin access inside the global router's cells, so
-the remaining wire is where pins of one clock net lie within a routing cell or
-two of each other. The class is listed in ``signoff/pending`` with its figure.
+The reading above was wrong about the cause. The planar runs sit where the
+router cannot climb from a pin to Metal4 at all: a pin reaches Metal4 by a
+straight via stack only where a Metal4 track over its Metal1 is clear of the
+reserved-track obstructions (0.2 um wide, every fourth track, 1.92 um apart,
+with 0.21 um of spacing and half a wire on each side). The small tree cells'
+pins are narrow, so whether a pin has such a track depends on the cell's site
+in x modulo four. In ``sg13g2_buf_2``, for example, the input has one at three
+of the four phases, and the output at three, but not the same three. A tree
+cell placed at a bad phase forces the router onto Metal2 and Metal3, and the
+rest of the net follows it there. On the closure run's tree database 377 pins
+on nets above the leaf level had no free Metal4 track over them.
+
+Three more tries, on that cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - Route the nets above the leaf level first and alone, on Metal4 and
+       Metal5 only, on the closure run's tree database
+     - No clock wire below Metal4, but 730 to 950 violations that the router
+       did not clear: shorts and spacing to the reserved-track obstructions
+       at the 377 blocked pins.
+   * - The tree stage also moves each cell on these nets to the nearest
+       sites where all its pins on them have a free Metal4 track (599 to 743
+       of about 2,800 cells moved, at most 64 sites, none left blocked), and
+       locks them there
+     - Clock pass: one violation left after 868 s, Metal4 spacing between
+       ``clk_conv`` and the reserved track at the east die edge. The port sat
+       one Metal5 track from a reserved Metal5 track, so its double-width wire
+       could not leave on Metal5 and jogged on Metal4 beside the edge.
+   * - Also put each clock port on the Metal5 track midway between two
+       reserved ones (``clk_conv`` moves 0.42 um south), and hold the clock
+       nets as special nets while the other nets route
+     - See the clock pass run record.
