@@ -46,11 +46,27 @@ proc trunk_clock_nets {} {
 # Pin columns
 # A trunk net climbs from each cell pin straight to Metal4. The via stack
 # needs a Metal4 track over the pin's Metal1 that no reserved-track
-# obstruction covers, within the spacing and half the width of Metal4.
-proc reserved_columns {} {
+# obstruction covers, within the spacing and half the width of the net's
+# Metal4 wire. A double-width net therefore fits only on the tracks midway
+# between two reserved ones.
+proc column_reach {net} {
+    set layer [[ord::get_db_tech] findLayer Metal4]
+    set width [$layer getWidth]
+    set spacing [$layer getSpacing]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            set width [$layer_rule getWidth]
+            set spacing [expr {max($spacing, [$layer_rule getSpacing])}]
+        }
+    }
+    return [expr {$spacing + $width / 2}]
+}
+
+proc reserved_columns {reach} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer Metal4]
-    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
     set core [$block getCoreArea]
     set columns {}
     foreach obstruction [$block getObstructions] {
@@ -65,10 +81,10 @@ proc reserved_columns {} {
     return [lsort -integer -index 0 $columns]
 }
 
-proc free_tracks {} {
+proc free_tracks {reach} {
     set block [ord::get_db_block]
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal4]]
-    set columns [reserved_columns]
+    set columns [reserved_columns $reach]
     set index 0
     set free {}
     foreach x [$grid getGridX] {
@@ -81,6 +97,15 @@ proc free_tracks {} {
         lappend free $x
     }
     return $free
+}
+
+# Free tracks for a pin's net, kept by reach
+proc pin_tracks {iterm} {
+    set reach [column_reach [$iterm getNet]]
+    if {![info exists ::free_tracks_by_reach] || ![dict exists $::free_tracks_by_reach $reach]} {
+        dict set ::free_tracks_by_reach $reach [free_tracks $reach]
+    }
+    return [dict get $::free_tracks_by_reach $reach]
 }
 
 # Metal1 spans of a pin, in x, shifted by dx, that can hold a Via1 cut
@@ -111,7 +136,8 @@ proc track_at {free x} {
     return [lindex $free $low]
 }
 
-proc pin_has_column {free iterm dx} {
+proc pin_has_column {iterm dx} {
+    set free [pin_tracks $iterm]
     foreach span [pin_spans $iterm $dx] {
         lassign $span x1 x2
         set x [track_at $free $x1]
@@ -137,11 +163,10 @@ proc trunk_cells {nets} {
 }
 
 proc blocked_pins {nets} {
-    set free [free_tracks]
     set blocked {}
     dict for {name iterms} [trunk_cells $nets] {
         foreach iterm $iterms {
-            if {![pin_has_column $free $iterm 0]} {
+            if {![pin_has_column $iterm 0]} {
                 lappend blocked $iterm
             }
         }
@@ -158,7 +183,6 @@ proc blocked_pins {nets} {
 # does not move them.
 proc place_pin_columns {nets padded_cells padding_sites reach} {
     set block [ord::get_db_block]
-    set free [free_tracks]
     set cells [trunk_cells $nets]
     set site 0
     foreach row [$block getRows] {
@@ -268,7 +292,7 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
                 }
                 set ok 1
                 foreach iterm [dict get $cells $name] {
-                    if {![pin_has_column $free $iterm $dx]} {
+                    if {![pin_has_column $iterm $dx]} {
                         set ok 0
                         break
                     }

@@ -962,6 +962,33 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 log_slack "With scan_en free, after hold repair"
 set_case_analysis 0 [get_ports scan_en]
 
+# Double width on the trunks
+# Every net from a clock port down to the root of a leaf tree takes the
+# double-width rule. Global routing keeps these, and every other clock net
+# above the leaves, on the clock layers. The rule is set before the pin
+# columns, which depend on it.
+set rule [dict get $clock_rule ndr]
+create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
+set double_width [$block findNonDefaultRule $rule]
+set queue [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
+set trunk_nets 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    $net setNonDefaultRule $double_width
+    incr trunk_nets
+    if {[dict exists $roots [$net getName]]} {
+        continue
+    }
+    foreach iterm [net_loads $net] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+        }
+    }
+}
+puts "Trunk nets with $rule: $trunk_nets"
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -1021,31 +1048,5 @@ close $report_file
 if {$insertion > $::env(CTS_MAX_INSERTION) || $skew > $::env(CTS_MAX_SKEW)} {
     error "the clk_core tree misses its insertion delay or skew limit"
 }
-
-# Double width on the trunks
-# Every net from a clock port down to the root of a leaf tree takes the
-# double-width rule. Global routing keeps these, and every other clock net
-# above the leaves, on the clock layers.
-set rule [dict get $clock_rule ndr]
-create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
-set double_width [$block findNonDefaultRule $rule]
-set queue [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
-set trunk_nets 0
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    $net setNonDefaultRule $double_width
-    incr trunk_nets
-    if {[dict exists $roots [$net getName]]} {
-        continue
-    }
-    foreach iterm [net_loads $net] {
-        set output [[$iterm getInst] findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-        }
-    }
-}
-puts "Trunk nets with $rule: $trunk_nets"
 
 write_db $::env(PNR_DIR)/4_cts.odb

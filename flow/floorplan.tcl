@@ -376,21 +376,26 @@ set south_middle [expr {($core_left + $core_right) / 2}]
 place_side [side_ports {scan_en scan_in* scan_out*}] south \
     [expr {$south_middle - 100 * $dbu}] [expr {$south_middle + 100 * $dbu}] 3
 
-# Clock ports midway between reserved Metal5 tracks
-# A clock net leaves its port with the double-width rule, by a via stack to
-# Metal5. Beside a reserved track that wire would come within spacing of it,
-# so each clock port moves to the Metal5 track midway between two.
+# Clock ports between reserved tracks
+# A clock net leaves its port with the double-width rule, which fits only on
+# the Metal4 and Metal5 tracks midway between two reserved ones. Each clock
+# port moves to such a Metal5 track, and its pin reaches in past such a
+# Metal4 track, so that the wire can leave by either layer.
 source $::env(RULES_DIR)/reserved_tracks.tcl
 set period [ord::microns_to_dbu [dict get $reserved_tracks Metal5 period]]
 set offset [ord::microns_to_dbu [dict get $reserved_tracks Metal5 offset]]
+set length [microns [expr {[ord::microns_to_dbu [dict get $reserved_tracks Metal4 period]] / 2 + $track_x}]]
 foreach name {clk_core clk_axi clk_conv} {
     set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    if {[[$box getTechLayer] getName] ne "Metal3"} {
+        error "clock port $name is not on an east or west edge"
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set shift [expr {$period / 2 - ($y - $offset) % $period}]
-    place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list [microns $x] [microns [expr {$y + $shift}]]] \
-        -pin_size [list [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]]] \
-        -force_to_die_boundary
+    place_pin -pin_name $name -layer Metal3 -location [list [microns $x] [microns [expr {$y + $shift}]]] \
+        -pin_size [list $length [microns [expr {[$box yMax] - [$box yMin]}]]] -force_to_die_boundary
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
     foreach bterm [$block getBTerms] {
         if {[$bterm getName] eq $name} {
             continue
@@ -404,7 +409,8 @@ foreach name {clk_core clk_axi clk_conv} {
             }
         }
     }
-    puts "Clock port $name: [microns $shift] um in y, to [microns [expr {$y + $shift}]] um"
+    puts "Clock port $name: [microns $shift] um in y, to [microns [expr {$y + $shift}]] um,\
+        pin [microns [$box xMin]] to [microns [$box xMax]] um in x"
 }
 
 foreach bterm [$block getBTerms] {

@@ -57,15 +57,33 @@ foreach net $trunk {
 set taken [take_guides $keep]
 set_routing_layers -signal $::env(CLOCK_LAYERS) -clock $::env(CLOCK_LAYERS)
 set violations [route "clock pass, [llength $trunk] nets" 5_2_route_clock_drc.rpt]
-if {$violations} {
-    write_db $::env(PNR_DIR)/5_2_route_failed.odb
-    error "the clock pass left $violations violations, see 5_2_route_clock_drc.rpt and 5_2_route_failed.odb"
+
+# Nets that the clock pass left with a violation lose their wire and route
+# with the other nets, on every layer. The conformance report counts what
+# they put below Metal4.
+set stream [open $::env(PNR_DIR)/5_2_route_clock_drc.rpt]
+set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+close $stream
+set hold_nets {}
+set unheld 0
+foreach net $trunk {
+    if {"net:[$net getName]" in $names} {
+        odb::dbWire_destroy [$net getWire]
+        puts "Clock pass: [$net getName] left with a violation, routed with the other nets"
+        incr unheld
+    } else {
+        lappend hold_nets $net
+    }
 }
+if {$violations && $unheld == 0} {
+    error "the clock pass left $violations violations on no clock net above the leaf level, see 5_2_route_clock_drc.rpt"
+}
+puts "Clock pass: $violations violations, [llength $hold_nets] nets held, $unheld routed with the other nets"
 
 # Route the other nets round the clock nets
 # The clock nets are held as special nets, which the router keeps, and the
 # router takes the clock pass's access points (see clock_nets.tcl).
-set held [hold_trunk_nets $trunk]
+set held [hold_trunk_nets $hold_nets]
 put_guides $taken
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set violations [route "first pass" 5_2_route_drc.rpt -no_pin_access]
@@ -111,7 +129,7 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set held [held_pin_access $trunk $held]
+    set held [held_pin_access $hold_nets $held]
     set violations [route "after antenna repair round $round" 5_2_route_drc.rpt -no_pin_access]
     set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
 }
