@@ -130,6 +130,27 @@ Three more tries, on that cause:
        one Metal5 track from a reserved Metal5 track, so its double-width wire
        could not leave on Metal5 and jogged on Metal4 beside the edge.
    * - Also put each clock port on the Metal5 track midway between two
-       reserved ones (``clk_conv`` moves 0.42 um south), and hold the clock
-       nets as special nets while the other nets route
+       reserved ones (``clk_conv`` moves 0.42 um south)
+     - Clock pass: five violations left after 1,335 s, all Metal4 spacing
+       (0.18 um) between a reserved-track obstruction and a double-width
+       net on the track beside it, at two west ports and three tap buffer
+       outputs. The double-width rule fits only on the Metal4 tracks midway
+       between two reserved ones, and the pin columns had been chosen for
+       the default width.
+   * - Also give the pins of double-width nets columns on those midway
+       tracks only, and make each clock port's pin reach past one (1.44 um
+       long, from 0.8 um)
      - See the clock pass run record.
+
+Two faults in holding the clock nets came out of test runs on the tree
+database, each fixed before the whole run. The router rewrites every net's
+wire when it ends, which emptied the held nets' wire, so the wire is now
+detached while held and attached again after. With a special net's pins
+present, the router's own pin access ended in a crash as it wrote the access
+points back (signal 11 in ``dbITerm::setAccessPoint``), so the held passes
+run with ``-no_pin_access`` on the access points of the clock pass, and new
+cells get theirs with the clock nets released. At global route the antenna
+repair unlocked four clock gates that got a diode on their scan enable, and
+the legalizer mirrored two of them to their rows, which put a pin under a
+reserved track. Each repairing stage now puts such cells back and locks
+them before it legalizes.

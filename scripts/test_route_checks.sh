@@ -63,7 +63,12 @@ mkdir -p "$work/column"
 edit_db "$PNR_DIR/5_1_grt.odb" "$work/column/5_1_grt.odb" '
 source flow/clock_nets.tcl
 set trunk [trunk_clock_nets]
-set inst [[lindex [dict values [trunk_cells $trunk]] 0 0] getInst]
+foreach iterms [dict values [trunk_cells $trunk]] {
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+        break
+    }
+}
 for {set step 0} {$step < 8 && [llength [blocked_pins $trunk]] == 0} {incr step} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 480}] $y
