@@ -84,6 +84,12 @@ Pins and abstract
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 920.64 to 943.68
 
+Each pin is 0.2 um wide and 0.8 um deep, but for the three clock ports, which
+are 1.44 um deep and lie on the Metal5 track midway between two reserved
+ones. A double-width clock wire fits only there, and on the Metal4 track
+midway between two reserved ones, which each clock pin reaches past. Bring
+your clock wire in on such tracks too.
+
 The abstract blocks Metal1 to Metal3, TopMetal1 and TopMetal2 over the whole
 outline. On Metal4 and Metal5 it leaves a band of 0.62 um open around every
 reserved track outside the SRAMs, which is the 0.2 um reserved wire with 0.21 um

@@ -53,7 +53,7 @@ proc column_reach {net} {
     set layer [[ord::get_db_tech] findLayer Metal4]
     set width [$layer getWidth]
     set spacing [$layer getSpacing]
-    set rule [$net getNonDefaultRule]
+    set rule [expr {$net eq "NULL" ? "NULL" : [$net getNonDefaultRule]}]
     if {$rule ne "NULL"} {
         set layer_rule [$rule getLayerRule $layer]
         if {$layer_rule ne "NULL"} {
@@ -100,8 +100,8 @@ proc free_tracks {reach} {
 }
 
 # Free tracks for a pin's net, kept by reach
-proc pin_tracks {iterm} {
-    set reach [column_reach [$iterm getNet]]
+proc pin_tracks {iterm strict} {
+    set reach [column_reach [expr {$strict ? [$iterm getNet] : "NULL"}]]
     if {![info exists ::free_tracks_by_reach] || ![dict exists $::free_tracks_by_reach $reach]} {
         dict set ::free_tracks_by_reach $reach [free_tracks $reach]
     }
@@ -136,8 +136,9 @@ proc track_at {free x} {
     return [lindex $free $low]
 }
 
-proc pin_has_column {iterm dx} {
-    set free [pin_tracks $iterm]
+# A strict column fits the net's own rule, any other the default width
+proc pin_has_column {iterm dx {strict 0}} {
+    set free [pin_tracks $iterm $strict]
     foreach span [pin_spans $iterm $dx] {
         lassign $span x1 x2
         set x [track_at $free $x1]
@@ -162,11 +163,11 @@ proc trunk_cells {nets} {
     return $cells
 }
 
-proc blocked_pins {nets} {
+proc blocked_pins {nets {strict 0}} {
     set blocked {}
     dict for {name iterms} [trunk_cells $nets] {
         foreach iterm $iterms {
-            if {![pin_has_column $iterm 0]} {
+            if {![pin_has_column $iterm 0 $strict]} {
                 lappend blocked $iterm
             }
         }
@@ -175,6 +176,9 @@ proc blocked_pins {nets} {
 }
 
 # Place every trunk cell where each of its trunk pins has a column
+# A cell takes the nearest sites where every pin has a column that fits its
+# net's rule, or else the nearest where every pin has one of the default
+# width: a delay buffer on a double-width net has no sites of the first kind.
 # Rows are taken from left to right. A cell stays if it can, or moves by the
 # fewest sites to where its pins have columns, clear of the trunk cells
 # already settled and of the power grid's Metal2 beside its vias, which the
@@ -237,6 +241,7 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
     }
     set moved 0
     set unmoved {}
+    set loose {}
     dict for {y row_cells} $order {
         set settled {}
         set obstacles {}
@@ -254,6 +259,7 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
             set x2 [$box xMax]
             set pad [expr {[[$inst getMaster] getName] in $padded_cells ? $padding_sites * $site : 0}]
             set found ""
+            set relaxed ""
             set fallback ""
             foreach step $steps {
                 set dx [expr {$step * $site}]
@@ -291,16 +297,27 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
                     set fallback $dx
                 }
                 set ok 1
+                set strict 1
                 foreach iterm [dict get $cells $name] {
                     if {![pin_has_column $iterm $dx]} {
                         set ok 0
                         break
                     }
+                    if {$strict && ![pin_has_column $iterm $dx 1]} {
+                        set strict 0
+                    }
                 }
-                if {$ok} {
+                if {$ok && $relaxed eq ""} {
+                    set relaxed $dx
+                }
+                if {$ok && $strict} {
                     set found $dx
                     break
                 }
+            }
+            if {$found eq "" && $relaxed ne ""} {
+                lappend loose $name
+                set found $relaxed
             }
             if {$found eq ""} {
                 lappend unmoved $name
@@ -326,7 +343,7 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
         }
     }
     detailed_placement
-    return [list $moved [dict size $cells] $unmoved]
+    return [list $moved [dict size $cells] $unmoved $loose]
 }
 
 # Tree cell states

@@ -1002,8 +1002,9 @@ optimize_mirroring
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(RULES_DIR)/padding.tcl
 set trunk [trunk_clock_nets]
-lassign [place_pin_columns $trunk $padded_cells $padding_sites $::env(TRUNK_PIN_REACH)] moved cells unmoved
-log "Pin columns: $cells cells on [llength $trunk] clock nets above the leaf level, $moved moved"
+lassign [place_pin_columns $trunk $padded_cells $padding_sites $::env(TRUNK_PIN_REACH)] moved cells unmoved loose
+log "Pin columns: $cells cells on [llength $trunk] clock nets above the leaf level, $moved moved,\
+    [llength $loose] with default-width columns only on a double-width net"
 if {[llength $unmoved]} {
     error "[llength $unmoved] cells have no pin columns within $::env(TRUNK_PIN_REACH) sites: [lrange $unmoved 0 9]"
 }

@@ -183,7 +183,8 @@ global_connect
 # a resized cell on a clock net above the leaf level can still sit with its
 # pin under a reserved Metal4 track.
 set blocked [blocked_pins [trunk_clock_nets]]
-log "Pin columns: [llength $blocked] pins on clock nets above the leaf level without a free Metal4 track"
+log "Pin columns: [llength $blocked] pins on clock nets above the leaf level without a free Metal4 track,\
+    [llength [blocked_pins [trunk_clock_nets] 1]] without one that fits a double-width net's rule"
 if {[llength $blocked]} {
     close $report_file
     write_db $::env(PNR_DIR)/5_1_grt_failed.odb
