@@ -409,11 +409,16 @@ double-width rule. A pin reaches Metal4 by a straight via stack only where a
 Metal4 track over its Metal1 is clear of the reserved-track obstructions, and
 the pins of the small tree cells are narrow. The clock tree stage therefore
 moves every cell on these nets to the nearest sites where each of its pins on
-them lies under a free Metal4 track, and locks it there. The detailed route
-stage routes these nets first and alone, on Metal4 and Metal5, and holds their
-wire while the other nets route. Each clock port lies on the Metal5 track
-midway between two reserved ones, so that its double-width wire leaves the
-port on Metal5. Early leaf trees are delayed at their root to the latest
+them lies under a free Metal4 track, and locks it there. A double-width wire
+fits only on the tracks midway between two reserved ones, so a cell on a
+double-width net takes such columns where it can; a delay buffer there has no
+sites that give both its pins one, and takes default-width columns. The
+detailed route stage routes these nets first and alone, on Metal4 and Metal5,
+and holds their wire while the other nets route. A net that this pass leaves
+with a violation routes with the other nets instead, and the conformance
+report counts what it puts below Metal4. Each clock port lies on the Metal5
+track midway between two reserved ones, and its pin reaches past such a
+Metal4 track, so that its double-width wire can leave by either layer. Early leaf trees are delayed at their root to the latest
 one. SRAM clocks may lead the registers by up to the SRAM read margin, because
 the SRAM read paths are the longest in the block. The AXI tree runs beside the
 core trunk and is balanced to the core tree at the AXI registers, because paths
