@@ -424,9 +424,9 @@ proc put_guides {taken} {
 # wire itself is detached, since the router rewrites every net's wire when it
 # ends, and the guides are taken off. Release removes the copy, makes the net
 # a signal net again, attaches its wire as it was and gives back its guides.
-# The router must then run without its own pin access, which would skip the
-# pins of special nets and fail as it writes the access points back; the
-# access points of the clock pass serve.
+# The net's cell pins are disconnected meanwhile: the router's pin access
+# skips the pins of special nets and then fails as it writes the access
+# points back.
 proc wire_boxes {wire} {
     set boxes {}
     set paths [odb::dbWirePathItr]
@@ -534,9 +534,13 @@ proc hold_trunk_nets {nets} {
             }
         }
         set guides [take_net_guides $net]
+        set iterms [$net getITerms]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
         $wire detach
         $net setSpecial
-        dict set held [$net getName] [list $wire $guides]
+        dict set held [$net getName] [list $wire $guides $iterms]
     }
     return $held
 }
@@ -544,8 +548,11 @@ proc hold_trunk_nets {nets} {
 proc release_trunk_nets {held} {
     set block [ord::get_db_block]
     dict for {name state} $held {
-        lassign $state wire guides
+        lassign $state wire guides iterms
         set net [$block findNet $name]
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
@@ -558,9 +565,3 @@ proc release_trunk_nets {held} {
     }
 }
 
-# Access points for new cells, with the clock nets released meanwhile
-proc held_pin_access {nets held} {
-    release_trunk_nets $held
-    pin_access
-    return [hold_trunk_nets $nets]
-}

@@ -502,13 +502,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         error "the incremental global route left an overflow of $overflow, see 5_3_eco_failed.odb"
     }
     # The clock nets above the leaf level are held as special nets, so that
-    # the router keeps their wire on the clock layers. New cells get their
-    # access points first, since the router must then run without its own
-    # (see clock_nets.tcl).
-    pin_access
-    set trunk [trunk_clock_nets]
-    set held [hold_trunk_nets $trunk]
-    set violations [route "round $round" -no_pin_access]
+    # the router keeps their wire on the clock layers (see clock_nets.tcl).
+    set held [hold_trunk_nets [trunk_clock_nets]]
+    set violations [route "round $round"]
 
     # Repair antennas with diodes, legalized alone
     set nets [antenna_nets]
@@ -527,8 +523,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         }
         log "Round $round: [dict size $diodes] diodes inserted"
         legalize_only $diodes
-        set held [held_pin_access $trunk $held]
-        set violations [route "round $round, antenna pass $pass" -no_pin_access]
+        set violations [route "round $round, antenna pass $pass"]
         set nets [antenna_nets]
     }
     release_trunk_nets $held

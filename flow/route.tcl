@@ -81,12 +81,12 @@ if {$violations && $unheld == 0} {
 puts "Clock pass: $violations violations, [llength $hold_nets] nets held, $unheld routed with the other nets"
 
 # Route the other nets round the clock nets
-# The clock nets are held as special nets, which the router keeps, and the
-# router takes the clock pass's access points (see clock_nets.tcl).
+# The clock nets are held as special nets, which the router keeps (see
+# clock_nets.tcl).
 set held [hold_trunk_nets $hold_nets]
 put_guides $taken
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
-set violations [route "first pass" 5_2_route_drc.rpt -no_pin_access]
+set violations [route "first pass" 5_2_route_drc.rpt]
 
 # Repair antennas the router left, and route again
 # Each round reroutes the nets that it touched, which can break the rule on
@@ -129,8 +129,7 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set held [held_pin_access $hold_nets $held]
-    set violations [route "after antenna repair round $round" 5_2_route_drc.rpt -no_pin_access]
+    set violations [route "after antenna repair round $round" 5_2_route_drc.rpt]
     set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
 }
 
