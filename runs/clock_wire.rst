@@ -146,10 +146,13 @@ Two faults in holding the clock nets came out of test runs on the tree
 database, each fixed before the whole run. The router rewrites every net's
 wire when it ends, which emptied the held nets' wire, so the wire is now
 detached while held and attached again after. With a special net's pins
-present, the router's own pin access ended in a crash as it wrote the access
-points back (signal 11 in ``dbITerm::setAccessPoint``), so the held passes
-run with ``-no_pin_access`` on the access points of the clock pass, and new
-cells get theirs with the clock nets released. At global route the antenna
+connected, the router's own pin access ended in a crash as it wrote the
+access points back (signal 11 in ``dbITerm::setAccessPoint``). Routing with
+``-no_pin_access`` on the clock pass's access points avoided it in a short
+test, but in the whole run its first pass printed no progress in 33 minutes
+and was stopped. The held nets' cell pins are now disconnected while held,
+and the router runs its own pin access; a test pass of 200 nets round the
+held nets then ended with no violation and no crash. At global route the antenna
 repair unlocked four clock gates that got a diode on their scan enable, and
 the legalizer mirrored two of them to their rows, which put a pin under a
 reserved track. Each repairing stage now puts such cells back and locks
