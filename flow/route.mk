@@ -92,7 +92,9 @@ RC_FILE := flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 CTS_INPUTS := flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
 	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
 GRT_INPUTS := flow/grt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
-ROUTE_INPUTS := flow/route.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/5_1_grt.odb
+CLOCK_ROUTE_INPUTS := flow/route_clock.tcl flow/drt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl \
+	$(PNR_DIR)/5_1_grt.odb
+ROUTE_INPUTS := flow/route.tcl flow/drt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/5_2_clock.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/clock_nets.tcl flow/padding.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RCX_RULES) $(RC_FILE) \
 	$(RULES_DIR)/padding.tcl $(RULES_DIR)/padded_cells.txt
 FINISH_INPUTS := flow/finish.tcl $(PNR_DIR)/5_3_eco.odb $(LIB_SLOW) $(SDC_FILES) $(RCX_RULES)
@@ -115,6 +117,13 @@ $(PNR_DIR)/5_1_grt.sha: $(GRT_INPUTS) always
 
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.sha
 	$(PNR_OPENROAD) flow/grt.tcl
+
+# Clock pass of the detailed route
+$(PNR_DIR)/5_2_clock.sha: $(CLOCK_ROUTE_INPUTS) always
+	$(call content_stamp,$(CLOCK_ROUTE_INPUTS),$(ROUTE_SETTINGS) $(CLOCK_LAYERS))
+
+$(PNR_DIR)/5_2_clock.odb: $(PNR_DIR)/5_2_clock.sha
+	$(PNR_OPENROAD) flow/route_clock.tcl
 
 # Detailed route
 $(PNR_DIR)/5_2_route.sha: $(ROUTE_INPUTS) always

@@ -1,90 +1,22 @@
 # Detailed route of sic
 
-read_db $::env(PNR_DIR)/5_1_grt.odb
+read_db $::env(PNR_DIR)/5_2_clock.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] padding.tcl]
 pad_cells
-
-# Stop unless global route finished without overflow
-set overflow [odb::dbIntProperty_find $block global_route_overflow]
-if {$overflow eq "NULL"} {
-    error "the global route left no overflow count in the database"
-}
-if {[$overflow getValue] != 0} {
-    error "the global route left an overflow of [$overflow getValue]"
-}
+source [file join [file dirname [info script]] drt.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+set trunk [trunk_clock_nets]
+set trunk_states [trunk_cell_states $trunk]
 if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 
-proc count_violations {file} {
-    if {![file exists $file]} {
-        error "the router wrote no violation report"
-    }
-    set channel [open $file]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
-proc route {pass name args} {
-    set started [clock seconds]
-    set violations $::env(PNR_DIR)/$name
-    file delete $violations
-    detailed_route -output_drc $violations -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 {*}$args
-    set count [count_violations $violations]
-    puts "Detailed route, $pass: $count violations after [expr {[clock seconds] - $started}] s"
-    return $count
-}
-
-# Clock pass
-# The clock nets above the leaf level route first and alone, on the clock
-# layers only, so that every pin climbs to Metal4 by a straight via stack.
-# The tree stage placed their pins under free Metal4 tracks. The other nets'
-# guides are off for this pass.
-source [file join [file dirname [info script]] clock_nets.tcl]
-set trunk [trunk_clock_nets]
-set trunk_states [trunk_cell_states $trunk]
-set blocked [blocked_pins $trunk]
-if {[llength $blocked]} {
-    error "[llength $blocked] pins on clock nets above the leaf level lack a free Metal4 track"
-}
-set keep [dict create]
-foreach net $trunk {
-    dict set keep [$net getName] 1
-}
-set taken [take_guides $keep]
-set_routing_layers -signal $::env(CLOCK_LAYERS) -clock $::env(CLOCK_LAYERS)
-set violations [route "clock pass, [llength $trunk] nets" 5_2_route_clock_drc.rpt]
-
-# Nets that the clock pass left with a violation lose their wire and route
-# with the other nets, on every layer. The conformance report counts what
-# they put below Metal4.
-set stream [open $::env(PNR_DIR)/5_2_route_clock_drc.rpt]
-set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-close $stream
-set hold_nets {}
-set unheld 0
-foreach net $trunk {
-    if {"net:[$net getName]" in $names} {
-        odb::dbWire_destroy [$net getWire]
-        puts "Clock pass: [$net getName] left with a violation, routed with the other nets"
-        incr unheld
-    } else {
-        lappend hold_nets $net
-    }
-}
-if {$violations && $unheld == 0} {
-    error "the clock pass left $violations violations on no clock net above the leaf level, see 5_2_route_clock_drc.rpt"
-}
-puts "Clock pass: $violations violations, [llength $hold_nets] nets held, $unheld routed with the other nets"
-
 # Route the other nets round the clock nets
-# The clock nets are held as special nets, which the router keeps (see
-# clock_nets.tcl).
-set held [hold_trunk_nets $hold_nets]
-put_guides $taken
+# The clock nets that the clock pass routed are held as special nets, which
+# the router keeps (see clock_nets.tcl). Those it left unrouted route here.
+set held [hold_trunk_nets $trunk]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set violations [route "first pass" 5_2_route_drc.rpt]
 

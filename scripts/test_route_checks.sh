@@ -47,13 +47,13 @@ echo "test_route_checks: detailed route after an overflow"
 mkdir -p "$work/overflow"
 edit_db "$PNR_DIR/5_1_grt.odb" "$work/overflow/5_1_grt.odb" \
     '[odb::dbIntProperty_find [ord::get_db_block] global_route_overflow] setValue 3'
-PNR_DIR=$work/overflow openroad -exit -no_init flow/route.tcl > "$work/overflow.log" 2>&1
+PNR_DIR=$work/overflow openroad -exit -no_init flow/route_clock.tcl > "$work/overflow.log" 2>&1
 check overflow $? "the global route left an overflow of 3"
 
 echo "test_route_checks: detailed route without a global route"
 mkdir -p "$work/unrouted"
 cp "$PNR_DIR/4_cts.odb" "$work/unrouted/5_1_grt.odb"
-PNR_DIR=$work/unrouted openroad -exit -no_init flow/route.tcl > "$work/unrouted.log" 2>&1
+PNR_DIR=$work/unrouted openroad -exit -no_init flow/route_clock.tcl > "$work/unrouted.log" 2>&1
 check unrouted $? "the global route left no overflow count"
 
 # Detailed route with a tree cell moved until a pin lies under a reserved
@@ -73,7 +73,7 @@ for {set step 0} {$step < 8 && [llength [blocked_pins $trunk]] == 0} {incr step}
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 480}] $y
 }'
-PNR_DIR=$work/column openroad -exit -no_init flow/route.tcl > "$work/column.log" 2>&1
+PNR_DIR=$work/column openroad -exit -no_init flow/route_clock.tcl > "$work/column.log" 2>&1
 check column $? "lack a free Metal4 track"
 
 # ECO on a database that was never routed
