@@ -139,7 +139,11 @@ proc count_violators {} {
         dict incr counts $kind
         if {$kind eq "fanout"} {
             set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set name [string range $pin 0 [expr {$split - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            }
             if {$inst eq "NULL"} {
                 error "no instance for the fanout violator $pin"
             }
