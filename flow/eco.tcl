@@ -414,7 +414,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -start_incremental
     est::set_parasitics_src placement
     unset_case_analysis [get_ports scan_en]
-    logged repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    logged repair_design
     set_case_analysis 0 [get_ports scan_en]
     logged repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     unset_case_analysis [get_ports scan_en]
