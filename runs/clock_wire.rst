@@ -96,6 +96,11 @@ Figures on later passes, with the same report:
      - 1,451
      - 2,384
      - 11,708
+   * - Clock pass run, routed database
+     - 1,254
+     - 0
+     - 0
+     - 0
 
 The reading above was wrong about the cause. The planar runs sit where the
 router cannot climb from a pin to Metal4 at all: a pin reaches Metal4 by a
@@ -138,9 +143,15 @@ Three more tries, on that cause:
        between two reserved ones, and the pin columns had been chosen for
        the default width.
    * - Also give the pins of double-width nets columns on those midway
-       tracks only, and make each clock port's pin reach past one (1.44 um
-       long, from 0.8 um)
-     - See the clock pass run record.
+       tracks where the cell has such sites (21 delay buffers have none and
+       keep default-width columns), and make each clock port's pin reach
+       past one (1.44 um long, from 0.8 um)
+     - Clock pass: 0 violations after 786 s, all 1,254 nets held. The other
+       nets then routed round them with 0 violations (843 s), and one
+       antenna round left 0 violations and 0 antenna nets. The route stage
+       reports clock wire above the leaf level on Metal4 (46,322 um) and
+       Metal5 (50,026 um) only. The conformance report on that database:
+       0 segments below Metal4, exempt or counted.
 
 Two faults in holding the clock nets came out of test runs on the tree
 database, each fixed before the whole run. The router rewrites every net's

@@ -103,6 +103,15 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 1,013,244 cells
+   * - clock pass run
+     - 278131f
+     - GDS, whole sign-off, own checks
+     - +0.365
+     - 0.000
+     - +0.034
+     - 0
+     - 0
+     - 2,480,590 die, 1,016,374 cells
 
 First integration
 -----------------

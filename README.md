@@ -8,16 +8,17 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-The block is not signed off. The closure run (commit be7d474) ends `SIGNOFF
-PASS`, and every own check passes but the conformance report, which counts
-2,384 clock wire segments below Metal4 on nets above the leaf level. That
-figure is the one item in `signoff/pending`. Release 1.0 is commit be7d474 as
-the closure run built it, and `signoff run signoff/sic.toml --release` passed on
-that build. Later commits change only records and documents.
+The block is not signed off. The clock pass run (commit 278131f) brings
+clock wire below Metal4 on nets above the leaf level to zero, with every
+conformance figure at zero, but its whole sign-off run fails the electrical
+check on two pins over their slew limit at the slow corner. That item is in
+`signoff/pending`. Release 1.0 is commit be7d474 as the closure run built it,
+and `signoff run signoff/sic.toml --release` passed on that build with the
+clock wire figure open.
 
 ![Routed design](doc/layout_final.png)
 
-The picture (`make picture`) shows the routed block of the closure run:
+The picture (`make picture`) shows the routed block of the clock pass run:
 statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
 with the converter ports between them, and the AXI4-Lite port on the north
 edge. Power nets are left out.
@@ -51,7 +52,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make stage-checks-test` | Shows the stage checks stop on each kind of fault |
 | `make check-floorplan` | Floorplan, scan chain and layer targets on the placed database |
 | `make check-floorplan-test` | Shows the floorplan check fail on a changed setting and an unstitched database |
-| `make cts grt route` | Clock tree, global route and detailed route, each stopping on an unpadded listed cell |
+| `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, global route, the clock pass and detailed route, each stopping on an unpadded listed cell |
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
@@ -98,21 +99,21 @@ a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,335 in sign-off's count | closure run, be7d474 |
-| Cycles per sample | at most 14.0 | 14 | closure run, be7d474 |
-| Latency | at most 42 core cycles | 31.82 | closure run, be7d474 |
-| Line and branch coverage | at least 90% | 99.75% lines, 99.8% branches | closure run, be7d474 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | closure run, be7d474 |
-| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | closure run, be7d474 |
+| Cells | about 31,000 (ceiling 62,000) | 41,335 in sign-off's count | clock pass run, 278131f |
+| Cycles per sample | at most 14.0 | 14 | clock pass run, 278131f |
+| Latency | at most 42 core cycles | 31.82 | clock pass run, 278131f |
+| Line and branch coverage | at least 90% | 99.75% lines, 99.8% branches | clock pass run, 278131f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | clock pass run, 278131f |
+| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | clock pass run, 278131f |
 | Placed worst setup slack | no worse than -0.43 ns | +1.250 ns | closure run, be7d474 |
-| Setup and hold slack, all modes and corners | at least 0 | +0.092 ns setup (slow), +0.033 ns hold (fast) | closure run, be7d474 |
-| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.49 ns, 0.52 ns (extracted, slow corner) | closure run, be7d474 |
-| IR drop | at most 3% per rail | 0.24% VDD, 0.26% VSS (static, fed at the 19 TopMetal2 pin straps) | closure run, be7d474 |
-| Power | | 61.3 mW, workload run, typical corner (estimate) | closure run, be7d474 |
-| DRC, LVS | clean | clean | closure run, be7d474 |
-| Antenna | none over the ratio | none | closure run, be7d474 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | no miss | closure run, be7d474 |
-| Conformance figures | all zero | 0 unpadded cells, 2,384 clock wire segments below Metal4, 0 on reserved tracks | closure run, be7d474 |
+| Setup and hold slack, all modes and corners | at least 0 | +0.365 ns setup (slow), +0.034 ns hold (fast) | clock pass run, 278131f |
+| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.35 ns, 0.44 ns (extracted, slow corner) | clock pass run, 278131f |
+| IR drop | at most 3% per rail | 0.23% worst rail (static, fed at the 19 TopMetal2 pin straps) | clock pass run, 278131f |
+| Power | | 61.4 mW, workload run, typical corner (estimate) | clock pass run, 278131f |
+| DRC, LVS | clean | clean | clock pass run, 278131f |
+| Antenna | none over the ratio | none | clock pass run, 278131f |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 2 slew misses at the slow corner (worst 2.555 ns against 2.507), no other | clock pass run, 278131f |
+| Conformance figures | all zero | 0 unpadded cells, 0 clock wire segments below Metal4, 0 on reserved tracks | clock pass run, 278131f |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
 bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
