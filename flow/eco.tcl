@@ -113,20 +113,17 @@ proc extract_corners {} {
     }
 }
 
-# Count the slew, capacitance and fanout violators
-# Fanout on the clock tree is counted apart, since only the tree stage can
-# change it.
-proc count_violators {} {
-    global block
+# Pins over the slew, capacitance and fanout limits, by kind
+proc violating_pins {} {
     set file $::env(PNR_DIR)/5_3_eco_checks.rpt
     file delete $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
     set stream [open $file]
-    set lines [split [read $stream] \n]
+    set text [read $stream]
     close $stream
-    set counts [dict create slew 0 capacitance 0 fanout 0 clock_fanout 0]
+    set pins [dict create slew {} capacitance {} fanout {}]
     set kind {}
-    foreach line $lines {
+    foreach line [split $text \n] {
         if {[regexp {^max (slew|capacitance|fanout)$} $line -> kind]} {
             continue
         }
@@ -136,28 +133,129 @@ proc count_violators {} {
         if {$kind eq {} || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin]} {
             error "unparsed line in the check report: $line"
         }
-        dict incr counts $kind
-        if {$kind eq "fanout"} {
-            set split [string last / $pin]
-            set name [string range $pin 0 [expr {$split - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "no instance for the fanout violator $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                dict incr counts fanout -1
-                dict incr counts clock_fanout
-            }
-        }
+        dict lappend pins $kind $pin
     }
     set channel [open $::report a]
-    puts -nonewline $channel [join $lines \n]
+    puts -nonewline $channel $text
     close $channel
+    return $pins
+}
+
+# Instance terminal of a pin name
+# Names with brackets are looked up escaped as well.
+proc pin_iterm {pin} {
+    global block
+    set split [string last / $pin]
+    if {$split < 0} {
+        return NULL
+    }
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+# Count the slew, capacitance and fanout violators
+# Fanout on the clock tree is counted apart, since only the tree stage can
+# change it.
+proc count_violators {} {
+    set pins [violating_pins]
+    set counts [dict create slew [llength [dict get $pins slew]] \
+        capacitance [llength [dict get $pins capacitance]] fanout 0 clock_fanout 0]
+    foreach pin [dict get $pins fanout] {
+        set iterm [pin_iterm $pin]
+        if {$iterm eq "NULL"} {
+            error "no instance for the fanout violator $pin"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict incr counts clock_fanout
+        } else {
+            dict incr counts fanout
+        }
+    }
     return $counts
+}
+
+# Mend the slew misses that repair_design leaves
+# repair_design buffers a net along its Steiner tree. A net that the router
+# takes round an SRAM row is far longer than that tree, so the extracted load
+# of its driver stays over the limit while the estimate reads clean. The
+# driver of each such pin is resized to the next stronger cell of its family;
+# where there is none, a buffer beside the driver takes over the routed wire.
+# Clock nets and ports are left to the tree stage and are only logged.
+proc mend_slew {} {
+    global block
+    set db [ord::get_db]
+    set dont_use [split $::env(ROUTE_DONT_USE)]
+    set drivers [dict create]
+    foreach pin [dict get [violating_pins] slew] {
+        set iterm [pin_iterm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            log "Slew at $pin: not a signal pin of an instance, left"
+            continue
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            log "Slew at $pin: net [$net getName] has no instance driver, left"
+            continue
+        }
+        dict set drivers [$net getName] $driver
+    }
+    set mended 0
+    dict for {name driver} $drivers {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set stronger {}
+        if {[regexp {^(.*_)(\d+)$} $master -> stem size]} {
+            set best 0
+            foreach lib [$db getLibs] {
+                foreach candidate [$lib getMasters] {
+                    set candidate_name [$candidate getName]
+                    if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $candidate_name -> drive] &&
+                        $drive > $size && ($best == 0 || $drive < $best) && $candidate_name ni $dont_use} {
+                        set best $drive
+                        set stronger $candidate_name
+                    }
+                }
+            }
+        }
+        if {$stronger ne {}} {
+            logged replace_cell [$inst getName] $stronger
+            log "Slew on net $name: driver [$inst getName] resized from $master to $stronger"
+        } else {
+            lassign [$driver getAvgXY] found x y
+            if {!$found} {
+                error "no position for the driver pin of net $name"
+            }
+            set units [$block getDbUnitsPerMicron]
+            set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            set pattern [string map {[ \\[ ] \\]} [$inst getName]/[[$driver getMTerm] getName]]
+            logged insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets -of_objects \
+                [get_pins $pattern]] -location $location \
+                -buffer_name eco_slew -net_name eco_slew_net
+            set buffer {}
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [[$iterm getInst] getName]
+                }
+            }
+            log "Slew on net $name: $buffer ($::env(ECO_SLEW_BUFFER)) inserted beside its driver [$inst getName] ($master)"
+        }
+        incr mended
+    }
+    return $mended
 }
 
 # Extract, time and count
@@ -415,6 +513,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     est::set_parasitics_src placement
     unset_case_analysis [get_ports scan_en]
     logged repair_design
+    set mended [mend_slew]
+    log "Round $round: $mended nets mended for slew after repair_design"
     set_case_analysis 0 [get_ports scan_en]
     logged repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     unset_case_analysis [get_ports scan_en]
