@@ -97,8 +97,8 @@ check-conformance: $(RULES_OUTPUTS)
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
 
 # The clean case must pass. The faults must fail, and so must clock wire on a
-# trunk net that also clocks a flip-flop or carries an antenna diode, and
-# clock wire outside the exemption next to wire inside it.
+# trunk net that also clocks a flip-flop or carries an antenna diode, clock
+# wire outside the exemption next to wire inside it, and router patches.
 check-conformance-test: $(RULES_OUTPUTS)
 	@CONFORMANCE_DESIGN=tests/cases/conformance_clean.def $(RUN_CHECK) check-conformance 300 \
 		$(CHECKS_DIR)/test/conformance.result $(CHECK_OPENROAD) scripts/check_conformance.tcl
@@ -113,6 +113,10 @@ check-conformance-test: $(RULES_OUTPUTS)
 	@CONFORMANCE_DESIGN=tests/cases/conformance_exempt.def $(EXPECT_FAIL) check-conformance \
 		'unpadded cells 0, clock wire below Metal4 2, reserved-track shapes 0' \
 		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_exempt.result \
+		$(CHECK_OPENROAD) scripts/check_conformance.tcl
+	@CONFORMANCE_DESIGN=tests/cases/conformance_patch.def $(EXPECT_FAIL) check-conformance \
+		'unpadded cells 0, clock wire below Metal4 1, reserved-track shapes 1' \
+		$(RUN_CHECK) check-conformance 300 $(CHECKS_DIR)/test/conformance_patch.result \
 		$(CHECK_OPENROAD) scripts/check_conformance.tcl
 
 # Abstract check

@@ -214,13 +214,88 @@ while {[llength $pending]} {
 puts "conformance: clock network of $clock_ports, [llength $trunk_nets] nets above the leaf level,\
     $mixed_nets of them mixed, $leaf_nets leaf nets"
 
-# Walk the shapes of a routed net: segments and the metal of its vias
+# Router patches of every net
+# The wire walk below does not return the router's patches (RECT in DEF), so
+# they are read from a DEF of the design. Each net's count must equal the
+# patches that its wire holds.
+proc read_patches {} {
+    global block tech
+    set channel [file tempfile path conformance.def]
+    close $channel
+    write_def $path
+    set stream [open $path]
+    set patches [dict create]
+    set in_nets 0
+    set name ""
+    set point {\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)}
+    set rect {RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$tech getDbUnitsPerMicron]} {
+            fail "the DEF of the design has $units units per micron, the database [$tech getDbUnitsPerMicron]"
+        }
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            set in_nets 0
+        } elseif {$in_nets && [regexp {^\s*- (\S+)} $line -> name]} {
+        } elseif {$in_nets && [regexp "(?:ROUTED|NEW)\\s+(\\S+)\[^(\]*$point\\s+$rect" $line -> layer x y dx1 dy1 dx2 dy2]} {
+            dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        } elseif {$in_nets && [string match *RECT* $line]} {
+            fail "unparsed patch in the DEF of the design: [string trim $line]"
+        }
+    }
+    close $stream
+    file delete $path
+    set by_net [dict create]
+    set read 0
+    dict for {def_name list} $patches {
+        set net [$block findNet $def_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $def_name]]
+        }
+        if {$net eq "NULL"} {
+            fail "no net $def_name for patches in the DEF of the design"
+        }
+        dict set by_net [$net getName] $list
+        incr read [llength $list]
+    }
+    set held 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set count 0
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_RECT} {
+                incr count
+            }
+        }
+        set found [expr {[dict exists $by_net [$net getName]] ? [llength [dict get $by_net [$net getName]]] : 0}]
+        if {$found != $count} {
+            fail "net [$net getName] holds $count patches, its DEF gave $found"
+        }
+        incr held $count
+    }
+    puts "conformance: $held router patches read"
+    return $by_net
+}
+set patches [read_patches]
+
+# Walk the shapes of a routed net: segments, patches and the metal of its vias
 # A via's metal also carries the via's bottom layer and origin.
 proc wire_shapes {net} {
     set shapes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return $shapes
+    }
+    if {[dict exists $::patches [$net getName]]} {
+        foreach patch [dict get $::patches [$net getName]] {
+            lappend shapes [list patch {*}$patch]
+        }
     }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -338,7 +413,7 @@ foreach net $trunk_nets {
     foreach shape $shapes {
         lassign $shape kind layer_name x1 y1 x2 y2
         set layer [$tech findLayer $layer_name]
-        if {$kind ne "segment" || [$layer getRoutingLevel] >= $floor_level} {
+        if {$kind ni {segment patch} || [$layer getRoutingLevel] >= $floor_level} {
             continue
         }
         set length [expr {max($x2 - $x1, $y2 - $y1)}]
@@ -470,7 +545,7 @@ foreach net [$block getNets] {
     }
     foreach shape [wire_shapes $net] {
         lassign $shape kind layer_name x1 y1 x2 y2
-        judge "[expr {$kind eq {via} ? {via} : {wire}}]" $name $layer_name $x1 $y1 $x2 $y2
+        judge [dict get {via via segment wire patch patch} $kind] $name $layer_name $x1 $y1 $x2 $y2
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {

@@ -78,7 +78,7 @@ is a FAIL. Set the make variable in the table to check another design.
 | `check-scan` | Chains traced from `scan_in` to `scan_out`, the shift clock at every chain element, then a pattern shifted through all eight chains | `build/pnr/final.odb`, written out as a netlist (`SCAN_DESIGN`) | every bit back after the chain length |
 | `check-clock-tree` | Propagated `clk_core` at the slow corner over core register and SRAM clock pins, from the clock edge at the port | `build/pnr/final.odb` (`CLOCK_TREE_DB`), SPEF if given (`CLOCK_TREE_SPEF`), else placement estimates | insertion 2.7 ns, skew 0.6 ns |
 | `check-outline` | Synthesized area with macros over the core, and die and core aspect | `build/pnr/final.odb` (`OUTLINE_DB`), `build/synth/sic.v` | 52% within 0.5, 1.4 within 0.01, long side east-west |
-| `check-conformance` | Listed cells without a free site on each side, clock wire below Metal4 on nets above the leaf level outside the pin exemption, and block shapes on or within spacing of reserved Metal4 and Metal5 tracks | `build/pnr/final.odb` (`CONFORMANCE_DB`), `build/rules` | all three zero, on a routed design |
+| `check-conformance` | Listed cells without a free site on each side, clock wire below Metal4 (paths and router patches) on nets above the leaf level outside the pin exemption, and block shapes, patches included, on or within spacing of reserved Metal4 and Metal5 tracks | `build/pnr/final.odb` (`CONFORMANCE_DB`), `build/rules` | all three zero, on a routed design |
 | `check-abstract` | Reserved Metal4 and Metal5 tracks of the abstract that a wire can use outside the SRAMs, by the kit's spacing table, and its pins against the layout's ports | `build/views/sic.lef` (`ABSTRACT_LEF`), `build/pnr/final.odb` (`ABSTRACT_DESIGN`), `build/rules` | every reserved track open, supply pins on TopMetal2 alone |
 
 The scan bench forces the clock pin of every chain element to one bench clock
