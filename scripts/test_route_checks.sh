@@ -69,6 +69,8 @@ foreach iterms [dict values [trunk_cells $trunk]] {
         break
     }
 }
+# The clock tree stage locks tree cells in their columns
+$inst setPlacementStatus PLACED
 for {set step 0} {$step < 8 && [llength [blocked_pins $trunk]] == 0} {incr step} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 480}] $y
@@ -101,7 +103,7 @@ check sram $? "has no layout"
 echo "test_route_checks: views with a constraint that names nothing"
 sed 's/get_ports {cv_tx_\* cv_rx_\*}/get_ports {cv_tx_* cv_rx_* cv_missing}/' constraints/common.sdc > "$work/common.sdc"
 sed 's|\[file join \[file dirname \[info script\]\] common.sdc\]|'"$work"'/common.sdc|' "$SDC_FUNC" > "$work/func.sdc"
-SDC_FUNC=$work/func.sdc VIEW_CORNER=typ VIEWS_DIR=$work/views \
+SDC_FUNC=$work/func.sdc VIEW_CORNER=typ VIEW_MODE=func VIEWS_DIR=$work/views \
     openroad -exit -no_init flow/views.tcl > "$work/constraint.log" 2>&1
 check constraint $? "name objects that do not exist"
 
