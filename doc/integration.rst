@@ -5,12 +5,11 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-The figures come from the closure run at commit be7d474 and name the check that
+The figures come from closure run 2 at commit eb1e2fd and name the check that
 measured them: its sign-off run, the project's own checks on the same layout,
 and the hand-off views built from that layout (``make views`` and ``make
-views-timing``). Sign-off passed every check of the command. The block is not
-signed off, because the conformance report still counts 2,384 clock wire
-segments below Metal4 (see Targets and results in the project overview).
+views-timing``). That run ended SIGNOFF PASS, and every own check passed on
+the same layout (see Targets and results in the project overview).
 
 Placement
 ---------
@@ -114,12 +113,12 @@ where a wire on it would come within spacing of the SRAM outline.
      - 972
      - 972
      - 252
-     - views at be7d474
+     - views at eb1e2fd
    * - Metal5
      - 793
      - 793
      - 392
-     - views at be7d474
+     - views at eb1e2fd
 
 Clocks
 ------
@@ -133,20 +132,20 @@ Clocks
      - Run
    * - ``clk_core``
      - 115 MHz
-     - 2.155 / 1.375 / 0.946
+     - 2.115 / 1.363 / 0.949
      - sign-off
    * - ``clk_axi``
      - 57.5 MHz
-     - 2.164 / 1.376 / 0.950
+     - 2.164 / 1.377 / 0.952
      - sign-off
    * - ``clk_conv``
      - 61.44 MHz
-     - 1.297 / 0.823 / 0.565
+     - 1.300 / 0.827 / 0.570
      - sign-off
 
 The insertion delay is the mean clock arrival at the registers behind the ports,
 counted from the edge at the clock port. Over every register and SRAM clock pin
-``clk_core`` arrives within 2.49 ns with a skew of 0.52 ns at the slow corner
+``clk_core`` arrives within 2.35 ns with a skew of 0.44 ns at the slow corner
 (own check of the clock tree, on the flow's extraction).
 
 ``clk_axi`` is ``clk_core`` divided by two beside the clock generator, and its
@@ -154,7 +153,7 @@ rising edges coincide with every other rising edge of ``clk_core``. The block
 times the paths between the two as synchronous paths with both edges at their
 ports at the same time. You must balance the two clock paths up to the ports so
 that the ``clk_axi`` edge arrives no more than 0.130 ns after and no more than
-0.234 ns before the ``clk_core`` edge at the fast corner. These limits are the
+0.233 ns before the ``clk_core`` edge at the fast corner. These limits are the
 hold slack that is left between the two domains after the 50 ps hold uncertainty
 of the constraints:
 
@@ -167,15 +166,15 @@ of the constraints:
      - A skew at the ports that eats the hold slack
      - Run
    * - ``clk_core`` to ``clk_axi``
-     - 2.926
+     - 2.889
      - 0.130
      - ``clk_axi`` late
-     - views at be7d474
+     - views at eb1e2fd
    * - ``clk_axi`` to ``clk_core``
-     - 1.944
-     - 0.234
+     - 2.078
+     - 0.233
      - ``clk_axi`` early
-     - views at be7d474
+     - views at eb1e2fd
 
 ``clk_conv`` is asynchronous to the other two. Every path between it and
 ``clk_core`` passes a synchronizer and is bounded to one core period without
@@ -193,7 +192,7 @@ reset low for at least four cycles of its clock while the clock runs. It takes
 effect two to three cycles after the input falls, and each reset can be applied
 alone. The behaviour below is stated in the Interface specification, Resets, and
 the own reset check found no unknown value on the control outputs after each
-reset alone in the closure run.
+reset alone in closure run 2.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +229,7 @@ Port budgets
 The port delays of the constraints count from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The Liberty views carry
 this for you, because their setup, hold and output arcs are referred to the clock
-ports. The sign-off run of the closure run met every port path at every corner. The slack that is
+ports. The sign-off run of closure run 2 met every port path at every corner. The slack that is
 left beyond each budget is:
 
 .. list-table::
@@ -245,36 +244,38 @@ left beyond each budget is:
    * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
      - 7.3 in, 0 minimum
-     - 6.623
-     - 0.079
-     - views at be7d474
+     - 6.580
+     - 0.071
+     - views at eb1e2fd
    * - ``cv_out_*``
      - ``clk_conv``
      - 7.3 out, 0 minimum
-     - 7.741
-     - 0.125
-     - views at be7d474
+     - 7.643
+     - 0.128
+     - views at eb1e2fd
    * - ``s_axi_*`` inputs
      - ``clk_axi``
      - 8.7 in, 0 minimum
-     - 5.992
-     - 0.070
-     - views at be7d474
+     - 5.690
+     - 0.064
+     - views at eb1e2fd
    * - ``s_axi_*`` outputs
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.184
-     - 0.142
-     - views at be7d474
+     - 7.169
+     - 0.145
+     - views at eb1e2fd
    * - ``irq``
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.583
-     - 0.153
-     - views at be7d474
+     - 7.575
+     - 0.155
+     - views at eb1e2fd
 
-These slacks are estimates on the flow's own extraction (see Views), which
-agrees with sign-off's to 1 ps on the whole block.
+These slacks are estimates on the flow's own extraction (see Views). On the
+whole block it reads the same worst setup slack at the slow corner as sign-off
+(0.365 ns), and a worst hold slack at the fast corner of 0.027 ns where
+sign-off reads 0.034 ns.
 
 Power
 -----

@@ -458,7 +458,11 @@ closure run:
      - 0.28 ns
      - 0.52 ns
 
-Note that the extracted skew leaves less than 0.1 ns of margin. A delay chain
+In closure run 2 (eb1e2fd), with tree cells moved to free Metal4 columns,
+the stage estimated 0.62 ns for the trunk, tap outputs at 1.02 to 1.20 ns,
+2.37 ns of insertion delay and 0.30 ns of skew, and the clock tree check read
+2.35 ns and 0.44 ns on the extracted slow corner. The rows above are the
+closure run's. In that run the extracted skew left less than 0.1 ns of margin. A delay chain
 that balances an SRAM is placed at the SRAM's clock pin, so that a tree buffer
 and not a delay buffer drives the wire to the SRAM edge.
 

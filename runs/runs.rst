@@ -112,6 +112,15 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 1,016,374 cells
+   * - closure run 2
+     - eb1e2fd
+     - GDS, whole sign-off, own checks, release
+     - +0.365
+     - 0.000
+     - +0.034
+     - 0
+     - 0
+     - 2,480,590 die, 1,016,387 cells
 
 First integration
 -----------------
@@ -169,3 +178,9 @@ Padding, Clock tree fanout and slew, Antennas, Setup and hold closure (with
 Correlation), ECO with extraction in its own session, and Clock wire below
 Metal4. The closure run passed sign-off and every own check but the
 conformance report, whose clock wire figure stays open (record Closure run and release 1.0).
+The clock pass run brought the clock wire figure to zero and failed sign-off
+on two slew pins (record Clock pass run). The ECO's slew mend met them (record
+Slew misses left by repair), and closure run 2, one uninterrupted ``make
+signoff`` at eb1e2fd, ended SIGNOFF PASS with every own check passing and
+every conformance figure at zero (record Closure run 2, with the worst paths
+in ``runs/closure_2_paths.txt``).

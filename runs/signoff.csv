@@ -1,7 +1,7 @@
 name,figure,value
 sic,bench_cycles_per_sample,14
 sic,bench_latency_cycles,31.82
-sic,cell_area_um2,1.01637e+06
+sic,cell_area_um2,1.01639e+06
 sic,core_area_um2,2.31459e+06
 sic,die_area_um2,2.48059e+06
 sic,excepted_endpoints,488
@@ -9,8 +9,8 @@ sic,exceptions,8
 sic,hold_slack_ns,0.034016
 sic,max_delays_ns,8.695
 sic,period_ns,8.695
-sic,power_mw,61.4382
-sic,setup_slack_ns,0.364579
+sic,power_mw,61.4349
+sic,setup_slack_ns,0.364612
 sic,synth_cells,41335
 sic,timed_endpoints,33934
-sic,wire_length_um,3.17803e+06
+sic,wire_length_um,3.17608e+06
