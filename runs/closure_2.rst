@@ -136,12 +136,14 @@ Main figures against the clock pass run:
      - 1,016,374 um2
      - 1,016,387 um2
 
-The whole run took 100 minutes. ``signoff run signoff/sic.toml --release``
+The whole run took 100 minutes at four threads, sign-off at ten jobs. ``signoff run signoff/sic.toml --release``
 on the same build, with an output folder of its own, gave:
 
 .. code-block:: text
 
-   RELEASE_LINE
+   SIGNOFF PASS sic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+That build at eb1e2fd is release 1.1.
 
 The route checks self-test (``make route-checks-test``) ran with the test
 script of cb8672c on run B's checkout and databases, whose stage figures equal

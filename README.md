@@ -10,9 +10,10 @@ and reads subband block statistics from which it solves them.
 
 The block is signed off. Closure run 2 (commit eb1e2fd), one uninterrupted
 `make signoff` from a clean clone, ends SIGNOFF PASS, its six own checks pass
-and every conformance figure is zero. No item is pending. Release 1.0
-is commit be7d474 as the closure run built it, with the clock wire figure
-open.
+and every conformance figure is zero. No item is pending. Release 1.1 is
+commit eb1e2fd as closure run 2 built it: `signoff run signoff/sic.toml
+--release` passed on that build. Release 1.0 (be7d474) had the clock wire
+figure open.
 
 ![Routed design](doc/layout_final.png)
 
