@@ -58,6 +58,8 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make signoff` | Every stage, the whole `signoff run` with `--record`, and the own checks |
 | `make correlation sram-crossings` | Estimate against extraction on the worst paths, and nets that cross an SRAM row |
 | `make views-timing` | Port and clock-crossing slack of the views at each corner |
+| `make power-estimate POWER_DB=FILE` | Power of a placed, tree or routed database on the workload's activity, at the typical corner with placement parasitics (an estimate), by cell class and unit |
+| `make power-tables` | The same tables from sign-off's power of each instance |
 | `make own-checks` | The checks that `signoff` does not make (see Own checks) |
 | `make own-checks-test` | Each own check on its bad inputs in `tests/cases`, which must fail |
 
