@@ -358,7 +358,8 @@ Views
 
 ``make views`` writes the views into ``build/views``, and ``make signoff`` builds
 them before it runs sign-off. The first line of every view names the commit,
-the run (``VIEWS_RUN``) and the layout that made it. ``make views-timing`` times
+the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
+to and the time at which make started) and the layout that made it. ``make views-timing`` times
 the netlist with the constraints and parasitics views at each corner.
 
 .. list-table::

@@ -166,7 +166,11 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha
 VIEW_CORNERS := slow typ fast
 VIEWS := $(addprefix $(VIEWS_DIR)/,sic.lef sic.v sic_pg.v sic_func.sdc sic_shift.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sic_$(corner).lib $(VIEWS_DIR)/sic_$(corner).spef)
-VIEWS_RUN ?= unnamed
+# Name the run in the views' headers by its build folder and start time,
+# unless it is given
+ifeq ($(origin VIEWS_RUN),undefined)
+VIEWS_RUN := $(notdir $(realpath build)) started $(shell date -u +%Y-%m-%dT%H:%MZ)
+endif
 VIEW_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 export VIEWS_RUN
 
