@@ -122,3 +122,12 @@ reason = "the converter reset reaches the core side of the FIFOs through a synch
 scheme = "reset"
 from = ["u_reset_core.stage2"]
 reason = "the core reset reaches the converter side of the FIFOs through a synchronizer on clk_conv"
+
+# Power on the workload run and standard-cell area
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 950000
