@@ -428,6 +428,114 @@ proc delay_group {group count master_name} {
     }
 }
 
+# Arrival of the latest group once the share CTS_BALANCE_SHARE of the sinks
+# is counted, so that a few late groups do not set the insertion delay
+proc share_target {groups} {
+    set ranked {}
+    set total 0
+    dict for {group entry} $groups {
+        lassign $entry arrivals lead
+        lappend ranked [list [expr {[mean $arrivals] + $lead}] [llength $arrivals]]
+        incr total [llength $arrivals]
+    }
+    set covered 0
+    foreach entry [lsort -real -index 0 $ranked] {
+        lassign $entry target count
+        incr covered $count
+        if {$covered >= $::env(CTS_BALANCE_SHARE) * $total} {
+            break
+        }
+    }
+    return $target
+}
+
+# Size the tree buffers of early groups
+# The tree builder gives every buffer the strongest cell of its list. A
+# group that arrives early against the target takes smaller buffers in its
+# tree in place of delay buffers. Each early group starts at the first step
+# of CTS_SIZE_STEPS, a pair of cells for the buffers above its sink drivers
+# and for the sink drivers, and climbs one step a round while it arrives
+# late or a load in its tree sees more than CTS_SIZE_SLEW at the slow
+# corner. Buffers on an SRAM's path keep their cell, since the SRAM is a
+# group of its own.
+proc size_tree_buffers {name sinks roots target} {
+    set tolerance $::env(CTS_BALANCE_TOLERANCE)
+    set steps [lmap pair $::env(CTS_SIZE_STEPS) {lmap master [split $pair /] {[ord::get_db] findMaster $master}}]
+    set members [dict create]
+    set shared [dict create]
+    foreach iterm $sinks {
+        set group [sink_group $iterm $roots]
+        set level sink
+        set net [$iterm getNet]
+        while {![dict exists $roots [$net getName]]} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+                break
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict set shared $driver 1
+            } elseif {[regexp {^(clkbuf_|clock_split_)} [$driver getName]]} {
+                dict set members $group $driver [expr {$level eq "sink" ? 1 : 0}]
+            }
+            set level upper
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    estimate_parasitics -placement
+    set place [dict create]
+    dict for {group entry} [group_arrivals $sinks $roots 0.0] {
+        if {$target - [mean [lindex $entry 0]] > $tolerance && [dict exists $members $group]} {
+            dict set place $group 0
+        }
+    }
+    set last [expr {[llength $steps] - 1}]
+    for {set round 0} {$round < $last} {incr round} {
+        dict for {group step} $place {
+            lassign [lindex $steps $step] upper lower
+            dict for {inst sink} [dict get $members $group] {
+                if {![dict exists $shared $inst]} {
+                    $inst swapMaster [expr {$sink ? $lower : $upper}]
+                }
+            }
+        }
+        estimate_parasitics -placement
+        set groups [group_arrivals $sinks $roots 0.0]
+        set climbed 0
+        dict for {group step} $place {
+            if {$step == $last} {
+                continue
+            }
+            set over [expr {[mean [lindex [dict get $groups $group] 0]] > $target + $tolerance}]
+            dict for {inst sink} [dict get $members $group] {
+                foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+                    if {[get_property [sta::find_pin [pin_name $iterm]] slew_max] > $::env(CTS_SIZE_SLEW)} {
+                        set over 1
+                    }
+                }
+            }
+            if {$over} {
+                dict set place $group [expr {$step + 1}]
+                incr climbed
+            }
+        }
+        log [format "%s sizing round %d: %d early groups against %.3f ns, %d up a step" \
+            $name [expr {$round + 1}] [dict size $place] $target $climbed]
+    }
+    dict for {group step} $place {
+        lassign [lindex $steps $step] upper lower
+        dict for {inst sink} [dict get $members $group] {
+            if {![dict exists $shared $inst]} {
+                $inst swapMaster [expr {$sink ? $lower : $upper}]
+            }
+        }
+    }
+    set counts [dict create]
+    dict for {group step} $place {
+        dict incr counts [lindex $::env(CTS_SIZE_STEPS) $step]
+    }
+    log "$name early groups by step: $counts"
+}
+
 # Delay every group that arrives early against the target, in rounds, so
 # that each round sees the effect of the last. With no target given, the
 # first round takes the latest group once the given share of the sinks is
@@ -443,21 +551,7 @@ proc balance_groups {name sinks roots target sram_lead} {
         estimate_parasitics -placement
         set groups [group_arrivals $sinks $roots $sram_lead]
         if {$target eq {}} {
-            set ranked {}
-            set total 0
-            dict for {group entry} $groups {
-                lassign $entry arrivals lead
-                lappend ranked [list [expr {[mean $arrivals] + $lead}] [llength $arrivals]]
-                incr total [llength $arrivals]
-            }
-            set covered 0
-            foreach entry [lsort -real -index 0 $ranked] {
-                lassign $entry target count
-                incr covered $count
-                if {$covered >= $::env(CTS_BALANCE_SHARE) * $total} {
-                    break
-                }
-            }
+            set target [share_target $groups]
         }
         set gains {}
         dict for {group entry} $groups {
@@ -915,7 +1009,12 @@ foreach net [list $centre_net {*}$tap_nets $axi_net] {
         [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
 log_groups clk_core $core_sinks $roots
-set target [balance_groups clk_core $core_sinks $roots {} $::env(CTS_SRAM_LEAD)]
+detailed_placement
+estimate_parasitics -placement
+set target [share_target [group_arrivals $core_sinks $roots $::env(CTS_SRAM_LEAD)]]
+size_tree_buffers clk_core $core_sinks $roots $target
+size_tree_buffers clk_axi [clock_sinks clk_axi] $roots $target
+set target [balance_groups clk_core $core_sinks $roots $target $::env(CTS_SRAM_LEAD)]
 balance_groups clk_axi [clock_sinks clk_axi] $roots $target 0.0
 balance_groups clk_conv [clock_sinks clk_conv] $roots {} 0.0
 log_groups clk_core $core_sinks $roots
