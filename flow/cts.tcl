@@ -38,9 +38,8 @@ proc um {dbu} {
 }
 
 proc log {text} {
-    global report_file
     puts $text
-    puts $report_file $text
+    puts $::report_file $text
 }
 
 # Add a clock buffer centred on a point, driven by a net, and return its
@@ -81,10 +80,9 @@ proc net_loads {net} {
 # Chain buffers along a path of points, no farther apart than the spacing,
 # and return the output net of the last one
 proc lay_trunk {clock input_net points spacing master_name} {
-    set net $input_net
     set count 0
     lassign [lindex $points 0] x y
-    set net [add_buffer ${clock}_trunk_$count $master_name $x $y $net]
+    set net [add_buffer ${clock}_trunk_$count $master_name $x $y $input_net]
     foreach point [lrange $points 1 end] {
         lassign $point next_x next_y
         set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
@@ -102,14 +100,28 @@ proc lay_trunk {clock input_net points spacing master_name} {
     return $net
 }
 
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [box_centre [[$iterm getInst] getBBox]]
     }
     return [list $x $y]
+}
+
+# Mean location of a set of pins
+proc pins_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 # Grid cell of a point in the free-space grid
@@ -120,14 +132,34 @@ proc grid_cell {x y} {
     return [expr {$row * [dict get $grid columns] + $column}]
 }
 
-# Steps from a cell to every other cell of the grid. A step across x is
-# always allowed, since Metal5 crosses the SRAMs, but a step across y only
-# between free cells, since the SRAMs block every vertical layer.
-proc grid_distances {start} {
+# A step across x is always allowed, since Metal5 crosses the SRAMs, but a
+# step across y only between free cells, since the SRAMs block every
+# vertical layer.
+proc grid_neighbours {cell} {
     global grid
     set columns [dict get $grid columns]
     set free [dict get $grid free]
-    set distance [lrepeat [llength $free] -1]
+    set neighbours {}
+    if {$cell % $columns > 0} {
+        lappend neighbours [expr {$cell - 1}]
+    }
+    if {$cell % $columns < $columns - 1} {
+        lappend neighbours [expr {$cell + 1}]
+    }
+    if {[lindex $free $cell]} {
+        foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+            if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                lappend neighbours $other
+            }
+        }
+    }
+    return $neighbours
+}
+
+# Steps from a cell to every other cell of the grid
+proc grid_distances {start} {
+    global grid
+    set distance [lrepeat [llength [dict get $grid free]] -1]
     lset distance $start 0
     set queue [list $start]
     set head 0
@@ -135,22 +167,7 @@ proc grid_distances {start} {
         set cell [lindex $queue $head]
         incr head
         set next [expr {[lindex $distance $cell] + 1}]
-        set column [expr {$cell % $columns}]
-        set neighbours {}
-        if {$column > 0} {
-            lappend neighbours [expr {$cell - 1}]
-        }
-        if {$column < $columns - 1} {
-            lappend neighbours [expr {$cell + 1}]
-        }
-        if {[lindex $free $cell]} {
-            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
-                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
-                    lappend neighbours $other
-                }
-            }
-        }
-        foreach other $neighbours {
+        foreach other [grid_neighbours $cell] {
             if {[lindex $distance $other] < 0} {
                 lset distance $other $next
                 lappend queue $other
@@ -184,13 +201,10 @@ proc nearest_tap {x y taps} {
     return $best
 }
 
-# Move every load of a clock net but the given one to the nearest tap
-proc assign_to_taps {net keep taps} {
+# Move each sink to the nearest tap
+proc assign_to_taps {sinks taps} {
     set moved {}
-    foreach iterm [net_loads $net] {
-        if {$iterm eq $keep} {
-            continue
-        }
+    foreach iterm $sinks {
         set tap [nearest_tap {*}[pin_location $iterm] $taps]
         $iterm disconnect
         $iterm connect $tap
@@ -199,25 +213,14 @@ proc assign_to_taps {net keep taps} {
     return $moved
 }
 
-# Remove buffers left without loads, working up from the taps
-proc prune_buffers {nets} {
-    set removed 0
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[llength [net_loads $net]]} {
-                continue
-            }
-            set driver [driver_of $net]
-            set input [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            lappend next $input
-            incr removed
-        }
-        set nets [lsort -unique $next]
+# Each tap's location and sink count
+proc log_taps {nets moved} {
+    foreach net $nets {
+        lassign [[driver_of $net] getLocation] x y
+        set name [$net getName]
+        set count [expr {[dict exists $moved $name] ? [llength [dict get $moved $name]] : 0}]
+        log [format "  %-28s at %7s %7s: %4d sinks" $name [um $x] [um $y] $count]
     }
-    return $removed
 }
 
 # Clock sinks by gate output: the leaf nets below every clock gate
@@ -251,133 +254,38 @@ proc bisect_sinks {sinks most} {
     return [concat [bisect_sinks $low $most] [bisect_sinks $high $most]]
 }
 
-# Give a clock gate a copy in each tap region that holds at least the given
-# number of its sinks. Sinks in smaller regions join the nearest region that
-# keeps a gate, and a region with more sinks than a copy may drive is halved
-# until each part fits. Each gate moves to the centre of its sinks and takes
-# its clock from that region's tap. Returns the gated nets.
-proc split_gate {gate taps least most} {
-    global block
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set regions [dict create]
-    foreach iterm [net_loads $gated_net] {
-        dict lappend regions [nearest_tap {*}[pin_location $iterm] $taps] $iterm
-    }
-    set sizes [lsort -integer -decreasing -index 1 [lmap {tap sinks} $regions {list $tap [llength $sinks]}]]
-    set kept {}
-    foreach entry $sizes {
-        lassign $entry tap count
-        if {$count >= $least || $kept eq {}} {
-            lappend kept $tap
-        }
-    }
-    set kept_taps {}
-    foreach {tap x y} $taps {
-        if {$tap in $kept} {
-            lappend kept_taps $tap $x $y
-        }
-    }
-    set groups [dict create]
-    dict for {tap sinks} $regions {
-        if {$tap in $kept} {
-            dict lappend groups $tap {*}$sinks
-            continue
-        }
-        set index [lsearch -exact $taps $tap]
-        set home [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
-        dict lappend groups $home {*}$sinks
-    }
-    set parts {}
-    foreach tap $kept {
-        foreach sinks [bisect_sinks [dict get $groups $tap] $most] {
-            lappend parts $tap $sinks
-        }
-    }
-
-    set nets {}
-    set copy 0
-    set master [$gate getMaster]
-    foreach {tap sinks} $parts {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $sinks {
-            lassign [pin_location $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        if {$copy == 0} {
-            set inst $gate
-            set net $gated_net
-        } else {
-            set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
-            set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
-            $net setSigType CLOCK
-            foreach pin {GATE SCE} {
-                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$inst findITerm GCLK] connect $net
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        $inst setLocation [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}] \
-            [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        set clock [$inst findITerm CLK]
-        if {[$clock getNet] ne "NULL"} {
-            $clock disconnect
-        }
-        $clock connect $tap
-        lappend nets $net
-        incr copy
-    }
-    return $nets
-}
-
-# Root net of the leaf group that holds a sink, and the pin through which
-# the root net reaches it. Each SRAM is a group of its own, so that its delay
-# reaches no clock gate that shares its branch.
-proc sink_group {iterm roots} {
-    set entry $iterm
-    set net [$iterm getNet]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        return [list $net $entry]
-    }
-    while {![dict exists $roots [$net getName]]} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
-            return {}
-        }
-        set entry [$driver findITerm A]
-        set net [$entry getNet]
-    }
-    return [list $net $entry]
-}
-
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Clock arrival at the slow corner for each leaf group of a set of sinks.
-# A group that holds only SRAM clock pins is led by the given time.
+# A group is the root net that holds a sink and the pin through which that
+# net reaches it. Each SRAM is a group of its own, so that its delay reaches
+# no clock gate that shares its branch. A group that holds only SRAM clock
+# pins is led by the given time.
 proc group_arrivals {sinks roots sram_lead} {
     set groups [dict create]
     foreach iterm $sinks {
-        set group [sink_group $iterm $roots]
-        if {$group eq {}} {
-            error "clock sink [pin_name $iterm] is below no leaf tree"
+        set name [pin_name $iterm]
+        set sram [[[$iterm getInst] getMaster] isBlock]
+        set entry $iterm
+        set net [$iterm getNet]
+        while {!$sram && ![dict exists $roots [$net getName]]} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+                error "clock sink $name is below no leaf tree"
+            }
+            set entry [$driver findITerm A]
+            set net [$entry getNet]
         }
-        set arrival [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
-        set lead [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_lead : 0.0}]
+        set group [list $net $entry]
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        set lead [expr {$sram ? $sram_lead : 0.0}]
         set arrivals {}
+        set first $name
         if {[dict exists $groups $group]} {
-            lassign [dict get $groups $group] arrivals group_lead
+            lassign [dict get $groups $group] arrivals group_lead first
             set lead [expr {min($lead, $group_lead)}]
-        }
-        set first [pin_name $iterm]
-        if {[dict exists $groups $group]} {
-            set first [lindex [dict get $groups $group] 2]
         }
         dict set groups $group [list [lappend arrivals $arrival] $lead $first]
     }
@@ -404,30 +312,6 @@ proc log_groups {name sinks roots} {
     }
 }
 
-# Delay a leaf group by a chain of buffers ahead of its entry pin, placed
-# at the driver of its net. An SRAM's chain is placed at its clock pin
-# instead, so that the tree's own buffer and not a delay buffer drives the
-# long wire to the SRAM edge.
-proc delay_group {group count master_name} {
-    global delay_count
-    lassign $group net entry
-    set driver [driver_of [$entry getNet]]
-    if {$driver eq "NULL" || [[[$entry getInst] getMaster] isBlock]} {
-        lassign [pin_location $entry] x y
-    } else {
-        set box [$driver getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    for {set step 0} {$step < $count} {incr step} {
-        set input [$entry getNet]
-        $entry disconnect
-        set output [add_buffer clock_delay_$delay_count $master_name $x $y $input]
-        $entry connect $output
-        incr delay_count
-    }
-}
-
 # Delay every group that arrives early against the target, in rounds, so
 # that each round sees the effect of the last. With no target given, the
 # first round takes the latest group once the given share of the sinks is
@@ -435,6 +319,7 @@ proc delay_group {group count master_name} {
 # the second round on, the delay of one buffer is taken from what the last
 # round gained.
 proc balance_groups {name sinks roots target sram_lead} {
+    global delay_count
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
     set step $::env(CTS_DELAY_STEP)
     set last [dict create]
@@ -477,7 +362,23 @@ proc balance_groups {name sinks roots target sram_lead} {
             set short [expr {$target - $lead - [mean $arrivals]}]
             if {$short > $tolerance} {
                 set count [expr {max(1, int($short / $step))}]
-                delay_group $group $count $::env(CTS_DELAY_BUFFER)
+                # Chain the delay buffers ahead of the entry pin, at the
+                # driver of its net. An SRAM's chain is placed at its clock
+                # pin instead, so that the tree's own buffer and not a delay
+                # buffer drives the long wire to the SRAM edge.
+                set entry_pin [lindex $group 1]
+                set driver [driver_of [$entry_pin getNet]]
+                if {$driver eq "NULL" || [[[$entry_pin getInst] getMaster] isBlock]} {
+                    lassign [pin_location $entry_pin] x y
+                } else {
+                    lassign [box_centre [$driver getBBox]] x y
+                }
+                for {set buffer 0} {$buffer < $count} {incr buffer} {
+                    set input [$entry_pin getNet]
+                    $entry_pin disconnect
+                    $entry_pin connect [add_buffer clock_delay_$delay_count $::env(CTS_DELAY_BUFFER) $x $y $input]
+                    incr delay_count
+                }
                 dict set last $first [list $count [mean $arrivals]]
                 incr added $count
             }
@@ -485,7 +386,7 @@ proc balance_groups {name sinks roots target sram_lead} {
         log [format "%s balance round %d: %d groups, target %.3f ns, buffer delay %.3f ns, %d delay buffers added" \
             $name $round [dict size $groups] $target $step $added]
         if {$added == 0} {
-            return $target
+            break
         }
     }
     return $target
@@ -539,54 +440,6 @@ proc settle_taps {tap_cells sink_cells} {
     return $tap_cells
 }
 
-# Corner points of a shortest free path between two cells, so that a trunk
-# laid along them crosses no SRAM upright
-proc free_path {from to} {
-    global grid
-    set columns [dict get $grid columns]
-    set distance [grid_distances $to]
-    if {[lindex $distance $from] < 0} {
-        error "no free path between grid cells $from and $to"
-    }
-    set free [dict get $grid free]
-    set cells [list $from]
-    set cell $from
-    while {$cell != $to} {
-        set here [lindex $distance $cell]
-        set steps {}
-        if {$cell % $columns > 0} {
-            lappend steps [expr {$cell - 1}]
-        }
-        if {$cell % $columns < $columns - 1} {
-            lappend steps [expr {$cell + 1}]
-        }
-        if {[lindex $free $cell]} {
-            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
-                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
-                    lappend steps $other
-                }
-            }
-        }
-        foreach other $steps {
-            if {[lindex $distance $other] == $here - 1} {
-                set cell $other
-                break
-            }
-        }
-        lappend cells $cell
-    }
-    set points [list [cell_centre $from]]
-    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
-        set before [lindex $cells [expr {$index - 1}]]
-        set after [lindex $cells [expr {$index + 1}]]
-        if {[lindex $cells $index] - $before != $after - [lindex $cells $index]} {
-            lappend points [cell_centre [lindex $cells $index]]
-        }
-    }
-    lappend points [cell_centre $to]
-    return $points
-}
-
 # Core trunk
 # The trunk leaves the clk_core port at the southwest corner, runs east in
 # the band of rows kept free along the south edge and turns north up the
@@ -599,10 +452,10 @@ set start_x [expr {[$core xMin] + [ord::microns_to_dbu 10]}]
 
 set core_port_net [[$block findBTerm clk_core] getNet]
 set gated [gated_nets $core_port_net]
+set sinks [net_loads $core_port_net]
 set centre_net [lay_trunk clk_core $core_port_net \
     [list [list $start_x $band_y] [list $centre_x $band_y] [list $centre_x $centre_y]] \
     $spacing $::env(TRUNK_BUFFER)]
-set root_input [[$block findInst clk_core_trunk_0] findITerm A]
 
 # Free space
 # The SRAMs block Metal1 to Metal4, so no wire crosses one upright. Regions
@@ -645,7 +498,6 @@ proc cell_centre {cell} {
 # The taps start on a regular array and move, a few times over, to the
 # middle of the sinks that are nearest to them by routing distance, so that
 # no tap region spans an SRAM row.
-set sinks [lmap iterm [net_loads $core_port_net] {expr {$iterm eq $root_input ? [continue] : $iterm}}]
 set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
 set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
 set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
@@ -718,59 +570,131 @@ foreach side {above below} {
         }
     }
 }
-set moved [assign_to_taps $core_port_net $root_input $taps]
-set tap_nets [lmap {net x y} $taps {set net}]
-set pruned [prune_buffers $tap_nets]
+set moved [assign_to_taps $sinks $taps]
 set kept {}
 foreach {net x y} $taps {
     if {[dict exists $moved [$net getName]]} {
         lappend kept $net $x $y
     }
 }
+
+# Remove buffers left without loads, working up from the taps
+set pruned 0
+set nets [lmap {net x y} $taps {set net}]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        if {[llength [net_loads $net]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        lappend next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr pruned
+    }
+    set nets [lsort -unique $next]
+}
 set taps $kept
 set tap_nets [lmap {net x y} $taps {set net}]
 log "clk_core trunk: $spine spine buffers, [llength $tap_nets] taps with sinks, $pruned empty branches removed"
-foreach net $tap_nets {
-    lassign [[driver_of $net] getLocation] x y
-    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] \
-        [llength [dict get $moved [$net getName]]]]
-}
+log_taps $tap_nets $moved
 
 # Split clock gates across taps
 # A gate whose registers spread over several tap regions would need a wide
 # tree of its own, late against every other. It gets a copy in each region
 # that holds enough of its registers instead.
+# Each copy drives the sinks of one tap region that holds at least
+# CTS_GATE_SPLIT of them. Sinks in smaller regions join the nearest region
+# that keeps a copy, and a region with more than CTS_GATE_SINKS is halved
+# until each part fits. Each copy moves to the centre of its sinks and takes
+# its clock from that region's tap.
 set core_gated {}
-foreach net $gated {
-    set gate [driver_of $net]
-    set nets [split_gate $gate $taps $::env(CTS_GATE_SPLIT) $::env(CTS_GATE_SINKS)]
-    if {[llength $nets] > 1} {
-        log "[$gate getName]: [llength $nets] copies"
+foreach gated_net $gated {
+    set gate [driver_of $gated_net]
+    set regions [dict create]
+    foreach iterm [net_loads $gated_net] {
+        dict lappend regions [nearest_tap {*}[pin_location $iterm] $taps] $iterm
     }
-    lappend core_gated {*}$nets
+    set sizes [lsort -integer -decreasing -index 1 [lmap {tap region} $regions {list $tap [llength $region]}]]
+    set kept {}
+    foreach entry $sizes {
+        lassign $entry tap count
+        if {$count >= $::env(CTS_GATE_SPLIT) || $kept eq {}} {
+            lappend kept $tap
+        }
+    }
+    set kept_taps {}
+    foreach {tap x y} $taps {
+        if {$tap in $kept} {
+            lappend kept_taps $tap $x $y
+        }
+    }
+    set groups [dict create]
+    dict for {tap region} $regions {
+        if {$tap in $kept} {
+            dict lappend groups $tap {*}$region
+            continue
+        }
+        set index [lsearch -exact $taps $tap]
+        set home [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
+        dict lappend groups $home {*}$region
+    }
+    set parts {}
+    foreach tap $kept {
+        foreach part [bisect_sinks [dict get $groups $tap] $::env(CTS_GATE_SINKS)] {
+            lappend parts $tap $part
+        }
+    }
+
+    set copies {}
+    set master [$gate getMaster]
+    foreach {tap part} $parts {
+        if {$copies eq {}} {
+            set inst $gate
+            set net $gated_net
+        } else {
+            set copy [llength $copies]
+            set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
+            $net setSigType CLOCK
+            foreach pin {GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm GCLK] connect $net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lassign [pins_centre $part] x y
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        $clock_pin connect $tap
+        lappend copies $net
+    }
+    if {[llength $copies] > 1} {
+        log "[$gate getName]: [llength $copies] copies"
+    }
+    lappend core_gated {*}$copies
 }
 
 # AXI trunk
 # clk_axi enters beside clk_core and runs beside its trunk to the middle of
 # the core, then north to the centre of its own registers.
 set axi_port_net [[$block findBTerm clk_axi] getNet]
-set sum_x 0
-set sum_y 0
 set axi_loads [net_loads $axi_port_net]
-foreach iterm $axi_loads {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set axi_x [expr {$sum_x / [llength $axi_loads]}]
-set axi_y [expr {$sum_y / [llength $axi_loads]}]
+lassign [pins_centre $axi_loads] axi_x axi_y
 set offset [ord::microns_to_dbu $::env(TRUNK_OFFSET)]
 set axi_net [lay_trunk clk_axi $axi_port_net \
     [list [list $start_x [expr {$band_y + $offset}]] [list [expr {$centre_x + $offset}] [expr {$band_y + $offset}]] \
         [list [expr {$centre_x + $offset}] $axi_y] [list $axi_x $axi_y]] \
     $spacing $::env(TRUNK_BUFFER)]
-set axi_root_input [[$block findInst clk_axi_trunk_0] findITerm A]
-assign_to_taps $axi_port_net $axi_root_input [list $axi_net $axi_x $axi_y]
+assign_to_taps $axi_loads [list $axi_net $axi_x $axi_y]
 log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
 
 # Converter clock
@@ -780,9 +704,7 @@ set conv_port_net [[$block findBTerm clk_conv] getNet]
 set conv_gated [gated_nets $conv_port_net]
 set conv_sinks [net_loads $conv_port_net]
 set conv_cells [lmap iterm $conv_sinks {grid_cell {*}[pin_location $iterm]}]
-set port_box [[$block findBTerm clk_conv] getBBox]
-set port_cell [grid_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
-    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set port_cell [grid_cell {*}[box_centre [[$block findBTerm clk_conv] getBBox]]]
 set start_cells {}
 set sorted [lsort -integer -index 1 [lmap cell $conv_cells {list $cell [expr {$cell / [dict get $grid columns]}]}]]
 for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
@@ -791,26 +713,41 @@ for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
 set conv_tap_cells [settle_taps $start_cells $conv_cells]
 set conv_taps {}
 foreach cell $conv_tap_cells {
-    set index [expr {[llength $conv_taps] / 3}]
-    set net [lay_trunk clk_conv_tap$index $conv_port_net [free_path $port_cell $cell] $spacing $::env(TRUNK_BUFFER)]
+    # Lay each trunk along the corners of a shortest free path from the
+    # port, so that it crosses no SRAM upright.
+    set distance [grid_distances $cell]
+    if {[lindex $distance $port_cell] < 0} {
+        error "no free path between grid cells $port_cell and $cell"
+    }
+    set path [list $port_cell]
+    set here $port_cell
+    while {$here != $cell} {
+        foreach other [grid_neighbours $here] {
+            if {[lindex $distance $other] == [lindex $distance $here] - 1} {
+                set here $other
+                break
+            }
+        }
+        lappend path $here
+    }
+    set points [list [cell_centre $port_cell]]
+    for {set index 1} {$index < [llength $path] - 1} {incr index} {
+        set before [lindex $path [expr {$index - 1}]]
+        set after [lindex $path [expr {$index + 1}]]
+        if {[lindex $path $index] - $before != $after - [lindex $path $index]} {
+            lappend points [cell_centre [lindex $path $index]]
+        }
+    }
+    lappend points [cell_centre $cell]
+    set net [lay_trunk clk_conv_tap[expr {[llength $conv_taps] / 3}] $conv_port_net $points $spacing $::env(TRUNK_BUFFER)]
     lassign [cell_centre $cell] x y
-    set tap_distance([$net getName]) [grid_distances $cell]
+    set tap_distance([$net getName]) $distance
     lappend conv_taps $net $x $y
 }
-set conv_moved [dict create]
-foreach iterm $conv_sinks {
-    set tap [nearest_tap {*}[pin_location $iterm] $conv_taps]
-    $iterm disconnect
-    $iterm connect $tap
-    dict lappend conv_moved [$tap getName] $iterm
-}
+set conv_moved [assign_to_taps $conv_sinks $conv_taps]
 set conv_tap_nets [lmap {net x y} $conv_taps {set net}]
 log "clk_conv trunk: [llength $conv_tap_nets] taps"
-foreach net $conv_tap_nets {
-    lassign [[driver_of $net] getLocation] x y
-    set count [expr {[dict exists $conv_moved [$net getName]] ? [llength [dict get $conv_moved [$net getName]]] : 0}]
-    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] $count]
-}
+log_taps $conv_tap_nets $conv_moved
 
 # Leaf trees
 # Each tap, each clock gate output and the converter clock get a tree of
@@ -834,50 +771,40 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
 # part holds at most CTS_CLUSTER_SIZE, and each part gets a buffer of its own.
 # The loop runs until no clock net in the tree drives more than that, so a
 # net split into more parts than the limit is split again one level up.
-proc clock_tree_nets {} {
+proc clock_nets_over {most} {
     global block
-    set nets {}
+    set over {}
     set pending [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        lappend nets $net
+        if {[llength [net_loads $net]] > $most && [driver_of $net] ne "NULL"} {
+            lappend over $net
+        }
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ni {A CLK}} {
                 continue
             }
             foreach pin {X GCLK} {
                 set output [$inst findITerm $pin]
-                if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                 }
             }
         }
     }
-    return $nets
+    return $over
 }
 
 set split_count 0
 set most $::env(CTS_CLUSTER_SIZE)
 for {set round 1} {$round <= 4} {incr round} {
-    set over 0
-    foreach net [clock_tree_nets] {
-        set loads [net_loads $net]
-        if {[llength $loads] <= $most || [driver_of $net] eq "NULL"} {
-            continue
-        }
-        incr over
-        foreach part [bisect_sinks $loads $most] {
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $part {
-                lassign [pin_location $iterm] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
+    set over [clock_nets_over $most]
+    foreach net $over {
+        foreach part [bisect_sinks [net_loads $net] $most] {
             set output [add_buffer clock_split_$split_count [lindex $::env(CTS_BUFFERS) end] \
-                [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $net]
+                {*}[pins_centre $part] $net]
             foreach iterm $part {
                 $iterm disconnect
                 $iterm connect $output
@@ -885,8 +812,8 @@ for {set round 1} {$round <= 4} {incr round} {
             incr split_count
         }
     }
-    log "Fanout split round $round: $over nets over $most loads split"
-    if {$over == 0} {
+    log "Fanout split round $round: [llength $over] nets over $most loads split"
+    if {$over eq {}} {
         break
     }
 }
@@ -1018,12 +945,7 @@ log_slack "After repair"
 check_padding "clock tree"
 
 # Stop on a clock net over the fanout limit
-set over {}
-foreach net [clock_tree_nets] {
-    if {[llength [net_loads $net]] > $most && [driver_of $net] ne "NULL"} {
-        lappend over "[$net getName] ([llength [net_loads $net]])"
-    }
-}
+set over [lmap net [clock_nets_over $most] {string cat [$net getName] " ([llength [net_loads $net]])"}]
 if {$over ne {}} {
     error "[llength $over] clock nets drive more than $most loads: [lrange $over 0 9]"
 }
