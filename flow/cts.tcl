@@ -1,6 +1,6 @@
 # Clock tree of sic
 
-# Read the placed design at the slow and fast corners
+# Read the placed design
 define_corners slow fast
 foreach lib $::env(LIB_SLOW) {
     read_liberty -corner slow $lib
@@ -18,14 +18,13 @@ source [file join [file dirname [info script]] padding.tcl]
 pad_cells
 
 # Estimate clock wires on Metal4
-# The platform's clock wire is about four times as resistive as Metal4. The
-# trunk and every level above the leaves route on Metal4 and Metal5 only,
-# and the leaf wires are short.
+# The platform's clock wire is about four times as resistive as Metal4, on
+# which every clock level above the leaves routes.
 source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer Metal4
 
-# The leaf trees hang below the trunk, so the tree builder finds no path
-# from a clock source when it balances them, and says so for every sink.
+# The tree builder finds no path from a clock source to the leaf trees below
+# the trunk and warns for every sink.
 suppress_message CTS 179
 
 set block [ord::get_db_block]
@@ -33,6 +32,7 @@ set core [$block getCoreArea]
 set report $::env(PNR_DIR)/4_cts.rpt
 set report_file [open $report w]
 
+# Helpers
 proc um {dbu} {
     return [format %.1f [ord::dbu_to_microns $dbu]]
 }
@@ -42,8 +42,7 @@ proc log {text} {
     puts $::report_file $text
 }
 
-# Add a clock buffer centred on a point, driven by a net, and return its
-# output net
+# Place a clock buffer centred on a point and return its output net
 proc add_buffer {name master_name x y input_net} {
     global block
     set master [[ord::get_db] findMaster $master_name]
@@ -66,19 +65,11 @@ proc driver_of {net} {
     return NULL
 }
 
-# Loads of a net other than its driver
 proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
+    return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
 
-# Chain buffers along a path of points, no farther apart than the spacing,
-# and return the output net of the last one
+# Chain buffers along a path, at most the spacing apart
 proc lay_trunk {clock input_net points spacing master_name} {
     set count 0
     lassign [lindex $points 0] x y
@@ -112,19 +103,30 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-# Mean location of a set of pins
-proc pins_centre {iterms} {
+proc points_centre {points} {
     set sum_x 0
     set sum_y 0
-    foreach iterm $iterms {
-        lassign [pin_location $iterm] x y
+    foreach point $points {
+        lassign $point x y
         incr sum_x $x
         incr sum_y $y
     }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Grid cell of a point in the free-space grid
+proc pins_centre {iterms} {
+    return [points_centre [lmap iterm $iterms {pin_location $iterm}]]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Free-space grid
 proc grid_cell {x y} {
     global grid
     set column [expr {min(max(0, ($x - [dict get $grid x0]) / [dict get $grid step]), [dict get $grid columns] - 1)}]
@@ -132,9 +134,16 @@ proc grid_cell {x y} {
     return [expr {$row * [dict get $grid columns] + $column}]
 }
 
-# A step across x is always allowed, since Metal5 crosses the SRAMs, but a
-# step across y only between free cells, since the SRAMs block every
-# vertical layer.
+proc cell_centre {cell} {
+    global grid
+    set columns [dict get $grid columns]
+    set step [dict get $grid step]
+    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
+        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
+}
+
+# A step across x may cross an SRAM on Metal5. A step across y joins free
+# cells only, because the SRAMs block every vertical layer.
 proc grid_neighbours {cell} {
     global grid
     set columns [dict get $grid columns]
@@ -156,7 +165,7 @@ proc grid_neighbours {cell} {
     return $neighbours
 }
 
-# Steps from a cell to every other cell of the grid
+# Steps from a cell to every cell of the grid
 proc grid_distances {start} {
     global grid
     set distance [lrepeat [llength [dict get $grid free]] -1]
@@ -177,8 +186,48 @@ proc grid_distances {start} {
     return $distance
 }
 
-# Nearest tap by routing distance where the tap has a distance map, else by
-# Manhattan distance
+# Move each tap four times to the middle of the sinks nearest to it by
+# routing distance, and return the cells of the taps that keep sinks
+proc settle_taps {tap_cells sink_cells} {
+    for {set round 0} {$round < 4} {incr round} {
+        set maps [lmap cell $tap_cells {grid_distances $cell}]
+        set members [lrepeat [llength $tap_cells] {}]
+        foreach cell $sink_cells {
+            set best -1
+            for {set index 0} {$index < [llength $maps]} {incr index} {
+                set distance [lindex $maps $index $cell]
+                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] $cell]
+        }
+        set moved {}
+        foreach cells $members {
+            if {$cells eq {}} {
+                continue
+            }
+            lassign [points_centre [lmap cell $cells {cell_centre $cell}]] middle_x middle_y
+            set best {}
+            foreach cell [lsort -unique $cells] {
+                lassign [cell_centre $cell] x y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $cell
+                    set best_distance $distance
+                }
+            }
+            lappend moved $best
+        }
+        set tap_cells $moved
+    }
+    return $tap_cells
+}
+
+# Taps
+# A tap with a distance map is nearest by routing distance, any other by
+# Manhattan distance.
 proc nearest_tap {x y taps} {
     global tap_distance
     set cell [grid_cell $x $y]
@@ -201,7 +250,6 @@ proc nearest_tap {x y taps} {
     return $best
 }
 
-# Move each sink to the nearest tap
 proc assign_to_taps {sinks taps} {
     set moved {}
     foreach iterm $sinks {
@@ -213,7 +261,6 @@ proc assign_to_taps {sinks taps} {
     return $moved
 }
 
-# Each tap's location and sink count
 proc log_taps {nets moved} {
     foreach net $nets {
         lassign [[driver_of $net] getLocation] x y
@@ -223,12 +270,10 @@ proc log_taps {nets moved} {
     }
 }
 
-# Clock sinks by gate output: the leaf nets below every clock gate
 proc gated_nets {clock_net} {
     set nets {}
     foreach iterm [$clock_net getITerms] {
-        set inst [$iterm getInst]
-        set gclk [$inst findITerm GCLK]
+        set gclk [[$iterm getInst] findITerm GCLK]
         if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
             lappend nets [$gclk getNet]
         }
@@ -236,8 +281,7 @@ proc gated_nets {clock_net} {
     return $nets
 }
 
-# Halve a list of sinks across the longer side of their extent until no
-# part holds more than the given number
+# Halve across the longer side until no part holds more than most
 proc bisect_sinks {sinks most} {
     if {[llength $sinks] <= $most} {
         return [list $sinks]
@@ -254,15 +298,10 @@ proc bisect_sinks {sinks most} {
     return [concat [bisect_sinks $low $most] [bisect_sinks $high $most]]
 }
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Clock arrival at the slow corner for each leaf group of a set of sinks.
-# A group is the root net that holds a sink and the pin through which that
-# net reaches it. Each SRAM is a group of its own, so that its delay reaches
-# no clock gate that shares its branch. A group that holds only SRAM clock
-# pins is led by the given time.
+# Leaf groups
+# A group is a leaf root net and the pin by which it reaches its sinks. Each
+# SRAM is a group of its own, so that its delay reaches no clock gate on its
+# branch. A group of SRAM clock pins alone leads by sram_lead.
 proc group_arrivals {sinks roots sram_lead} {
     set groups [dict create]
     foreach iterm $sinks {
@@ -292,11 +331,6 @@ proc group_arrivals {sinks roots sram_lead} {
     return $groups
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Log each leaf group with its arrivals
 proc log_groups {name sinks roots} {
     estimate_parasitics -placement
     set rows {}
@@ -312,12 +346,11 @@ proc log_groups {name sinks roots} {
     }
 }
 
-# Delay every group that arrives early against the target, in rounds, so
-# that each round sees the effect of the last. With no target given, the
-# first round takes the latest group once the given share of the sinks is
-# counted, so that a few late groups do not set the insertion delay. From
-# the second round on, the delay of one buffer is taken from what the last
-# round gained.
+# Delay every early group to the target, in rounds that each see the last
+# Without a target, the first round takes the latest group once
+# CTS_BALANCE_SHARE of the sinks is counted, so that a few late groups do not
+# set the insertion delay. Later rounds take a buffer's delay from what the
+# last round gained.
 proc balance_groups {name sinks roots target sram_lead} {
     global delay_count
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
@@ -360,28 +393,28 @@ proc balance_groups {name sinks roots target sram_lead} {
         dict for {group entry} $groups {
             lassign $entry arrivals lead first
             set short [expr {$target - $lead - [mean $arrivals]}]
-            if {$short > $tolerance} {
-                set count [expr {max(1, int($short / $step))}]
-                # Chain the delay buffers ahead of the entry pin, at the
-                # driver of its net. An SRAM's chain is placed at its clock
-                # pin instead, so that the tree's own buffer and not a delay
-                # buffer drives the long wire to the SRAM edge.
-                set entry_pin [lindex $group 1]
-                set driver [driver_of [$entry_pin getNet]]
-                if {$driver eq "NULL" || [[[$entry_pin getInst] getMaster] isBlock]} {
-                    lassign [pin_location $entry_pin] x y
-                } else {
-                    lassign [box_centre [$driver getBBox]] x y
-                }
-                for {set buffer 0} {$buffer < $count} {incr buffer} {
-                    set input [$entry_pin getNet]
-                    $entry_pin disconnect
-                    $entry_pin connect [add_buffer clock_delay_$delay_count $::env(CTS_DELAY_BUFFER) $x $y $input]
-                    incr delay_count
-                }
-                dict set last $first [list $count [mean $arrivals]]
-                incr added $count
+            if {$short <= $tolerance} {
+                continue
             }
+            set count [expr {max(1, int($short / $step))}]
+            # Chain the buffers ahead of the entry pin at the driver of its
+            # net. An SRAM's chain sits at its clock pin, so that a tree
+            # buffer and not a delay buffer drives the long wire to the SRAM.
+            set entry_pin [lindex $group 1]
+            set driver [driver_of [$entry_pin getNet]]
+            if {$driver eq "NULL" || [[[$entry_pin getInst] getMaster] isBlock]} {
+                lassign [pin_location $entry_pin] x y
+            } else {
+                lassign [box_centre [$driver getBBox]] x y
+            }
+            for {set buffer 0} {$buffer < $count} {incr buffer} {
+                set input [$entry_pin getNet]
+                $entry_pin disconnect
+                $entry_pin connect [add_buffer clock_delay_$delay_count $::env(CTS_DELAY_BUFFER) $x $y $input]
+                incr delay_count
+            }
+            dict set last $first [list $count [mean $arrivals]]
+            incr added $count
         }
         log [format "%s balance round %d: %d groups, target %.3f ns, buffer delay %.3f ns, %d delay buffers added" \
             $name $round [dict size $groups] $target $step $added]
@@ -392,64 +425,14 @@ proc balance_groups {name sinks roots target sram_lead} {
     return $target
 }
 
-# Move each tap, a few times over, to the middle of the sinks that are
-# nearest to it by routing distance, and return the cells of the taps that
-# keep sinks
-proc settle_taps {tap_cells sink_cells} {
-    for {set round 0} {$round < 4} {incr round} {
-        set maps [lmap cell $tap_cells {grid_distances $cell}]
-        set members [lrepeat [llength $tap_cells] {}]
-        foreach cell $sink_cells {
-            set best -1
-            for {set index 0} {$index < [llength $maps]} {incr index} {
-                set distance [lindex $maps $index $cell]
-                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
-                    set best $index
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] $cell]
-        }
-        set moved {}
-        foreach cells $members {
-            if {$cells eq {}} {
-                continue
-            }
-            set sum_x 0
-            set sum_y 0
-            foreach cell $cells {
-                lassign [cell_centre $cell] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set middle_x [expr {$sum_x / [llength $cells]}]
-            set middle_y [expr {$sum_y / [llength $cells]}]
-            set best {}
-            foreach cell [lsort -unique $cells] {
-                lassign [cell_centre $cell] x y
-                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-                if {$best eq {} || $distance < $best_distance} {
-                    set best $cell
-                    set best_distance $distance
-                }
-            }
-            lappend moved $best
-        }
-        set tap_cells $moved
-    }
-    return $tap_cells
-}
-
 # Core trunk
-# The trunk leaves the clk_core port at the southwest corner, runs east in
-# the band of rows kept free along the south edge and turns north up the
-# middle of the core, which no SRAM crosses.
+# It runs east from the port in the free band along the south edge, then
+# north up the middle of the core, which no SRAM crosses.
 set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
 set band_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(TRUNK_BAND)]}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set start_x [expr {[$core xMin] + [ord::microns_to_dbu 10]}]
-
 set core_port_net [[$block findBTerm clk_core] getNet]
 set gated [gated_nets $core_port_net]
 set sinks [net_loads $core_port_net]
@@ -457,18 +440,11 @@ set centre_net [lay_trunk clk_core $core_port_net \
     [list [list $start_x $band_y] [list $centre_x $band_y] [list $centre_x $centre_y]] \
     $spacing $::env(TRUNK_BUFFER)]
 
-# Free space
-# The SRAMs block Metal1 to Metal4, so no wire crosses one upright. Regions
-# are measured in steps over a grid that may cross an SRAM only across x.
+# Mark the grid cells clear of SRAMs
 set step [ord::microns_to_dbu $::env(TRUNK_GRID)]
 set grid [dict create x0 [$core xMin] y0 [$core yMin] step $step \
     columns [expr {[$core dx] / $step + 1}] rows [expr {[$core dy] / $step + 1}]]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 set free {}
 for {set row 0} {$row < [dict get $grid rows]} {incr row} {
     set y [expr {[$core yMin] + $row * $step + $step / 2}]
@@ -486,18 +462,9 @@ for {set row 0} {$row < [dict get $grid rows]} {incr row} {
 }
 dict set grid free $free
 
-proc cell_centre {cell} {
-    global grid
-    set columns [dict get $grid columns]
-    set step [dict get $grid step]
-    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
-        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
-}
-
 # Place the taps
-# The taps start on a regular array and move, a few times over, to the
-# middle of the sinks that are nearest to them by routing distance, so that
-# no tap region spans an SRAM row.
+# They start on a regular array and settle, so that no tap region spans an
+# SRAM row.
 set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
 set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
 set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
@@ -507,7 +474,7 @@ for {set row 0} {$row < $down} {incr row} {
         set x [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / (2 * $across)}]
         set y [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $down)}]
         set cell [grid_cell $x $y]
-        # move off an SRAM to the nearest free cell in the same column
+        # move off an SRAM to the nearest free cell in the column
         for {set offset 0} {![lindex $free $cell]} {incr offset} {
             foreach candidate [list [expr {$cell - $offset * [dict get $grid columns]}] \
                     [expr {$cell + $offset * [dict get $grid columns]}]] {
@@ -523,10 +490,8 @@ for {set row 0} {$row < $down} {incr row} {
 set tap_cells [settle_taps $tap_cells $sink_cells]
 
 # Feed the taps from a spine
-# The spine runs up and down the middle of the core from its centre. On each
-# side one buffer drives a buffer at the height of each row of taps, and each
-# tap takes its clock from the buffer of its row, so every tap is three
-# stages below the centre.
+# On each side of the centre one buffer drives a buffer at the height of each
+# row of taps, so every tap is three stages below the centre.
 set levels [lsort -integer -index 2 [lmap cell [lsort -integer -unique $tap_cells] {list $cell {*}[cell_centre $cell]}]]
 set merge [ord::microns_to_dbu $::env(TRUNK_LEVEL_MERGE)]
 set rows {}
@@ -541,12 +506,7 @@ foreach level $levels {
 set taps {}
 set spine 0
 foreach side {above below} {
-    set side_rows {}
-    foreach row $rows {
-        if {($side eq "above") == ([lindex $row 0] >= $centre_y)} {
-            lappend side_rows $row
-        }
-    }
+    set side_rows [lmap row $rows {expr {($side eq "above") == ([lindex $row 0] >= $centre_y) ? $row : [continue]}}]
     if {$side_rows eq {}} {
         continue
     }
@@ -578,7 +538,7 @@ foreach {net x y} $taps {
     }
 }
 
-# Remove buffers left without loads, working up from the taps
+# Remove buffers left without loads
 set pruned 0
 set nets [lmap {net x y} $taps {set net}]
 while {[llength $nets]} {
@@ -603,12 +563,8 @@ log_taps $tap_nets $moved
 # Split clock gates across taps
 # A gate whose registers spread over several tap regions would need a wide
 # tree of its own, late against every other. It gets a copy in each region
-# that holds enough of its registers instead.
-# Each copy drives the sinks of one tap region that holds at least
-# CTS_GATE_SPLIT of them. Sinks in smaller regions join the nearest region
-# that keeps a copy, and a region with more than CTS_GATE_SINKS is halved
-# until each part fits. Each copy moves to the centre of its sinks and takes
-# its clock from that region's tap.
+# with CTS_GATE_SPLIT of them instead. Smaller regions join the nearest kept
+# one, and a region over CTS_GATE_SINKS is halved until each part fits.
 set core_gated {}
 foreach gated_net $gated {
     set gate [driver_of $gated_net]
@@ -632,50 +588,45 @@ foreach gated_net $gated {
     }
     set groups [dict create]
     dict for {tap region} $regions {
-        if {$tap in $kept} {
-            dict lappend groups $tap {*}$region
-            continue
+        if {$tap ni $kept} {
+            set index [lsearch -exact $taps $tap]
+            set tap [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
         }
-        set index [lsearch -exact $taps $tap]
-        set home [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
-        dict lappend groups $home {*}$region
-    }
-    set parts {}
-    foreach tap $kept {
-        foreach part [bisect_sinks [dict get $groups $tap] $::env(CTS_GATE_SINKS)] {
-            lappend parts $tap $part
-        }
+        dict lappend groups $tap {*}$region
     }
 
+    # Give each part a copy at the centre of its sinks, clocked by its tap
     set copies {}
     set master [$gate getMaster]
-    foreach {tap part} $parts {
-        if {$copies eq {}} {
-            set inst $gate
-            set net $gated_net
-        } else {
-            set copy [llength $copies]
-            set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
-            set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
-            $net setSigType CLOCK
-            foreach pin {GATE SCE} {
-                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach tap $kept {
+        foreach part [bisect_sinks [dict get $groups $tap] $::env(CTS_GATE_SINKS)] {
+            if {$copies eq {}} {
+                set inst $gate
+                set net $gated_net
+            } else {
+                set copy [llength $copies]
+                set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
+                set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
+                $net setSigType CLOCK
+                foreach pin {GATE SCE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$inst findITerm GCLK] connect $net
+                foreach iterm $part {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
             }
-            [$inst findITerm GCLK] connect $net
-            foreach iterm $part {
-                $iterm disconnect
-                $iterm connect $net
+            lassign [pins_centre $part] x y
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set clock_pin [$inst findITerm CLK]
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
             }
+            $clock_pin connect $tap
+            lappend copies $net
         }
-        lassign [pins_centre $part] x y
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] ne "NULL"} {
-            $clock_pin disconnect
-        }
-        $clock_pin connect $tap
-        lappend copies $net
     }
     if {[llength $copies] > 1} {
         log "[$gate getName]: [llength $copies] copies"
@@ -684,8 +635,8 @@ foreach gated_net $gated {
 }
 
 # AXI trunk
-# clk_axi enters beside clk_core and runs beside its trunk to the middle of
-# the core, then north to the centre of its own registers.
+# It runs beside the core trunk to the middle of the core, then north to the
+# centre of its registers.
 set axi_port_net [[$block findBTerm clk_axi] getNet]
 set axi_loads [net_loads $axi_port_net]
 lassign [pins_centre $axi_loads] axi_x axi_y
@@ -697,9 +648,9 @@ set axi_net [lay_trunk clk_axi $axi_port_net \
 assign_to_taps $axi_loads [list $axi_net $axi_x $axi_y]
 log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
 
-# Converter clock
-# Its registers lie on both sides of an SRAM row by the east edge, so they
-# get taps of their own, each fed from the port along a free path.
+# Converter taps
+# Its registers lie on both sides of an SRAM row by the east edge, so they get
+# taps of their own, each fed from the port along a free path.
 set conv_port_net [[$block findBTerm clk_conv] getNet]
 set conv_gated [gated_nets $conv_port_net]
 set conv_sinks [net_loads $conv_port_net]
@@ -710,11 +661,9 @@ set sorted [lsort -integer -index 1 [lmap cell $conv_cells {list $cell [expr {$c
 for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
     lappend start_cells [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $::env(CONV_TAPS))}] 0]
 }
-set conv_tap_cells [settle_taps $start_cells $conv_cells]
 set conv_taps {}
-foreach cell $conv_tap_cells {
-    # Lay each trunk along the corners of a shortest free path from the
-    # port, so that it crosses no SRAM upright.
+foreach cell [settle_taps $start_cells $conv_cells] {
+    # lay the trunk on the corners of a shortest free path
     set distance [grid_distances $cell]
     if {[lindex $distance $port_cell] < 0} {
         error "no free path between grid cells $port_cell and $cell"
@@ -740,9 +689,8 @@ foreach cell $conv_tap_cells {
     }
     lappend points [cell_centre $cell]
     set net [lay_trunk clk_conv_tap[expr {[llength $conv_taps] / 3}] $conv_port_net $points $spacing $::env(TRUNK_BUFFER)]
-    lassign [cell_centre $cell] x y
     set tap_distance([$net getName]) $distance
-    lappend conv_taps $net $x $y
+    lappend conv_taps $net {*}[cell_centre $cell]
 }
 set conv_moved [assign_to_taps $conv_sinks $conv_taps]
 set conv_tap_nets [lmap {net x y} $conv_taps {set net}]
@@ -750,9 +698,8 @@ log "clk_conv trunk: [llength $conv_tap_nets] taps"
 log_taps $conv_tap_nets $conv_moved
 
 # Leaf trees
-# Each tap, each clock gate output and the converter clock get a tree of
-# their own. Clusters of at most eight sinks keep every clock net within the
-# kit's fanout limit.
+# Each tap, gate output and converter tap gets a tree of its own. Clusters of
+# eight keep every clock net within the kit's fanout limit.
 set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_tap_nets $conv_gated]
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -sink_clustering_enable \
@@ -766,11 +713,9 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -dont_use_dummy_load
 
 # Split clock nets over the fanout limit
-# The tree builder's root buffer of a short tree drives every cluster below
-# it directly, up to 32 of them. Its loads are halved by position until each
-# part holds at most CTS_CLUSTER_SIZE, and each part gets a buffer of its own.
-# The loop runs until no clock net in the tree drives more than that, so a
-# net split into more parts than the limit is split again one level up.
+# The tree builder's root buffer of a short tree drives up to 32 clusters.
+# Its loads are halved by position into parts that each get a buffer, in
+# rounds, so that a net split into more parts than the limit is split again.
 proc clock_nets_over {most} {
     global block
     set over {}
@@ -820,10 +765,9 @@ for {set round 1} {$round <= 4} {incr round} {
 log "Fanout split: $split_count buffers added"
 
 # Balance the leaf trees
-# Early trees are delayed at their root to the latest one. SRAM clocks may
-# lead the registers, because the SRAM read paths are the longest. The AXI
-# registers are brought to the core target, since paths between the two
-# clocks are timed as synchronous.
+# SRAM clocks may lead the registers, because the SRAM read paths are the
+# longest. The AXI registers are brought to the core target, because paths
+# between the two clocks are timed as synchronous.
 proc clock_sinks {clock} {
     return [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {sta::sta_to_db_pin $pin}]
 }
@@ -850,13 +794,12 @@ log_groups clk_axi [clock_sinks clk_axi] $roots
 log_groups clk_conv [clock_sinks clk_conv] $roots
 
 # Constraints with the tree
-# The port budgets now count from the mean arrival of the built tree. Every
-# warning while reading is a name that matches nothing.
+# The port budgets now count from the built tree's mean arrival. OpenSTA only
+# warns about a name that matches nothing, so any warning stops the stage.
 set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $::env(SDC_FUNC)
-set sdc_log [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-[0-9]+\]} $sdc_log]} {
+if {[regexp {\[WARNING STA-[0-9]+\]} [utl::teeStringEnd]]} {
     error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
 }
 
@@ -869,18 +812,16 @@ proc log_slack {stage} {
     }
 }
 
-# Buffer the scan enable of the gate copies
-# Every copy of a clock gate shares the original's scan enable and enable
-# nets. The functional constraints hold scan_en at 0 and repair_design skips
-# a constant net, so it is freed here, as at placement.
+# Buffer the enables of the gate copies
+# The copies share the original gate's enable nets. repair_design skips a
+# constant net, so scan_en is freed for it, as at placement.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# The functional constraints hold scan_en at 0, which hides the scan paths.
-# Hold is repaired with scan_en free, so that every chain hop is fixed too.
+# Hold is repaired with scan_en free, so that every scan chain hop is fixed.
 log_slack "Before repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -889,11 +830,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 log_slack "With scan_en free, after hold repair"
 set_case_analysis 0 [get_ports scan_en]
 
-# Double width on the trunks
-# Every net from a clock port down to the root of a leaf tree takes the
-# double-width rule. Global routing keeps these, and every other clock net
-# above the leaves, on the clock layers. The rule is set before the pin
-# columns, which depend on it.
+# Double width from each clock port to the leaf roots
+# Global routing keeps these and every other clock net above the leaves on
+# the clock layers. The rule must be set before the pin columns, which depend
+# on it.
 set rule [dict get $clock_rule ndr]
 create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
 set double_width [$block findNonDefaultRule $rule]
@@ -921,11 +861,10 @@ detailed_placement
 optimize_mirroring
 
 # Pin columns
-# Reserved-track obstructions cover every fourth Metal4 track. A tree cell
-# pin under one has no straight via stack to Metal4, and the router runs its
-# clock net on Metal2 and Metal3 instead. Each cell on a clock net above the
-# leaf level moves to the nearest sites where all its pins on such nets have
-# a free Metal4 track, and stays locked there.
+# Reserved-track obstructions cover every fourth Metal4 track, and a tree cell
+# pin under one has no straight via stack to Metal4. Each cell on a clock net
+# above the leaf level moves to the nearest sites where its pins there have a
+# free track, and stays locked.
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(RULES_DIR)/padding.tcl
 set trunk [trunk_clock_nets]
@@ -951,7 +890,7 @@ if {$over ne {}} {
 }
 log "Clock nets: every driven net within $most loads"
 
-# Insertion delay and skew over the core registers and SRAM clock pins
+# Insertion delay and skew over core registers and SRAM clock pins
 estimate_parasitics -placement
 set arrivals [lsort -real [lmap iterm $core_sinks {get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise}]]
 set insertion [lindex $arrivals end]
