@@ -18,8 +18,7 @@ source [file join [file dirname [info script]] padding.tcl]
 pad_cells
 
 # Estimate clock wires on Metal4
-# The platform's clock wire is about four times as resistive as Metal4, on
-# which every clock level above the leaves routes.
+# The platform's clock wire is about four times as resistive.
 source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer Metal4
 
@@ -225,9 +224,7 @@ proc settle_taps {tap_cells sink_cells} {
     return $tap_cells
 }
 
-# Taps
-# A tap with a distance map is nearest by routing distance, any other by
-# Manhattan distance.
+# Nearest tap, by routing distance where the tap has a map
 proc nearest_tap {x y taps} {
     global tap_distance
     set cell [grid_cell $x $y]
@@ -346,11 +343,10 @@ proc log_groups {name sinks roots} {
     }
 }
 
-# Delay every early group to the target, in rounds that each see the last
+# Delay early groups to the target in rounds
 # Without a target, the first round takes the latest group once
 # CTS_BALANCE_SHARE of the sinks is counted, so that a few late groups do not
-# set the insertion delay. Later rounds take a buffer's delay from what the
-# last round gained.
+# set the insertion delay.
 proc balance_groups {name sinks roots target sram_lead} {
     global delay_count
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
@@ -361,30 +357,28 @@ proc balance_groups {name sinks roots target sram_lead} {
         estimate_parasitics -placement
         set groups [group_arrivals $sinks $roots $sram_lead]
         if {$target eq {}} {
-            set ranked {}
-            set total 0
-            dict for {group entry} $groups {
+            set ranked [lmap {group entry} $groups {
                 lassign $entry arrivals lead
-                lappend ranked [list [expr {[mean $arrivals] + $lead}] [llength $arrivals]]
-                incr total [llength $arrivals]
-            }
+                list [expr {[mean $arrivals] + $lead}] [llength $arrivals]
+            }]
             set covered 0
             foreach entry [lsort -real -index 0 $ranked] {
                 lassign $entry target count
                 incr covered $count
-                if {$covered >= $::env(CTS_BALANCE_SHARE) * $total} {
+                if {$covered >= $::env(CTS_BALANCE_SHARE) * [llength $sinks]} {
                     break
                 }
             }
         }
-        set gains {}
-        dict for {group entry} $groups {
+        # take a buffer's delay from what the last round gained
+        set gains [lmap {group entry} $groups {
             lassign $entry arrivals lead first
-            if {[dict exists $last $first]} {
-                lassign [dict get $last $first] count before
-                lappend gains [expr {([mean $arrivals] - $before) / $count}]
+            if {![dict exists $last $first]} {
+                continue
             }
-        }
+            lassign [dict get $last $first] count before
+            expr {([mean $arrivals] - $before) / $count}
+        }]
         if {[llength $gains]} {
             set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
         }
@@ -426,8 +420,8 @@ proc balance_groups {name sinks roots target sram_lead} {
 }
 
 # Core trunk
-# It runs east from the port in the free band along the south edge, then
-# north up the middle of the core, which no SRAM crosses.
+# It runs east in the free band along the south edge, then north up the middle
+# of the core, which no SRAM crosses.
 set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
 set band_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(TRUNK_BAND)]}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -463,8 +457,7 @@ for {set row 0} {$row < [dict get $grid rows]} {incr row} {
 dict set grid free $free
 
 # Place the taps
-# They start on a regular array and settle, so that no tap region spans an
-# SRAM row.
+# They settle from a regular array, so that no tap region spans an SRAM row.
 set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
 set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
 set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
@@ -490,8 +483,7 @@ for {set row 0} {$row < $down} {incr row} {
 set tap_cells [settle_taps $tap_cells $sink_cells]
 
 # Feed the taps from a spine
-# On each side of the centre one buffer drives a buffer at the height of each
-# row of taps, so every tap is three stages below the centre.
+# Every tap is three stages below the centre: side, row and tap.
 set levels [lsort -integer -index 2 [lmap cell [lsort -integer -unique $tap_cells] {list $cell {*}[cell_centre $cell]}]]
 set merge [ord::microns_to_dbu $::env(TRUNK_LEVEL_MERGE)]
 set rows {}
@@ -561,10 +553,8 @@ log "clk_core trunk: $spine spine buffers, [llength $tap_nets] taps with sinks, 
 log_taps $tap_nets $moved
 
 # Split clock gates across taps
-# A gate whose registers spread over several tap regions would need a wide
-# tree of its own, late against every other. It gets a copy in each region
-# with CTS_GATE_SPLIT of them instead. Smaller regions join the nearest kept
-# one, and a region over CTS_GATE_SINKS is halved until each part fits.
+# A gate over several tap regions would need a wide tree, late against every
+# other. It gets a copy in each region with CTS_GATE_SPLIT of its registers.
 set core_gated {}
 foreach gated_net $gated {
     set gate [driver_of $gated_net]
@@ -586,6 +576,7 @@ foreach gated_net $gated {
             lappend kept_taps $tap $x $y
         }
     }
+    # join smaller regions to the nearest kept one
     set groups [dict create]
     dict for {tap region} $regions {
         if {$tap ni $kept} {
@@ -595,7 +586,7 @@ foreach gated_net $gated {
         dict lappend groups $tap {*}$region
     }
 
-    # Give each part a copy at the centre of its sinks, clocked by its tap
+    # place a copy at the centre of each part of CTS_GATE_SINKS at most
     set copies {}
     set master [$gate getMaster]
     foreach tap $kept {
@@ -635,8 +626,7 @@ foreach gated_net $gated {
 }
 
 # AXI trunk
-# It runs beside the core trunk to the middle of the core, then north to the
-# centre of its registers.
+# It runs beside the core trunk, then north to the centre of its registers.
 set axi_port_net [[$block findBTerm clk_axi] getNet]
 set axi_loads [net_loads $axi_port_net]
 lassign [pins_centre $axi_loads] axi_x axi_y
@@ -649,8 +639,7 @@ assign_to_taps $axi_loads [list $axi_net $axi_x $axi_y]
 log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
 
 # Converter taps
-# Its registers lie on both sides of an SRAM row by the east edge, so they get
-# taps of their own, each fed from the port along a free path.
+# Its registers lie on both sides of an SRAM row by the east edge.
 set conv_port_net [[$block findBTerm clk_conv] getNet]
 set conv_gated [gated_nets $conv_port_net]
 set conv_sinks [net_loads $conv_port_net]
@@ -698,8 +687,7 @@ log "clk_conv trunk: [llength $conv_tap_nets] taps"
 log_taps $conv_tap_nets $conv_moved
 
 # Leaf trees
-# Each tap, gate output and converter tap gets a tree of its own. Clusters of
-# eight keep every clock net within the kit's fanout limit.
+# Clusters of eight keep every clock net within the kit's fanout limit.
 set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_tap_nets $conv_gated]
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -sink_clustering_enable \
@@ -714,8 +702,6 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
 
 # Split clock nets over the fanout limit
 # The tree builder's root buffer of a short tree drives up to 32 clusters.
-# Its loads are halved by position into parts that each get a buffer, in
-# rounds, so that a net split into more parts than the limit is split again.
 proc clock_nets_over {most} {
     global block
     set over {}
@@ -794,8 +780,8 @@ log_groups clk_axi [clock_sinks clk_axi] $roots
 log_groups clk_conv [clock_sinks clk_conv] $roots
 
 # Constraints with the tree
-# The port budgets now count from the built tree's mean arrival. OpenSTA only
-# warns about a name that matches nothing, so any warning stops the stage.
+# The port budgets count from the tree's mean arrival. OpenSTA only warns
+# about a name that matches nothing, so any warning stops the stage.
 set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $::env(SDC_FUNC)
@@ -813,8 +799,7 @@ proc log_slack {stage} {
 }
 
 # Buffer the enables of the gate copies
-# The copies share the original gate's enable nets. repair_design skips a
-# constant net, so scan_en is freed for it, as at placement.
+# repair_design skips a constant net, so scan_en is freed for it.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
@@ -831,9 +816,7 @@ log_slack "With scan_en free, after hold repair"
 set_case_analysis 0 [get_ports scan_en]
 
 # Double width from each clock port to the leaf roots
-# Global routing keeps these and every other clock net above the leaves on
-# the clock layers. The rule must be set before the pin columns, which depend
-# on it.
+# The rule must be set before the pin columns, which depend on it.
 set rule [dict get $clock_rule ndr]
 create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
 set double_width [$block findNonDefaultRule $rule]
@@ -861,10 +844,8 @@ detailed_placement
 optimize_mirroring
 
 # Pin columns
-# Reserved-track obstructions cover every fourth Metal4 track, and a tree cell
-# pin under one has no straight via stack to Metal4. Each cell on a clock net
-# above the leaf level moves to the nearest sites where its pins there have a
-# free track, and stays locked.
+# A tree cell pin under a reserved Metal4 track has no straight via stack, so
+# each cell above the leaf level moves to sites with free tracks and is locked.
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(RULES_DIR)/padding.tcl
 set trunk [trunk_clock_nets]

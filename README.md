@@ -127,9 +127,18 @@ checks (about 30 minutes more).
 
 ## Known limits
 
-- The clock tree script (`flow/cts.tcl`, about 1,050 lines) still builds the
-  trunk, taps, gate copies and balance in its own procedures. It was not cut
-  down to the stock tree builder's commands where that builder could serve.
+- The clock tree script (`flow/cts.tcl`, 895 lines) lays the trunks, spine
+  and taps, copies the clock gates, splits the nets over the fanout limit and
+  balances the leaf trees in its own code. The stock tree builder builds only
+  the leaf trees, because it balances each tree from its own root and cannot
+  balance trees on separate roots against each other, and it cannot lay a
+  trunk along a chosen path round the SRAM rows.
+- `optimize_mirroring` in the clock tree stage does not repeat exactly. In
+  eight runs of `make cts` at four threads from the same placed database, with
+  the script of f2f5f74 and with the cut one, the log was the same up to that
+  step. Four runs then mirrored 25,880 instances and four 25,881. The one cell
+  of difference moves five cells in one row, with the same netlist and the
+  same `4_cts.rpt`.
 - The coefficient SRAM rows block every vertical layer across 44% of the core
   width, and nets between the lane bands and the middle band go round their
   west ends. A move of the SRAMs within the outline was not tried. The margins
