@@ -31,7 +31,7 @@ set core [$block getCoreArea]
 set report $::env(PNR_DIR)/4_cts.rpt
 set report_file [open $report w]
 
-# Helpers
+# Common procedures
 proc um {dbu} {
     return [format %.1f [ord::dbu_to_microns $dbu]]
 }

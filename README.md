@@ -134,9 +134,9 @@ checks (about 30 minutes more).
   balance trees on separate roots against each other, and it cannot lay a
   trunk along a chosen path round the SRAM rows.
 - `optimize_mirroring` in the clock tree stage does not repeat exactly. In
-  eight runs of `make cts` at four threads from the same placed database, with
+  ten runs of `make cts` at four threads from the same placed database, with
   the script of f2f5f74 and with the cut one, the log was the same up to that
-  step. Four runs then mirrored 25,880 instances and four 25,881. The one cell
+  step. Five runs then mirrored 25,880 instances and five 25,881. The one cell
   of difference moves five cells in one row, with the same netlist and the
   same `4_cts.rpt`.
 - The coefficient SRAM rows block every vertical layer across 44% of the core
