@@ -1,6 +1,6 @@
 # Clock tree of sic
 
-# Read the placed design at the slow and fast corners
+# Read the placed design
 define_corners slow fast
 foreach lib $::env(LIB_SLOW) {
     read_liberty -corner slow $lib
@@ -18,14 +18,12 @@ source [file join [file dirname [info script]] padding.tcl]
 pad_cells
 
 # Estimate clock wires on Metal4
-# The platform's clock wire is about four times as resistive as Metal4. The
-# trunk and every level above the leaves route on Metal4 and Metal5 only,
-# and the leaf wires are short.
+# The platform's clock wire is about four times as resistive.
 source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer Metal4
 
-# The leaf trees hang below the trunk, so the tree builder finds no path
-# from a clock source when it balances them, and says so for every sink.
+# The tree builder finds no path from a clock source to the leaf trees below
+# the trunk and warns for every sink.
 suppress_message CTS 179
 
 set block [ord::get_db_block]
@@ -33,18 +31,17 @@ set core [$block getCoreArea]
 set report $::env(PNR_DIR)/4_cts.rpt
 set report_file [open $report w]
 
+# Common procedures
 proc um {dbu} {
     return [format %.1f [ord::dbu_to_microns $dbu]]
 }
 
 proc log {text} {
-    global report_file
     puts $text
-    puts $report_file $text
+    puts $::report_file $text
 }
 
-# Add a clock buffer centred on a point, driven by a net, and return its
-# output net
+# Place a clock buffer centred on a point and return its output net
 proc add_buffer {name master_name x y input_net} {
     global block
     set master [[ord::get_db] findMaster $master_name]
@@ -67,24 +64,15 @@ proc driver_of {net} {
     return NULL
 }
 
-# Loads of a net other than its driver
 proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
+    return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
 
-# Chain buffers along a path of points, no farther apart than the spacing,
-# and return the output net of the last one
+# Chain buffers along a path, at most the spacing apart
 proc lay_trunk {clock input_net points spacing master_name} {
-    set net $input_net
     set count 0
     lassign [lindex $points 0] x y
-    set net [add_buffer ${clock}_trunk_$count $master_name $x $y $net]
+    set net [add_buffer ${clock}_trunk_$count $master_name $x $y $input_net]
     foreach point [lrange $points 1 end] {
         lassign $point next_x next_y
         set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
@@ -102,17 +90,42 @@ proc lay_trunk {clock input_net points spacing master_name} {
     return $net
 }
 
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [box_centre [[$iterm getInst] getBBox]]
     }
     return [list $x $y]
 }
 
-# Grid cell of a point in the free-space grid
+proc points_centre {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc pins_centre {iterms} {
+    return [points_centre [lmap iterm $iterms {pin_location $iterm}]]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Free-space grid
 proc grid_cell {x y} {
     global grid
     set column [expr {min(max(0, ($x - [dict get $grid x0]) / [dict get $grid step]), [dict get $grid columns] - 1)}]
@@ -120,14 +133,41 @@ proc grid_cell {x y} {
     return [expr {$row * [dict get $grid columns] + $column}]
 }
 
-# Steps from a cell to every other cell of the grid. A step across x is
-# always allowed, since Metal5 crosses the SRAMs, but a step across y only
-# between free cells, since the SRAMs block every vertical layer.
-proc grid_distances {start} {
+proc cell_centre {cell} {
+    global grid
+    set columns [dict get $grid columns]
+    set step [dict get $grid step]
+    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
+        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
+}
+
+# A step across x may cross an SRAM on Metal5. A step across y joins free
+# cells only, because the SRAMs block every vertical layer.
+proc grid_neighbours {cell} {
     global grid
     set columns [dict get $grid columns]
     set free [dict get $grid free]
-    set distance [lrepeat [llength $free] -1]
+    set neighbours {}
+    if {$cell % $columns > 0} {
+        lappend neighbours [expr {$cell - 1}]
+    }
+    if {$cell % $columns < $columns - 1} {
+        lappend neighbours [expr {$cell + 1}]
+    }
+    if {[lindex $free $cell]} {
+        foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+            if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
+                lappend neighbours $other
+            }
+        }
+    }
+    return $neighbours
+}
+
+# Steps from a cell to every cell of the grid
+proc grid_distances {start} {
+    global grid
+    set distance [lrepeat [llength [dict get $grid free]] -1]
     lset distance $start 0
     set queue [list $start]
     set head 0
@@ -135,22 +175,7 @@ proc grid_distances {start} {
         set cell [lindex $queue $head]
         incr head
         set next [expr {[lindex $distance $cell] + 1}]
-        set column [expr {$cell % $columns}]
-        set neighbours {}
-        if {$column > 0} {
-            lappend neighbours [expr {$cell - 1}]
-        }
-        if {$column < $columns - 1} {
-            lappend neighbours [expr {$cell + 1}]
-        }
-        if {[lindex $free $cell]} {
-            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
-                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
-                    lappend neighbours $other
-                }
-            }
-        }
-        foreach other $neighbours {
+        foreach other [grid_neighbours $cell] {
             if {[lindex $distance $other] < 0} {
                 lset distance $other $next
                 lappend queue $other
@@ -160,8 +185,46 @@ proc grid_distances {start} {
     return $distance
 }
 
-# Nearest tap by routing distance where the tap has a distance map, else by
-# Manhattan distance
+# Move each tap four times to the middle of the sinks nearest to it by
+# routing distance, and return the cells of the taps that keep sinks
+proc settle_taps {tap_cells sink_cells} {
+    for {set round 0} {$round < 4} {incr round} {
+        set maps [lmap cell $tap_cells {grid_distances $cell}]
+        set members [lrepeat [llength $tap_cells] {}]
+        foreach cell $sink_cells {
+            set best -1
+            for {set index 0} {$index < [llength $maps]} {incr index} {
+                set distance [lindex $maps $index $cell]
+                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] $cell]
+        }
+        set moved {}
+        foreach cells $members {
+            if {$cells eq {}} {
+                continue
+            }
+            lassign [points_centre [lmap cell $cells {cell_centre $cell}]] middle_x middle_y
+            set best {}
+            foreach cell [lsort -unique $cells] {
+                lassign [cell_centre $cell] x y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $cell
+                    set best_distance $distance
+                }
+            }
+            lappend moved $best
+        }
+        set tap_cells $moved
+    }
+    return $tap_cells
+}
+
+# Nearest tap, by routing distance where the tap has a map
 proc nearest_tap {x y taps} {
     global tap_distance
     set cell [grid_cell $x $y]
@@ -184,13 +247,9 @@ proc nearest_tap {x y taps} {
     return $best
 }
 
-# Move every load of a clock net but the given one to the nearest tap
-proc assign_to_taps {net keep taps} {
+proc assign_to_taps {sinks taps} {
     set moved {}
-    foreach iterm [net_loads $net] {
-        if {$iterm eq $keep} {
-            continue
-        }
+    foreach iterm $sinks {
         set tap [nearest_tap {*}[pin_location $iterm] $taps]
         $iterm disconnect
         $iterm connect $tap
@@ -199,33 +258,19 @@ proc assign_to_taps {net keep taps} {
     return $moved
 }
 
-# Remove buffers left without loads, working up from the taps
-proc prune_buffers {nets} {
-    set removed 0
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[llength [net_loads $net]]} {
-                continue
-            }
-            set driver [driver_of $net]
-            set input [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            lappend next $input
-            incr removed
-        }
-        set nets [lsort -unique $next]
+proc log_taps {nets moved} {
+    foreach net $nets {
+        lassign [[driver_of $net] getLocation] x y
+        set name [$net getName]
+        set count [expr {[dict exists $moved $name] ? [llength [dict get $moved $name]] : 0}]
+        log [format "  %-28s at %7s %7s: %4d sinks" $name [um $x] [um $y] $count]
     }
-    return $removed
 }
 
-# Clock sinks by gate output: the leaf nets below every clock gate
 proc gated_nets {clock_net} {
     set nets {}
     foreach iterm [$clock_net getITerms] {
-        set inst [$iterm getInst]
-        set gclk [$inst findITerm GCLK]
+        set gclk [[$iterm getInst] findITerm GCLK]
         if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
             lappend nets [$gclk getNet]
         }
@@ -233,8 +278,7 @@ proc gated_nets {clock_net} {
     return $nets
 }
 
-# Halve a list of sinks across the longer side of their extent until no
-# part holds more than the given number
+# Halve across the longer side until no part holds more than most
 proc bisect_sinks {sinks most} {
     if {[llength $sinks] <= $most} {
         return [list $sinks]
@@ -251,144 +295,39 @@ proc bisect_sinks {sinks most} {
     return [concat [bisect_sinks $low $most] [bisect_sinks $high $most]]
 }
 
-# Give a clock gate a copy in each tap region that holds at least the given
-# number of its sinks. Sinks in smaller regions join the nearest region that
-# keeps a gate, and a region with more sinks than a copy may drive is halved
-# until each part fits. Each gate moves to the centre of its sinks and takes
-# its clock from that region's tap. Returns the gated nets.
-proc split_gate {gate taps least most} {
-    global block
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set regions [dict create]
-    foreach iterm [net_loads $gated_net] {
-        dict lappend regions [nearest_tap {*}[pin_location $iterm] $taps] $iterm
-    }
-    set sizes [lsort -integer -decreasing -index 1 [lmap {tap sinks} $regions {list $tap [llength $sinks]}]]
-    set kept {}
-    foreach entry $sizes {
-        lassign $entry tap count
-        if {$count >= $least || $kept eq {}} {
-            lappend kept $tap
-        }
-    }
-    set kept_taps {}
-    foreach {tap x y} $taps {
-        if {$tap in $kept} {
-            lappend kept_taps $tap $x $y
-        }
-    }
-    set groups [dict create]
-    dict for {tap sinks} $regions {
-        if {$tap in $kept} {
-            dict lappend groups $tap {*}$sinks
-            continue
-        }
-        set index [lsearch -exact $taps $tap]
-        set home [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
-        dict lappend groups $home {*}$sinks
-    }
-    set parts {}
-    foreach tap $kept {
-        foreach sinks [bisect_sinks [dict get $groups $tap] $most] {
-            lappend parts $tap $sinks
-        }
-    }
-
-    set nets {}
-    set copy 0
-    set master [$gate getMaster]
-    foreach {tap sinks} $parts {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $sinks {
-            lassign [pin_location $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        if {$copy == 0} {
-            set inst $gate
-            set net $gated_net
-        } else {
-            set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
-            set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
-            $net setSigType CLOCK
-            foreach pin {GATE SCE} {
-                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$inst findITerm GCLK] connect $net
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        $inst setLocation [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}] \
-            [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        set clock [$inst findITerm CLK]
-        if {[$clock getNet] ne "NULL"} {
-            $clock disconnect
-        }
-        $clock connect $tap
-        lappend nets $net
-        incr copy
-    }
-    return $nets
-}
-
-# Root net of the leaf group that holds a sink, and the pin through which
-# the root net reaches it. Each SRAM is a group of its own, so that its delay
-# reaches no clock gate that shares its branch.
-proc sink_group {iterm roots} {
-    set entry $iterm
-    set net [$iterm getNet]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        return [list $net $entry]
-    }
-    while {![dict exists $roots [$net getName]]} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
-            return {}
-        }
-        set entry [$driver findITerm A]
-        set net [$entry getNet]
-    }
-    return [list $net $entry]
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Clock arrival at the slow corner for each leaf group of a set of sinks.
-# A group that holds only SRAM clock pins is led by the given time.
+# Leaf groups
+# A group is a leaf root net and the pin by which it reaches its sinks. Each
+# SRAM is a group of its own, so that its delay reaches no clock gate on its
+# branch. A group of SRAM clock pins alone leads by sram_lead.
 proc group_arrivals {sinks roots sram_lead} {
     set groups [dict create]
     foreach iterm $sinks {
-        set group [sink_group $iterm $roots]
-        if {$group eq {}} {
-            error "clock sink [pin_name $iterm] is below no leaf tree"
+        set name [pin_name $iterm]
+        set sram [[[$iterm getInst] getMaster] isBlock]
+        set entry $iterm
+        set net [$iterm getNet]
+        while {!$sram && ![dict exists $roots [$net getName]]} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+                error "clock sink $name is below no leaf tree"
+            }
+            set entry [$driver findITerm A]
+            set net [$entry getNet]
         }
-        set arrival [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
-        set lead [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_lead : 0.0}]
+        set group [list $net $entry]
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        set lead [expr {$sram ? $sram_lead : 0.0}]
         set arrivals {}
+        set first $name
         if {[dict exists $groups $group]} {
-            lassign [dict get $groups $group] arrivals group_lead
+            lassign [dict get $groups $group] arrivals group_lead first
             set lead [expr {min($lead, $group_lead)}]
-        }
-        set first [pin_name $iterm]
-        if {[dict exists $groups $group]} {
-            set first [lindex [dict get $groups $group] 2]
         }
         dict set groups $group [list [lappend arrivals $arrival] $lead $first]
     }
     return $groups
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Log each leaf group with its arrivals
 proc log_groups {name sinks roots} {
     estimate_parasitics -placement
     set rows {}
@@ -404,32 +343,7 @@ proc log_groups {name sinks roots} {
     }
 }
 
-# Delay a leaf group by a chain of buffers ahead of its entry pin, placed
-# at the driver of its net. An SRAM's chain is placed at its clock pin
-# instead, so that the tree's own buffer and not a delay buffer drives the
-# long wire to the SRAM edge.
-proc delay_group {group count master_name} {
-    global delay_count
-    lassign $group net entry
-    set driver [driver_of [$entry getNet]]
-    if {$driver eq "NULL" || [[[$entry getInst] getMaster] isBlock]} {
-        lassign [pin_location $entry] x y
-    } else {
-        set box [$driver getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    for {set step 0} {$step < $count} {incr step} {
-        set input [$entry getNet]
-        $entry disconnect
-        set output [add_buffer clock_delay_$delay_count $master_name $x $y $input]
-        $entry connect $output
-        incr delay_count
-    }
-}
-
-# Arrival of the latest group once the share CTS_BALANCE_SHARE of the sinks
-# is counted, so that a few late groups do not set the insertion delay
+# Target: the latest group once CTS_BALANCE_SHARE of the sinks is counted
 proc share_target {groups} {
     set ranked {}
     set total 0
@@ -450,35 +364,35 @@ proc share_target {groups} {
 }
 
 # Size the tree buffers of early groups
-# The tree builder gives every buffer the strongest cell of its list. A
-# group that arrives early against the target takes smaller buffers in its
-# tree in place of delay buffers. Each early group starts at the first step
-# of CTS_SIZE_STEPS, a pair of cells for the buffers above its sink drivers
-# and for the sink drivers, and climbs one step a round while it arrives
-# late or a load in its tree sees more than CTS_SIZE_SLEW at the slow
-# corner. Buffers on an SRAM's path keep their cell, since the SRAM is a
-# group of its own.
+# A group that arrives early takes smaller tree buffers in place of delay
+# buffers. It starts at the first pair of CTS_SIZE_STEPS (above the sink
+# drivers / at them) and climbs a step a round while it is late or a load
+# sees more than CTS_SIZE_SLEW. Buffers on an SRAM's path keep their cell.
 proc size_tree_buffers {name sinks roots target} {
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
     set steps [lmap pair $::env(CTS_SIZE_STEPS) {lmap master [split $pair /] {[ord::get_db] findMaster $master}}]
     set members [dict create]
     set shared [dict create]
     foreach iterm $sinks {
-        set group [sink_group $iterm $roots]
-        set level sink
+        set sram [[[$iterm getInst] getMaster] isBlock]
+        set path {}
+        set entry $iterm
         set net [$iterm getNet]
         while {![dict exists $roots [$net getName]]} {
             set driver [driver_of $net]
             if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
                 break
             }
-            if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend path $driver
+            set entry [$driver findITerm A]
+            set net [$entry getNet]
+        }
+        foreach driver $path {
+            if {$sram} {
                 dict set shared $driver 1
             } elseif {[regexp {^(clkbuf_|clock_split_)} [$driver getName]]} {
-                dict set members $group $driver [expr {$level eq "sink" ? 1 : 0}]
+                dict set members [list $net $entry] $driver [expr {$driver eq [lindex $path 0]}]
             }
-            set level upper
-            set net [[$driver findITerm A] getNet]
         }
     }
     estimate_parasitics -placement
@@ -536,13 +450,12 @@ proc size_tree_buffers {name sinks roots target} {
     log "$name early groups by step: $counts"
 }
 
-# Delay every group that arrives early against the target, in rounds, so
-# that each round sees the effect of the last. With no target given, the
-# first round takes the latest group once the given share of the sinks is
-# counted, so that a few late groups do not set the insertion delay. From
-# the second round on, the delay of one buffer is taken from what the last
-# round gained.
+# Delay early groups to the target in rounds
+# Without a target, the first round takes the latest group once
+# CTS_BALANCE_SHARE of the sinks is counted, so that a few late groups do not
+# set the insertion delay.
 proc balance_groups {name sinks roots target sram_lead} {
+    global delay_count
     set tolerance $::env(CTS_BALANCE_TOLERANCE)
     set step $::env(CTS_DELAY_STEP)
     set last [dict create]
@@ -553,14 +466,15 @@ proc balance_groups {name sinks roots target sram_lead} {
         if {$target eq {}} {
             set target [share_target $groups]
         }
-        set gains {}
-        dict for {group entry} $groups {
+        # take a buffer's delay from what the last round gained
+        set gains [lmap {group entry} $groups {
             lassign $entry arrivals lead first
-            if {[dict exists $last $first]} {
-                lassign [dict get $last $first] count before
-                lappend gains [expr {([mean $arrivals] - $before) / $count}]
+            if {![dict exists $last $first]} {
+                continue
             }
-        }
+            lassign [dict get $last $first] count before
+            expr {([mean $arrivals] - $before) / $count}
+        }]
         if {[llength $gains]} {
             set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
         }
@@ -569,147 +483,58 @@ proc balance_groups {name sinks roots target sram_lead} {
         dict for {group entry} $groups {
             lassign $entry arrivals lead first
             set short [expr {$target - $lead - [mean $arrivals]}]
-            if {$short > $tolerance} {
-                set count [expr {max(1, int($short / $step))}]
-                delay_group $group $count $::env(CTS_DELAY_BUFFER)
-                dict set last $first [list $count [mean $arrivals]]
-                incr added $count
+            if {$short <= $tolerance} {
+                continue
             }
+            set count [expr {max(1, int($short / $step))}]
+            # Chain the buffers ahead of the entry pin at the driver of its
+            # net. An SRAM's chain sits at its clock pin, so that a tree
+            # buffer and not a delay buffer drives the long wire to the SRAM.
+            set entry_pin [lindex $group 1]
+            set driver [driver_of [$entry_pin getNet]]
+            if {$driver eq "NULL" || [[[$entry_pin getInst] getMaster] isBlock]} {
+                lassign [pin_location $entry_pin] x y
+            } else {
+                lassign [box_centre [$driver getBBox]] x y
+            }
+            for {set buffer 0} {$buffer < $count} {incr buffer} {
+                set input [$entry_pin getNet]
+                $entry_pin disconnect
+                $entry_pin connect [add_buffer clock_delay_$delay_count $::env(CTS_DELAY_BUFFER) $x $y $input]
+                incr delay_count
+            }
+            dict set last $first [list $count [mean $arrivals]]
+            incr added $count
         }
         log [format "%s balance round %d: %d groups, target %.3f ns, buffer delay %.3f ns, %d delay buffers added" \
             $name $round [dict size $groups] $target $step $added]
         if {$added == 0} {
-            return $target
+            break
         }
     }
     return $target
 }
 
-# Move each tap, a few times over, to the middle of the sinks that are
-# nearest to it by routing distance, and return the cells of the taps that
-# keep sinks
-proc settle_taps {tap_cells sink_cells} {
-    for {set round 0} {$round < 4} {incr round} {
-        set maps [lmap cell $tap_cells {grid_distances $cell}]
-        set members [lrepeat [llength $tap_cells] {}]
-        foreach cell $sink_cells {
-            set best -1
-            for {set index 0} {$index < [llength $maps]} {incr index} {
-                set distance [lindex $maps $index $cell]
-                if {$distance >= 0 && ($best < 0 || $distance < $best_distance)} {
-                    set best $index
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] $cell]
-        }
-        set moved {}
-        foreach cells $members {
-            if {$cells eq {}} {
-                continue
-            }
-            set sum_x 0
-            set sum_y 0
-            foreach cell $cells {
-                lassign [cell_centre $cell] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set middle_x [expr {$sum_x / [llength $cells]}]
-            set middle_y [expr {$sum_y / [llength $cells]}]
-            set best {}
-            foreach cell [lsort -unique $cells] {
-                lassign [cell_centre $cell] x y
-                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-                if {$best eq {} || $distance < $best_distance} {
-                    set best $cell
-                    set best_distance $distance
-                }
-            }
-            lappend moved $best
-        }
-        set tap_cells $moved
-    }
-    return $tap_cells
-}
-
-# Corner points of a shortest free path between two cells, so that a trunk
-# laid along them crosses no SRAM upright
-proc free_path {from to} {
-    global grid
-    set columns [dict get $grid columns]
-    set distance [grid_distances $to]
-    if {[lindex $distance $from] < 0} {
-        error "no free path between grid cells $from and $to"
-    }
-    set free [dict get $grid free]
-    set cells [list $from]
-    set cell $from
-    while {$cell != $to} {
-        set here [lindex $distance $cell]
-        set steps {}
-        if {$cell % $columns > 0} {
-            lappend steps [expr {$cell - 1}]
-        }
-        if {$cell % $columns < $columns - 1} {
-            lappend steps [expr {$cell + 1}]
-        }
-        if {[lindex $free $cell]} {
-            foreach other [list [expr {$cell - $columns}] [expr {$cell + $columns}]] {
-                if {$other >= 0 && $other < [llength $free] && [lindex $free $other]} {
-                    lappend steps $other
-                }
-            }
-        }
-        foreach other $steps {
-            if {[lindex $distance $other] == $here - 1} {
-                set cell $other
-                break
-            }
-        }
-        lappend cells $cell
-    }
-    set points [list [cell_centre $from]]
-    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
-        set before [lindex $cells [expr {$index - 1}]]
-        set after [lindex $cells [expr {$index + 1}]]
-        if {[lindex $cells $index] - $before != $after - [lindex $cells $index]} {
-            lappend points [cell_centre [lindex $cells $index]]
-        }
-    }
-    lappend points [cell_centre $to]
-    return $points
-}
-
 # Core trunk
-# The trunk leaves the clk_core port at the southwest corner, runs east in
-# the band of rows kept free along the south edge and turns north up the
-# middle of the core, which no SRAM crosses.
+# It runs east in the free band along the south edge, then north up the middle
+# of the core, which no SRAM crosses.
 set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
 set band_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(TRUNK_BAND)]}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set start_x [expr {[$core xMin] + [ord::microns_to_dbu 10]}]
-
 set core_port_net [[$block findBTerm clk_core] getNet]
 set gated [gated_nets $core_port_net]
+set sinks [net_loads $core_port_net]
 set centre_net [lay_trunk clk_core $core_port_net \
     [list [list $start_x $band_y] [list $centre_x $band_y] [list $centre_x $centre_y]] \
     $spacing $::env(TRUNK_BUFFER)]
-set root_input [[$block findInst clk_core_trunk_0] findITerm A]
 
-# Free space
-# The SRAMs block Metal1 to Metal4, so no wire crosses one upright. Regions
-# are measured in steps over a grid that may cross an SRAM only across x.
+# Mark the grid cells clear of SRAMs
 set step [ord::microns_to_dbu $::env(TRUNK_GRID)]
 set grid [dict create x0 [$core xMin] y0 [$core yMin] step $step \
     columns [expr {[$core dx] / $step + 1}] rows [expr {[$core dy] / $step + 1}]]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 set free {}
 for {set row 0} {$row < [dict get $grid rows]} {incr row} {
     set y [expr {[$core yMin] + $row * $step + $step / 2}]
@@ -727,19 +552,8 @@ for {set row 0} {$row < [dict get $grid rows]} {incr row} {
 }
 dict set grid free $free
 
-proc cell_centre {cell} {
-    global grid
-    set columns [dict get $grid columns]
-    set step [dict get $grid step]
-    return [list [expr {[dict get $grid x0] + ($cell % $columns) * $step + $step / 2}] \
-        [expr {[dict get $grid y0] + ($cell / $columns) * $step + $step / 2}]]
-}
-
 # Place the taps
-# The taps start on a regular array and move, a few times over, to the
-# middle of the sinks that are nearest to them by routing distance, so that
-# no tap region spans an SRAM row.
-set sinks [lmap iterm [net_loads $core_port_net] {expr {$iterm eq $root_input ? [continue] : $iterm}}]
+# They settle from a regular array, so that no tap region spans an SRAM row.
 set sink_cells [lmap iterm $sinks {grid_cell {*}[pin_location $iterm]}]
 set across [expr {int(ceil(sqrt($::env(TRUNK_TAPS) * double([$core dx]) / [$core dy])))}]
 set down [expr {int(ceil(double($::env(TRUNK_TAPS)) / $across))}]
@@ -749,7 +563,7 @@ for {set row 0} {$row < $down} {incr row} {
         set x [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / (2 * $across)}]
         set y [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $down)}]
         set cell [grid_cell $x $y]
-        # move off an SRAM to the nearest free cell in the same column
+        # move off an SRAM to the nearest free cell in the column
         for {set offset 0} {![lindex $free $cell]} {incr offset} {
             foreach candidate [list [expr {$cell - $offset * [dict get $grid columns]}] \
                     [expr {$cell + $offset * [dict get $grid columns]}]] {
@@ -765,10 +579,7 @@ for {set row 0} {$row < $down} {incr row} {
 set tap_cells [settle_taps $tap_cells $sink_cells]
 
 # Feed the taps from a spine
-# The spine runs up and down the middle of the core from its centre. On each
-# side one buffer drives a buffer at the height of each row of taps, and each
-# tap takes its clock from the buffer of its row, so every tap is three
-# stages below the centre.
+# Every tap is three stages below the centre: side, row and tap.
 set levels [lsort -integer -index 2 [lmap cell [lsort -integer -unique $tap_cells] {list $cell {*}[cell_centre $cell]}]]
 set merge [ord::microns_to_dbu $::env(TRUNK_LEVEL_MERGE)]
 set rows {}
@@ -783,12 +594,7 @@ foreach level $levels {
 set taps {}
 set spine 0
 foreach side {above below} {
-    set side_rows {}
-    foreach row $rows {
-        if {($side eq "above") == ([lindex $row 0] >= $centre_y)} {
-            lappend side_rows $row
-        }
-    }
+    set side_rows [lmap row $rows {expr {($side eq "above") == ([lindex $row 0] >= $centre_y) ? $row : [continue]}}]
     if {$side_rows eq {}} {
         continue
     }
@@ -812,104 +618,172 @@ foreach side {above below} {
         }
     }
 }
-set moved [assign_to_taps $core_port_net $root_input $taps]
-set tap_nets [lmap {net x y} $taps {set net}]
-set pruned [prune_buffers $tap_nets]
+set moved [assign_to_taps $sinks $taps]
 set kept {}
 foreach {net x y} $taps {
     if {[dict exists $moved [$net getName]]} {
         lappend kept $net $x $y
     }
 }
+
+# Remove buffers left without loads
+set pruned 0
+set nets [lmap {net x y} $taps {set net}]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        if {[llength [net_loads $net]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        lappend next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr pruned
+    }
+    set nets [lsort -unique $next]
+}
 set taps $kept
 set tap_nets [lmap {net x y} $taps {set net}]
 log "clk_core trunk: $spine spine buffers, [llength $tap_nets] taps with sinks, $pruned empty branches removed"
-foreach net $tap_nets {
-    lassign [[driver_of $net] getLocation] x y
-    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] \
-        [llength [dict get $moved [$net getName]]]]
-}
+log_taps $tap_nets $moved
 
 # Split clock gates across taps
-# A gate whose registers spread over several tap regions would need a wide
-# tree of its own, late against every other. It gets a copy in each region
-# that holds enough of its registers instead.
+# A gate over several tap regions would need a wide tree, late against every
+# other. It gets a copy in each region with CTS_GATE_SPLIT of its registers.
 set core_gated {}
-foreach net $gated {
-    set gate [driver_of $net]
-    set nets [split_gate $gate $taps $::env(CTS_GATE_SPLIT) $::env(CTS_GATE_SINKS)]
-    if {[llength $nets] > 1} {
-        log "[$gate getName]: [llength $nets] copies"
+foreach gated_net $gated {
+    set gate [driver_of $gated_net]
+    set regions [dict create]
+    foreach iterm [net_loads $gated_net] {
+        dict lappend regions [nearest_tap {*}[pin_location $iterm] $taps] $iterm
     }
-    lappend core_gated {*}$nets
+    set sizes [lsort -integer -decreasing -index 1 [lmap {tap region} $regions {list $tap [llength $region]}]]
+    set kept {}
+    foreach entry $sizes {
+        lassign $entry tap count
+        if {$count >= $::env(CTS_GATE_SPLIT) || $kept eq {}} {
+            lappend kept $tap
+        }
+    }
+    set kept_taps {}
+    foreach {tap x y} $taps {
+        if {$tap in $kept} {
+            lappend kept_taps $tap $x $y
+        }
+    }
+    # join smaller regions to the nearest kept one
+    set groups [dict create]
+    dict for {tap region} $regions {
+        if {$tap ni $kept} {
+            set index [lsearch -exact $taps $tap]
+            set tap [nearest_tap [lindex $taps [expr {$index + 1}]] [lindex $taps [expr {$index + 2}]] $kept_taps]
+        }
+        dict lappend groups $tap {*}$region
+    }
+
+    # place a copy at the centre of each part of CTS_GATE_SINKS at most
+    set copies {}
+    set master [$gate getMaster]
+    foreach tap $kept {
+        foreach part [bisect_sinks [dict get $groups $tap] $::env(CTS_GATE_SINKS)] {
+            if {$copies eq {}} {
+                set inst $gate
+                set net $gated_net
+            } else {
+                set copy [llength $copies]
+                set inst [odb::dbInst_create $block $master "[$gate getName]_split$copy"]
+                set net [odb::dbNet_create $block "[$gated_net getName]_split$copy"]
+                $net setSigType CLOCK
+                foreach pin {GATE SCE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$inst findITerm GCLK] connect $net
+                foreach iterm $part {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            lassign [pins_centre $part] x y
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set clock_pin [$inst findITerm CLK]
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
+            }
+            $clock_pin connect $tap
+            lappend copies $net
+        }
+    }
+    if {[llength $copies] > 1} {
+        log "[$gate getName]: [llength $copies] copies"
+    }
+    lappend core_gated {*}$copies
 }
 
 # AXI trunk
-# clk_axi enters beside clk_core and runs beside its trunk to the middle of
-# the core, then north to the centre of its own registers.
+# It runs beside the core trunk, then north to the centre of its registers.
 set axi_port_net [[$block findBTerm clk_axi] getNet]
-set sum_x 0
-set sum_y 0
 set axi_loads [net_loads $axi_port_net]
-foreach iterm $axi_loads {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set axi_x [expr {$sum_x / [llength $axi_loads]}]
-set axi_y [expr {$sum_y / [llength $axi_loads]}]
+lassign [pins_centre $axi_loads] axi_x axi_y
 set offset [ord::microns_to_dbu $::env(TRUNK_OFFSET)]
 set axi_net [lay_trunk clk_axi $axi_port_net \
     [list [list $start_x [expr {$band_y + $offset}]] [list [expr {$centre_x + $offset}] [expr {$band_y + $offset}]] \
         [list [expr {$centre_x + $offset}] $axi_y] [list $axi_x $axi_y]] \
     $spacing $::env(TRUNK_BUFFER)]
-set axi_root_input [[$block findInst clk_axi_trunk_0] findITerm A]
-assign_to_taps $axi_port_net $axi_root_input [list $axi_net $axi_x $axi_y]
+assign_to_taps $axi_loads [list $axi_net $axi_x $axi_y]
 log "clk_axi trunk: [llength $axi_loads] sinks around [um $axi_x] [um $axi_y]"
 
-# Converter clock
-# Its registers lie on both sides of an SRAM row by the east edge, so they
-# get taps of their own, each fed from the port along a free path.
+# Converter taps
+# Its registers lie on both sides of an SRAM row by the east edge.
 set conv_port_net [[$block findBTerm clk_conv] getNet]
 set conv_gated [gated_nets $conv_port_net]
 set conv_sinks [net_loads $conv_port_net]
 set conv_cells [lmap iterm $conv_sinks {grid_cell {*}[pin_location $iterm]}]
-set port_box [[$block findBTerm clk_conv] getBBox]
-set port_cell [grid_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
-    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set port_cell [grid_cell {*}[box_centre [[$block findBTerm clk_conv] getBBox]]]
 set start_cells {}
 set sorted [lsort -integer -index 1 [lmap cell $conv_cells {list $cell [expr {$cell / [dict get $grid columns]}]}]]
 for {set index 0} {$index < $::env(CONV_TAPS)} {incr index} {
     lappend start_cells [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $::env(CONV_TAPS))}] 0]
 }
-set conv_tap_cells [settle_taps $start_cells $conv_cells]
 set conv_taps {}
-foreach cell $conv_tap_cells {
-    set index [expr {[llength $conv_taps] / 3}]
-    set net [lay_trunk clk_conv_tap$index $conv_port_net [free_path $port_cell $cell] $spacing $::env(TRUNK_BUFFER)]
-    lassign [cell_centre $cell] x y
-    set tap_distance([$net getName]) [grid_distances $cell]
-    lappend conv_taps $net $x $y
+foreach cell [settle_taps $start_cells $conv_cells] {
+    # lay the trunk on the corners of a shortest free path
+    set distance [grid_distances $cell]
+    if {[lindex $distance $port_cell] < 0} {
+        error "no free path between grid cells $port_cell and $cell"
+    }
+    set path [list $port_cell]
+    set here $port_cell
+    while {$here != $cell} {
+        foreach other [grid_neighbours $here] {
+            if {[lindex $distance $other] == [lindex $distance $here] - 1} {
+                set here $other
+                break
+            }
+        }
+        lappend path $here
+    }
+    set points [list [cell_centre $port_cell]]
+    for {set index 1} {$index < [llength $path] - 1} {incr index} {
+        set before [lindex $path [expr {$index - 1}]]
+        set after [lindex $path [expr {$index + 1}]]
+        if {[lindex $path $index] - $before != $after - [lindex $path $index]} {
+            lappend points [cell_centre [lindex $path $index]]
+        }
+    }
+    lappend points [cell_centre $cell]
+    set net [lay_trunk clk_conv_tap[expr {[llength $conv_taps] / 3}] $conv_port_net $points $spacing $::env(TRUNK_BUFFER)]
+    set tap_distance([$net getName]) $distance
+    lappend conv_taps $net {*}[cell_centre $cell]
 }
-set conv_moved [dict create]
-foreach iterm $conv_sinks {
-    set tap [nearest_tap {*}[pin_location $iterm] $conv_taps]
-    $iterm disconnect
-    $iterm connect $tap
-    dict lappend conv_moved [$tap getName] $iterm
-}
+set conv_moved [assign_to_taps $conv_sinks $conv_taps]
 set conv_tap_nets [lmap {net x y} $conv_taps {set net}]
 log "clk_conv trunk: [llength $conv_tap_nets] taps"
-foreach net $conv_tap_nets {
-    lassign [[driver_of $net] getLocation] x y
-    set count [expr {[dict exists $conv_moved [$net getName]] ? [llength [dict get $conv_moved [$net getName]]] : 0}]
-    log [format "  %-28s at %7s %7s: %4d sinks" [$net getName] [um $x] [um $y] $count]
-}
+log_taps $conv_tap_nets $conv_moved
 
 # Leaf trees
-# Each tap, each clock gate output and the converter clock get a tree of
-# their own. Clusters of at most eight sinks keep every clock net within the
-# kit's fanout limit.
+# Clusters of eight keep every clock net within the kit's fanout limit.
 set leaf_roots [concat $tap_nets $core_gated $axi_net $conv_tap_nets $conv_gated]
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -sink_clustering_enable \
@@ -923,55 +797,41 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_roots {$net getName}]] \
     -dont_use_dummy_load
 
 # Split clock nets over the fanout limit
-# The tree builder's root buffer of a short tree drives every cluster below
-# it directly, up to 32 of them. Its loads are halved by position until each
-# part holds at most CTS_CLUSTER_SIZE, and each part gets a buffer of its own.
-# The loop runs until no clock net in the tree drives more than that, so a
-# net split into more parts than the limit is split again one level up.
-proc clock_tree_nets {} {
+# The tree builder's root buffer of a short tree drives up to 32 clusters.
+proc clock_nets_over {most} {
     global block
-    set nets {}
+    set over {}
     set pending [lmap name {clk_core clk_axi clk_conv} {[$block findBTerm $name] getNet}]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        lappend nets $net
+        if {[llength [net_loads $net]] > $most && [driver_of $net] ne "NULL"} {
+            lappend over $net
+        }
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ni {A CLK}} {
                 continue
             }
             foreach pin {X GCLK} {
                 set output [$inst findITerm $pin]
-                if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                 }
             }
         }
     }
-    return $nets
+    return $over
 }
 
 set split_count 0
 set most $::env(CTS_CLUSTER_SIZE)
 for {set round 1} {$round <= 4} {incr round} {
-    set over 0
-    foreach net [clock_tree_nets] {
-        set loads [net_loads $net]
-        if {[llength $loads] <= $most || [driver_of $net] eq "NULL"} {
-            continue
-        }
-        incr over
-        foreach part [bisect_sinks $loads $most] {
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $part {
-                lassign [pin_location $iterm] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
+    set over [clock_nets_over $most]
+    foreach net $over {
+        foreach part [bisect_sinks [net_loads $net] $most] {
             set output [add_buffer clock_split_$split_count [lindex $::env(CTS_BUFFERS) end] \
-                [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $net]
+                {*}[pins_centre $part] $net]
             foreach iterm $part {
                 $iterm disconnect
                 $iterm connect $output
@@ -979,18 +839,17 @@ for {set round 1} {$round <= 4} {incr round} {
             incr split_count
         }
     }
-    log "Fanout split round $round: $over nets over $most loads split"
-    if {$over == 0} {
+    log "Fanout split round $round: [llength $over] nets over $most loads split"
+    if {$over eq {}} {
         break
     }
 }
 log "Fanout split: $split_count buffers added"
 
 # Balance the leaf trees
-# Early trees are delayed at their root to the latest one. SRAM clocks may
-# lead the registers, because the SRAM read paths are the longest. The AXI
-# registers are brought to the core target, since paths between the two
-# clocks are timed as synchronous.
+# SRAM clocks may lead the registers, because the SRAM read paths are the
+# longest. The AXI registers are brought to the core target, because paths
+# between the two clocks are timed as synchronous.
 proc clock_sinks {clock} {
     return [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {sta::sta_to_db_pin $pin}]
 }
@@ -1022,13 +881,12 @@ log_groups clk_axi [clock_sinks clk_axi] $roots
 log_groups clk_conv [clock_sinks clk_conv] $roots
 
 # Constraints with the tree
-# The port budgets now count from the mean arrival of the built tree. Every
-# warning while reading is a name that matches nothing.
+# The port budgets count from the tree's mean arrival. OpenSTA only warns
+# about a name that matches nothing, so any warning stops the stage.
 set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $::env(SDC_FUNC)
-set sdc_log [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-[0-9]+\]} $sdc_log]} {
+if {[regexp {\[WARNING STA-[0-9]+\]} [utl::teeStringEnd]]} {
     error "the constraints in $::env(SDC_FUNC) name objects that do not exist"
 }
 
@@ -1041,18 +899,15 @@ proc log_slack {stage} {
     }
 }
 
-# Buffer the scan enable of the gate copies
-# Every copy of a clock gate shares the original's scan enable and enable
-# nets. The functional constraints hold scan_en at 0 and repair_design skips
-# a constant net, so it is freed here, as at placement.
+# Buffer the enables of the gate copies
+# repair_design skips a constant net, so scan_en is freed for it.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# The functional constraints hold scan_en at 0, which hides the scan paths.
-# Hold is repaired with scan_en free, so that every chain hop is fixed too.
+# Hold is repaired with scan_en free, so that every scan chain hop is fixed.
 log_slack "Before repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -1061,11 +916,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 log_slack "With scan_en free, after hold repair"
 set_case_analysis 0 [get_ports scan_en]
 
-# Double width on the trunks
-# Every net from a clock port down to the root of a leaf tree takes the
-# double-width rule. Global routing keeps these, and every other clock net
-# above the leaves, on the clock layers. The rule is set before the pin
-# columns, which depend on it.
+# Double width from each clock port to the leaf roots
+# The rule must be set before the pin columns, which depend on it.
 set rule [dict get $clock_rule ndr]
 create_ndr -name $rule -width [dict get $clock_rule width] -spacing [dict get $clock_rule spacing]
 set double_width [$block findNonDefaultRule $rule]
@@ -1093,11 +945,8 @@ detailed_placement
 optimize_mirroring
 
 # Pin columns
-# Reserved-track obstructions cover every fourth Metal4 track. A tree cell
-# pin under one has no straight via stack to Metal4, and the router runs its
-# clock net on Metal2 and Metal3 instead. Each cell on a clock net above the
-# leaf level moves to the nearest sites where all its pins on such nets have
-# a free Metal4 track, and stays locked there.
+# A tree cell pin under a reserved Metal4 track has no straight via stack, so
+# each cell above the leaf level moves to sites with free tracks and is locked.
 source [file join [file dirname [info script]] clock_nets.tcl]
 source $::env(RULES_DIR)/padding.tcl
 set trunk [trunk_clock_nets]
@@ -1117,18 +966,13 @@ log_slack "After repair"
 check_padding "clock tree"
 
 # Stop on a clock net over the fanout limit
-set over {}
-foreach net [clock_tree_nets] {
-    if {[llength [net_loads $net]] > $most && [driver_of $net] ne "NULL"} {
-        lappend over "[$net getName] ([llength [net_loads $net]])"
-    }
-}
+set over [lmap net [clock_nets_over $most] {string cat [$net getName] " ([llength [net_loads $net]])"}]
 if {$over ne {}} {
     error "[llength $over] clock nets drive more than $most loads: [lrange $over 0 9]"
 }
 log "Clock nets: every driven net within $most loads"
 
-# Insertion delay and skew over the core registers and SRAM clock pins
+# Insertion delay and skew over core registers and SRAM clock pins
 estimate_parasitics -placement
 set arrivals [lsort -real [lmap iterm $core_sinks {get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise}]]
 set insertion [lindex $arrivals end]
