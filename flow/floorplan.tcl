@@ -187,18 +187,35 @@ set history_height [[$macro(H0) getMaster] getHeight]
 set south_rows [expr {40 * $dbu}]
 set lowest [snap_row [expr {$core_bottom + $south_rows + $halo}] up]
 
-# Stack the coefficient SRAMs in the east half, flush with the east edge.
-# C0 and C2 face lanes 0 to 3 from above and below, C1 and C3 lanes 4 to 7.
-# Each lane band takes 36% of the height between the outer SRAMs, and the
-# middle band with the converter FIFOs the rest.
+# Stack the coefficient SRAMs in the east half, flush with the east edge
 set east_x [align_x $macro(C0) [expr {$core_right - $coef_width}] down]
 set place(C2) [list $east_x $lowest MX]
 set top_coef [snap_row [expr {$core_top - $coef_height}] down]
 set place(C1) [list $east_x $top_coef R0]
-set bands [expr {$top_coef - $lowest - 3 * $coef_height}]
-set lane_band [expr {round(0.36 * $bands / $row_height) * $row_height}]
-set place(C0) [list $east_x [snap_row [expr {$lowest + $coef_height + $lane_band}] up] R0]
-set place(C3) [list $east_x [snap_row [expr {$top_coef - $lane_band - $coef_height}] down] MX]
+switch $::env(SRAM_ARRANGEMENT) {
+    rows {
+        # C0 and C2 face lanes 0 to 3 from above and below, C1 and C3 lanes
+        # 4 to 7. Each lane band takes 36% of the height between the outer
+        # SRAMs, and the middle band with the converter FIFOs the rest.
+        set bands [expr {$top_coef - $lowest - 3 * $coef_height}]
+        set lane_band [expr {round(0.36 * $bands / $row_height) * $row_height}]
+        set place(C0) [list $east_x [snap_row [expr {$lowest + $coef_height + $lane_band}] up] R0]
+        set place(C3) [list $east_x [snap_row [expr {$top_coef - $lane_band - $coef_height}] down] MX]
+    }
+    edges {
+        # Put C0 and C3 just inside C2 and C1, facing the open middle of the
+        # east half. The rows between each pair hold the outer SRAM's capture
+        # register, whose data reach the active-word register round the west
+        # end of the inner SRAM.
+        set pair_gap [expr {2 * $halo + 12 * $row_height}]
+        set place(C0) [list $east_x [snap_row [expr {$lowest + $coef_height + $pair_gap}] up] MX]
+        set place(C3) [list $east_x [snap_row [expr {$top_coef - $pair_gap - $coef_height}] down] R0]
+    }
+    default {
+        error "unknown SRAM_ARRANGEMENT $::env(SRAM_ARRANGEMENT), expected rows or edges"
+    }
+}
+puts "SRAM arrangement: $::env(SRAM_ARRANGEMENT)"
 
 # Stack the statistics and history SRAMs in the west, flush with the west
 # edge. Each pair faces its own band of logic, and the pinless edges of S1

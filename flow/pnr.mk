@@ -9,6 +9,9 @@ FLOORPLAN_UTILIZATION := 0.52
 FLOORPLAN_ASPECT := 1.4
 MACRO_HALO := 30
 MACRO_CHANNEL := 40
+# Coefficient SRAMs: rows between the lane bands, or edges (in pairs along
+# the north and south edges, facing the middle)
+SRAM_ARRANGEMENT := rows
 
 # Routing layers for signals and clocks
 MIN_ROUTING_LAYER := Metal2
@@ -18,7 +21,7 @@ MAX_ROUTING_LAYER := Metal5
 PLACE_DENSITY := 0.60
 
 export PNR_DIR PNR_NETLIST RULES_DIR FLOW_HOME
-export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MACRO_HALO MACRO_CHANNEL
+export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MACRO_HALO MACRO_CHANNEL SRAM_ARRANGEMENT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 
 # save_image draws without a display
@@ -44,7 +47,8 @@ PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(PNR_DIR)/3_pdn.odb $(CHECK_INPU
 	$(RULES_DIR)/padding.tcl flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL))
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL) \
+		$(SRAM_ARRANGEMENT))
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha
 	$(PNR_OPENROAD) flow/floorplan.tcl
