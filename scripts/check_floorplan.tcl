@@ -79,16 +79,24 @@ verdict aspect [expr {abs($core_aspect - $target_aspect) <= $aspect_tolerance &&
     abs($die_aspect - $target_aspect) <= $aspect_tolerance}]
 
 # Find the SRAMs by master and wrapper instance
-set roles {
-    S0 RM_IHPSG13_1P_256x48_c2_bm_bist u_stats   u_cross     R0
-    S1 RM_IHPSG13_1P_256x48_c2_bm_bist u_stats   u_ref       MX
-    H0 RM_IHPSG13_1P_512x32_c2_bm_bist u_history u_bank0     R0
-    H1 RM_IHPSG13_1P_512x32_c2_bm_bist u_history u_bank1     MX
-    C0 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_a_lo R0
-    C1 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_a_hi R0
-    C2 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_b_lo MX
-    C3 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_b_hi MX
+# The inner coefficient SRAMs face the lane bands in rows and the middle in
+# edges, so their orientation depends on the arrangement.
+set arrangement [expr {[info exists ::env(SRAM_ARRANGEMENT)] ? $::env(SRAM_ARRANGEMENT) : ""}]
+switch $arrangement {
+    rows {set inner {R0 MX}}
+    edges {set inner {MX R0}}
+    default {set inner {none none}}
 }
+puts "arrangement: SRAM_ARRANGEMENT '$arrangement'"
+set roles [list \
+    S0 RM_IHPSG13_1P_256x48_c2_bm_bist u_stats   u_cross     R0 \
+    S1 RM_IHPSG13_1P_256x48_c2_bm_bist u_stats   u_ref       MX \
+    H0 RM_IHPSG13_1P_512x32_c2_bm_bist u_history u_bank0     R0 \
+    H1 RM_IHPSG13_1P_512x32_c2_bm_bist u_history u_bank1     MX \
+    C0 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_a_lo [lindex $inner 0] \
+    C1 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_a_hi R0 \
+    C2 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_b_lo MX \
+    C3 RM_IHPSG13_1P_64x64_c2_bm_bist  u_coef    u_bank_b_hi [lindex $inner 1]]
 set separator {[./\\]+}
 set found 1
 set macros {}
@@ -163,6 +171,10 @@ foreach {upper lower} {S0 S1 S1 H0 H0 H1 C1 C3 C3 C0 C0 C2} {
         puts "arrangement: $upper is not above $lower"
         set ok 0
     }
+}
+if {$arrangement ni {rows edges}} {
+    puts "arrangement: SRAM_ARRANGEMENT must be rows or edges"
+    set ok 0
 }
 puts "arrangement: west S0 S1 H0 H1, east C1 C3 C0 C2, north to south"
 verdict arrangement $ok

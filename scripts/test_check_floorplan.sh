@@ -39,6 +39,13 @@ echo "test_check_floorplan: MAX_ROUTING_LAYER=TopMetal1"
 code=$(run_check top_layer CHECK_DB="$pnr/4_place.odb" MAX_ROUTING_LAYER=TopMetal1)
 check top_layer fail "$code" "FAIL layers"
 
+# The other SRAM arrangement than the one the database was built with
+arrangement=${SRAM_ARRANGEMENT:-rows}
+other=$([ "$arrangement" = rows ] && echo edges || echo rows)
+echo "test_check_floorplan: SRAM_ARRANGEMENT=$other on a database built with $arrangement"
+code=$(run_check other_arrangement CHECK_DB="$pnr/4_place.odb" SRAM_ARRANGEMENT=$other)
+check other_arrangement fail "$code" "FAIL orientation"
+
 # The grid database, before the chains are stitched
 echo "test_check_floorplan: database before stitching"
 code=$(run_check unstitched CHECK_DB="$pnr/3_pdn.odb")
