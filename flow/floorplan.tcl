@@ -211,12 +211,12 @@ switch $::env(SRAM_ARRANGEMENT) {
         set place(C0) [list $east_x [snap_row [expr {$lowest + $coef_height + $pair_gap}] up] MX]
         set place(C3) [list $east_x [snap_row [expr {$top_coef - $pair_gap - $coef_height}] down] R0]
 
-        # Hold the rows between each pair to a quarter of their area, so that
+        # Hold the rows between each pair to half their area, so that
         # they take the capture register and little else. Lane cells placed
         # there reach the rest of their lane round the inner SRAM.
-        create_blockage -max_density 25 -region [list [microns $east_x] \
+        create_blockage -max_density 50 -region [list [microns $east_x] \
             [microns [expr {$lowest + $coef_height}]] [microns $core_right] [microns [lindex $place(C0) 1]]]
-        create_blockage -max_density 25 -region [list [microns $east_x] \
+        create_blockage -max_density 50 -region [list [microns $east_x] \
             [microns [expr {[lindex $place(C3) 1] + $coef_height}]] [microns $core_right] [microns $top_coef]]
     }
     default {
