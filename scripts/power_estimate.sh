@@ -12,7 +12,7 @@ mkdir -p "$out"
 # after it has written the workload's activity, which is all that is used here.
 sed -e "s|^odb = .*|odb = \"$database\"|" signoff/sic.toml > "$out/activity.toml"
 echo "power estimate: workload on $database"
-signoff run "$out/activity.toml" --only power --out "$out/signoff" > "$out/signoff.log" 2>&1 || true
+signoff run "$out/activity.toml" -j "$THREADS" --only power --out "$out/signoff" > "$out/signoff.log" 2>&1 || true
 activity=$out/signoff/activity/activity.tcl
 if [ ! -s "$activity" ] || ! grep -q '^BENCH PASS' "$out/signoff/activity/run.log" 2>/dev/null; then
   echo "power estimate: FAIL no workload activity for $database (see $out/signoff.log)"
