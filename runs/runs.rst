@@ -121,6 +121,15 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 1,016,387 cells
+   * - SRAM arrangement edges, run 1
+     - 3f0bf78
+     - global route, stopped (not converged)
+     - +0.630 (tree)
+     - 0.000
+     - +0.125 (tree)
+     - not converged
+     -
+     -
 
 First integration
 -----------------
@@ -184,3 +193,14 @@ Slew misses left by repair), and closure run 2, one uninterrupted ``make
 signoff`` at eb1e2fd, ended SIGNOFF PASS with every own check passing and
 every conformance figure at zero (record Closure run 2, with the worst paths
 in ``runs/closure_2_paths.txt``).
+
+Coefficient SRAM arrangement
+----------------------------
+
+The floorplan stage takes ``SRAM_ARRANGEMENT``. The present ``rows`` stay the
+default. ``edges`` puts the coefficient SRAMs in pairs along the north and
+south edges, the inner ones facing the middle of the east half. It placed
+with 500 crossing nets against 531, but its global route did not converge,
+and two runs that limited the rows between each pair failed in the clock tree
+stage. The record Coefficient SRAM arrangement has the table and what was not
+run.
