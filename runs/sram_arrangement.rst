@@ -21,9 +21,8 @@ The data flow on the placed database at fcc22d3 does not follow the lane
 bands of the floorplan. Each lane selects 14 window samples, and the placer
 puts all eight next to the tap windows in the south (y 190 to 620 um), so
 lanes 4 to 7 lie 300 to 880 um south of the pins of ``u_bank_b_hi`` and
-``u_bank_a_hi``. Of the
-531 crossing nets at placement, 297 cross ``u_bank_a_lo``, which lies in the
-middle of that cluster.
+``u_bank_a_hi``. Of the 531 crossing nets at placement, 297 cross
+``u_bank_a_lo``, which lies in the middle of that cluster.
 
 A column of the four along the east edge, with the converter ports between
 its halves, keeps two SRAMs of full width inside the east half, as rows do,
@@ -58,10 +57,10 @@ Runs
    * - edges 1
      - 3f0bf78
      - open
-     - placed and tree built; global route still removing overflow after
-       135 extra iterations (about 13 minutes, against 14 iterations and
-       61 s on rows), with the double-width rule dropped on
-       ``clk_core_spine_6_out`` and ``clk_core_tap_10_out``; stopped
+     - placed and tree built, global route stopped while still removing
+       overflow after 135 extra iterations (about 13 minutes, against 14
+       iterations and 61 s on rows), with the double-width rule dropped on
+       ``clk_core_spine_6_out`` and ``clk_core_tap_10_out``
    * - edges 2
      - ab2f4ef
      - partial blockage, 25%
@@ -76,20 +75,23 @@ Runs
 In run 1 the placer filled the rows between C2 and C0 with lane logic (lane 3
 spans y 60 to 469 um), so 225 nets still crossed ``u_bank_a_lo``. The
 overflow report was not reached, so where the router ran out of tracks is not
-known; the west end of the south pair, which every net of those rows must
-pass, is the likely place. The partial blockages kept the lanes out but pushed
+known. The likely place is the west end of the south pair, which every net
+of those rows must pass. The partial blockages kept the lanes out but pushed
 the outer capture registers away from their SRAMs' pins, most of them into
-the south trunk band or west of the pair, and the tree stage then failed on
-cells in the same places. Why two taps of run 3 were put off the rows was not
+the south trunk band or west of the pair, and the tree stage of run 2 failed on one
+of them, at the west end of C2. Why two taps of run 3 were put off the rows was not
 looked into.
+
+Lines from the crossing reports and the tree stage log, with database paths
+shortened:
 
 .. code-block:: text
 
    rows (fcc22d3):    Crossing nets: 531 in 4_place.odb
    rows (fcc22d3):    Routed crossings: Manhattan 146410 um, global route 242341 um, ratio 1.66
    rows (fcc22d3):    Worst 200 setup paths at global route: 71 carry a crossing net
-   edges 1 (3f0bf78): Crossing nets: 500 in build/pnr/4_place.odb
-   edges 3 (5be6a08): Crossing nets: 320 in build/pnr/4_place.odb
+   edges 1 (3f0bf78): Crossing nets: 500 in 4_place.odb
+   edges 3 (5be6a08): Crossing nets: 320 in 4_place.odb
    edges 3 (5be6a08): Pin columns: 2632 cells on 1101 clock nets above the leaf level, 575 moved
    edges 3 (5be6a08): [WARNING DPL-0004] Placed in rows check failed (2).
 
@@ -98,16 +100,20 @@ Results
 
 Crossing nets are counted by ``scripts/sram_crossings.tcl`` as the
 ``sram-crossings`` target runs it. It leaves SRAM pins out, so a net from an
-SRAM pin to a capture register on the far side of another SRAM is not
-counted. The row below it counts those registers. Repair buffers are the
-cells named ``input``, ``output``, ``fanout``, ``place``, ``wire``,
-``max_length``, ``rebuffer``, ``load_slew`` and ``max_cap`` followed by a
-number (``sg13g2_buf_1`` to ``sg13g2_buf_16``). Hold buffers (``hold``,
-mostly ``sg13g2_dlygate4sd3_1``) are given apart. Slack is at the slow corner
-with placement or global-route estimates, and the clock figures are the tree
-stage's estimates. Power is ``make power-estimate``: the workload's activity
-from sign-off's simulation of the database's netlist, typical corner,
-placement parasitics, so every power figure is an estimate.
+SRAM pin to a capture register on the far side of another SRAM is not counted.
+The second row of the table therefore counts the capture flip-flops (``rdata``,
+64 per SRAM) that lie outside the space between their SRAM's pin edge and the
+next SRAM or the core edge. Signal wire is the sum of the longer side of every
+guide box of the signal nets, which is how the crossing script measures a
+route. Repair buffers are the cells named ``input``, ``output``, ``fanout``,
+``place``, ``wire``, ``max_length``, ``rebuffer``, ``load_slew`` and
+``max_cap`` followed by a number (``sg13g2_buf_1`` to ``sg13g2_buf_16``). Hold
+buffers (``hold``, mostly ``sg13g2_dlygate4sd3_1``) are given apart. Slack is
+at the slow corner with placement or global-route estimates, and the clock
+figures are the tree stage's estimates. Power is from ``make power-estimate``,
+which reads the workload's activity from sign-off's simulation of the
+database's netlist and reports at the typical corner with placement parasitics,
+so every power figure is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +159,14 @@ placement parasitics, so every power figure is an estimate.
        wire 5, load_slew 3
    * - Repair buffers after global route
      - 6,195 (71,825 um2): wire 1,698 (1,379 buf_8, 317 buf_4), max_length
-       40, rebuffer 25, fanout 1,456, place 2,758, ports 216, 2 others;
-       hold 494 (8,101 um2)
+       40, rebuffer 25, fanout 1,456, place 2,758, ports 216, 2 others.
+       Hold 494 (8,101 um2)
      - not reached
      - not reached
      - not reached
    * - Signal wire at global route
-     - 5,945,612 um in guides on 56,607 nets; the router's total over all
-       nets 4,195,929 um
+     - 5,945,612 um in guides on 56,607 nets. The router's
+       total over all nets is 4,195,929 um
      - not reached
      - not reached
      - not reached
