@@ -213,7 +213,9 @@ switch $::env(SRAM_ARRANGEMENT) {
 
         # Hold the rows between each pair to half their area, so that
         # they take the capture register and little else. Lane cells placed
-        # there reach the rest of their lane round the inner SRAM.
+        # there reach the rest of their lane round the inner SRAM. The limit
+        # also pushes most outer capture registers out of these rows (record
+        # "Coefficient SRAM arrangement").
         create_blockage -max_density 50 -region [list [microns $east_x] \
             [microns [expr {$lowest + $coef_height}]] [microns $core_right] [microns [lindex $place(C0) 1]]]
         create_blockage -max_density 50 -region [list [microns $east_x] \

@@ -229,6 +229,9 @@ Not run or not checked
   ``make check-floorplan-test`` passed 4 of 4 on both, and the same script
   passed 4 of 4 on the placed database at fcc22d3 with ``rows``. Its new case runs the check with the
   other arrangement, which must fail on orientation.
+* The floorplan stage was run again with the default at the head of the
+  branch. Its SRAM places, orientations and clock ports equal those at
+  fcc22d3. The stages after it were not run again with ``rows``.
 * One run of each setting was made, so the spread between runs of the same
   setting is not known, and the small leads of ``edges`` run 1 at placement
   and after the tree may lie within it.
