@@ -73,14 +73,14 @@ Runs
        ``clkbuf_0_clk_core_tap_7_out`` not in a row (DPL-0033)
 
 In run 1 the placer filled the rows between C2 and C0 with lane logic (lane 3
-spans y 60 to 469 um), so 225 nets still crossed ``u_bank_a_lo``. The
-overflow report was not reached, so where the router ran out of tracks is not
-known. The likely place is the west end of the south pair, which every net
-of those rows must pass. The partial blockages kept the lanes out but pushed
-the outer capture registers away from their SRAMs' pins, most of them into
-the south trunk band or west of the pair, and the tree stage of run 2 failed on one
-of them, at the west end of C2. Why two taps of run 3 were put off the rows was not
-looked into.
+spans y 60 to 469 um), so 225 nets still crossed ``u_bank_a_lo``. The overflow
+report was not reached, so where the router ran out of tracks is not known. The
+likely place is the west end of the south pair, which every net of those rows
+must pass. The partial blockages kept the lanes out but pushed the outer
+capture registers away from their SRAMs' pins, most of them into the south
+trunk band or west of the pair, and the tree stage of run 2 failed on one of
+them, at the west end of C2. Why two taps of run 3 were put off the rows was
+not looked into.
 
 Lines from the crossing reports and the tree stage log, with database paths
 shortened:
@@ -213,9 +213,9 @@ slightly ahead at placement and after the tree (31 fewer crossing nets,
 global route did not converge, and the two runs that kept lane logic out of
 the pair rows lost the capture registers instead. ``edges`` is not worth a
 routed run as it stands. The outer capture registers would first need a
-placement region of their own in the pair rows, and the tap placement of
-run 3 a cause, before the arrangement can be judged at global route. The default stays ``rows``, and the floorplan section of the Design
-plan is unchanged.
+placement region of their own in the pair rows, and the off-row taps of run 3
+a cause, before the arrangement can be judged at global route. The default
+stays ``rows``, and the floorplan section of the Design plan is unchanged.
 
 Not run or not checked
 ----------------------
@@ -227,8 +227,9 @@ Not run or not checked
 * ``make check-floorplan`` passed (13 of 13) on the placed databases of
   ``edges`` runs 2 and 3 with ``SRAM_ARRANGEMENT=edges``.
   ``make check-floorplan-test`` passed 4 of 4 on both, and the same script
-  passed 4 of 4 on the placed database at fcc22d3 with ``rows``. Its new case runs the check with the
-  other arrangement, which must fail on orientation.
+  passed 4 of 4 on the placed database at fcc22d3 with ``rows``. Its new
+  case runs the check with the other arrangement, which must fail on
+  orientation.
 * The floorplan stage was run again with the default at the head of the
   branch. Its SRAM places, orientations and clock ports equal those at
   fcc22d3. The stages after it were not run again with ``rows``.
