@@ -123,11 +123,11 @@ Runs
      - 2,480,590 die, 1,016,387 cells
    * - SRAM arrangement edges, run 1
      - 3f0bf78
-     - global route, stopped (not converged)
+     - global route, stopped on overflow
      - +0.630 (tree)
      - 0.000
      - +0.125 (tree)
-     - not converged
+     - 1,041
      -
      -
 
@@ -199,8 +199,8 @@ Coefficient SRAM arrangement
 
 The floorplan stage takes ``SRAM_ARRANGEMENT``. The present ``rows`` stay the
 default. ``edges`` puts the coefficient SRAMs in pairs along the north and
-south edges, the inner ones facing the middle of the east half. It placed
-with 500 crossing nets against 531, but its global route did not converge,
-and two runs that limited the rows between each pair failed in the clock tree
-stage. The record Coefficient SRAM arrangement has the table and what was not
-run.
+south edges, the inner ones facing the middle of the east half. It placed with
+500 crossing nets against 531, but its global route left an overflow of 1,041
+over and between the south pair, and two runs that limited the rows between
+each pair failed in the clock tree stage. The record Coefficient SRAM
+arrangement has the table and what was not run.

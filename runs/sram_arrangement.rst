@@ -12,7 +12,7 @@ The present arrangement was built at fcc22d3 through global route. The
 ``edges`` arrangement was built three times from the same netlist, with
 ``make place SRAM_ARRANGEMENT=edges`` and then ``make cts grt`` at four threads,
 at 3f0bf78, ab2f4ef and 5be6a08. None of the three reached a global-route
-database.
+database without overflow.
 
 Cause
 -----
@@ -57,10 +57,10 @@ Runs
    * - edges 1
      - 3f0bf78
      - open
-     - placed and tree built, global route stopped while still removing
-       overflow after 135 extra iterations (about 13 minutes, against 14
-       iterations and 61 s on rows), with the double-width rule dropped on
-       ``clk_core_spine_6_out`` and ``clk_core_tap_10_out``
+     - placed and tree built. Global route left an overflow of 1,041 after
+       893 s and 148 extra iterations (14 iterations and 61 s on rows), with
+       the double-width rule dropped on ``clk_core_spine_6_out`` and
+       ``clk_core_tap_10_out``, and the stage stopped
    * - edges 2
      - ab2f4ef
      - partial blockage, 25%
@@ -73,14 +73,16 @@ Runs
        ``clkbuf_0_clk_core_tap_7_out`` not in a row (DPL-0033)
 
 In run 1 the placer filled the rows between C2 and C0 with lane logic (lane 3
-spans y 60 to 469 um), so 225 nets still crossed ``u_bank_a_lo``. The overflow
-report was not reached, so where the router ran out of tracks is not known. The
-likely place is the west end of the south pair, which every net of those rows
-must pass. The partial blockages kept the lanes out but pushed the outer
-capture registers away from their SRAMs' pins, most of them into the south
-trunk band or west of the pair, and the tree stage of run 2 failed on one of
-them, at the west end of C2. Why two taps of run 3 were put off the rows was
-not looked into.
+spans y 60 to 469 um), so 225 nets still crossed ``u_bank_a_lo``. The first
+global route of that run was stopped while it still iterated, and the stage was
+then run again alone on the same tree database to its end. Every one of the 921
+congested boxes in its report lies over or between the south pair (x 1,044 to
+1,843 um, y 94 to 317 um), where all the nets of those rows must leave by the
+west end. The partial blockages kept the lanes out but pushed the outer capture
+registers away from their SRAMs' pins, most of them into the south trunk band
+or west of the pair, and the tree stage of run 2 failed on one of them, at the
+west end of C2. Why two taps of run 3 were put off the rows was not looked
+into.
 
 Lines from the crossing reports and the tree stage log, with database paths
 shortened:
@@ -172,7 +174,8 @@ so every power figure is an estimate.
      - not reached
    * - Global-route overflow
      - 0
-     - not converged, stopped
+     - 1,041 (649 on Metal2, 291 on Metal4), all over and between the
+       south pair
      - not reached
      - not reached
    * - WNS / TNS at placement
@@ -209,21 +212,23 @@ so every power figure is an estimate.
 The present arrangement is the better one on these figures, because it is the
 only one that reaches a global-route database. The first ``edges`` run is
 slightly ahead at placement and after the tree (31 fewer crossing nets,
-+0.10 ns of slack, 0.06 ns less skew, the same power within 0.04 mW), but its
-global route did not converge, and the two runs that kept lane logic out of
++0.10 ns of slack, 0.06 ns less skew, the same power within 0.04 mW), but its global
+route left an overflow of 1,041, and the two runs that kept lane logic out of
 the pair rows lost the capture registers instead. ``edges`` is not worth a
 routed run as it stands. The outer capture registers would first need a
-placement region of their own in the pair rows, and the off-row taps of run 3
-a cause, before the arrangement can be judged at global route. The default
-stays ``rows``, and the floorplan section of the Design plan is unchanged.
+placement region of their own in the pair rows, and the off-row taps of run 3 a
+cause, before the arrangement can be judged at global route. The default stays
+``rows``, and the floorplan section of the Design plan is unchanged.
 
 Not run or not checked
 ----------------------
 
 * No ``edges`` run reached global route, so the crossing, wire, overflow,
   global-route slack and power figures of ``edges`` are missing.
-* The first run's global route was stopped while it still iterated, so its
-  final overflow and congestion report are not known.
+* The global route of ``edges`` run 1 stopped on its overflow before the
+  repairs, so it has no repaired database, slack or crossing figures. Its
+  router total was 3,973,766 um over all nets, against 4,127,263 um in the
+  first route of ``rows``, with 1,041 overflowing.
 * ``make check-floorplan`` passed (13 of 13) on the placed databases of
   ``edges`` runs 2 and 3 with ``SRAM_ARRANGEMENT=edges``.
   ``make check-floorplan-test`` passed 4 of 4 on both, and the same script

@@ -134,7 +134,7 @@ checks (about 30 minutes more).
   width, and nets between the lane bands and the middle band go round their
   west ends. The margins at global route and the ECO's slew mend (record
   "Slew misses left by repair") stand in for a move. The one move tried,
-  `SRAM_ARRANGEMENT=edges`, did not reach a global-route database in three
+  `SRAM_ARRANGEMENT=edges`, did not pass global route in three
   runs (record "Coefficient SRAM arrangement"), so `rows` stays the default.
 - The conformance check exempts clock wire below Metal4 over a cell of the net
   or on the via stack at its pin. In closure run 2 that is 8,282 pieces, all of
