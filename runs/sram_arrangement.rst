@@ -84,7 +84,7 @@ or west of the pair, and the tree stage of run 2 failed on one of them, at the
 west end of C2. Why two taps of run 3 were put off the rows was not looked
 into.
 
-Lines from the crossing reports and the tree stage log, with database paths
+Lines from the crossing reports and the stage logs, with database paths
 shortened:
 
 .. code-block:: text
@@ -93,6 +93,7 @@ shortened:
    rows (fcc22d3):    Routed crossings: Manhattan 146410 um, global route 242341 um, ratio 1.66
    rows (fcc22d3):    Worst 200 setup paths at global route: 71 carry a crossing net
    edges 1 (3f0bf78): Crossing nets: 500 in 4_place.odb
+   edges 1 (3f0bf78): Global route: overflow 1041 after 893 s
    edges 3 (5be6a08): Crossing nets: 320 in 4_place.odb
    edges 3 (5be6a08): Pin columns: 2632 cells on 1101 clock nets above the leaf level, 575 moved
    edges 3 (5be6a08): [WARNING DPL-0004] Placed in rows check failed (2).
