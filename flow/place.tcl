@@ -37,10 +37,12 @@ step_done "scan stitching"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 step_done "global placement"
 
-# Give every tie cell its own load
+# Share tie cells between neighbouring loads
+source [file join [file dirname [info script]] ties.tcl]
 foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
-    repair_tie_fanout [join $tie /]
+    share_ties {*}$tie $::env(TIE_MAX_LOADS) $::env(TIE_DISTANCE)
 }
+step_done "tie sharing"
 
 # Buffer the ports, then repair slew, capacitance and fanout
 # The functional constraints hold scan_en at 0, and both commands skip a

@@ -17,9 +17,18 @@ MAX_ROUTING_LAYER := Metal5
 # Placement
 PLACE_DENSITY := 0.60
 
+# Tie cell sharing
+# A tie cell takes at most the kit's default fanout of 8. Its loads lie within
+# 30 um of the group's first load on either axis, so a tie net spans about
+# 120 um at most before legalization. That is far below the antenna ratio even
+# without the tie cell's diffusion (a 0.33 um2 reset gate allows about 330 um
+# of Metal2).
+TIE_MAX_LOADS := 8
+TIE_DISTANCE := 30
+
 export PNR_DIR PNR_NETLIST RULES_DIR FLOW_HOME
 export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MACRO_HALO MACRO_CHANNEL
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TIE_MAX_LOADS TIE_DISTANCE
 
 # save_image draws without a display
 export QT_QPA_PLATFORM := offscreen
@@ -40,7 +49,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl $(PNR_NETLIST) $(TECH_LEF) $(STDCELL_LEF)
 	$(RULES_DIR)/reserved_tracks.tcl $(CHECK_INPUTS)
 SCAN_INPUTS := flow/scan.tcl $(PNR_DIR)/2_floorplan.odb $(CHECK_INPUTS)
 PDN_INPUTS := flow/pdn.tcl $(PNR_DIR)/2_1_scan.odb $(RULES_DIR)/reserved_tracks.tcl $(CHECK_INPUTS)
-PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(PNR_DIR)/3_pdn.odb $(CHECK_INPUTS) \
+PLACE_INPUTS := flow/place.tcl flow/stitch.tcl flow/ties.tcl $(PNR_DIR)/3_pdn.odb $(CHECK_INPUTS) \
 	$(RULES_DIR)/padding.tcl flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
@@ -66,7 +75,7 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.sha
 
 $(PNR_DIR)/4_place.sha: $(PLACE_INPUTS) always
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-		$(SYNTH_TIEHI) $(SYNTH_TIELO))
+		$(SYNTH_TIEHI) $(SYNTH_TIELO) $(TIE_MAX_LOADS) $(TIE_DISTANCE))
 
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 	$(PNR_OPENROAD) flow/place.tcl
