@@ -121,6 +121,15 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 1,016,387 cells
+   * - tie sharing
+     - 8c2f0e4
+     - detailed route
+     - +0.267 (global route)
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 966,328 cells (routed)
 
 First integration
 -----------------
@@ -184,3 +193,12 @@ Slew misses left by repair), and closure run 2, one uninterrupted ``make
 signoff`` at eb1e2fd, ended SIGNOFF PASS with every own check passing and
 every conformance figure at zero (record Closure run 2, with the worst paths
 in ``runs/closure_2_paths.txt``).
+
+Tie sharing
+-----------
+
+The placement stage now shares each tie cell between up to eight neighbouring
+loads, which leaves 1,247 tie cells in place of 8,082 and 49,606 um2 less
+cell area at placement. The run went through detailed route with overflow 0,
+0 router violations and 0 antenna nets. The area target of 950,000 um2 is not
+met by this change (record Tie cell sharing).

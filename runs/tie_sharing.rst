@@ -105,6 +105,9 @@ those of closure run 2 (eb1e2fd, whose flow files equal fcc22d3's).
    * - Standard cells at placement, after the clock tree
      - 906,870, 975,082 um2
      - 857,264, 925,511 um2
+   * - Standard cells after detailed route
+     - not run
+     - 966,328 um2
    * - Placed WNS, TNS, worst hold (slow)
      - +1.083, 0.000, -0.669 ns
      - +1.121, 0.000, -0.678 ns
@@ -132,12 +135,12 @@ those of closure run 2 (eb1e2fd, whose flow files equal fcc22d3's).
    * - Clock pass, nets held, violations
      - 1,254, 0 (closure run 2)
      - 1,304, 0
-   * - Antenna nets after detailed route
-     - 0 (closure run 2)
-     - not finished
+   * - Antenna nets after detailed route (first pass, left)
+     - 18, 0 (closure run 2)
+     - 21, 0 (none of them a tie net)
    * - Router violations
      - 0 (closure run 2)
-     - not finished
+     - 0
 
 Lines from the placement and global route logs of this run:
 
@@ -150,6 +153,14 @@ Lines from the placement and global route logs of this run:
    Global route: overflow 0 after 82 s
    Antenna check at global route: 0 nets over the ratio
    Global route, final, slow corner: WNS 0.267 ns, TNS 0.000 ns, worst hold slack 0.227 ns
+   Detailed route, first pass: 0 violations after 1062 s
+   Antenna check after routing: 21 nets over the ratio, repair round 1
+   Antenna check after routing: 1 nets over the ratio, repair round 2
+   Detailed route: 0 violations, 0 antenna nets
+
+The antenna reports after the first pass and after round 1 name no tie net
+(the one net left for round 2 was ``net11516``). The detailed route took
+1735 s in all.
 
 The placement saves 49,606 um2, which is exactly 6,835 tie cells of
 7.2576 um2. ``make check-floorplan`` passed 13 of 13 and ``make
@@ -179,18 +190,16 @@ Area target
 -----------
 
 The target is a cell area of at most 950,000 um2 in sign-off's count, which
-was 1,016,387 um2 for release 1.1 (closure run 2). Less 49,606 um2 it would
-be about 966,800 um2 (an estimate, which assumes that the stages after
-placement add what they added in closure run 2). Every tie cell of release
+was 1,016,387 um2 for release 1.1 (closure run 2). Less 49,606 um2 it would be
+about 966,800 um2 (an estimate, which assumes that the stages after placement
+add what they added in closure run 2). The routed database of this run already
+holds 966,328 um2 of standard cells, before the ECO. Every tie cell of release
 1.1 together is 58,656 um2, so even no tie cells at all would leave about
 957,700 um2. The target cannot be met by tie sharing alone.
 
 Not run
 -------
 
-- The detailed route had not finished when this record was written. Its
-  clock pass ended with 0 violations, and the main pass was in its second
-  iteration.
 - The ECO, finishing, GDS, views and the whole sign-off, so sign-off's cell
   area, DRC, LVS and electrical checks were not run on this change.
 - Global route of the present flow at fcc22d3 (its log in the base build is
