@@ -130,6 +130,15 @@ Runs
      - 1,041
      -
      -
+   * - tie sharing
+     - 8c2f0e4
+     - detailed route
+     - +0.267 (global route)
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 966,328 cells (routed)
 
 First integration
 -----------------
@@ -204,3 +213,12 @@ south edges, the inner ones facing the middle of the east half. It placed with
 over and between the south pair, and two runs that limited the rows between
 each pair failed in the clock tree stage. The record Coefficient SRAM
 arrangement has the table and what was not run.
+
+Tie sharing
+-----------
+
+The placement stage now shares each tie cell between up to eight neighbouring
+loads, which leaves 1,247 tie cells in place of 8,082 and 49,606 um2 less
+cell area at placement. The run went through detailed route with overflow 0,
+0 router violations and 0 antenna nets. The area target of 950,000 um2 is not
+met by this change (record Tie cell sharing).
