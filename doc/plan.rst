@@ -403,6 +403,12 @@ built by script in three parts:
   these trees with a buffer every 100 um. Where its root still drives more
   than eight clusters, the loads are halved by position until each part
   holds eight or fewer, and each part gets a buffer of its own.
+* The tree builder gives every leaf buffer its strongest cell. A leaf group
+  that arrives early against the target instead takes ``sg13g2_buf_4`` above
+  its sink drivers and ``sg13g2_buf_2`` at them, and steps back up to
+  ``sg13g2_buf_8`` only while it arrives late or a load sees more than
+  0.18 ns of slew at the slow corner. The smaller cells take the place of
+  delay buffers, so the target and the insertion delay do not move.
 
 Clock wire above the leaf level runs on Metal4 and Metal5 only, with a
 double-width rule. A pin reaches Metal4 by a straight via stack only where a
