@@ -32,7 +32,11 @@ CTS_DELAY_BUFFER := sg13g2_buf_2
 CTS_DELAY_STEP := 0.12
 CTS_BALANCE_TOLERANCE := 0.04
 CTS_BALANCE_SHARE := 0.99
-CTS_SRAM_LEAD := 0.0
+# SRAM clocks lead the registers, since the SRAM read paths are the longest
+# and their address and data inputs have ns to spare. The lead also covers
+# the wire to an SRAM's clock pin, which extraction read 0.26 ns slower than
+# the tree stage's estimate in a rebuild of release 1.1.
+CTS_SRAM_LEAD := 0.2
 CTS_MAX_INSERTION := 2.7
 CTS_MAX_SKEW := 0.6
 # Sites a tree cell may move to free its pins' Metal4 tracks
