@@ -318,6 +318,7 @@ module sic (
   sic_regs u_regs (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .req          (req),
     .req_write    (req_write),
     .req_addr     (req_addr),

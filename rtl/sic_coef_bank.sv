@@ -3,6 +3,7 @@
 module sic_coef_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_bank,
 
   input  logic         read_next,
@@ -48,6 +49,7 @@ module sic_coef_bank (
   logic        bus_hold;
   logic [1:0]  bus_slice;
   logic [63:0] bus_rdata;
+  logic        bus_clk;
 
   // give the bus the idle bank
   assign bus_bank_next = !(read_next ? bank_next : cfg_bank);
@@ -86,7 +88,14 @@ module sic_coef_bank (
   end
 
   // register write data and mask
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_bus_gate (
+    .clk     (clk),
+    .enable  (bus_start),
+    .scan_en (scan_en),
+    .gclk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (bus_start) begin
       bus_wdata <= cf_wdata;
       bus_mask  <= cf_addr[0] ? {cf_wstrb, 4'b0000} : {4'b0000, cf_wstrb};

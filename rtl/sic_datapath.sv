@@ -101,6 +101,7 @@ module sic_datapath #(
   sic_frame_seq u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .link_down      (link_down),
     .tx_avail       (tx_avail),
     .frame_start    (frame_start),
@@ -150,6 +151,7 @@ module sic_datapath #(
   sic_history u_history (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .link_down    (link_down),
     .frame_start  (frame_start),
     .start_delay  (start_delay),
@@ -253,6 +255,7 @@ module sic_datapath #(
   sic_coef_bank u_coef (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .cfg_bank  (cfg_bank),
     .read_next (coef_read_next),
     .word_next (coef_word_next),

@@ -3,6 +3,7 @@
 module sic_frame_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_down,
 
   input  logic        tx_avail,
@@ -69,6 +70,8 @@ module sic_frame_seq (
   logic [11:0] blklen_use;
   logic        dec_last;
   logic        blk_last;
+  logic        tag_clk;
+  logic        count_clk;
 
   logic        swap_wait;
   logic        swap_armed;
@@ -176,7 +179,16 @@ module sic_frame_seq (
   assign dec_last   = (dec_phase == 5'd31);
   assign blk_last   = dec_last && (dec_count == blklen_use);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates are open in reset, because a reset that is low from the start
+  // has no edge for simulation to act on.
+  sic_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (tag_step || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_en        <= 1'b0;
       tag_dec_last  <= 1'b0;
@@ -195,7 +207,14 @@ module sic_frame_seq (
   end
 
   // count decimated samples and blocks
-  always_ff @(posedge clk or negedge rst_n) begin
+  sic_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (link_down || tag_step || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_phase     <= 5'd0;
       dec_count     <= 12'd0;

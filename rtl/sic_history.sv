@@ -3,6 +3,7 @@
 module sic_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_down,
   input  logic        frame_start,
   input  logic [49:0] start_delay,
@@ -17,6 +18,7 @@ module sic_history (
   logic [9:1]  step;
   logic [49:0] delay_queue;
   logic [4:0]  read_queue;
+  logic        count_clk;
 
   logic [9:0]  delay;
   logic [9:0]  sample;
@@ -71,8 +73,16 @@ module sic_history (
   assign target     = step[5:1] & {5{read_queue[0]}};
   assign from_ram   = (target != 5'd0) && !masked && !zero_delay;
 
-  // count samples since the restart
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count samples since the restart. The gate is open in reset, because a
+  // reset that is low from the start has no edge for simulation to act on.
+  sic_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (link_down || step[6] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= 10'd0;
       full         <= 1'b0;

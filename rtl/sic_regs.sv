@@ -3,6 +3,7 @@
 module sic_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // bus request
   input  logic        req,
@@ -101,6 +102,9 @@ module sic_regs (
   logic [3:0]  irq_en;
   logic [15:0] rb_high;
   logic        irq_settle;
+  logic        access_clk;
+  logic        config_clk;
+  logic        swap_clk;
 
   logic [7:0]  index;
   logic [1:0]  cluster;
@@ -180,8 +184,18 @@ module sic_regs (
     endcase
   end
 
+  // A reset that is low from the start has no falling edge, and simulation
+  // then applies it only on a clock edge, so every gate here is open in reset.
+
   // sequence one access
-  always_ff @(posedge clk or negedge rst_n) begin
+  sic_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (req | busy | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= ACC_IDLE;
       ack_err   <= 1'b0;
@@ -263,7 +277,14 @@ module sic_regs (
   assign rb_index = req_addr[10:3];
 
   // plain configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  sic_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (commit | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_en      <= 1'b0;
       irq_en      <= 4'd0;
@@ -302,9 +323,24 @@ module sic_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      swap_req <= 1'b0;
+    end else begin
+      swap_req <= swap_write;
+    end
+  end
+
+  // clock the swap state only on a swap or a delay write
+  sic_clock_gate u_swap_gate (
+    .clk     (clk),
+    .enable  (swap_take | swap_write | delay_write | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_bank     <= 1'b0;
       swap_pending <= 1'b0;
-      swap_req     <= 1'b0;
       pend_valid   <= 1'b0;
       pend_cluster <= 2'd0;
       pend_delay   <= 10'd0;
@@ -313,7 +349,6 @@ module sic_regs (
       delay[2]     <= 10'd14;
       delay[3]     <= 10'd21;
     end else begin
-      swap_req <= swap_write;
       if (swap_take) begin
         cfg_bank     <= ~cfg_bank;
         swap_pending <= 1'b0;

@@ -18,6 +18,9 @@ module sic_rx_image (
   logic [2:0]  credit;
   logic [6:1]  step;
   logic        operand_clk;
+  logic        sum_clk;
+  logic        hold_clk;
+  logic        result_clk;
   logic [31:0] sample;
   logic [63:0] matrix;
 
@@ -91,7 +94,14 @@ module sic_rx_image (
   assign product   = {{1{part_high[23]}}, part_high, 8'd0} + {{9{part_low[23]}}, part_low};
   assign sum_first = step[2] || step[4];
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (step[2] || step[3] || step[4] || step[5]),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (step[2] || step[3] || step[4] || step[5]) begin
       sum <= (sum_first ? 33'sd0 : sum) + product;
     end
@@ -106,13 +116,27 @@ module sic_rx_image (
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (step[4]),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (step[4]) begin
       y_i <= saturate(sum[32:14]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (step[6]),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (step[6]) begin
       y_data <= {y_i, saturate(sum[32:14])};
     end

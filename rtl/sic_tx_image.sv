@@ -12,6 +12,9 @@ module sic_tx_image (
 );
 
   logic        operand_clk;
+  logic        sum_clk;
+  logic        hold_clk;
+  logic        result_clk;
   logic [27:0] sample;
   logic [63:0] matrix;
   logic [6:1]  step;
@@ -85,7 +88,14 @@ module sic_tx_image (
   // sum pairs, then shift and saturate
   assign product = {{1{part_high[22]}}, part_high, 7'd0} + {{8{part_low[22]}}, part_low};
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_take),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (sum_take) begin
       sum <= (sum_clear ? 31'sd0 : sum) + product;
     end
@@ -100,14 +110,28 @@ module sic_tx_image (
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (step[4]),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (step[4]) begin
       u_i <= saturate(sum[30:12]);
     end
   end
 
   // hold u[n] until the next frame
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (step[6]),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (step[6]) begin
       u_data <= {u_i, saturate(sum[30:12])};
     end
