@@ -42,6 +42,9 @@ module sic_stats (
   logic        smp_blk_last_q;
   logic [4:0]  smp_subband_q;
   logic [4:0]  smp_lagbase_q;
+  logic        track_clk;
+  logic        burst_clk;
+  logic        block_clk;
 
   logic        dump;
   logic [15:0] e_i;
@@ -108,8 +111,17 @@ module sic_stats (
   assign start_clear     = clear_pending | new_subband;
   assign phase_now       = dec_start ? 5'd0 : phase_next;
 
-  // track the decimation and the block of the incoming samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Track the decimation and the block of the incoming samples. The gates of
+  // reset registers are open in reset, because a reset that is low from the
+  // start has no edge for simulation to act on.
+  sic_clock_gate u_track_gate (
+    .clk     (clk),
+    .enable  (smp_valid || link_down || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_start       <= 1'b1;
       phase_next      <= '0;
@@ -173,7 +185,14 @@ module sic_stats (
   );
 
   // take the block state of the decimated sample
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_burst_gate (
+    .clk     (clk),
+    .enable  (dump),
+    .scan_en (scan_en),
+    .gclk    (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (dump) begin
       burst_first   <= smp_blk_first_q;
       burst_last    <= smp_blk_last_q;
@@ -272,6 +291,7 @@ module sic_stats (
   sic_stats_cross_lane u_cross_lane (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .issue     (cross_issue),
     .part      (cross_part),
     .flip      (cross_flip),
@@ -294,6 +314,7 @@ module sic_stats (
   sic_stats_ref_lane u_ref_lane (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .issue     (ref_issue),
     .second    (ref_second),
     .subtract  (ref_subtract),
@@ -336,7 +357,16 @@ module sic_stats (
   // end the block once the last decimated sample is written
   assign held_free = !held || rb_release;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Keep the clock for one cycle after a block end, so that the done and
+  // overrun pulses fall.
+  sic_clock_gate u_block_gate (
+    .clk     (clk),
+    .enable  ((seq_done && burst_last) || rb_release || blk_done || blk_overrun || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_half     <= 1'b0;
       held         <= 1'b0;

@@ -3,6 +3,7 @@
 module sic_stats_cross_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [1:0]  part,
   input  logic        flip,
@@ -56,6 +57,8 @@ module sic_stats_cross_lane (
   logic [6:0]         word5;
   logic [6:0]         word6;
   logic               read_next;
+  logic               low_clk;
+  logic               high_clk;
 
   // register the operands, one byte of y a cycle
   always_ff @(posedge clk) begin
@@ -128,7 +131,14 @@ module sic_stats_cross_lane (
   assign old_value = first_q ? '0 : ram_rdata;
   assign low_sum   = {1'b0, old_value[23:0]} + {1'b0, word_value[23:0]};
 
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (valid4),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (valid4) begin
       low_q       <= low_sum[23:0];
       low_carry   <= low_sum[24];
@@ -138,7 +148,14 @@ module sic_stats_cross_lane (
   end
 
   // a readback may reuse the read register, so the high half uses the copy
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (valid5),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
     if (valid5) begin
       high_q <= old_high_q + 24'(signed'(word_high_q)) + 24'(low_carry);
     end

@@ -44,6 +44,7 @@ module sic_stats_mixer (
   logic               sample_clk;
   logic               integ_clk;
   logic               dump_clk;
+  logic               held_clk;
 
   // step through the frame, 1 to 14 after the sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,7 +152,14 @@ module sic_stats_mixer (
   );
 
   // hold the first product of each pair
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (step == 4'd4 || step == 4'd6 || step == 4'd8 || step == 4'd11),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (step == 4'd4 || step == 4'd6 || step == 4'd8 || step == 4'd11) begin
       held_product <= product;
     end

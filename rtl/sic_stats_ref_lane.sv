@@ -3,6 +3,7 @@
 module sic_stats_ref_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic        second,
   input  logic        subtract,
@@ -50,6 +51,7 @@ module sic_stats_ref_lane (
   logic [6:0]         word4;
   logic [6:0]         word5;
   logic               read_next;
+  logic               low_clk;
 
   // register the operands; a subtracted product is negated in the multiplier
   always_ff @(posedge clk) begin
@@ -112,7 +114,14 @@ module sic_stats_ref_lane (
   end
 
   // keep the read word, because a readback may reuse the read register
-  always_ff @(posedge clk) begin
+  sic_clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (valid3 && second3),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (valid3 && second3) begin
       low_q      <= low_sum[23:0];
       old_high_q <= old_value[47:24];
