@@ -469,6 +469,107 @@ and not a delay buffer drives the wire to the SRAM edge.
 The scan enable and enable pins of every gate copy share the original gate's
 nets, so these nets are buffered again once the copies exist.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that does not load in every cycle is clocked through a
+``sic_clock_gate`` whose enable is its load condition, or a wider condition
+under which the registers keep their own enable, so each register holds
+exactly as it would on the free clock. ``scan_en`` opens every gate. A gate
+serves eight flip-flops or more. Registers that load in every cycle, such as
+the multiplier and lane pipelines, stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``sic_regs``
+     - Configuration registers
+     - Committed write
+   * - ``sic_regs``
+     - Swap state, pending delay and delays
+     - Swap or delay write
+   * - ``sic_regs``
+     - Access sequencer and read data
+     - Request or access in progress
+   * - ``sic_tx_image``, ``sic_rx_image``
+     - Sample and matrix
+     - Capture and the three shifts
+   * - ``sic_tx_image``, ``sic_rx_image``
+     - Sum
+     - Its four steps
+   * - ``sic_tx_image``, ``sic_rx_image``
+     - In-phase result
+     - Step 4
+   * - ``sic_tx_image``, ``sic_rx_image``
+     - Output word
+     - Step 6
+   * - ``sic_history``
+     - Sample count
+     - Step 6 or ``link_down``
+   * - ``sic_tap_window``
+     - Body
+     - Window shift
+   * - ``sic_tap_window``
+     - Head
+     - Head load
+   * - ``sic_mac_array``
+     - Accumulators
+     - Accumulate cycle
+   * - ``sic_coef_bank``
+     - Bus write data and mask
+     - Bus access start
+   * - ``sic_frame_seq``
+     - Frame tags
+     - Tag step
+   * - ``sic_frame_seq``
+     - Decimation and block counters
+     - Tag step or ``link_down``
+   * - ``sic_subtract``
+     - Estimate
+     - Estimate valid
+   * - ``sic_subtract``
+     - Output register
+     - Subtraction
+   * - ``sic_stats``
+     - Sample tracking
+     - Sample or ``link_down``
+   * - ``sic_stats``
+     - Block state of a burst
+     - Dump
+   * - ``sic_stats``
+     - Block end state, block count and ``BLKINFO``
+     - Block end, release, or the cycle after a done or overrun pulse
+   * - ``sic_stats_mixer``
+     - Sample
+     - Sample
+   * - ``sic_stats_mixer``
+     - Held product
+     - First product of a pair
+   * - ``sic_stats_mixer``
+     - Integrators
+     - Integrate step
+   * - ``sic_stats_mixer``
+     - Decimated values
+     - Integrate step of the last sample
+   * - ``sic_stats_lines``
+     - Lag lines
+     - Shift or rotation
+   * - ``sic_stats_cross_lane``, ``sic_stats_ref_lane``
+     - Split-addition registers
+     - Their valid stage
+   * - ``sic_cdc_fifo``
+     - Each entry
+     - Its write
+
+The gate of a group with an asynchronous reset is also open while the reset is
+asserted. The core reset is low from power-up and has no falling edge, so
+simulation applies it to these registers only on a clock edge, whereas the
+cell's reset pin needs none.
+
 Power grid
 ----------
 
