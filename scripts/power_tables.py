@@ -15,6 +15,7 @@ CLASSES = [
     "Hold buffers",
     "Tie cells",
     "SRAMs",
+    "Fill, decap and antenna cells",
 ]
 
 CLOCK_PREFIXES = ("clkbuf_", "clk_core_", "clk_axi_", "clk_conv_", "clock_split_", "clock_delay_")
@@ -24,6 +25,8 @@ REPAIR_PREFIXES = ("place", "fanout", "input", "output", "wire", "rebuffer", "sp
 def cell_class(instance, cell):
     if cell.startswith("RM_IHPSG13"):
         return "SRAMs"
+    if cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+        return "Fill, decap and antenna cells"
     if cell.startswith(("sg13g2_sdf", "sg13g2_dfr")):
         return "Scan flip-flops"
     if cell.startswith("sg13g2_dl") and not cell.startswith("sg13g2_dly"):
