@@ -175,8 +175,10 @@ Verification plan).
      - The stock tree builder builds every leaf tree under the taps and gate
        copies, with a buffer every 100 um. Roots still over eight loads are
        split by position, and the stage stops on any clock net over eight.
-       The trunk, taps, gate copies and balance stay in the script, which was
-       not shortened.
+       The trunk, taps, gate copies and balance stay in the script. It was
+       cut from 1,053 to 895 lines with an identical tree (procedures used
+       once inlined), and then took the sizing of early leaf groups, which
+       the stock builder does not do, for about 1,000 lines in all.
      - Clock tree stage line ``Clock nets: every driven net within 8 loads``,
        sign-off ``electrical`` (fanout) and ``clocks``, and ``gatesim`` on
        the final netlist, in the closure run.
@@ -188,7 +190,10 @@ Verification plan).
        at global route, on 105 of the worst 200 setup paths).
      - Timing repair at global route with sign-off's Liberty, wire values
        fitted to extraction and a 0.3 ns setup margin, then the ECO stage on
-       extracted parasitics. The SRAMs were not moved, and a move was not
-       tried.
+       extracted parasitics. One other arrangement, the coefficient SRAMs in
+       pairs along the north and south edges (``SRAM_ARRANGEMENT = edges``),
+       was placed three times. It overflowed at global route or failed in
+       the clock tree stage, so the rows stay (record "Coefficient SRAM
+       arrangement").
      - ``make sram-crossings`` and ``make correlation`` (record
        "Correlation"), sign-off ``slack`` in the closure run.
