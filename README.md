@@ -127,12 +127,18 @@ checks (about 30 minutes more).
 
 ## Known limits
 
-- The clock tree script (`flow/cts.tcl`, 895 lines) lays the trunks, spine
-  and taps, copies the clock gates, splits the nets over the fanout limit and
-  balances the leaf trees in its own code. The stock tree builder builds only
-  the leaf trees, because it balances each tree from its own root and cannot
-  balance trees on separate roots against each other, and it cannot lay a
-  trunk along a chosen path round the SRAM rows.
+- The clock tree script (`flow/cts.tcl`, about 1,000 lines) lays the trunks,
+  spine and taps, copies the clock gates, splits the nets over the fanout
+  limit, sizes the buffers of early leaf groups and balances the leaf trees in
+  its own code. The stock tree builder builds only the leaf trees, because it
+  balances each tree from its own root and cannot balance trees on separate
+  roots against each other, it gives every buffer the same cell, and it
+  cannot lay a trunk along a chosen path round the SRAM rows. Without the
+  sizing the script was cut to 895 lines with an identical tree.
+- A clean rebuild of release 1.1 (fcc22d3) passed sign-off but failed the
+  clock tree check on 0.62 ns of skew, where closure run 2 had read 0.44 ns.
+  The clock of SRAM u_bank_a_lo arrived 0.26 ns after the tree stage's
+  estimate. SRAM clocks now lead the registers by 0.2 ns to cover it.
 - `optimize_mirroring` in the clock tree stage does not repeat exactly. In
   ten runs of `make cts` at four threads from the same placed database, with
   the script of f2f5f74 and with the cut one, the log was the same up to that
