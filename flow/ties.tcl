@@ -76,8 +76,10 @@ proc share_ties {master_name port_name max_loads distance} {
         set group [lrange [lsort -integer -index 1 $near] 0 [expr {$max_loads - 1}]]
 
         # Place one tie cell at the centre of the group
+        # Name the net apart from the cell, since Yosys cannot size an
+        # identifier that names both in a concatenation of the netlist
         set name "tie_${master_name}_$ties"
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set tie [odb::dbInst_create $block $master $name]
         [$tie findITerm $port_name] connect $net
         set sum_x 0
