@@ -139,6 +139,33 @@ Runs
      - 0
      - 0
      - 966,328 cells (routed)
+   * - release 1.1 rebuild
+     - fcc22d3
+     - GDS, whole sign-off, own checks (clock tree check failed)
+     - +0.285
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 2,480,590 die, 1,015,737 cells
+   * - register gating
+     - 930cc4a
+     - finish, sign-off power only
+     - +0.495 (ECO stage)
+     - 0.000
+     - +0.052 (ECO stage)
+     - 0
+     - 0
+     - 705,692 cells (synthesis)
+   * - release 1.2 candidates 1 and 2
+     - dba7466, 3034dc0
+     - detailed route and global route, stopped
+     -
+     -
+     -
+     -
+     -
+     -
 
 First integration
 -----------------
@@ -222,3 +249,33 @@ loads, which leaves 1,247 tie cells in place of 8,082 and 49,606 um2 less
 cell area at placement. The run went through detailed route with overflow 0,
 0 router violations and 0 antenna nets. The area target of 950,000 um2 is not
 met by this change (record Tie cell sharing).
+
+Release 1.1 rebuild
+-------------------
+
+A clean ``make signoff`` of release 1.1 (fcc22d3) ended SIGNOFF PASS with 29
+passed and 61.53 mW, but the own clock tree check failed::
+
+    check-clock-tree: insertion 2.53 ns (at most 2.7), skew 0.62 ns (at most 0.6), 7077 clock pins, parasitics SPEF final_slow.spef, FAIL
+
+The latest pin was the clock of SRAM u_bank_a_lo at 2.526 ns, where the tree
+stage had estimated 2.265 ns. Its tree buffer drives 0.303 pF to the delay
+chain at the SRAM's clock pin, and that wire routed slower than estimated.
+Closure run 2 at the same commit had read 2.35 ns and 0.44 ns, so the figure
+varies between runs (the clock tree stage's ``optimize_mirroring`` does not
+repeat exactly). SRAM clocks now lead the registers by 0.2 ns
+(``CTS_SRAM_LEAD``).
+
+Power and area
+--------------
+
+Release 1.2 takes power from 61.4 to at most 52 mW and standard-cell area to
+at most 950,000 um2 on the same outline. The levers have records of their own:
+Clock tree sizing, Register clock gating, Coefficient SRAM arrangement and Tie
+cell sharing. The first two candidate runs of release 1.2 were stopped, because
+the shared tie nets carried the names of their cells, and the netlist written
+from such a database stopped Yosys in sign-off's simulation::
+
+    ERROR: Failed to detect width for identifier \tie_sg13g2_tielo_111!
+
+Each tie net now takes the suffix ``_out``.
