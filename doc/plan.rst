@@ -57,8 +57,9 @@ Units
        gate and synchronizer is instantiated only through these. Each SRAM
        wrapper captures the macro output in a register next to its pins, so
        read data appear two cycles after the address is registered. The
-       capture register loads in every cycle, because the macro holds its
-       output between reads.
+       capture register of ``sic_sram_64x64`` loads only in the cycle after
+       an access and the others load in every cycle. Both hold the same word,
+       because the macro output changes only on an access.
 
 Frame schedule
 --------------
@@ -528,6 +529,9 @@ the multiplier and lane pipelines, stay on the free clock.
    * - ``sic_coef_bank``
      - Bus write data and mask
      - Bus access start
+   * - ``sic_sram_64x64``
+     - Read data capture
+     - Access in the previous cycle
    * - ``sic_frame_seq``
      - Frame tags
      - Tag step
@@ -586,6 +590,11 @@ gate of this kind serves 16 flip-flops or more.
      - Registers (flip-flops)
      - Enable
      - Read in
+   * - ``sic_coef_bank``
+     - Active coefficient word (128)
+     - ``sel_valid``
+     - The next cycle, by the partial products of every lane, while
+       ``m1_valid``
    * - ``sic_stats_mixer``
      - Multiplier operands (33)
      - Steps 1 to 10
