@@ -659,6 +659,14 @@ gate of this kind serves 16 flip-flops or more.
      - The read address while ``valid1`` and the write address while
        ``valid6``
 
+Note that with frames back to back, as in the workload test, ``sel_valid`` and
+``m1_valid`` are high in every cycle, because each frame has 14 sample selects
+in its 14 cycles and every lane takes a product in each of them. The active
+coefficient word gate then stays open, as do the capture gates of the bank
+being read, so these groups save power only in idle frames. The
+statistics groups and the idle bank's capture registers are gated in
+sustained operation too.
+
 The gate of a group with an asynchronous reset is also open while the reset is
 asserted. The core reset is low from power-up and has no falling edge, so
 simulation applies it to these registers only on a clock edge, whereas the
