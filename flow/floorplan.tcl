@@ -45,6 +45,16 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) * $dbu / $site_width) * $site_width}]
 set core_height [expr {round($core_area * $dbu * $dbu / $core_width / $row_height) * $row_height}]
 
+# Keep the released outline
+# Chip integration places the block by its outline, so a given core size
+# takes the place of the one derived above. The outline check still holds
+# the utilization to its target.
+if {$::env(FLOORPLAN_CORE) ne ""} {
+    lassign $::env(FLOORPLAN_CORE) width height
+    set core_width [expr {round($width * $dbu / $site_width) * $site_width}]
+    set core_height [expr {round($height * $dbu / $row_height) * $row_height}]
+}
+
 # Leave room for the supply rings between die and core. The core snaps to the
 # row grid counted from the die origin, so the margin in y is whole rows, and
 # the margin in x keeps the die at the aspect ratio of the core.

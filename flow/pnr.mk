@@ -7,6 +7,8 @@ RULES_DIR ?= build/rules
 # Floorplan
 FLOORPLAN_UTILIZATION := 0.52
 FLOORPLAN_ASPECT := 1.4
+# Core of release 1.1 in um, which fixes the die at 1,864.32 x 1,330.56 um
+FLOORPLAN_CORE := 1800.96 1285.20
 MACRO_HALO := 30
 MACRO_CHANNEL := 40
 # Coefficient SRAMs: rows between the lane bands, or edges (in pairs along
@@ -30,7 +32,7 @@ TIE_MAX_LOADS := 8
 TIE_DISTANCE := 30
 
 export PNR_DIR PNR_NETLIST RULES_DIR FLOW_HOME
-export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MACRO_HALO MACRO_CHANNEL SRAM_ARRANGEMENT
+export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_CORE MACRO_HALO MACRO_CHANNEL SRAM_ARRANGEMENT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TIE_MAX_LOADS TIE_DISTANCE
 
 # save_image draws without a display
@@ -56,7 +58,7 @@ PLACE_INPUTS := flow/place.tcl flow/stitch.tcl flow/ties.tcl $(PNR_DIR)/3_pdn.od
 	$(RULES_DIR)/padding.tcl flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 $(PNR_DIR)/2_floorplan.sha: $(FLOORPLAN_INPUTS) always
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL) \
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(FLOORPLAN_CORE) $(MACRO_HALO) $(MACRO_CHANNEL) \
 		$(SRAM_ARRANGEMENT))
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha
