@@ -57,9 +57,8 @@ Units
        gate and synchronizer is instantiated only through these. Each SRAM
        wrapper captures the macro output in a register next to its pins, so
        read data appear two cycles after the address is registered. The
-       capture register of ``sic_sram_64x64`` loads only in the cycle after
-       an access and the others load in every cycle. Both hold the same word,
-       because the macro output changes only on an access.
+       capture register loads in every cycle, because the macro holds its
+       output between reads.
 
 Frame schedule
 --------------
@@ -529,9 +528,6 @@ the multiplier and lane pipelines, stay on the free clock.
    * - ``sic_coef_bank``
      - Bus write data and mask
      - Bus access start
-   * - ``sic_sram_64x64``
-     - Read data capture
-     - Access in the previous cycle
    * - ``sic_frame_seq``
      - Frame tags
      - Tag step
@@ -574,98 +570,6 @@ the multiplier and lane pipelines, stay on the free clock.
    * - ``sic_cdc_fifo``
      - Each entry
      - Its write
-
-Pipeline registers that would load in every cycle are gated on the cycles
-whose result is read instead. Their content can differ from the free clock's
-in the other cycles, because no register and no port reads it there. A
-consumer reads such a register only in the cycle after a load under the
-enable, so the ports and every value read later are as on the free clock. A
-gate of this kind serves 16 flip-flops or more.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 20 32
-
-   * - Unit
-     - Registers (flip-flops)
-     - Enable
-     - Read in
-   * - ``sic_coef_bank``
-     - Active coefficient word (128)
-     - ``sel_valid``
-     - The next cycle, by the partial products of every lane, while
-       ``m1_valid``
-   * - ``sic_stats_mixer``
-     - Multiplier operands (33)
-     - Steps 1 to 10
-     - Steps 2 to 11, by the first multiplier stage
-   * - ``sic_stats_mixer``
-     - Multiplier carry-save stage (64)
-     - Steps 2 to 11
-     - Steps 3 to 12, by the carry-propagate adder
-   * - ``sic_stats_mixer``
-     - Product (32)
-     - Steps 3 to 12
-     - Steps 4 to 13, by the held product and the pair sum
-   * - ``sic_stats_mixer``
-     - Mixed value (19)
-     - Steps 5, 7, 9, 10, 12 and 13
-     - The integrate steps 6, 8, 10, 11, 13 and 14
-   * - ``sic_stats_ref_lane``
-     - Operands (33)
-     - ``issue``
-     - The first multiplier stage, while ``valid1``
-   * - ``sic_stats_ref_lane``
-     - Multiplier carry-save stage (64) and product (32)
-     - ``valid1`` and ``valid2``
-     - The next stage, while ``valid2`` and ``valid3``
-   * - ``sic_stats_ref_lane``
-     - Held product (32)
-     - ``valid3``
-     - The second product of the pair, one cycle later
-   * - ``sic_stats_ref_lane``
-     - Split-addition carry and high terms (12)
-     - The low half's gate, ``valid3`` of the second product
-     - The high half, while ``valid4``
-   * - ``sic_stats_ref_lane``
-     - High half (24) and write data (48)
-     - ``valid4`` and ``valid5``
-     - The write data, while ``valid5``, and the SRAM write, while ``ram_we``
-   * - ``sic_stats_ref_lane``
-     - Pair flags and word addresses (38)
-     - ``issue`` or any stage valid
-     - The read address while ``valid1`` and the write address while
-       ``valid5``
-   * - ``sic_stats_cross_lane``
-     - Operands (34)
-     - ``issue``
-     - The half multiplier, while ``valid1``
-   * - ``sic_stats_cross_lane``
-     - Half multiplier carry-save stage (50)
-     - ``valid1``
-     - The part sum, while ``valid2``
-   * - ``sic_stats_cross_lane``
-     - Part sums, newer and older (50)
-     - ``valid2`` or ``valid3``
-     - Parts 2 and 3 and the word sum, in the three cycles after parts 1 to
-       3
-   * - ``sic_stats_cross_lane``
-     - Word value (33)
-     - ``valid3``
-     - The low half, while ``valid4``
-   * - ``sic_stats_cross_lane``
-     - Part numbers and word addresses (46)
-     - ``issue`` or any stage valid
-     - The read address while ``valid1`` and the write address while
-       ``valid6``
-
-Note that with frames back to back, as in the workload test, ``sel_valid`` and
-``m1_valid`` are high in every cycle, because each frame has 14 sample selects
-in its 14 cycles and every lane takes a product in each of them. The active
-coefficient word gate then stays open, as do the capture gates of the bank
-being read, so these groups save power only in idle frames. The
-statistics groups and the idle bank's capture registers are gated in
-sustained operation too.
 
 The gate of a group with an asynchronous reset is also open while the reset is
 asserted. The core reset is low from power-up and has no falling edge, so

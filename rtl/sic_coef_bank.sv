@@ -9,7 +9,6 @@ module sic_coef_bank (
   input  logic         read_next,
   input  logic [3:0]   word_next,
   input  logic         bank_next,
-  input  logic         word_load,
   output logic [127:0] coef_word,
 
   input  logic         cf_req,
@@ -51,7 +50,6 @@ module sic_coef_bank (
   logic [1:0]  bus_slice;
   logic [63:0] bus_rdata;
   logic        bus_clk;
-  logic        word_clk;
 
   // give the bus the idle bank
   assign bus_bank_next = !(read_next ? bank_next : cfg_bank);
@@ -114,47 +112,43 @@ module sic_coef_bank (
 
   // instantiate the banks
   sic_sram_64x64 u_bank_a_lo (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .en      (en_a_lo),
-    .we      (we_a),
-    .addr    (addr_a),
-    .wdata   (wdata),
-    .wmask   (wmask),
-    .rdata   (rdata_a_lo)
+    .clk   (clk),
+    .en    (en_a_lo),
+    .we    (we_a),
+    .addr  (addr_a),
+    .wdata (wdata),
+    .wmask (wmask),
+    .rdata (rdata_a_lo)
   );
 
   sic_sram_64x64 u_bank_a_hi (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .en      (en_a_hi),
-    .we      (we_a),
-    .addr    (addr_a),
-    .wdata   (wdata),
-    .wmask   (wmask),
-    .rdata   (rdata_a_hi)
+    .clk   (clk),
+    .en    (en_a_hi),
+    .we    (we_a),
+    .addr  (addr_a),
+    .wdata (wdata),
+    .wmask (wmask),
+    .rdata (rdata_a_hi)
   );
 
   sic_sram_64x64 u_bank_b_lo (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .en      (en_b_lo),
-    .we      (we_b),
-    .addr    (addr_b),
-    .wdata   (wdata),
-    .wmask   (wmask),
-    .rdata   (rdata_b_lo)
+    .clk   (clk),
+    .en    (en_b_lo),
+    .we    (we_b),
+    .addr  (addr_b),
+    .wdata (wdata),
+    .wmask (wmask),
+    .rdata (rdata_b_lo)
   );
 
   sic_sram_64x64 u_bank_b_hi (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .en      (en_b_hi),
-    .we      (we_b),
-    .addr    (addr_b),
-    .wdata   (wdata),
-    .wmask   (wmask),
-    .rdata   (rdata_b_hi)
+    .clk   (clk),
+    .en    (en_b_hi),
+    .we    (we_b),
+    .addr  (addr_b),
+    .wdata (wdata),
+    .wmask (wmask),
+    .rdata (rdata_b_hi)
   );
 
   // register the active word for the lanes
@@ -170,14 +164,7 @@ module sic_coef_bank (
     end
   end
 
-  sic_clock_gate u_word_gate (
-    .clk     (clk),
-    .enable  (word_load),
-    .scan_en (scan_en),
-    .gclk    (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge clk) begin
     coef_word <= read_bank_d2 ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
   end
 

@@ -260,7 +260,6 @@ module sic_datapath #(
     .read_next (coef_read_next),
     .word_next (coef_word_next),
     .bank_next (coef_bank_next),
-    .word_load (sel_valid),
     .coef_word (coef_word),
     .cf_req    (cf_req),
     .cf_write  (cf_write),

@@ -2,7 +2,6 @@
 
 module sic_sram_64x64 (
   input  logic          clk,
-  input  logic          scan_en,
   input  logic          en,
   input  logic          we,
   input  logic [5:0]   addr,
@@ -12,8 +11,6 @@ module sic_sram_64x64 (
 );
 
   logic [63:0] dout;
-  logic        access_q;
-  logic        capture_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -35,21 +32,10 @@ module sic_sram_64x64 (
     .A_BIST_BM   ('0)
   );
 
-  // Capture the read data next to the macro pins in the cycle after each
-  // access. The macro output changes only on an access and holds otherwise, so
-  // the register holds what a capture in every cycle would.
+  // Capture the read data next to the macro pins in every cycle. The macro
+  // holds its output between reads, so a load enable would only add a
+  // multiplexer to the read path.
   always_ff @(posedge clk) begin
-    access_q <= en;
-  end
-
-  sic_clock_gate u_capture_gate (
-    .clk     (clk),
-    .enable  (access_q),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 

@@ -59,20 +59,9 @@ module sic_stats_cross_lane (
   logic               read_next;
   logic               low_clk;
   logic               high_clk;
-  logic               operand_clk;
-  logic               track_clk;
-  logic               bytes_clk;
-  logic               word_clk;
 
   // register the operands, one byte of y a cycle
-  sic_clock_gate u_operand_gate (
-    .clk     (clk),
-    .enable  (issue),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     op_x    <= x;
     op_y    <= y;
     op_high <= part[0];
@@ -80,15 +69,13 @@ module sic_stats_cross_lane (
   end
 
   sic_stats_mult_half u_mult (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .reduce_load (valid1),
-    .a           (op_x),
-    .b           (op_y),
-    .high        (op_high),
-    .flip        (op_flip),
-    .sum_q       (part_sum),
-    .carry_q     (part_carry)
+    .clk     (clk),
+    .a       (op_x),
+    .b       (op_y),
+    .high    (op_high),
+    .flip    (op_flip),
+    .sum_q   (part_sum),
+    .carry_q (part_carry)
   );
 
   // follow the four parts of a word, then the word through the split addition
@@ -110,14 +97,7 @@ module sic_stats_cross_lane (
     end
   end
 
-  sic_clock_gate u_track_gate (
-    .clk     (clk),
-    .enable  (issue | active),
-    .scan_en (scan_en),
-    .gclk    (track_clk)
-  );
-
-  always_ff @(posedge track_clk) begin
+  always_ff @(posedge clk) begin
     part1 <= part;
     part2 <= part1;
     word1 <= word;
@@ -133,27 +113,13 @@ module sic_stats_cross_lane (
   assign part_base = part2[1] ? older_bytes : '0;
   assign part_next = part_base + part_sum + part_carry;
 
-  sic_clock_gate u_bytes_gate (
-    .clk     (clk),
-    .enable  (valid2 | valid3),
-    .scan_en (scan_en),
-    .gclk    (bytes_clk)
-  );
-
-  always_ff @(posedge bytes_clk) begin
+  always_ff @(posedge clk) begin
     newer_bytes <= part_next;
     older_bytes <= newer_bytes;
   end
 
   // word = low + 256 * high, with the high bytes in the newer register
-  sic_clock_gate u_word_gate (
-    .clk     (clk),
-    .enable  (valid3),
-    .scan_en (scan_en),
-    .gclk    (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge clk) begin
     word_value <= {25'(signed'(older_bytes[24:8])) + newer_bytes, older_bytes[7:0]};
   end
 

@@ -45,8 +45,6 @@ module sic_stats_mixer (
   logic               integ_clk;
   logic               dump_clk;
   logic               held_clk;
-  logic               operand_clk;
-  logic               mixed_clk;
 
   // step through the frame, 1 to 14 after the sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,14 +132,7 @@ module sic_stats_mixer (
   end
 
   // register the operands
-  sic_clock_gate u_operand_gate (
-    .clk     (clk),
-    .enable  (step != 4'd0 && step <= 4'd10),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     case (operand_sel)
       2'd0:    mul_a <= e_q_reg[31:16];
       2'd1:    mul_a <= e_q_reg[15:0];
@@ -153,14 +144,11 @@ module sic_stats_mixer (
   end
 
   sic_stats_mult u_mult (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .reduce_load (step >= 4'd2 && step <= 4'd11),
-    .add_load    (step >= 4'd3 && step <= 4'd12),
-    .a           (mul_a),
-    .b           (mul_b),
-    .flip        (mul_flip),
-    .p           (product)
+    .clk  (clk),
+    .a    (mul_a),
+    .b    (mul_b),
+    .flip (mul_flip),
+    .p    (product)
   );
 
   // hold the first product of each pair
@@ -180,14 +168,7 @@ module sic_stats_mixer (
   // combine the pair and drop 14 fraction bits
   assign pair_sum = 33'(held_product) + 33'(product);
 
-  sic_clock_gate u_mixed_gate (
-    .clk     (clk),
-    .enable  (step == 4'd5 || step == 4'd7 || step == 4'd9 || step == 4'd10 || step == 4'd12 || step == 4'd13),
-    .scan_en (scan_en),
-    .gclk    (mixed_clk)
-  );
-
-  always_ff @(posedge mixed_clk) begin
+  always_ff @(posedge clk) begin
     mixed <= 19'(pair_sum >>> 14);
   end
 

@@ -2,9 +2,6 @@
 
 module sic_stats_mult (
   input  logic               clk,
-  input  logic               scan_en,
-  input  logic               reduce_load,
-  input  logic               add_load,
   input  logic signed [15:0] a,
   input  logic signed [15:0] b,
   input  logic               flip,
@@ -39,8 +36,6 @@ module sic_stats_mult (
   logic [31:0]      carry_g;
   logic [31:0]      sum_q;
   logic [31:0]      carry_q;
-  logic             reduce_clk;
-  logic             add_clk;
 
   function automatic logic [31:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
     return (x & y) | (x & z) | (y & z);
@@ -99,27 +94,13 @@ module sic_stats_mult (
   assign sum_g   = sum_f ^ carry_f ^ carry_e;
   assign carry_g = majority(sum_f, carry_f, carry_e) << 1;
 
-  sic_clock_gate u_reduce_gate (
-    .clk     (clk),
-    .enable  (reduce_load),
-    .scan_en (scan_en),
-    .gclk    (reduce_clk)
-  );
-
-  always_ff @(posedge reduce_clk) begin
+  always_ff @(posedge clk) begin
     sum_q   <= sum_g;
     carry_q <= carry_g;
   end
 
   // carry-propagate in the second cycle
-  sic_clock_gate u_add_gate (
-    .clk     (clk),
-    .enable  (add_load),
-    .scan_en (scan_en),
-    .gclk    (add_clk)
-  );
-
-  always_ff @(posedge add_clk) begin
+  always_ff @(posedge clk) begin
     p <= sum_q + carry_q;
   end
 

@@ -2,8 +2,6 @@
 
 module sic_stats_mult_half (
   input  logic               clk,
-  input  logic               scan_en,
-  input  logic               reduce_load,
   input  logic signed [15:0] a,
   input  logic signed [15:0] b,
   input  logic               high,
@@ -30,7 +28,6 @@ module sic_stats_mult_half (
   logic [24:0]      carry_b;
   logic [24:0]      sum_c;
   logic [24:0]      carry_c;
-  logic             reduce_clk;
 
   function automatic logic [24:0] majority(input logic [24:0] x, input logic [24:0] y, input logic [24:0] z);
     return (x & y) | (x & z) | (y & z);
@@ -81,14 +78,7 @@ module sic_stats_mult_half (
   assign sum_c   = sum_b ^ carry_b ^ rows[4];
   assign carry_c = majority(sum_b, carry_b, rows[4]) << 1;
 
-  sic_clock_gate u_reduce_gate (
-    .clk     (clk),
-    .enable  (reduce_load),
-    .scan_en (scan_en),
-    .gclk    (reduce_clk)
-  );
-
-  always_ff @(posedge reduce_clk) begin
+  always_ff @(posedge clk) begin
     sum_q   <= sum_c;
     carry_q <= carry_c;
   end

@@ -52,35 +52,20 @@ module sic_stats_ref_lane (
   logic [6:0]         word5;
   logic               read_next;
   logic               low_clk;
-  logic               operand_clk;
-  logic               track_clk;
-  logic               held_clk;
-  logic               high_clk;
-  logic               write_clk;
 
   // register the operands; a subtracted product is negated in the multiplier
-  sic_clock_gate u_operand_gate (
-    .clk     (clk),
-    .enable  (issue),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     op_x    <= x;
     op_y    <= y;
     op_flip <= second & subtract;
   end
 
   sic_stats_mult u_mult (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .reduce_load (valid1),
-    .add_load    (valid2),
-    .a           (op_x),
-    .b           (op_y),
-    .flip        (op_flip),
-    .p           (product)
+    .clk  (clk),
+    .a    (op_x),
+    .b    (op_y),
+    .flip (op_flip),
+    .p    (product)
   );
 
   // follow each product, then the word through the split addition
@@ -100,14 +85,7 @@ module sic_stats_ref_lane (
     end
   end
 
-  sic_clock_gate u_track_gate (
-    .clk     (clk),
-    .enable  (issue | active),
-    .scan_en (scan_en),
-    .gclk    (track_clk)
-  );
-
-  always_ff @(posedge track_clk) begin
+  always_ff @(posedge clk) begin
     second1 <= second;
     second2 <= second1;
     second3 <= second2;
@@ -118,19 +96,9 @@ module sic_stats_ref_lane (
     word5   <= word4;
   end
 
-  sic_clock_gate u_held_gate (
-    .clk     (clk),
-    .enable  (valid3),
-    .scan_en (scan_en),
-    .gclk    (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_product <= product;
-  end
-
   always_ff @(posedge clk) begin
-    first_q <= first;
+    held_product <= product;
+    first_q      <= first;
   end
 
   // first sample of a block writes, later ones add
@@ -139,6 +107,11 @@ module sic_stats_ref_lane (
   // low 24 bits of stored value and both products, with a carry of up to 2
   assign low_sum    = {2'b00, old_value[23:0]} + {2'b00, held_product[23:0]} + {2'b00, product[23:0]};
   assign high_terms = 10'(signed'(held_product[31:24])) + 10'(signed'(product[31:24]));
+
+  always_ff @(posedge clk) begin
+    low_carry    <= low_sum[25:24];
+    high_terms_q <= high_terms;
+  end
 
   // keep the read word, because a readback may reuse the read register
   sic_clock_gate u_low_gate (
@@ -150,34 +123,18 @@ module sic_stats_ref_lane (
 
   always_ff @(posedge low_clk) begin
     if (valid3 && second3) begin
-      low_q        <= low_sum[23:0];
-      old_high_q   <= old_value[47:24];
-      low_carry    <= low_sum[25:24];
-      high_terms_q <= high_terms;
+      low_q      <= low_sum[23:0];
+      old_high_q <= old_value[47:24];
     end
   end
 
   // high 24 bits in the next cycle
-  sic_clock_gate u_high_gate (
-    .clk     (clk),
-    .enable  (valid4),
-    .scan_en (scan_en),
-    .gclk    (high_clk)
-  );
-
-  always_ff @(posedge high_clk) begin
+  always_ff @(posedge clk) begin
     high_q <= old_high_q + 24'(high_terms_q) + 24'(low_carry);
   end
 
   // a third cycle keeps writes on the other parity from reads
-  sic_clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (valid5),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     ram_wdata <= {high_q, low_q};
   end
 
