@@ -313,10 +313,12 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - 2.76% on ``VDD``, 2.74% on ``VSS``
      - sign-off
    * - Power of one instance in the workload run, typical corner
-     - 61.3 mW, about 51 mA at 1.2 V
+     - 61.3 mW, about 51 mA at 1.2 V (release 1.1); 51.88 mW, about 43 mA,
+       in release 1.2 candidate 2 (08621fe), not yet signed off
      - sign-off
 
-The drop and power are estimates, because the activity comes from a simulation
+The chip carries two instances, so budget about 123 mW for both at release
+1.1 and about 104 mW with candidate 2. The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan

@@ -472,6 +472,16 @@ closure run's. In that run the extracted skew left less than 0.1 ns of margin. A
 that balances an SRAM is placed at the SRAM's clock pin, so that a tree buffer
 and not a delay buffer drives the wire to the SRAM edge.
 
+In release 1.2 candidate run 2 (08621fe), with the buffers of early leaf
+groups sized and the SRAM clocks leading by 0.2 ns, the stage estimated
+0.62 ns for the trunk, 2.48 ns of insertion delay and 0.40 ns of skew, and the
+clock tree check read 2.38 ns and 0.50 ns on the extracted slow corner. Of 151
+early groups, 116 took ``sg13g2_buf_4`` above their sink drivers and
+``sg13g2_buf_2`` at them, 2 ``sg13g2_buf_8`` and ``sg13g2_buf_2``, and 33
+``sg13g2_buf_8`` and ``sg13g2_buf_4``. Four register clock pins of that run saw
+more than 0.15 ns of slew at the typical corner, so the sizing bound is not yet
+safe after routing.
+
 The scan enable and enable pins of every gate copy share the original gate's
 nets, so these nets are buffered again once the copies exist.
 

@@ -157,7 +157,7 @@ Runs
      - 0
      - 0
      - 705,692 cells (synthesis)
-   * - release 1.2 candidates 1 and 2
+   * - release 1.2 candidates, first tries
      - dba7466, 3034dc0
      - detailed route and global route, stopped
      -
@@ -166,6 +166,24 @@ Runs
      -
      -
      -
+   * - release 1.2 candidate 2
+     - 08621fe
+     - GDS, whole sign-off, own checks (clocks, die area and conformance failed)
+     - +0.333
+     - 0.000
+     - +0.023
+     - 0
+     - 0
+     - 2,492,120 die, 942,746 cells
+   * - release 1.2 candidate 3
+     - 2e10e47
+     - GDS, whole sign-off, own checks (clocks and die area failed)
+     - +0.303
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 2,481,229 die, 945,834 cells
 
 First integration
 -----------------
@@ -279,3 +297,12 @@ from such a database stopped Yosys in sign-off's simulation::
     ERROR: Failed to detect width for identifier \tie_sg13g2_tielo_111!
 
 Each tie net now takes the suffix ``_out``.
+
+Release 1.2 candidates
+----------------------
+
+Two uninterrupted ``make signoff`` runs met the power and area goals: 51.88 mW
+and 942,746 um2 at 08621fe, 50.45 mW at 2e10e47. Both failed on clock slew at a
+few register clock pins and on the die area, which the gated RTL had grown by
+one to seven site columns. The floorplan now keeps release 1.1's core (record
+Release 1.2 candidates).

@@ -8,12 +8,18 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-The block is signed off. Closure run 2 (commit eb1e2fd), one uninterrupted
-`make signoff` from a clean clone, ends SIGNOFF PASS, its six own checks pass
-and every conformance figure is zero. No item is pending. Release 1.1 is
-commit eb1e2fd as closure run 2 built it: `signoff run signoff/sic.toml
---release` passed on that build. Release 1.0 (be7d474) had the clock wire
-figure open.
+Release 1.1 (commit eb1e2fd) is the signed-off release. Closure run 2, one
+uninterrupted `make signoff` from a clean clone at that commit, ends SIGNOFF
+PASS, its six own checks pass and every conformance figure is zero, and
+`signoff run signoff/sic.toml --release` passed on that build. Release 1.0
+(be7d474) had the clock wire figure open.
+
+The main branch is work toward release 1.2, which cuts power and area on the
+same outline and function. Candidate run 2 (08621fe) met both goals, with
+51.88 mW and 942,746 um2 (record "Release 1.2 candidates"), but is not signed
+off: clock slew at four register clock pins and ten short pieces of trunk
+clock wire below Metal4 stand in `tb/pending`, and the fixed outline has not
+yet run through sign-off.
 
 ![Routed design](doc/layout_final.png)
 
@@ -70,7 +76,7 @@ The CI script empties `build/` first.
 
 Each check prints its progress and ends with one line that gives its figures
 and PASS or FAIL. The line is also kept in `build/checks/NAME.result`, in the
-form that `signoff/pending` takes. A missing file or tool, a crash or a time-out
+form that `tb/pending` takes. A missing file or tool, a crash or a time-out
 is a FAIL. Set the make variable in the table to check another design.
 
 | Target | What it checks | Reads (variable) | Limit |
@@ -110,7 +116,8 @@ a review or a failing test.
 | Setup and hold slack, all modes and corners | at least 0 | +0.365 ns setup (slow), +0.034 ns hold (fast) | closure run 2, eb1e2fd |
 | Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.35 ns, 0.44 ns (extracted, slow corner) | closure run 2, eb1e2fd |
 | IR drop | at most 3% per rail | 0.23% worst rail (static, fed at the 19 TopMetal2 pin straps) | closure run 2, eb1e2fd |
-| Power | | 61.4 mW, workload run, typical corner (estimate) | closure run 2, eb1e2fd |
+| Power | at most 52.0 mW (release 1.2 goal) | 61.4 mW, workload run, typical corner (estimate); 51.88 mW in candidate 2 | closure run 2, eb1e2fd; candidate 2, 08621fe |
+| Standard-cell area | at most 950,000 um2 (release 1.2 goal) | 1,016,387 um2; 942,746 um2 in candidate 2 | closure run 2, eb1e2fd; candidate 2, 08621fe |
 | DRC, LVS | clean | clean | closure run 2, eb1e2fd |
 | Antenna | none over the ratio | none | closure run 2, eb1e2fd |
 | Slew, capacitance, fanout | kit limits, fanout 8 | none | closure run 2, eb1e2fd |
