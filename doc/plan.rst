@@ -409,6 +409,11 @@ built by script in three parts:
   ``sg13g2_buf_8`` only while it arrives late or a load sees more than
   0.18 ns of slew at the slow corner. The smaller cells take the place of
   delay buffers, so the target and the insertion delay do not move.
+* Placement estimates miss the detours that global route takes round an SRAM
+  or a crowded region. The global route stage therefore first routes the tree
+  stage's database, and a tree buffer whose loads see more than 0.21 ns at the
+  slow corner on that route takes the next stronger cell that brings them
+  within it, and moves where its pins keep their Metal4 columns.
 
 Clock wire above the leaf level runs on Metal4 and Metal5 only, with a
 double-width rule. A pin reaches Metal4 by a straight via stack only where a
@@ -421,8 +426,11 @@ double-width net takes such columns where it can; a delay buffer there has no
 sites that give both its pins one, and takes default-width columns. The
 detailed route stage routes these nets first and alone, on Metal4 and Metal5,
 and holds their wire while the other nets route. A net that this pass leaves
-with a violation routes with the other nets instead, and the conformance
-report counts what it puts below Metal4. Each clock port lies on the Metal5
+with a violation routes again alone, on the same layers, at the default
+width: the router can take a pin's access point one track beside the
+midway one, where a double-width wire breaks the spacing to a reserved track.
+Only a net that this also leaves with a violation routes with the other
+nets, and the conformance report counts what it puts below Metal4. Each clock port lies on the Metal5
 track midway between two reserved ones, and its pin reaches past such a
 Metal4 track, so that its double-width wire can leave by either layer. Early leaf trees are delayed at their root to the latest
 one. SRAM clocks may lead the registers by up to the SRAM read margin, because

@@ -184,8 +184,9 @@ proc blocked_pins {nets {strict 0}} {
 # already settled and of the power grid's Metal2 beside its vias, which the
 # legalizer keeps cells from. The other cells are then legalized round the
 # trunk cells, which stay locked from here on, so that later legalizing
-# does not move them.
-proc place_pin_columns {nets padded_cells padding_sites reach} {
+# does not move them. Given a list of names, only those cells move, clear of
+# every locked cell.
+proc place_pin_columns {nets padded_cells padding_sites reach {only {}}} {
     set block [ord::get_db_block]
     set cells [trunk_cells $nets]
     set site 0
@@ -227,9 +228,21 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
         }
     }
     set order [dict create]
+    set locked [dict create]
+    if {[llength $only]} {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+                continue
+            }
+            set box [$inst getBBox]
+            set pad [expr {[$master getName] in $padded_cells ? $padding_sites * $site : 0}]
+            dict lappend locked [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+        }
+    }
     dict for {name iterms} $cells {
         set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] ne "PLACED"} {
+        if {[$inst getPlacementStatus] ne "PLACED" || ([llength $only] && $name ni $only)} {
             continue
         }
         set box [$inst getBBox]
@@ -243,7 +256,7 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
     set unmoved {}
     set loose {}
     dict for {y row_cells} $order {
-        set settled {}
+        set settled [expr {[dict exists $locked $y] ? [dict get $locked $y] : {}}]
         set obstacles {}
         set row_y2 [lindex [dict get $rows $y] 0 2]
         foreach shape $grid {
@@ -338,12 +351,54 @@ proc place_pin_columns {nets padded_cells padding_sites reach} {
     # Legalize the rest round the locked trunk cells
     dict for {name iterms} $cells {
         set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ([llength $only] == 0 || $name in $only)} {
             $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement
     return [list $moved [dict size $cells] $unmoved $loose]
+}
+
+# Leaf drivers on long leaf nets
+# The tree stage sizes leaf buffers on placement estimates, but global route
+# can detour a leaf net round an SRAM or a crowded region to several times its
+# length. Each tree buffer whose loads see more than the given slew is listed
+# with its net.
+proc load_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL"} {
+                error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc slow_leaf_drivers {slew cells} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_split_)} [$driver getName]] ||
+            [lsearch -exact [lrange $cells 0 end-1] [[$driver getMaster] getName]] < 0} {
+            continue
+        }
+        if {[load_slew $net] > $slew} {
+            lappend slow [list $driver $net]
+        }
+    }
+    return $slow
 }
 
 # Tree cell states

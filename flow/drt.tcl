@@ -10,6 +10,14 @@ proc count_violations {file} {
     return $count
 }
 
+# Nets named in a violation report, as net:NAME
+proc violation_nets {name} {
+    set stream [open $::env(PNR_DIR)/$name]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    return $names
+}
+
 proc route {pass name args} {
     set started [clock seconds]
     set violations $::env(PNR_DIR)/$name

@@ -42,6 +42,14 @@ CTS_MAX_SKEW := 0.6
 # Sites a tree cell may move to free its pins' Metal4 tracks
 TRUNK_PIN_REACH := 64
 
+# Leaf clock drivers whose loads see more than CLOCK_LEAF_SLEW at the slow
+# corner on global route's estimate step up this list. In candidate run 2 the
+# extracted slew at the typical corner was 0.45 to 0.69 of that estimate at
+# the 101 register clock pins over 0.15 ns there, so 0.21 ns keeps them within
+# sign-off's 0.15 ns.
+CLOCK_LEAF_SLEW := 0.21
+CLOCK_LEAF_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
 # Timing repair
 # Global route repairs setup with a margin, because its estimates read
 # better than extraction on the paths that detour round an SRAM row.
@@ -83,7 +91,7 @@ export ROUTE_DONT_USE TRUNK_BUFFER TRUNK_SPACING TRUNK_BAND TRUNK_OFFSET TRUNK_T
 export CTS_BUFFERS CTS_SIZE_STEPS CTS_SIZE_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export CTS_GATE_SPLIT CTS_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_SHARE CTS_SRAM_LEAD
 export CTS_MAX_INSERTION CTS_MAX_SKEW TRUNK_PIN_REACH SETUP_MARGIN HOLD_MARGIN GRT_SETUP_MARGIN
-export CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_REPAIR_ROUNDS MAX_WIRE_LENGTH ANTENNA_ITERATIONS ANTENNA_MARGIN
+export CLOCK_LEAF_SLEW CLOCK_LEAF_CELLS CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_REPAIR_ROUNDS MAX_WIRE_LENGTH ANTENNA_ITERATIONS ANTENNA_MARGIN
 export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VIA_RESISTANCE ECO_SLEW_BUFFER
 export DRT_END_ITERATION FILL_CELLS RCX_RULES STREAM_MAP STDCELL_GDS SRAM_GDS VIEWS_DIR
 
@@ -92,7 +100,7 @@ CTS_SETTINGS := $(ROUTE_DONT_USE) $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_BAND)
 	$(CTS_BUF_DISTANCE) $(CTS_GATE_SPLIT) $(CTS_GATE_SINKS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP) \
 	$(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_SHARE) $(CTS_SRAM_LEAD) $(CTS_MAX_INSERTION) $(CTS_MAX_SKEW) $(TRUNK_PIN_REACH) $(SETUP_MARGIN) \
 	$(HOLD_MARGIN) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-GRT_SETTINGS := $(ROUTE_DONT_USE) $(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) \
+GRT_SETTINGS := $(ROUTE_DONT_USE) $(CLOCK_LEAF_SLEW) $(CLOCK_LEAF_CELLS) $(TRUNK_PIN_REACH) $(CLOCK_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) \
 	$(GRT_ADJUST_UPPER) $(GRT_REPAIR_ROUNDS) $(MAX_WIRE_LENGTH) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 ROUTE_SETTINGS := $(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(THREADS)
@@ -104,8 +112,8 @@ FINISH_SETTINGS := $(FILL_CELLS) $(THREADS)
 RC_FILE := flow/wire_rc.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 CTS_INPUTS := flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_place.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) \
 	$(RULES_DIR)/clock_rule.tcl $(RC_FILE)
-GRT_INPUTS := flow/grt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
-CLOCK_ROUTE_INPUTS := flow/route_clock.tcl flow/drt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl \
+GRT_INPUTS := flow/grt.tcl flow/grt_setup.tcl flow/grt_leaf.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/4_cts.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
+CLOCK_ROUTE_INPUTS := flow/route_clock.tcl flow/route_clock_retry.tcl flow/drt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl \
 	$(PNR_DIR)/5_1_grt.odb
 ROUTE_INPUTS := flow/route.tcl flow/drt.tcl flow/clock_nets.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(PNR_DIR)/5_2_clock.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/clock_nets.tcl flow/padding.tcl $(PNR_DIR)/5_2_route.odb $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RCX_RULES) $(RC_FILE) \
@@ -129,6 +137,7 @@ $(PNR_DIR)/5_1_grt.sha: $(GRT_INPUTS) always
 	$(call content_stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
 
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.sha
+	openroad -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/5_1_leaf.log flow/grt_leaf.tcl
 	$(PNR_OPENROAD) flow/grt.tcl
 
 # Clock pass of the detailed route
@@ -136,7 +145,8 @@ $(PNR_DIR)/5_2_clock.sha: $(CLOCK_ROUTE_INPUTS) always
 	$(call content_stamp,$(CLOCK_ROUTE_INPUTS),$(ROUTE_SETTINGS) $(CLOCK_LAYERS))
 
 $(PNR_DIR)/5_2_clock.odb: $(PNR_DIR)/5_2_clock.sha
-	$(PNR_OPENROAD) flow/route_clock.tcl
+	openroad -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/5_2_clock_pass.log flow/route_clock.tcl
+	$(PNR_OPENROAD) flow/route_clock_retry.tcl
 
 # Detailed route
 $(PNR_DIR)/5_2_route.sha: $(ROUTE_INPUTS) always

@@ -42,17 +42,14 @@ set_routing_layers -signal $::env(CLOCK_LAYERS) -clock $::env(CLOCK_LAYERS)
 set violations [route "clock pass, [llength $trunk] nets" 5_2_route_clock_drc.rpt]
 
 # Nets that the clock pass left with a violation lose their wire and route
-# with the other nets, on every layer. The conformance report counts what
-# they put below Metal4.
-set stream [open $::env(PNR_DIR)/5_2_route_clock_drc.rpt]
-set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-close $stream
+# again alone, in a session of its own (route_clock_retry.tcl).
+set names [violation_nets 5_2_route_clock_drc.rpt]
 set hold_nets {}
 set unheld 0
 foreach net $trunk {
     if {"net:[$net getName]" in $names} {
         odb::dbWire_destroy [$net getWire]
-        puts "Clock pass: [$net getName] left with a violation, routed with the other nets"
+        puts "Clock pass: [$net getName] left with a violation, routed again"
         incr unheld
     } else {
         lappend hold_nets $net
@@ -61,7 +58,7 @@ foreach net $trunk {
 if {$violations && $unheld == 0} {
     error "the clock pass left $violations violations on no clock net above the leaf level, see 5_2_route_clock_drc.rpt"
 }
-puts "Clock pass: $violations violations, [llength $hold_nets] nets held, $unheld routed with the other nets"
+puts "Clock pass: $violations violations, [llength $hold_nets] nets held, $unheld routed again"
 
 put_guides $taken
-write_db $::env(PNR_DIR)/5_2_clock.odb
+write_db $::env(PNR_DIR)/5_2_clock_pass.odb
