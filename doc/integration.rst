@@ -5,11 +5,11 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-The figures come from closure run 2 at commit eb1e2fd and name the check that
-measured them: its sign-off run, the project's own checks on the same layout,
-and the hand-off views built from that layout (``make views`` and ``make
-views-timing``). That run ended SIGNOFF PASS, and every own check passed on
-the same layout (see Targets and results in the project overview).
+The figures come from the release 1.2 run (commit 7c4ab24) and name the check
+that measured them: its sign-off run, the project's own checks on the same
+layout, and the hand-off views built from that layout (``make views`` and
+``make views-timing``). That run ended SIGNOFF PASS, and every own check passed
+on the same layout (see Targets and results in the project overview).
 
 Placement
 ---------
@@ -113,12 +113,12 @@ where a wire on it would come within spacing of the SRAM outline.
      - 972
      - 972
      - 252
-     - views at eb1e2fd
+     - views at 7c4ab24
    * - Metal5
      - 793
      - 793
      - 392
-     - views at eb1e2fd
+     - views at 7c4ab24
 
 Clocks
 ------
@@ -132,28 +132,28 @@ Clocks
      - Run
    * - ``clk_core``
      - 115 MHz
-     - 2.115 / 1.363 / 0.949
+     - 2.097 / 1.345 / 0.931
      - sign-off
    * - ``clk_axi``
      - 57.5 MHz
-     - 2.164 / 1.377 / 0.952
+     - 2.109 / 1.337 / 0.921
      - sign-off
    * - ``clk_conv``
      - 61.44 MHz
-     - 1.300 / 0.827 / 0.570
+     - 1.213 / 0.772 / 0.531
      - sign-off
 
 The insertion delay is the mean clock arrival at the registers behind the ports,
 counted from the edge at the clock port. Over every register and SRAM clock pin
-``clk_core`` arrives within 2.35 ns with a skew of 0.44 ns at the slow corner
+``clk_core`` arrives within 2.29 ns with a skew of 0.46 ns at the slow corner
 (own check of the clock tree, on the flow's extraction).
 
 ``clk_axi`` is ``clk_core`` divided by two beside the clock generator, and its
 rising edges coincide with every other rising edge of ``clk_core``. The block
 times the paths between the two as synchronous paths with both edges at their
 ports at the same time. You must balance the two clock paths up to the ports so
-that the ``clk_axi`` edge arrives no more than 0.130 ns after and no more than
-0.233 ns before the ``clk_core`` edge at the fast corner. These limits are the
+that the ``clk_axi`` edge arrives no more than 0.141 ns after and no more than
+0.239 ns before the ``clk_core`` edge at the fast corner. These limits are the
 hold slack that is left between the two domains after the 50 ps hold uncertainty
 of the constraints:
 
@@ -166,15 +166,15 @@ of the constraints:
      - A skew at the ports that eats the hold slack
      - Run
    * - ``clk_core`` to ``clk_axi``
-     - 2.889
-     - 0.130
+     - 3.017
+     - 0.141
      - ``clk_axi`` late
-     - views at eb1e2fd
+     - views at 7c4ab24
    * - ``clk_axi`` to ``clk_core``
-     - 2.078
-     - 0.233
+     - 1.557
+     - 0.239
      - ``clk_axi`` early
-     - views at eb1e2fd
+     - views at 7c4ab24
 
 ``clk_conv`` is asynchronous to the other two. Every path between it and
 ``clk_core`` passes a synchronizer and is bounded to one core period without
@@ -192,7 +192,7 @@ reset low for at least four cycles of its clock while the clock runs. It takes
 effect two to three cycles after the input falls, and each reset can be applied
 alone. The behaviour below is stated in the Interface specification, Resets, and
 the own reset check found no unknown value on the control outputs after each
-reset alone in closure run 2.
+reset alone in the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ Port budgets
 The port delays of the constraints count from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The Liberty views carry
 this for you, because their setup, hold and output arcs are referred to the clock
-ports. The sign-off run of closure run 2 met every port path at every corner. The slack that is
+ports. The sign-off run of the release 1.2 run met every port path at every corner. The slack that is
 left beyond each budget is:
 
 .. list-table::
@@ -244,38 +244,38 @@ left beyond each budget is:
    * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
      - 7.3 in, 0 minimum
-     - 6.580
-     - 0.071
-     - views at eb1e2fd
+     - 6.601
+     - 0.081
+     - views at 7c4ab24
    * - ``cv_out_*``
      - ``clk_conv``
      - 7.3 out, 0 minimum
-     - 7.643
-     - 0.128
-     - views at eb1e2fd
+     - 7.680
+     - 0.165
+     - views at 7c4ab24
    * - ``s_axi_*`` inputs
      - ``clk_axi``
      - 8.7 in, 0 minimum
-     - 5.690
-     - 0.064
-     - views at eb1e2fd
+     - 5.869
+     - 0.067
+     - views at 7c4ab24
    * - ``s_axi_*`` outputs
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.169
-     - 0.145
-     - views at eb1e2fd
+     - 7.082
+     - 0.160
+     - views at 7c4ab24
    * - ``irq``
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.575
-     - 0.155
-     - views at eb1e2fd
+     - 7.516
+     - 0.169
+     - views at 7c4ab24
 
 These slacks are estimates on the flow's own extraction (see Views). On the
 whole block it reads the same worst setup slack at the slow corner as sign-off
-(0.365 ns), and a worst hold slack at the fast corner of 0.027 ns where
-sign-off reads 0.034 ns.
+(0.492 ns), and a worst hold slack at the fast corner of 0.028 ns where
+sign-off reads 0.039 ns.
 
 Power
 -----
@@ -307,18 +307,17 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - Value
      - Run
    * - Static drop inside the block, fed at its pins
-     - 0.24% on ``VDD`` (2.84 mV), 0.26% on ``VSS`` (3.07 mV)
-     - sign-off
+     - 0.20% on ``VDD`` (2.37 mV), 0.19% on ``VSS`` (2.30 mV)
+     - sign-off, release 1.2 run (7c4ab24)
    * - Share of the 3% drop limit that is left for the chip's grid
-     - 2.76% on ``VDD``, 2.74% on ``VSS``
-     - sign-off
+     - 2.80% on ``VDD``, 2.81% on ``VSS``
+     - sign-off, release 1.2 run (7c4ab24)
    * - Power of one instance in the workload run, typical corner
-     - 61.3 mW, about 51 mA at 1.2 V (release 1.1); 51.88 mW, about 43 mA,
-       in release 1.2 candidate 2 (08621fe), not yet signed off
-     - sign-off
+     - 51.94 mW, about 43 mA at 1.2 V (release 1.2); 61.3 mW in release 1.1
+     - sign-off, release 1.2 run (7c4ab24)
 
-The chip carries two instances, so budget about 123 mW for both at release
-1.1 and about 104 mW with candidate 2. The drop and power are estimates, because the activity comes from a simulation
+The chip carries two instances, so budget about 104 mW for both at release
+1.2 (123 mW at release 1.1). The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
@@ -404,7 +403,7 @@ nominal capacitance scaled by 1.12 and 0.88, and the SRAMs enter extraction as
 their LEF abstracts. The SRAM timing is the kit's own Liberty at all three
 corners, with the fast SRAM corner at -55 C while the cells are at -40 C. The
 views use the flow's own extraction and sign-off's cell Liberty. On them the
-views' timing run gives a worst setup slack of 0.092 ns at the slow corner and
-a worst hold slack of 0.032 ns at the fast corner, where sign-off gives 0.092 ns
-and 0.033 ns. Use ``sic_pg.v`` for
+views' timing run gives a worst setup slack of 0.492 ns at the slow corner and
+a worst hold slack of 0.028 ns at the fast corner, where sign-off gives 0.492 ns
+and 0.039 ns. Use ``sic_pg.v`` for
 checks that need supply pins, and ``sic.v`` for timing.

@@ -442,7 +442,7 @@ of insertion delay from the ``clk_core`` port and 0.6 ns of skew over every
 core register and SRAM clock pin. It is spent by level as follows. The
 estimates are the clock tree stage's, on placement, and the last column is the
 project's clock tree check on the extracted slow corner, both from the
-closure run:
+release 1.2 run (7c4ab24):
 
 .. list-table::
    :header-rows: 1
@@ -457,38 +457,36 @@ closure run:
      -
    * - Spine and tap buffers
      - 0.60 ns
-     - 0.41 to 0.57 ns
+     - 0.42 to 0.58 ns
      -
    * - Leaf trees, with delay buffers to the latest
      - 1.40 ns
-     - 1.21 to 1.37 ns
+     - 1.18 to 1.34 ns
      -
    * - Total insertion delay
      - 2.70 ns
-     - 2.40 ns
-     - 2.49 ns
+     - 2.38 ns
+     - 2.29 ns
    * - Skew over core registers and SRAM clocks
      - 0.60 ns
-     - 0.28 ns
-     - 0.52 ns
+     - 0.36 ns
+     - 0.46 ns
 
 In closure run 2 (eb1e2fd), with tree cells moved to free Metal4 columns,
-the stage estimated 0.62 ns for the trunk, tap outputs at 1.02 to 1.20 ns,
-2.37 ns of insertion delay and 0.30 ns of skew, and the clock tree check read
-2.35 ns and 0.44 ns on the extracted slow corner. The rows above are the
-closure run's. In that run the extracted skew left less than 0.1 ns of margin. A delay chain
+the stage estimated 2.37 ns of insertion delay and 0.30 ns of skew, and the
+clock tree check read 2.35 ns and 0.44 ns on the extracted slow corner. A delay chain
 that balances an SRAM is placed at the SRAM's clock pin, so that a tree buffer
 and not a delay buffer drives the wire to the SRAM edge.
 
-In release 1.2 candidate run 2 (08621fe), with the buffers of early leaf
-groups sized and the SRAM clocks leading by 0.2 ns, the stage estimated
-0.62 ns for the trunk, 2.48 ns of insertion delay and 0.40 ns of skew, and the
-clock tree check read 2.38 ns and 0.50 ns on the extracted slow corner. Of 151
-early groups, 116 took ``sg13g2_buf_4`` above their sink drivers and
-``sg13g2_buf_2`` at them, 2 ``sg13g2_buf_8`` and ``sg13g2_buf_2``, and 33
-``sg13g2_buf_8`` and ``sg13g2_buf_4``. Four register clock pins of that run saw
-more than 0.15 ns of slew at the typical corner, so the sizing bound is not yet
-safe after routing.
+In the release 1.2 run (7c4ab24), with the buffers of early leaf groups sized
+and the SRAM clocks leading by 0.2 ns, the stage estimated 0.62 ns for the
+trunk, tap outputs at 1.05 to 1.20 ns, 2.38 ns of insertion delay and
+0.36 ns of skew. Of 150 early ``clk_core`` groups, 121 took ``sg13g2_buf_4``
+above their sink drivers and ``sg13g2_buf_2`` at them, 2 ``sg13g2_buf_8``
+and ``sg13g2_buf_2``, and 27 ``sg13g2_buf_8`` and ``sg13g2_buf_4``; one
+``clk_axi`` group took the smallest step. The first global route then sized up
+two leaf drivers on lanes 2 and 3 of the multiplier, and the worst register
+clock pin saw 0.127 ns of slew at the typical corner.
 
 The scan enable and enable pins of every gate copy share the original gate's
 nets, so these nets are buffered again once the copies exist.

@@ -184,6 +184,24 @@ Runs
      - 0
      - 0
      - 2,481,229 die, 945,834 cells
+   * - release 1.2 candidate 4
+     - bb8821c
+     - GDS, whole sign-off, own checks (clocks open)
+     - +0.415
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 2,480,590 die, 941,677 cells
+   * - release 1.2 run
+     - 3e09c37, 7c4ab24
+     - GDS, whole sign-off, own checks, release run
+     - +0.492
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 2,480,590 die, 942,457 cells
 
 First integration
 -----------------
@@ -298,11 +316,15 @@ from such a database stopped Yosys in sign-off's simulation::
 
 Each tie net now takes the suffix ``_out``.
 
-Release 1.2 candidates
-----------------------
+Release 1.2
+-----------
 
 Two uninterrupted ``make signoff`` runs met the power and area goals: 51.88 mW
 and 942,746 um2 at 08621fe, 50.45 mW at 2e10e47. Both failed on clock slew at a
 few register clock pins and on the die area, which the gated RTL had grown by
-one to seven site columns. The floorplan now keeps release 1.1's core (record
-Release 1.2 candidates).
+one to seven site columns. The floorplan now keeps release 1.1's core.
+Candidate 4 (bb8821c), on that core, failed only clock slew, at three pins.
+Leaf clock drivers are now sized on global route's estimate, and a trunk net
+that the clock pass leaves with a violation routes again alone. The release
+run (3e09c37, signed off at 7c4ab24) ended SIGNOFF PASS with 51.94 mW and
+942,457 um2 (record Release 1.2).

@@ -8,22 +8,20 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-Release 1.1 (commit eb1e2fd) is the signed-off release. Closure run 2, one
-uninterrupted `make signoff` from a clean clone at that commit, ends SIGNOFF
-PASS, its six own checks pass and every conformance figure is zero, and
-`signoff run signoff/sic.toml --release` passed on that build. Release 1.0
-(be7d474) had the clock wire figure open.
-
-The main branch is work toward release 1.2, which cuts power and area on the
-same outline and function. Candidate run 2 (08621fe) met both goals, with
-51.88 mW and 942,746 um2 (record "Release 1.2 candidates"), but is not signed
-off: clock slew at four register clock pins and ten short pieces of trunk
-clock wire below Metal4 stand in `tb/pending`, and the fixed outline has not
-yet run through sign-off.
+Release 1.2 (commit 7c4ab24) is the signed-off release. It cuts the workload
+power from 61.4 to 51.94 mW and the standard-cell area from 1,016,387 to
+942,457 um2 on release 1.1's outline, with the same function and bench. One
+uninterrupted `make signoff` from a clean clone at 3e09c37 built every stage;
+7c4ab24 only drops two pending rows, and `make signoff` at 7c4ab24 on that
+build ran no stage again and ended SIGNOFF PASS with its six own checks
+passing and every conformance figure zero. `signoff run signoff/sic.toml
+--release` passed on that build (record "Release 1.2"). Release 1.1 (eb1e2fd)
+is the previous release, and release 1.0 (be7d474) had the clock wire figure
+open.
 
 ![Routed design](doc/layout_final.png)
 
-The picture (`make picture`) shows the routed block of closure run 2:
+The picture (`make picture`) shows the routed block of the release 1.2 run:
 statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
 with the converter ports between them, and the AXI4-Lite port on the north
 edge. Power nets are left out.
@@ -57,7 +55,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make stage-checks-test` | Shows the stage checks stop on each kind of fault |
 | `make check-floorplan` | Floorplan, scan chain and layer targets on the placed database |
 | `make check-floorplan-test` | Shows the floorplan check fail on a changed setting and an unstitched database |
-| `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, global route, the clock pass and detailed route, each stopping on an unpadded listed cell |
+| `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, leaf drivers sized on a first global route, global route, the clock pass with its retry and detailed route, each stopping on an unpadded listed cell |
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
@@ -106,22 +104,23 @@ a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,335 in sign-off's count | closure run 2, eb1e2fd |
-| Cycles per sample | at most 14.0 | 14 | closure run 2, eb1e2fd |
-| Latency | at most 42 core cycles | 31.82 | closure run 2, eb1e2fd |
-| Line and branch coverage | at least 90% | 99.75% lines, 99.8% branches | closure run 2, eb1e2fd |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | closure run 2, eb1e2fd |
-| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | closure run 2, eb1e2fd |
-| Placed worst setup slack | no worse than -0.43 ns | +1.083 ns | closure run 2, eb1e2fd |
-| Setup and hold slack, all modes and corners | at least 0 | +0.365 ns setup (slow), +0.034 ns hold (fast) | closure run 2, eb1e2fd |
-| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.35 ns, 0.44 ns (extracted, slow corner) | closure run 2, eb1e2fd |
-| IR drop | at most 3% per rail | 0.23% worst rail (static, fed at the 19 TopMetal2 pin straps) | closure run 2, eb1e2fd |
-| Power | at most 52.0 mW (release 1.2 goal) | 61.4 mW, workload run, typical corner (estimate); 51.88 mW in candidate 2 | closure run 2, eb1e2fd; candidate 2, 08621fe |
-| Standard-cell area | at most 950,000 um2 (release 1.2 goal) | 1,016,387 um2; 942,746 um2 in candidate 2 | closure run 2, eb1e2fd; candidate 2, 08621fe |
-| DRC, LVS | clean | clean | closure run 2, eb1e2fd |
-| Antenna | none over the ratio | none | closure run 2, eb1e2fd |
-| Slew, capacitance, fanout | kit limits, fanout 8 | none | closure run 2, eb1e2fd |
-| Conformance figures | all zero | 0 unpadded cells, 0 clock wire segments below Metal4, 0 on reserved tracks (router patches read) | closure run 2, eb1e2fd |
+| Cells | about 31,000 (ceiling 62,000) | 41,881 in sign-off's count | release 1.2 run, 7c4ab24 |
+| Cycles per sample | at most 14.0 | 14 | release 1.2 run, 7c4ab24 |
+| Latency | at most 42 core cycles | 31.82 | release 1.2 run, 7c4ab24 |
+| Line and branch coverage | at least 90% | 99.75% lines, 96.3% branches | release 1.2 run, 7c4ab24 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.2 run, 7c4ab24 |
+| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | release 1.2 run, 7c4ab24 |
+| Placed worst setup slack | no worse than -0.43 ns | +1.225 ns | release 1.2 run, 3e09c37 |
+| Setup and hold slack, all modes and corners | at least 0 | +0.492 ns setup (slow), +0.039 ns hold (fast) | release 1.2 run, 7c4ab24 |
+| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.29 ns, 0.46 ns (extracted, slow corner) | release 1.2 run, 7c4ab24 |
+| Clock slew at register clock pins | at most 0.15 ns, typical corner | 0.127 ns | release 1.2 run, 7c4ab24 |
+| IR drop | at most 3% per rail | 0.20% worst rail (static, fed at the 19 TopMetal2 pin straps) | release 1.2 run, 7c4ab24 |
+| Power | at most 52.0 mW (release 1.2 goal) | 51.94 mW, workload run, typical corner (estimate); 61.4 mW in release 1.1 | release 1.2 run, 7c4ab24 |
+| Standard-cell area | at most 950,000 um2 (release 1.2 goal) | 942,457 um2; 1,016,387 um2 in release 1.1 | release 1.2 run, 7c4ab24 |
+| DRC, LVS | clean | clean | release 1.2 run, 7c4ab24 |
+| Antenna | none over the ratio | none | release 1.2 run, 7c4ab24 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | none | release 1.2 run, 7c4ab24 |
+| Conformance figures | all zero | 0 unpadded cells, 0 clock wire segments below Metal4, 0 on reserved tracks (router patches read) | release 1.2 run, 7c4ab24 |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
 bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
@@ -142,6 +141,12 @@ checks (about 30 minutes more).
   roots against each other, it gives every buffer the same cell, and it
   cannot lay a trunk along a chosen path round the SRAM rows. Without the
   sizing the script was cut to 895 lines with an identical tree.
+- The power goal is met by 0.06 mW in the release 1.2 run and by 0.09 mW in
+  candidate 4 (bb8821c), so a change that adds power misses it. How far the
+  figure moves between runs of the same commit has not been measured.
+- Leaf clock drivers are sized on global route's estimate at 0.21 ns, slow
+  corner. The extracted slew at the typical corner was 0.45 to 0.69 of that
+  estimate in candidate 2, which is the whole basis for the bound.
 - A clean rebuild of release 1.1 (fcc22d3) passed sign-off but failed the
   clock tree check on 0.62 ns of skew, where closure run 2 had read 0.44 ns.
   The clock of SRAM u_bank_a_lo arrived 0.26 ns after the tree stage's
@@ -159,8 +164,9 @@ checks (about 30 minutes more).
   `SRAM_ARRANGEMENT=edges`, did not pass global route in three
   runs (record "Coefficient SRAM arrangement"), so `rows` stays the default.
 - The conformance check exempts clock wire below Metal4 over a cell of the net
-  or on the via stack at its pin. In closure run 2 that is 8,282 pieces, all of
-  them router patches (record "Closure run 2").
+  or on the via stack at its pin. In the release 1.2 run that is 7,886
+  pieces, 4,495 um in all. In closure run 2 it was 8,282 pieces, all of them
+  router patches (record "Closure run 2").
 - An 11-line wire walk stands in both `flow/clock_nets.tcl` and
   `scripts/check_conformance.tcl`, so that the check does not share code with
   the flow that it judges.
