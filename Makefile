@@ -36,3 +36,4 @@ rules-test:
 # Stages of the flow, then the bench
 include $(filter-out flow/settings.mk,$(sort $(wildcard flow/*.mk)))
 include $(wildcard tb/*.mk)
+include $(wildcard eco/*.mk)

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported each fault with the case that
 shows it. A second review of the plan added five cases (R-1 to R-5). Three findings from
-reading the back-end scripts during closure follow them (F-1 to F-3). The table
+reading the back-end scripts during closure follow them (F-1 to F-3). The plan
+of the release 1.3 change (section Release 1.3 change of the design plan) was
+reviewed the same way, with the specification, the RTL patch and the edit list
+(E-1 to E-7). The table
 keeps each fault, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value (see the
 Verification plan).
@@ -197,3 +200,67 @@ Verification plan).
        arrangement").
      - ``make sram-crossings`` and ``make correlation`` (record
        "Correlation"), sign-off ``slack`` in the closure run.
+   * - E-1
+     - medium
+     - The specification tied the clear race to the cycle of the subtraction,
+       which no port shows. A clear can commit after the subtraction and
+       finish before the sample leaves on ``cv_out_*`` (at least 3.7 core
+       cycles after the flag), so a STATUS read after the sample has left
+       returns 0.
+     - The Limiting flag section states the race in port terms: a clear that
+       answers before the pair's transmit valid keeps the flag, one whose
+       data handshake follows the sample's output removes it, and between
+       them the outcome is free. A limited sample discarded by a flush may or
+       may not set the flag.
+     - Bench runs ``regs`` and ``readback`` on the patched copy (clear swept
+       across one limited sample), sign-off ``bench`` of ``sic_clip``.
+   * - E-2
+     - low
+     - The converter reset row said that the restart sets no status bit, but
+       a limited sample subtracted in the 2 to 3 core cycles before the core
+       sees the reset sets ``CLIP``.
+     - The row names ``PAIR_ERR`` and ``OVERFLOW`` and refers to the Limiting
+       flag section for ``CLIP``.
+     - Bench run ``reset_conv`` on the patched copy.
+   * - E-3
+     - low
+     - The promise that ``irq`` shows every limited sample fails when a core
+       reset clears the flag, or an AXI reset resets ``irq``, in the cycles
+       after the flag is set.
+     - The sentence excepts a core or an AXI reset.
+     - Bench runs ``reset_core`` and ``reset_axi`` on the patched copy.
+   * - E-4
+     - medium
+     - Rewiring the D pins of ``irq_core``, ``irq_settle`` and
+       ``ack_rdata[4]`` leaves 32 cells of release 1.2 with no live load.
+       The sweep removes them, and the ``[frozen]`` placement check counts a
+       removed cell, which the first configuration did not except.
+     - The ECO's report lists the removed cells, and the ECO's configuration
+       excepts them by name with their reason.
+     - Sign-off ``frozen`` of ``sic_clip``.
+   * - E-5
+     - medium
+     - The clock peers of a new flip-flop included the clock gates of its
+       unit, whose clock nets have room (7 gates on
+       ``clknet_leaf_1_clk_core_tap_4_out``) and lie closer than any leaf.
+       A flip-flop hung there is clocked early and puts its wire under the
+       clock layer rule.
+     - The edit list takes only flip-flops as peers, and the ECO joins the
+       nearest net with room that drives only register or SRAM clock pins.
+     - The conformance report (clock wire below Metal4), the clock tree check
+       and sign-off ``clocks`` on the ECO's database.
+   * - E-6
+     - medium
+     - Without the bench and model patch, release 1.2's bench fails on the
+       patched RTL (``regs`` reads IRQ_EN as 0x1F, the model's STATUS word
+       has 4 bits).
+     - The bench patch widens the model's STATUS and IRQ_EN and adds the
+       ``CLIP`` cases.
+     - Sign-off ``bench`` of ``sic_clip`` in CI.
+   * - E-7
+     - low
+     - The edit list's simulation read a tie-high cell as the integer 1, so a
+       constant one was 0 in all but one bit of each random word. No changed
+       cone of this patch holds a tie cell.
+     - A constant one is the all-ones word.
+     - Sign-off ``equiv`` of ``sic_clip``.

@@ -242,6 +242,37 @@ Receive-image stage and subtractor
 B11 to B22 have 14 fractional bits. e[n] leaves on ``cv_out_i`` and
 ``cv_out_q``.
 
+Limiting flag
+~~~~~~~~~~~~~
+
+``CLIP`` (STATUS[4]) is set when the subtractor limits e_i or e_q of a sample
+in a frame with EN = 1, that is when ``y_i[n] - est_i[n]`` or
+``y_q[n] - est_q[n]`` lies outside -32768 to 32767. A difference of exactly
+32767 or -32768 is not limited. With EN = 0, e[n] = y[n] is never limited, so
+``CLIP`` is never set. The frame's EN is the value that it uses under Other
+register writes.
+
+The flag is set when the sample is subtracted, ahead of the output FIFO and
+before the sample leaves on ``cv_out_*``. A limited sample that a flush or a
+converter reset discards may or may not set ``CLIP``, depending on whether it
+was subtracted before the core saw the flush. A flush and a converter reset
+leave ``CLIP`` as it is otherwise. A core reset clears it, and no sample
+subtracted before the reset sets it afterwards. An AXI reset keeps it.
+
+Writing 1 to STATUS[4] clears ``CLIP`` when the core takes the write, between
+the write's data handshake and its response. A limited sample whose flag
+arrives in the same core cycle wins over the clear, so ``CLIP`` stays set.
+Seen at the ports:
+
+* A clear whose response comes before the pair's transmit valid never removes
+  that sample's flag.
+* A clear whose data handshake comes after the sample has left on
+  ``cv_out_*`` removes it, unless another limited sample follows.
+* For a clear between those two points the outcome is free.
+* With IRQ_EN[4] = 1, ``irq`` is high for at least one AXI cycle for every
+  limited sample, whatever the timing of a clear, unless a core or an AXI
+  reset comes first.
+
 Statistics engine
 -----------------
 
@@ -387,13 +418,14 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
      - STATUS
      - RW1C
      - 0x0000_0000
-     - [0] BLOCK_DONE, [1] OVERRUN, [2] PAIR_ERR, [3] OVERFLOW, sticky, cleared
-       by writing 1. [8] HELD (read-only): the readback half is held.
+     - [0] BLOCK_DONE, [1] OVERRUN, [2] PAIR_ERR, [3] OVERFLOW, [4] CLIP,
+       sticky, cleared by writing 1. [8] HELD (read-only): the readback half
+       is held.
    * - 0x00C
      - IRQ_EN
      - RW
      - 0x0000_0000
-     - [3:0] enables for STATUS[3:0].
+     - [4:0] enables for STATUS[4:0].
    * - 0x010
      - RELEASE
      - WO
@@ -460,7 +492,11 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
 Shadow registers read back the value last written. Bits outside the listed
 fields read zero and are ignored on write.
 
-The interrupt is ``irq = OR(STATUS[3:0] AND IRQ_EN[3:0])``, registered on
+The map is that of release 1.3. Release 1.2 lacks ``CLIP`` and IRQ_EN[4]. In
+it, STATUS[4] and IRQ_EN[4] read zero and ignore writes, and STATUS[4] is
+never set.
+
+The interrupt is ``irq = OR(STATUS[4:0] AND IRQ_EN[4:0])``, registered on
 ``clk_axi``, so it follows a change of status or enables within three AXI
 cycles.
 
@@ -575,8 +611,9 @@ internal release, and no port behind it accepts a transfer in that time.
    * - ``rst_conv_n``
      - The converter side returns to Idle, ``cv_out_valid`` and the output data
        go to zero, and all three FIFOs are emptied on both sides. The core
-       discards every frame in flight and restarts, without setting a status
-       bit. The configuration is kept. Pairing starts again at most 16
+       discards every frame in flight and restarts, without setting
+       ``PAIR_ERR`` or ``OVERFLOW``. ``CLIP`` is kept, and a limited sample in
+       flight may set it (see Limiting flag). The configuration is kept. Pairing starts again at most 16
        converter cycles after the release.
 
 An access in the first cycle after a reset ends is accepted once the domain is

@@ -642,3 +642,138 @@ therefore exempt in two cases:
 Every other segment below Metal4 is counted, including short pieces at vias
 that do not land on a cell pin. The report prints the exempt wire as a figure
 of its own.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds the limiting flag ``CLIP`` (STATUS[4]) and its enable
+IRQ_EN[4], as the Interface specification states in section Limiting flag.
+Release 1.2's routed database is the frozen base of the chip, so the change is
+made as an ECO on that database. The RTL, constraints and stage scripts of
+release 1.2 stay as they are, and make rebuilds its database from them. The RTL
+change is a patch, ``eco/rtl.patch``, and the bench and model change a second
+one, ``eco/bench.patch``. Make applies both to a copy of the sources in
+``build/eco/src``.
+
+Registers
+~~~~~~~~~
+
+The patch adds three flip-flops and changes the inputs of three others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Register
+     - Clock
+     - Next state
+   * - ``u_datapath.u_subtract.clip`` (new)
+     - ``clk_core``
+     - 1 when a sample is subtracted with EN = 1 and either difference lies
+       outside -32768 to 32767, else 0
+   * - ``u_regs.status[4]`` (new)
+     - ``clk_core``
+     - ``(status[4] & ~clear[4]) | clip``
+   * - ``u_regs.irq_en[4]`` (new)
+     - ``u_regs.config_clk``
+     - ``req_wdata[4]`` on a committed write to IRQ_EN
+   * - ``u_regs.irq_core``, ``u_regs.irq_settle``
+     - ``clk_core``
+     - ``irq_pending`` gains ``status[4] & irq_en[4]``
+   * - ``u_regs.ack_rdata[4]``
+     - ``u_regs.access_clk``
+     - The read multiplexer returns ``status[4]`` for STATUS and
+       ``irq_en[4]`` for IRQ_EN
+
+The limit test repeats the two 23-bit subtractions instead of sharing those of
+e[n], so the next state of ``out_data`` keeps its function and the ECO leaves
+its cone alone. The event is registered in the subtractor, so the new path to
+the register file starts and ends at flip-flops. All three new flip-flops are
+reset by the core reset alone.
+
+Edit list
+~~~~~~~~~
+
+``eco/cones.py`` compares the synthesized netlists of the base and of the
+patched RTL. It simulates both on the same random words, with each register
+output and input port as a source, and takes an endpoint as changed if its
+function differs or if a new register lies in its fan-in. It then copies the
+fan-in cone of each changed endpoint from the patched netlist. Where a net of
+the routed base has the same function, proved over every value of its at most
+22 sources, the copy connects to that net and stops. On the base of release
+1.2 (run ``relB``) it finds 12 changed endpoints: the three pins (D, CLK,
+RESET_B) of each new flip-flop, and the D pins of the three changed registers.
+It adds 159 combinational cells and reuses 105 base nets.
+
+The plan's count is therefore 162 cells (159 gates and 3 flip-flops). The
+ECO's own goal allows twice that, 324, for the buffers, hold cells and diodes
+that repair adds. Cells that the old cones no longer drive are removed.
+
+Placement and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Every base cell stays where it is, and only new cells are legalized, into free
+sites near the pins that they connect to. The figures below are read from the
+rebuilt release 1.2 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Group
+     - Near (um)
+     - Leaf clock net it joins
+   * - Limit test and ``clip``
+     - subtractor, (1,410 to 1,440, 786 to 790)
+     - a ``clk_core`` leaf of the subtractor's flip-flops, for example
+       ``clknet_3_2_0_clk_core_tap_1_out_regs`` (7 loads)
+   * - ``status[4]`` and its cone
+     - STATUS, (1,168 to 1,198, 1,055 to 1,074)
+     - ``clknet_5_8__leaf_clk_core_tap_4_out_regs`` (5 loads)
+   * - ``irq_en[4]``
+     - IRQ_EN, (1,170 to 1,177, 1,054 to 1,074)
+     - ``clknet_4_7_0_u_regs.config_clk`` (3 loads)
+   * - ``irq_core``, ``irq_settle`` cones
+     - (1,033 to 1,048, 1,198 to 1,202)
+     - unchanged
+   * - ``ack_rdata[4]`` cone
+     - (880, 1,104)
+     - unchanged
+
+Liberty's fanout limit of 8 binds each leaf, so a new flip-flop joins the
+nearest leaf net of its clock that has fewer than 8 loads and drives only
+register or SRAM clock pins. The candidates are the clock nets of the base's
+flip-flops whose clock has the same function, never those of clock gates. 1,566 of the 1,593
+leaf nets that clock flip-flops have room. One more sink adds a few ps to that
+leaf (estimate).
+
+Each new flip-flop is the scan twin ``sg13g2_sdfrbpq_1``. It goes into the
+chain of a nearby ``clk_core`` flip-flop, between that flip-flop and its
+predecessor, so three chains become one longer each or one chain three longer.
+A chain never starts or ends on a new flip-flop. Its scan enable comes from the
+nearest scan enable buffer net with room.
+
+Timing of the new path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The only new path between units runs from ``clip`` near the subtractor to
+``status[4]`` in the register file, about 240 um in x and 280 um in y. At the
+slow corner 0.5 mm of Metal3 and Metal4 with one repeater, one OR level and
+the flip-flop's setup take about 1 ns (estimate) of the 8.695 ns period. The
+limit test itself is a 23-bit subtraction and a compare on the outputs of the
+``head`` and ``y_data`` registers, the same depth as the existing e[n] path,
+which has more than 0.4 ns of slack in release 1.2. Hold on the new
+flip-flop-to-flip-flop paths rests on the tree's skew of 0.46 ns, so repair
+may add hold cells there.
+
+Frozen database
+~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/sic_clip.toml``, with the
+limits of ``sic`` and a ``[frozen]`` table. Its start is release 1.2's
+``build/pnr/final.odb`` as make rebuilds it. Placement, clock tree, pins, pin
+order and outline are kept, and so are TopMetal1 and TopMetal2, which hold the
+grid. The exceptions are the three new flip-flops on the tree and the cells that
+the sweep removes from the replaced cones. On release 1.2, 32 cells lose every
+live load once the three D pins are rewired. The ECO's report lists them by
+name, and the configuration names them.
