@@ -212,8 +212,10 @@ Verification plan).
        data handshake follows the sample's output removes it, and between
        them the outcome is free. A limited sample discarded by a flush may or
        may not set the flag.
-     - Bench runs ``regs`` and ``readback`` on the patched copy (clear swept
-       across one limited sample), sign-off ``bench`` of ``sic_clip``.
+     - Bench run ``regs`` on the patched copy: 112 clears offered 3 to 16
+       AXI cycles after a limited pair's transmit valid, at 8 converter
+       phases, with ``irq`` high in every trial. Run ``pairing``: flushes
+       around limited pairs. Sign-off ``bench`` of ``sic_clip``.
    * - E-2
      - low
      - The converter reset row said that the restart sets no status bit, but
@@ -221,14 +223,17 @@ Verification plan).
        sees the reset sets ``CLIP``.
      - The row names ``PAIR_ERR`` and ``OVERFLOW`` and refers to the Limiting
        flag section for ``CLIP``.
-     - Bench run ``reset_conv`` on the patched copy.
+     - Bench run ``reset_conv`` on the patched copy, with the reset swept 1
+       to 24 converter cycles after a limited pair.
    * - E-3
      - low
      - The promise that ``irq`` shows every limited sample fails when a core
        reset clears the flag, or an AXI reset resets ``irq``, in the cycles
        after the flag is set.
      - The sentence excepts a core or an AXI reset.
-     - Bench runs ``reset_core`` and ``reset_axi`` on the patched copy.
+     - Bench runs ``reset_core`` and ``reset_axi`` on the patched copy, each
+       with ``CLIP`` set in mid-traffic and an access in the first cycle
+       after the release.
    * - E-4
      - medium
      - Rewiring the D pins of ``irq_core``, ``irq_settle`` and

@@ -110,12 +110,12 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks RESET_X_NETLIST=$(ECO_PNR)/final.
 	OUTLINE_NETLIST=$(ECO_SYNTH_DIR)/$(SYNTH_TOP).v CONFORMANCE_DB=$(ECO_PNR)/final.odb \
 	ABSTRACT_LEF=$(ECO_VIEWS)/sic.lef ABSTRACT_DESIGN=$(ECO_PNR)/final.odb
 
-.PHONY: eco-src eco-synth eco-edits eco-route eco eco-finish eco-gds eco-views eco-signoff eco-own-checks eco-picture
+.PHONY: eco-src eco-synth eco-edits eco-route eco-repair eco-finish eco-gds eco-views eco-signoff eco-own-checks eco-picture
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
 eco-edits: $(ECO_DIR)/edits.json
 eco-route: $(ECO_PNR)/5_2_route.odb
-eco: $(ECO_PNR)/5_3_eco.odb
+eco-repair: $(ECO_PNR)/5_3_eco.odb
 eco-finish: $(ECO_FINISH_OUTPUTS)
 eco-gds: $(ECO_PNR)/final.gds
 eco-views: $(ECO_VIEW_FILES)
@@ -123,14 +123,16 @@ eco-views: $(ECO_VIEW_FILES)
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
-# Sign-off of the ECO, then the own checks on its database
+# Sign-off of the ECO alone, then the own checks on its database
 eco-signoff: eco-src eco-gds eco-views
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/sic_clip.toml --record --out build/signoff/clip || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Picture of the ECO's cells
+# Picture of the ECO's cells, highlighted over the placement
+ECO_PICTURE_CELLS := eco_clip_* u_datapath.u_subtract.clip* u_regs.status*4* u_regs.irq_en*4*
+
 eco-picture: $(ECO_PNR)/final.odb
-	PICTURE_DB=$(ECO_PNR)/final.odb PICTURE_PNG=doc/layout_eco.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -log $(ECO_PNR)/picture.log scripts/layout_picture.tcl
+	PICTURE_DB=$(ECO_PNR)/final.odb PICTURE_PNG=doc/layout_eco.png PICTURE_CELLS='$(ECO_PICTURE_CELLS)' \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -log $(ECO_PNR)/picture.log eco/picture.tcl
