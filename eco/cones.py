@@ -378,13 +378,14 @@ def main():
             return mapped[net]
         mapped[net] = fresh_net(net)
         counter["cell"] += 1
+        cell_name = f"{arguments.prefix}_{counter['cell']}"
         connections = {}
         for pin, input_net in sorted(pins.items()):
             if pin == out_pin:
                 connections[pin] = mapped[net]
             else:
                 connections[pin] = map_net(input_net)
-        cells.append({"name": f"{arguments.prefix}_{counter['cell']}", "master": cell, "pins": connections,
+        cells.append({"name": cell_name, "master": cell, "pins": connections,
                       "source": name})
         return mapped[net]
 
