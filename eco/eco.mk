@@ -110,7 +110,7 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks RESET_X_NETLIST=$(ECO_PNR)/final.
 	OUTLINE_NETLIST=$(ECO_SYNTH_DIR)/$(SYNTH_TOP).v CONFORMANCE_DB=$(ECO_PNR)/final.odb \
 	ABSTRACT_LEF=$(ECO_VIEWS)/sic.lef ABSTRACT_DESIGN=$(ECO_PNR)/final.odb
 
-.PHONY: eco-src eco-synth eco-edits eco-route eco-repair eco-finish eco-gds eco-views eco-signoff eco-own-checks eco-picture
+.PHONY: eco-src eco-synth eco-edits eco-route eco-repair eco-finish eco-gds eco-views eco-signoff eco-own-checks eco-views-timing eco-paths eco-picture
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
 eco-edits: $(ECO_DIR)/edits.json
@@ -129,6 +129,25 @@ eco-signoff: eco-src eco-gds eco-views
 	signoff run -j $(SIGNOFF_JOBS) signoff/sic_clip.toml --record --out build/signoff/clip || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Port and clock-crossing slack of release 1.3's views
+eco-views-timing: $(ECO_VIEW_FILES)
+	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
+		VIEWS_DIR=$(ECO_VIEWS) VIEW_CORNER=$$corner $(VIEW_OPENROAD) -log $(ECO_VIEWS)/timing_$$corner.log \
+			scripts/views_timing.tcl | grep '^views-timing:' || exit 1; \
+	done
+
+# Slack at each changed data input, on global route's estimate before the
+# repair rounds and extracted at the end
+eco-paths: $(ECO_PNR)/final.odb
+	@set -o pipefail; for corner in slow fast; do \
+		PATHS_CORNER=$$corner PATHS_DB=$(ECO_PNR)/5_2_route.odb PATHS_SPEF= PATHS_EDITS=$(ECO_DIR)/edits.json \
+			openroad -exit -no_init -threads $(THREADS) -log $(ECO_PNR)/paths_route_$$corner.log eco/paths.tcl \
+			| grep '^paths:' || exit 1; \
+		PATHS_CORNER=$$corner PATHS_DB=$(ECO_PNR)/final.odb PATHS_SPEF=$(ECO_PNR)/final_$$corner.spef \
+			PATHS_EDITS=$(ECO_DIR)/edits.json openroad -exit -no_init -threads $(THREADS) \
+			-log $(ECO_PNR)/paths_final_$$corner.log eco/paths.tcl | grep '^paths:' || exit 1; \
+	done
 
 # Picture of the ECO's cells, highlighted over the placement
 ECO_PICTURE_CELLS := eco_clip_* u_datapath.u_subtract.clip* u_regs.status*4* u_regs.irq_en*4*
