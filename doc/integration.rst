@@ -5,7 +5,12 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-The figures come from the release 1.2 run (commit 7c4ab24) and name the check
+Take the views of release 1.3, which ``make eco-views`` writes into
+``build/eco/views``. Release 1.3 is release 1.2 with the limiting flag added by
+an ECO (see Registers below), and release 1.2's views stay buildable with
+``make views``.
+
+The figures come from the release 1.3 run (commit a37d6e5) and name the check
 that measured them: its sign-off run, the project's own checks on the same
 layout, and the hand-off views built from that layout (``make views`` and
 ``make views-timing``). That run ended SIGNOFF PASS, and every own check passed
@@ -113,12 +118,12 @@ where a wire on it would come within spacing of the SRAM outline.
      - 972
      - 972
      - 252
-     - views at 7c4ab24
+     - views at a37d6e5
    * - Metal5
      - 793
      - 793
      - 392
-     - views at 7c4ab24
+     - views at a37d6e5
 
 Clocks
 ------
@@ -152,8 +157,8 @@ counted from the edge at the clock port. Over every register and SRAM clock pin
 rising edges coincide with every other rising edge of ``clk_core``. The block
 times the paths between the two as synchronous paths with both edges at their
 ports at the same time. You must balance the two clock paths up to the ports so
-that the ``clk_axi`` edge arrives no more than 0.141 ns after and no more than
-0.239 ns before the ``clk_core`` edge at the fast corner. These limits are the
+that the ``clk_axi`` edge arrives no more than 0.147 ns after and no more than
+0.240 ns before the ``clk_core`` edge at the fast corner. These limits are the
 hold slack that is left between the two domains after the 50 ps hold uncertainty
 of the constraints:
 
@@ -166,15 +171,15 @@ of the constraints:
      - A skew at the ports that eats the hold slack
      - Run
    * - ``clk_core`` to ``clk_axi``
-     - 3.017
-     - 0.141
+     - 3.014
+     - 0.147
      - ``clk_axi`` late
-     - views at 7c4ab24
+     - views at a37d6e5
    * - ``clk_axi`` to ``clk_core``
-     - 1.557
-     - 0.239
+     - 1.312
+     - 0.240
      - ``clk_axi`` early
-     - views at 7c4ab24
+     - views at a37d6e5
 
 ``clk_conv`` is asynchronous to the other two. Every path between it and
 ``clk_core`` passes a synchronizer and is bounded to one core period without
@@ -192,7 +197,7 @@ reset low for at least four cycles of its clock while the clock runs. It takes
 effect two to three cycles after the input falls, and each reset can be applied
 alone. The behaviour below is stated in the Interface specification, Resets, and
 the own reset check found no unknown value on the control outputs after each
-reset alone in the release 1.2 run.
+reset alone in the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +223,38 @@ reset alone in the release 1.2 run.
    * - ``rst_conv_n``
      - ``cv_out_valid`` and the output data are zero, input samples are dropped
        and all three FIFOs are emptied. The core discards every frame in flight
-       and restarts without setting a status bit. The AXI4-Lite port is not
-       affected.
+       and restarts without setting ``PAIR_ERR`` or ``OVERFLOW``. ``CLIP`` is
+       kept, and a limited sample in flight may set it. The AXI4-Lite port is
+       not affected.
      - Pairing starts again at most 16 converter cycles after the release. A
        sample in the first converter cycle after the release is dropped.
+
+Registers
+---------
+
+Release 1.3 adds one status bit and its enable. Everything else in the
+register map is as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Release 1.3
+     - Release 1.2
+   * - STATUS (0x008)
+     - [4] ``CLIP``
+     - Sticky, set when the subtractor limits e[n] with EN = 1, cleared by
+       writing 1 and by the core reset
+     - Reads 0
+   * - IRQ_EN (0x00C)
+     - [4]
+     - Enables ``CLIP`` onto ``irq``
+     - Reads 0, ignores writes
+
+Driver code that writes IRQ_EN with all ones gets the ``CLIP`` interrupt on
+release 1.3. The Interface specification, section Limiting flag, states how the
+flag meets a clear, a flush and each reset.
 
 Port budgets
 ------------
@@ -229,7 +262,7 @@ Port budgets
 The port delays of the constraints count from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The Liberty views carry
 this for you, because their setup, hold and output arcs are referred to the clock
-ports. The sign-off run of the release 1.2 run met every port path at every corner. The slack that is
+ports. The sign-off run of release 1.3 met every port path at every corner. The slack that is
 left beyond each budget is:
 
 .. list-table::
@@ -244,38 +277,38 @@ left beyond each budget is:
    * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
      - 7.3 in, 0 minimum
-     - 6.601
+     - 6.591
      - 0.081
-     - views at 7c4ab24
+     - views at a37d6e5
    * - ``cv_out_*``
      - ``clk_conv``
      - 7.3 out, 0 minimum
      - 7.680
      - 0.165
-     - views at 7c4ab24
+     - views at a37d6e5
    * - ``s_axi_*`` inputs
      - ``clk_axi``
      - 8.7 in, 0 minimum
      - 5.869
      - 0.067
-     - views at 7c4ab24
+     - views at a37d6e5
    * - ``s_axi_*`` outputs
      - ``clk_axi``
      - 8.7 out, 0 minimum
      - 7.082
      - 0.160
-     - views at 7c4ab24
+     - views at a37d6e5
    * - ``irq``
      - ``clk_axi``
      - 8.7 out, 0 minimum
      - 7.516
      - 0.169
-     - views at 7c4ab24
+     - views at a37d6e5
 
 These slacks are estimates on the flow's own extraction (see Views). On the
 whole block it reads the same worst setup slack at the slow corner as sign-off
-(0.492 ns), and a worst hold slack at the fast corner of 0.028 ns where
-sign-off reads 0.039 ns.
+(0.484 ns), and a worst hold slack at the fast corner of 0.029 ns where
+sign-off reads 0.040 ns.
 
 Power
 -----
@@ -308,16 +341,16 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - Run
    * - Static drop inside the block, fed at its pins
      - 0.20% on ``VDD`` (2.37 mV), 0.19% on ``VSS`` (2.30 mV)
-     - sign-off, release 1.2 run (7c4ab24)
+     - sign-off, release 1.3 run (a37d6e5)
    * - Share of the 3% drop limit that is left for the chip's grid
      - 2.80% on ``VDD``, 2.81% on ``VSS``
-     - sign-off, release 1.2 run (7c4ab24)
+     - sign-off, release 1.3 run (a37d6e5)
    * - Power of one instance in the workload run, typical corner
-     - 51.94 mW, about 43 mA at 1.2 V (release 1.2); 61.3 mW in release 1.1
-     - sign-off, release 1.2 run (7c4ab24)
+     - 51.97 mW, about 43 mA at 1.2 V (release 1.3); 51.94 mW in release 1.2
+     - sign-off, release 1.3 run (a37d6e5)
 
 The chip carries two instances, so budget about 104 mW for both at release
-1.2 (123 mW at release 1.1). The drop and power are estimates, because the activity comes from a simulation
+1.3 (103.9 mW, against 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
@@ -342,8 +375,12 @@ against the clock of their chain with 20% of its period outside the block.
      - ``clk_core``, with chain 4 ending in the 89 ``clk_axi`` flip-flops
        behind the lockup latch ``scan_lockup_4_0``
      - own scan check
-   * - 1, 3, 5, 6
+   * - 1, 3, 6
      - 1,023 each
+     - ``clk_core``
+     - own scan check
+   * - 5
+     - 1,026, with the three flip-flops of the release 1.3 ECO
      - ``clk_core``
      - own scan check
    * - 7
@@ -351,17 +388,20 @@ against the clock of their chain with 20% of its period outside the block.
      - ``clk_conv``
      - own scan check
 
-A full load takes 1,023 shift cycles, 40.9 us at 25 MHz. No chain crosses
+A full load takes 1,026 shift cycles, 41.0 us at 25 MHz (1,023 in release
+1.2). No chain crosses
 between ``clk_conv`` and the core clocks.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views``, and ``make signoff`` builds
-them before it runs sign-off. The first line of every view names the commit,
+``make eco-views`` writes the views of release 1.3 into ``build/eco/views``,
+and ``make views`` those of release 1.2 into ``build/views``. ``make signoff``
+builds both before it runs sign-off. The first line of every view names the commit,
 the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
 to and the time at which make started) and the layout that made it. ``make views-timing`` times
-the netlist with the constraints and parasitics views at each corner.
+the netlist with the constraints and parasitics views at each corner, and
+``make eco-views-timing`` those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +433,7 @@ the netlist with the constraints and parasitics views at each corner.
      - ``sic_func.sdc`` read by ``make views-timing`` on ``sic.v``
      - ``sic_shift.sdc`` is not read back by make
    * - Layout
-     - ``sic.gds``, a link to ``build/pnr/final.gds`` (``make gds``)
+     - ``sic.gds``, a link to ``build/eco/pnr/final.gds`` (``make eco-gds``)
      - DRC and LVS in the sign-off run, clean
      - Both treat the SRAMs as black boxes
 
@@ -403,7 +443,7 @@ nominal capacitance scaled by 1.12 and 0.88, and the SRAMs enter extraction as
 their LEF abstracts. The SRAM timing is the kit's own Liberty at all three
 corners, with the fast SRAM corner at -55 C while the cells are at -40 C. The
 views use the flow's own extraction and sign-off's cell Liberty. On them the
-views' timing run gives a worst setup slack of 0.492 ns at the slow corner and
-a worst hold slack of 0.028 ns at the fast corner, where sign-off gives 0.492 ns
-and 0.039 ns. Use ``sic_pg.v`` for
+views' timing run gives a worst setup slack of 0.484 ns at the slow corner and
+a worst hold slack of 0.029 ns at the fast corner, where sign-off gives 0.484 ns
+and 0.040 ns. Use ``sic_pg.v`` for
 checks that need supply pins, and ``sic.v`` for timing.

@@ -740,6 +740,11 @@ rebuilt release 1.2 database.
      - (880, 1,104)
      - unchanged
 
+As built, ``clip`` joined ``clknet_4_15__leaf_clk_core_tap_0_out_regs``,
+``status[4]`` the net in the table, and ``irq_en[4]``
+``clknet_3_0__leaf_u_regs.config_clk_split2``, the nearest nets with room
+(record "Limiting flag ECO").
+
 Liberty's fanout limit of 8 binds each leaf, so a new flip-flop joins the
 nearest leaf net of its clock that has fewer than 8 loads and drives only
 register or SRAM clock pins. The candidates are the clock nets of the base's

@@ -38,7 +38,7 @@ foreach pattern $::env(PICTURE_CELLS) {
     select -type Inst -name $pattern -highlight 1
 }
 gui::clear_selections
-save_image -area $area -width 900 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+save_image -area $area -width 700 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
 exit

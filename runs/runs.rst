@@ -202,6 +202,24 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 942,457 cells
+   * - release 1.2 rebuilt
+     - 91a2842
+     - GDS, whole sign-off, own checks
+     - +0.492
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 2,480,590 die, 942,457 cells
+   * - release 1.3 ECO on the rebuild
+     - 328c587, a37d6e5
+     - ECO, GDS, both sign-offs, own checks on both, release run
+     - +0.484
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 2,480,590 die, 943,780 cells
 
 First integration
 -----------------
@@ -328,3 +346,11 @@ Leaf clock drivers are now sized on global route's estimate, and a trunk net
 that the clock pass leaves with a violation routes again alone. The release
 run (3e09c37, signed off at 7c4ab24) ended SIGNOFF PASS with 51.94 mW and
 942,457 um2 (record Release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.2 built again from an empty cache at 91a2842 gave the release run's
+layout byte for byte (record Release 1.2 rebuilt). On it the limiting flag ECO
+added 164 cells, removed 32 and moved none, and ``sic_clip`` ended SIGNOFF PASS
+with 51.97 mW and 943,780 um2 (records Limiting flag ECO and Release 1.3).

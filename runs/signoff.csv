@@ -14,3 +14,18 @@ sic,setup_slack_ns,0.492109
 sic,synth_cells,41881
 sic,timed_endpoints,33966
 sic,wire_length_um,3.06843e+06
+sic_clip,bench_cycles_per_sample,14
+sic_clip,bench_latency_cycles,31.82
+sic_clip,cell_area_um2,943780
+sic_clip,core_area_um2,2.31459e+06
+sic_clip,die_area_um2,2.48059e+06
+sic_clip,excepted_endpoints,488
+sic_clip,exceptions,8
+sic_clip,hold_slack_ns,0.039655
+sic_clip,max_delays_ns,8.695
+sic_clip,period_ns,8.695
+sic_clip,power_mw,51.9691
+sic_clip,setup_slack_ns,0.484221
+sic_clip,synth_cells,41514
+sic_clip,timed_endpoints,33981
+sic_clip,wire_length_um,3.08418e+06

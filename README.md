@@ -8,23 +8,35 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-Release 1.2 (commit 7c4ab24) is the signed-off release. It cuts the workload
-power from 61.4 to 51.94 mW and the standard-cell area from 1,016,387 to
-942,457 um2 on release 1.1's outline, with the same function and bench. One
-uninterrupted `make signoff` from a clean clone at 3e09c37 built every stage;
-7c4ab24 only drops two pending rows, and `make signoff` at 7c4ab24 on that
-build ran no stage again and ended SIGNOFF PASS with its six own checks
-passing and every conformance figure zero. `signoff run signoff/sic.toml
---release` passed on that build (record "Release 1.2"). Release 1.1 (eb1e2fd)
-is the previous release, and release 1.0 (be7d474) had the clock wire figure
-open.
+Release 1.3 (commit a37d6e5) is the signed-off release. It adds the limiting
+flag `CLIP` (STATUS[4]) and its interrupt enable IRQ_EN[4], so that the
+controller sees when the subtractor limits e[n]. The change is an ECO on the
+routed database of release 1.2: make rebuilds release 1.2 from its unchanged
+RTL and scripts, applies `eco/rtl.patch` and `eco/bench.patch` to a copy of
+the sources, and adds 164 cells to the routed layout without moving any.
+`make signoff` at a37d6e5 ended SIGNOFF PASS on `sic` (release 1.2 rebuilt,
+29 passed) and on `sic_clip` (release 1.3, 30 passed), with the six own checks
+passing on both databases, and `signoff run signoff/sic_clip.toml --release`
+passed (records "Limiting flag ECO" and "Release 1.3").
+
+Release 1.2 (7c4ab24) is the base of release 1.3 and stays buildable: its
+database is `build/pnr/final.odb`, its views come from `make views`, and a
+rebuild from an empty cache gave its layout byte for byte (record "Release 1.2
+rebuilt"). Release 1.1 (eb1e2fd) is the release before it.
 
 ![Routed design](doc/layout_final.png)
 
-The picture (`make picture`) shows the routed block of the release 1.2 run:
+The picture (`make picture`) shows the routed block of release 1.2, which
+release 1.3 keeps cell for cell:
 statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
 with the converter ports between them, and the AXI4-Lite port on the north
 edge. Power nets are left out.
+
+![ECO cells](doc/layout_eco.png)
+
+The crop (`make eco-picture`) highlights the 162 cells of the release 1.3
+ECO: the register file's cones at its top left, and the limit test beside the
+subtractor above the coefficient SRAM `u_bank_a_lo`.
 
 ## Documents
 
@@ -47,7 +59,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lint, self-tests, bench, coverage and mutants, the flow through placement, its checks and the early sign-off |
+| `bash .ci/run` | CI: lint, self-tests, bench, coverage and mutants of release 1.2 and of the patched copy, the flow through placement, its checks and the early sign-off |
 | `make test` | Builds the bench with Verilator and runs every run of design.json |
 | `make synth` | Synthesis to `build/synth/sic.v` with a cell count per unit |
 | `make rules` | Manufacturability rules derived from the kit |
@@ -59,7 +71,13 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
-| `make signoff` | Every stage, the whole `signoff run` with `--record`, and the own checks |
+| `make signoff` | Every stage of release 1.2 and of the ECO, both `signoff run`s side by side with `--record`, and the own checks on both databases |
+| `make eco-src` | Applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the sources in `build/eco/src` |
+| `make eco-synth eco-edits` | Synthesis of the patched RTL, and the edit list of changed cones (`eco/cones.py`) |
+| `make eco-route eco-repair eco-finish eco-gds` | The ECO on release 1.2's routed database (`eco/functional.tcl`), then release 1.2's repair, finishing and GDS stages in `build/eco/pnr` |
+| `make eco-views eco-views-timing` | Hand-off views of release 1.3 in `build/eco/views`, and their port and crossing slack |
+| `make eco-signoff eco-own-checks` | Sign-off of release 1.3 alone (`signoff/sic_clip.toml`), and the own checks on its database |
+| `make eco-paths eco-picture` | Slack at the changed data inputs, and the picture of the ECO's cells (`doc/layout_eco.png`) |
 | `make correlation sram-crossings` | Estimate against extraction on the worst paths, and nets that cross an SRAM row |
 | `make views-timing` | Port and clock-crossing slack of the views at each corner |
 | `make power-estimate POWER_DB=FILE` | Power of a placed, tree or routed database on the workload's activity, at the typical corner with placement parasitics (an estimate), by cell class and unit |
@@ -90,7 +108,8 @@ The scan bench forces the clock pin of every chain element to one bench clock
 after it has checked that the tree delivers the shift clock there, because the
 kit's cell models have no delay and a deeper clock path would otherwise let a
 value race through. Fill cells may sit in the free site beside a listed cell,
-and decap cells may not.
+and decap cells may not. `make eco-own-checks` runs all six on release 1.3's database, netlist and
+views, with the results in `build/eco/checks`.
 
 ## RTL freeze
 
@@ -100,38 +119,63 @@ utilization the core is 1,800.96 um by 1,285.20 um (2,314,594 um2) and the die
 is 1,864.32 um by 1,330.56 um. A later RTL change needs a reason from a report,
 a review or a failing test.
 
+Since release 1.2 the RTL, constraints, bench and model are locked with the
+specification's limits. A later change comes as an ECO: a patch in `eco/`
+that make applies to a copy, a script on release 1.2's routed database, and a
+sign-off configuration of its own (`signoff/sic_clip.toml` for release 1.3)
+that holds the result to release 1.2's placement, clock tree, pins and grid.
+
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+Release 1.3 from the run of a37d6e5 (`sic_clip`, the ECO's database); release
+1.2's figures, where they differ, from its rebuild at 91a2842.
+
+| Target | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,881 in sign-off's count | release 1.2 run, 7c4ab24 |
-| Cycles per sample | at most 14.0 | 14 | release 1.2 run, 7c4ab24 |
-| Latency | at most 42 core cycles | 31.82 | release 1.2 run, 7c4ab24 |
-| Line and branch coverage | at least 90% | 99.75% lines, 96.3% branches | release 1.2 run, 7c4ab24 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.2 run, 7c4ab24 |
-| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | release 1.2 run, 7c4ab24 |
-| Placed worst setup slack | no worse than -0.43 ns | +1.225 ns | release 1.2 run, 3e09c37 |
-| Setup and hold slack, all modes and corners | at least 0 | +0.492 ns setup (slow), +0.039 ns hold (fast) | release 1.2 run, 7c4ab24 |
-| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.29 ns, 0.46 ns (extracted, slow corner) | release 1.2 run, 7c4ab24 |
-| Clock slew at register clock pins | at most 0.15 ns, typical corner | 0.127 ns | release 1.2 run, 7c4ab24 |
-| IR drop | at most 3% per rail | 0.20% worst rail (static, fed at the 19 TopMetal2 pin straps) | release 1.2 run, 7c4ab24 |
-| Power | at most 52.0 mW (release 1.2 goal) | 51.94 mW, workload run, typical corner (estimate); 61.4 mW in release 1.1 | release 1.2 run, 7c4ab24 |
-| Standard-cell area | at most 950,000 um2 (release 1.2 goal) | 942,457 um2; 1,016,387 um2 in release 1.1 | release 1.2 run, 7c4ab24 |
-| DRC, LVS | clean | clean | release 1.2 run, 7c4ab24 |
-| Antenna | none over the ratio | none | release 1.2 run, 7c4ab24 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | none | release 1.2 run, 7c4ab24 |
-| Conformance figures | all zero | 0 unpadded cells, 0 clock wire segments below Metal4, 0 on reserved tracks (router patches read) | release 1.2 run, 7c4ab24 |
+| Cells | about 31,000 (ceiling 62,000) | 41,514 in sign-off's count of the patched synthesis | 41,881 |
+| Cycles per sample | at most 14.0 | 14 | 14 |
+| Latency | at most 42 core cycles | 31.82 | 31.82 |
+| Line and branch coverage | at least 90% | 99.75% lines, 96.3% branches (patched bench) | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same |
+| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | same |
+| Setup and hold slack, all modes and corners | at least 0 | +0.484 ns setup (slow), +0.040 ns hold (fast) | +0.492 ns, +0.039 ns |
+| Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.29 ns, 0.46 ns (extracted, slow corner) | same |
+| Clock slew at register clock pins | at most 0.15 ns, typical corner | 0.127 ns | same |
+| IR drop | at most 3% per rail | 0.20% worst rail (static, fed at the 19 TopMetal2 pin straps) | same |
+| Power | at most 52.0 mW | 51.97 mW, workload run, typical corner (estimate) | 51.94 mW |
+| Standard-cell area | at most 950,000 um2 | 943,780 um2 | 942,457 um2 |
+| Cells added by the ECO | at most 324, twice the plan's 162 | 164 | |
+| Cells moved by the ECO | 0 | 0 (32 removed, 459 nets rerouted) | |
+| DRC, LVS | clean | clean | clean |
+| Antenna | none over the ratio | none | none |
+| Slew, capacitance, fanout | kit limits, fanout 8 | none | none |
+| Conformance figures | all zero | 0 unpadded cells, 0 clock wire segments below Metal4, 0 on reserved tracks (router patches read) | same |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
 bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
 the flow through placement, the floorplan check, `signoff run --early` on the
 placed database, the reset check on the synthesized netlist and the scan shift
-on the placed database, in about eleven minutes. `make signoff` runs everything
+on the placed database, and sign-off's design, bench, coverage and mutants on
+the patched copy of release 1.3, in about fifteen minutes. `make signoff` runs everything
 from synthesis to GDS, the ECO stage and the hand-off views (about an hour
 at four threads), then the whole sign-off run with `--record` and the own
 checks (about 30 minutes more).
 
 ## Known limits
+
+- The power goal is met by 0.031 mW in release 1.3 (0.059 mW in release
+  1.2), so a further change that adds power misses it. Two builds from the
+  same stage inputs gave the same layout and figures.
+- The ECO rebuilt the read multiplexer of `ack_rdata[4]` away from the
+  coefficient bank, and that path is now the worst at +0.484 ns, 0.72 ns
+  less than in release 1.2.
+- The edit list takes an endpoint with no new register in its fan-in as
+  unchanged when it agrees on 4,096 random words; sign-off's `equiv` and `rtl`
+  checks are the proof. `eco/functional.tcl` repeats router and legalizer
+  procedures of `flow/eco.tcl`, which runs its stage when sourced and is
+  frozen with release 1.2.
+- Branch coverage is 96.3%: 18 of the 19 branches missed are false arms under
+  clock gates that open only on their condition (record "Release 1.3").
 
 - The clock tree script (`flow/cts.tcl`, about 1,000 lines) lays the trunks,
   spine and taps, copies the clock gates, splits the nets over the fanout
@@ -141,9 +185,6 @@ checks (about 30 minutes more).
   roots against each other, it gives every buffer the same cell, and it
   cannot lay a trunk along a chosen path round the SRAM rows. Without the
   sizing the script was cut to 895 lines with an identical tree.
-- The power goal is met by 0.06 mW in the release 1.2 run and by 0.09 mW in
-  candidate 4 (bb8821c), so a change that adds power misses it. How far the
-  figure moves between runs of the same commit has not been measured.
 - Leaf clock drivers are sized on global route's estimate at 0.21 ns, slow
   corner. The extracted slew at the typical corner was 0.45 to 0.69 of that
   estimate in candidate 2, which is the whole basis for the bound.
