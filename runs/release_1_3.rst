@@ -17,7 +17,9 @@ Runs
   signoff`` at a37d6e5, which ran no stage again. It ran both sign-offs side by
   side and the own checks on both databases: SIGNOFF PASS on ``sic`` (29
   passed) and on ``sic_clip`` (30 passed), and 6 of 6 own checks on each.
-* ``signoff run signoff/sic_clip.toml --release`` on the same cache.
+* ``signoff run signoff/sic_clip.toml --release`` on the same cache, at
+  a37d6e5: ``SIGNOFF PASS sic_clip: 31 passed``, the figures within 2% of
+  ``runs/signoff.csv`` (``record``, 17 of 17 items).
 * A clean ``make signoff`` of a37d6e5 from an empty cache (``sic-relF``) ran
   alongside, to show that one make run rebuilds both levels.
 

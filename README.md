@@ -17,7 +17,7 @@ the sources, and adds 164 cells to the routed layout without moving any.
 `make signoff` at a37d6e5 ended SIGNOFF PASS on `sic` (release 1.2 rebuilt,
 29 passed) and on `sic_clip` (release 1.3, 30 passed), with the six own checks
 passing on both databases, and `signoff run signoff/sic_clip.toml --release`
-passed (records "Limiting flag ECO" and "Release 1.3").
+passed with 31 (records "Limiting flag ECO" and "Release 1.3").
 
 Release 1.2 (7c4ab24) is the base of release 1.3 and stays buildable: its
 database is `build/pnr/final.odb`, its views come from `make views`, and a
