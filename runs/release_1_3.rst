@@ -20,8 +20,12 @@ Runs
 * ``signoff run signoff/sic_clip.toml --release`` on the same cache, at
   a37d6e5: ``SIGNOFF PASS sic_clip: 31 passed``, the figures within 2% of
   ``runs/signoff.csv`` (``record``, 17 of 17 items).
-* A clean ``make signoff`` of a37d6e5 from an empty cache (``sic-relF``) ran
-  alongside, to show that one make run rebuilds both levels.
+* A clean ``make signoff`` of a37d6e5 from an empty cache (``sic-relF``), at
+  four threads, from 09:15 to 11:44 (2 hours 29 minutes): it rebuilt release
+  1.2 and the ECO and ended SIGNOFF PASS on ``sic`` (29 passed) and on
+  ``sic_clip`` (30 passed), with 6 of 6 own checks on each database. Its
+  release 1.2 netlist, edit list and ECO netlist are byte for byte those of
+  the run above, and its recorded figures are the same.
 
 .. list-table::
    :header-rows: 1

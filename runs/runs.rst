@@ -211,9 +211,10 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 942,457 cells
-   * - release 1.3 ECO on the rebuild
+   * - release 1.3 ECO on the rebuild, and clean run
      - 328c587, a37d6e5
-     - ECO, GDS, both sign-offs, own checks on both, release run
+     - ECO, GDS, both sign-offs, own checks on both, release run; the same
+       from an empty cache at a37d6e5
      - +0.484
      - 0.000
      - +0.040

@@ -14,9 +14,10 @@ controller sees when the subtractor limits e[n]. The change is an ECO on the
 routed database of release 1.2: make rebuilds release 1.2 from its unchanged
 RTL and scripts, applies `eco/rtl.patch` and `eco/bench.patch` to a copy of
 the sources, and adds 164 cells to the routed layout without moving any.
-`make signoff` at a37d6e5 ended SIGNOFF PASS on `sic` (release 1.2 rebuilt,
-29 passed) and on `sic_clip` (release 1.3, 30 passed), with the six own checks
-passing on both databases, and `signoff run signoff/sic_clip.toml --release`
+One clean `make signoff` at a37d6e5, from an empty cache, rebuilt both
+levels in 2.5 hours at four threads and ended SIGNOFF PASS on `sic` (release
+1.2 rebuilt, 29 passed) and on `sic_clip` (release 1.3, 30 passed), with the
+six own checks passing on both databases, and `signoff run signoff/sic_clip.toml --release`
 passed with 31 (records "Limiting flag ECO" and "Release 1.3").
 
 Release 1.2 (7c4ab24) is the base of release 1.3 and stays buildable: its
