@@ -53,11 +53,14 @@ check-reset-x-test:
 check-scan:
 	@$(RUN_CHECK) $@ 1800 $(CHECKS_DIR)/$@.result scripts/check_scan.sh $(SCAN_DESIGN) $(CHECKS_DIR)/scan
 
-# The good case must shift, then a cut chain, a flip-flop that is not
-# enabled and a closed clock gate must each fail
+# The good case must shift, and so must it with two tied spare flip-flops off
+# the chains. A cut chain, a flip-flop that is not enabled, a closed clock gate
+# and a spare flip-flop whose output drives a load must each fail.
 check-scan-test:
 	@$(RUN_CHECK) check-scan 600 $(CHECKS_DIR)/test/scan.result \
 		scripts/check_scan.sh tests/cases/scan_chains.v $(CHECKS_DIR)/test/scan
+	@$(RUN_CHECK) check-scan 600 $(CHECKS_DIR)/test/scan_spare.result \
+		scripts/check_scan.sh tests/cases/scan_chains_spare.v $(CHECKS_DIR)/test/scan_spare
 	@$(EXPECT_FAIL) check-scan 'chain faults' $(RUN_CHECK) check-scan 600 $(CHECKS_DIR)/test/scan_cut.result \
 		scripts/check_scan.sh tests/cases/scan_chains_cut.v $(CHECKS_DIR)/test/scan_cut
 	@$(EXPECT_FAIL) check-scan '[1-9][0-9]* wrong' $(RUN_CHECK) check-scan 600 $(CHECKS_DIR)/test/scan_unshifted.result \
@@ -65,6 +68,9 @@ check-scan-test:
 	@$(EXPECT_FAIL) check-scan '[1-9][0-9]* clock pins without' $(RUN_CHECK) check-scan 600 \
 		$(CHECKS_DIR)/test/scan_gated.result \
 		scripts/check_scan.sh tests/cases/scan_chains_gated.v $(CHECKS_DIR)/test/scan_gated
+	@$(EXPECT_FAIL) check-scan '8 of 8 chains complete, 1 scan flip-flops on no chain' $(RUN_CHECK) check-scan 600 \
+		$(CHECKS_DIR)/test/scan_spare_used.result \
+		scripts/check_scan.sh tests/cases/scan_chains_spare_used.v $(CHECKS_DIR)/test/scan_spare_used
 
 # Clock tree check
 check-clock-tree:

@@ -134,6 +134,72 @@ proc follow {net parity depth} {
     return $found
 }
 
+# Spare flip-flops
+# A spare is kept for metal-only fixes: its clock, scan enable and scan data
+# come from tie cells, and no output drives a load. It is known by this
+# structure, not by its name, and belongs on no chain.
+proc tie_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getName] in {sg13g2_tiehi sg13g2_tielo}
+        || [$master getType] in {CORE_TIEHIGH CORE_TIELOW}}]
+}
+
+# The tie cells that drive a pin, or nothing when any other cell or a port
+# drives its net or the pin is open
+proc tie_drivers {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return {}
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+        return {}
+    }
+    set ties {}
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        if {![tie_cell [$driver getInst]]} {
+            return {}
+        }
+        lappend ties [[$driver getInst] getName]
+    }
+    return $ties
+}
+
+# Whether any output of an instance reaches a port or another pin
+proc loaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set pin [[$iterm getMTerm] getName]
+        foreach other [$net getITerms] {
+            if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$other getInst] ne $inst || [[$other getMTerm] getName] ne $pin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc spare {inst} {
+    foreach pin {CLK SCE SCD} {
+        if {![llength [tie_drivers $inst $pin]]} {
+            return 0
+        }
+    }
+    return [expr {![loaded $inst]}]
+}
+
 proc describe {target} {
     lassign $target kind object
     if {$kind eq "port"} {
@@ -229,20 +295,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr total $length
 }
 
-# Every scan flip-flop on a chain
-set outside [expr {[llength $flops] - [array size owner]}]
-puts "scan: $total flip-flops on [llength $chains] chains, $outside scan flip-flops on no chain"
-if {$outside > 0} {
-    set shown 0
-    foreach inst $flops {
-        if {![info exists owner($inst)] && [incr shown] <= 10} {
-            puts "scan: on no chain: [$inst getName]"
-        }
+# Every scan flip-flop on a chain, but for the spares
+set outside {}
+set spares {}
+foreach inst $flops {
+    if {[info exists owner($inst)]} {
+        continue
+    }
+    if {[spare $inst]} {
+        lappend spares $inst
+    } else {
+        lappend outside $inst
+    }
+}
+puts "scan: $total flip-flops on [llength $chains] chains, [llength $outside] scan flip-flops on no chain"
+puts "scan: [llength $spares] spare flip-flops, tied and unloaded, on no chain"
+foreach inst $spares {
+    puts "spare flip-flop: [$inst getName] ([[$inst getMaster] getName]),\
+        CLK, SCE and SCD from [join [lsort -unique [concat {*}[lmap pin {CLK SCE SCD} {tie_drivers $inst $pin}]]] {, }]"
+}
+if {[llength $outside]} {
+    foreach inst [lrange $outside 0 9] {
+        puts "scan: on no chain: [$inst getName]"
     }
     incr problems
 }
 if {$problems} {
-    fail "$problems chain faults, [llength $chains] of $chain_count chains complete"
+    fail "$problems chain faults, [llength $chains] of $chain_count chains complete,\
+        [llength $outside] scan flip-flops on no chain"
 }
 
 # Write the bench inputs
