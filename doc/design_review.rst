@@ -7,7 +7,10 @@ shows it. A second review of the plan added five cases (R-1 to R-5). Three findi
 reading the back-end scripts during closure follow them (F-1 to F-3). The plan
 of the release 1.3 change (section Release 1.3 change of the design plan) was
 reviewed the same way, with the specification, the RTL patch and the edit list
-(E-1 to E-7). The table
+(E-1 to E-7), and so was the spare cell plan (section Spare cells of the design
+plan), with the requirements, the interface specification, the cell set, the
+plan's generator and a trial placement on release 1.3's database (S-1 to
+S-7). The table
 keeps each fault, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value (see the
 Verification plan).
@@ -269,3 +272,71 @@ Verification plan).
        cone of this patch holds a tie cell.
      - A constant one is the all-ones word.
      - Sign-off ``equiv`` of ``sic_clip``.
+   * - S-1
+     - high
+     - The plan's points counted free area alone. A padded flip-flop needs 37
+       free sites in a row, and 23 of the first 28 points had no such gap
+       within 15 um. A trial legalization moved 26 of the 28 spare
+       flip-flops more than 10 um (c04 by 112 um), and 38 flip-flops of the
+       groups lay over 150 um from every spare flip-flop (worst
+       ``u_datapath.u_subtract.smp_subband[3]``, 197 um). The legalizer also
+       finds few of the gaps that exist and rejects cells under a supply via
+       stack.
+     - The ECO places every spare itself, widest first, at the free place
+       nearest its point that keeps the padding and the via stacks clear,
+       and the placement check judges it. The plan finds each spare
+       flip-flop's place by the same search. Gates are judged against a
+       reach of 180 um, and spare flip-flops against one of 300 um, set by
+       the period since a new bit makes paths of its own. The ECO stops if
+       any flip-flop of the groups lies beyond either.
+     - The ECO's reach lines (farthest distance to a spare of each kind) and
+       its placement check, in the spare ECO run.
+   * - S-2
+     - high
+     - Sign-off's ``clock_tree`` item counts every added flip-flop, even one
+       whose clock is tied: a trial gave ``fail clock_tree: 28 changes:
+       spare_c01_flop_0 (added)``.
+     - ``signoff/sic_spare.toml`` excepts ``spare_c*_flop_0``, with the
+       reason.
+     - Sign-off ``frozen`` of ``sic_spare``.
+   * - S-3
+     - medium
+     - A spare flip-flop that a fix uses but does not stitch fails the scan
+       check (``1 scan flip-flops on no chain``), while the plan gave the new
+       bit only a clock.
+     - The plan states that the fix joins SCE to the nearest scan enable net
+       below 8 loads (540 of 1,287 have room) and stitches the flip-flop
+       into a chain in front of a base flip-flop of its clock. The scan check
+       passes a tied, unloaded spare and fails any other flip-flop off the
+       chains.
+     - ``make check-scan-test`` (cases ``scan_chains_spare`` and
+       ``scan_chains_spare_used``), and the scan check on the spare
+       database.
+   * - S-4
+     - medium
+     - The AXI slave, which holds the ``irq`` register, was in no group: its
+       87 flip-flops lay over 150 um from every spare ``nand2`` and spare
+       flip-flop (``u_axi.irq``, 187 um).
+     - The group ``u_axi.`` joins the cover.
+     - The ECO's reach lines, which cover the AXI slave's flip-flops.
+   * - S-5
+     - low
+     - Sign-off left the 56 diodes out of ``cells_added`` (392 for 448
+       spares), so a goal of 448 would have let 56 unplanned cells pass.
+     - The goal is the plan's count less its diodes, and the ECO reports
+       each diode that antenna repair adds, with its net.
+     - Sign-off ``goals`` of ``sic_spare``.
+   * - S-6
+     - low
+     - The plan said its slack table had no derate, but the constraints set
+       the 5% OCV derate (register file, least slack 0.484 ns derated and
+       0.969 ns without).
+     - The table is stated as derated, and the detour cost is derated too.
+     - ``make spare-plan``.
+   * - S-7
+     - low
+     - A dont_touch spare cannot be rewired: ``ODB-0370`` on disconnecting
+       ``spare_c01_nand2_0/A``.
+     - The plan states that a fix clears dont_touch on each spare that it
+       uses before it cuts the tie.
+     - The next release's metal-only fix.

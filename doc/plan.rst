@@ -782,3 +782,431 @@ grid. The exceptions are the three new flip-flops on the tree and the cells that
 the sweep removes from the replaced cones. On release 1.2, 32 cells lose every
 live load once the three D pins are rewired. The ECO's report lists them by
 name, and the configuration names them.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to release 1.3's routed database, so that the
+next fix can be made in the metal layers alone. It changes no function. A
+metal-only fix can reconnect cells and wires, but cannot add, move or resize a
+cell, add an antenna diode or change fill, so every cell that such a fix needs
+must already lie near the logic that it repairs.
+
+Fixes and cells
+~~~~~~~~~~~~~~~
+
+The set follows from the fixes that this block is likely to need after release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Fix
+     - Spare cells used
+   * - Reset value or polarity of a register changed
+     - two inverters around the flip-flop (``inv``)
+   * - Status, interrupt or enable term masked or qualified
+     - ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``a22oi``, with an inverter
+       where the polarity needs it
+   * - Source selected
+     - ``mux2``, or ``a22oi`` and an inverter
+   * - Parity or sign term
+     - ``xor2``, and an inverter for XNOR
+   * - One more state bit
+     - ``flop`` (scan flip-flop with reset), with its clock from a leaf net
+       with room, its reset from a reset net of its domain, and its scan pins
+       stitched into a chain
+   * - Slew or timing repair on a rerouted net
+     - ``buf2`` and ``buf4``
+   * - Antenna on a rerouted net
+     - ``diode``
+
+Each cluster holds the cells below and their ties. Inputs are tied through the
+cluster's own tie cells, never the functional tie nets, at most 8 loads to a
+tie. The values fill one tie-high and three tie-low cells exactly. The
+flip-flop's CLK, D, SCD and SCE are tied low and RESET_B high, so it is
+neither clocked, in a chain, nor held in reset. Outputs and the diodes' pins
+are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 14 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+     - Inputs tied
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - low
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+     - high
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+     - low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - low
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - high
+   * - ``a22oi``
+     - ``sg13g2_a22oi_1``
+     - 1
+     - 10.89
+     - low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - low
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - low
+   * - ``buf2``
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - low
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - low
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - CLK, D, SCD, SCE low, RESET_B high
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - 10.89
+     - open
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 3
+     - 29.03
+     - 8 loads each
+
+A cluster has 20 cells and 228.61 um2. The flip-flop has six signal
+pins, so it keeps a free site on each side like every listed cell. The set
+lives in ``eco/spare_set.tcl``. Cells are named by cluster, kind and index,
+for example ``spare_c07_nand2_0``, and their tie nets ``spare_c07_low_0`` and
+``spare_c07_high_0``. Every spare and tie net is marked dont_touch, so that
+no repair uses them.
+
+A fix that uses a spare clears its dont_touch first (the database refuses to
+disconnect a pin of a dont_touch cell, ODB-0370), cuts its pins from the tie
+net and joins them to the logic, in metal. A new state bit takes, besides its
+clock, the nearest scan enable net below 8 loads (540 of the 1,287 scan
+enable nets have room, and one has a sink within 86 um of every spare flip-flop) and
+goes into the chain in front of a base flip-flop of its clock, as the release
+1.3 ECO did. The scan check takes a flip-flop whose clock and scan pins are
+tied and whose output is open as a spare, and fails any other flip-flop off
+the chains.
+
+Reach
+~~~~~
+
+A fix that puts a spare gate into a path adds the gate and a detour of up to
+twice the distance from the flip-flop to the cluster. At the slow corner a
+routed wire carries 0.197 fF/um (0.176 fF/um of the flow's wire model, scaled
+by 1.12 as the extraction is), and a ``_1`` gate drives about 4.3 ns/pF
+(``sg13g2_nand2_1`` rising, 23 to 65 fF). A reach of 180 um gives a detour of
+360 um, 71 fF and 0.31 ns, and the gate adds 0.1 to 0.2 ns, so a fix at full
+reach costs up to 0.51 ns, or 0.53 ns with the 5% OCV derate (estimate).
+
+The slack of the groups' flip-flops is in the table below, read at the slow
+corner on release 1.3's extracted parasitics with the constraints' 5% derate
+(``make spare-plan``). In the tightest group, the register file, nine
+endpoints in ten have 0.87 ns or more, so a fix at full reach leaves them at
+least 0.34 ns. The tenth needs the spare close to the path or the ``buf4`` on
+the detour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Flip-flops
+     - Least slack (ns)
+     - 10% below (ns)
+     - Median (ns)
+   * - Register file (``u_regs.``)
+     - 273
+     - 0.48
+     - 0.87
+     - 2.54
+   * - Subtractor (``u_datapath.u_subtract.``)
+     - 170
+     - 0.84
+     - 1.79
+     - 6.65
+   * - Pairing (``u_pairing.``)
+     - 108
+     - 6.62
+     - 6.86
+     - 7.29
+   * - Frame sequencer (``u_datapath.u_seq.``)
+     - 109
+     - 1.90
+     - 2.75
+     - 4.80
+   * - TX FIFO (``u_fifo_tx.``)
+     - 254
+     - 2.40
+     - 10.32
+     - 14.46
+   * - RX FIFO (``u_fifo_rx.``)
+     - 286
+     - 2.90
+     - 14.26
+     - 14.58
+   * - Output FIFO (``u_fifo_out.``)
+     - 150
+     - 3.44
+     - 6.67
+     - 6.95
+   * - AXI slave (``u_axi.``)
+     - 87
+     - 4.60
+     - 4.66
+     - 6.64
+
+A new state bit makes paths of its own rather than lengthening existing ones,
+so its reach is set against the period. A spare flip-flop 300 um away adds up
+to 600 um of wire to its D and Q paths together, 118 fF or 0.54 ns with the
+derate (estimate), against the 8.695 ns period. The flip-flop reach is
+therefore 300 um.
+
+Placement
+~~~~~~~~~
+
+``eco/spare_plan.tcl`` places the clusters from the register density. Points
+on a 10 um grid over the groups qualify where a 30 um window centred on them
+has at least a cluster's area free. A greedy cover then takes the point that
+reaches the most flip-flops not yet reached, within 165 um, until every
+flip-flop of the groups is reached. That leaves 15 um of the 180 um reach for
+the cells' spread around their point.
+
+A padded flip-flop needs 37 free sites in a row, and the placement check also
+rejects a cell under a supply via stack, whose Metal2 step crosses the rail
+(blocked layers). Only 626 row gaps hold one, and none lies within 165 um of
+the subtractor's ``smp_dec_last`` and ``head`` registers near the middle of
+the block. Each cluster's flip-flop therefore takes the free place nearest its
+point, which the plan finds by trial in the cluster order that the ECO uses.
+The farthest flip-flop of the groups then lies 247 um from a spare
+flip-flop. The ECO places every spare by the same search, widest first, and
+stops if any flip-flop of the groups lies beyond the reach of a spare of any
+kind. It writes ``eco/spare_plan.json``, which the ECO reads.
+
+A spare flip-flop takes its clock from a leaf net that drives only flip-flop
+clock pins and has fewer than 8 loads. The table counts such nets with a sink
+within 180 um of the flip-flop's trial place, by clock. The AXI slave's
+flip-flops, ``irq`` among them, are a group of their own, and clusters c01 to
+c03 lie within reach of ``clk_axi`` leaves with room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 10 11 30 12 14
+
+   * - Cluster
+     - Point (um)
+     - Flip-flops
+     - Farthest (um)
+     - Groups
+     - Flip-flop from point (um)
+     - Leaves with room (core, axi, conv)
+   * - c01
+     - 842, 1,279
+     - 71
+     - 158
+     - axi 71
+     - 69
+     - 65, 16, 0
+   * - c02
+     - 892, 1,219
+     - 63
+     - 165
+     - axi 16, regs 47
+     - 23
+     - 69, 15, 0
+   * - c03
+     - 1,172, 1,139
+     - 76
+     - 163
+     - regs 76
+     - 61
+     - 85, 0, 0
+   * - c04
+     - 1,702, 1,119
+     - 69
+     - 161
+     - fifo rx 69
+     - 22
+     - 12, 0, 59
+   * - c05
+     - 812, 969
+     - 5
+     - 160
+     - subtract 2, regs 3
+     - 38
+     - 118, 0, 0
+   * - c06
+     - 1,062, 1,059
+     - 102
+     - 163
+     - subtract 18, regs 84
+     - 116
+     - 98, 0, 0
+   * - c07
+     - 1,202, 1,059
+     - 109
+     - 163
+     - frame seq 42, subtract 4, regs 63
+     - 95
+     - 90, 0, 0
+   * - c08
+     - 1,312, 939
+     - 31
+     - 162
+     - frame seq 25, subtract 3, pairing 3
+     - 76
+     - 76, 0, 3
+   * - c09
+     - 1,582, 929
+     - 70
+     - 163
+     - fifo rx 52, fifo tx 6, pairing 12
+     - 16
+     - 19, 0, 34
+   * - c10
+     - 1,732, 1,019
+     - 195
+     - 165
+     - fifo rx 165, pairing 30
+     - 65
+     - 12, 0, 73
+   * - c11
+     - 1,012, 729
+     - 4
+     - 160
+     - frame seq 2, subtract 2
+     - 74
+     - 94, 0, 0
+   * - c12
+     - 742, 569
+     - 36
+     - 162
+     - frame seq 32, subtract 4
+     - 37
+     - 85, 0, 0
+   * - c13
+     - 922, 609
+     - 46
+     - 161
+     - frame seq 6, subtract 40
+     - 96
+     - 64, 0, 0
+   * - c14
+     - 1,282, 619
+     - 16
+     - 158
+     - subtract 16
+     - 29
+     - 31, 0, 0
+   * - c15
+     - 1,472, 689
+     - 51
+     - 154
+     - subtract 13, fifo out 16, fifo tx 22
+     - 27
+     - 48, 0, 24
+   * - c16
+     - 1,512, 669
+     - 107
+     - 163
+     - subtract 16, fifo out 36, fifo tx 55
+     - 23
+     - 50, 0, 28
+   * - c17
+     - 1,682, 699
+     - 175
+     - 162
+     - subtract 4, fifo out 62, fifo tx 106, pairing 3
+     - 30
+     - 42, 0, 42
+   * - c18
+     - 1,752, 689
+     - 161
+     - 164
+     - fifo out 36, fifo tx 65, pairing 60
+     - 5
+     - 32, 0, 43
+   * - c19
+     - 602, 499
+     - 22
+     - 156
+     - frame seq 1, subtract 21
+     - 14
+     - 110, 0, 0
+   * - c20
+     - 1,182, 449
+     - 13
+     - 162
+     - frame seq 1, subtract 12
+     - 70
+     - 46, 0, 0
+   * - c21
+     - 1,632, 429
+     - 15
+     - 161
+     - subtract 15
+     - 71
+     - 38, 0, 0
+
+Budget
+~~~~~~
+
+The 21 clusters hold 420 cells, of which 84 are ties, 21 flip-flops and 42 diodes,
+and 4,801 um2. Release 1.3 has 943,780 um2, so the block would reach
+948,581 um2 of the 950,000 um2 goal. Their leakage is 58 nW at the typical
+corner, where power is measured, and tied inputs never switch, so power moves
+by the rerouted wires alone (estimate under 0.001 mW, against a margin of
+0.031 mW).
+
+A larger set does not fit well. A reach of 165 um needs 25 clusters, 5,715
+um2, which leaves 505 um2 under the goal for any repair, and one of 150 um
+needs 30 clusters, 6,858 um2, which breaks it. A second flip-flop in each of
+the 21 clusters adds 1,334 um2 and leaves 86 um2.
+
+Sign-off counts no antenna diode among the cells added, so the ECO's goal for
+cells added is the plan's count less its diodes, 378. The new nets are
+short tie nets inside a cluster, so no repair should be needed. The ECO
+reports every diode that antenna repair adds, with its net.
+
+Frozen database
+~~~~~~~~~~~~~~~
+
+The spare ECO has its own sign-off configuration, ``signoff/sic_spare.toml``,
+with the limits of ``sic``. Its start is release 1.3's ``build/eco/pnr/final.odb``
+as make builds it. Placement, clock tree, pins, pin order and outline are
+kept, and so are TopMetal1 and TopMetal2. The clock tree check counts every
+added flip-flop, even one whose clock is tied, so the spare flip-flops are its
+only exception. No base cell moves or goes. The release after this one is
+planned as a metal-only fix on this database, with ``keep = ["base_layers"]``.
