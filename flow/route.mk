@@ -225,25 +225,31 @@ finish: $(FINISH_OUTPUTS)
 gds: $(PNR_DIR)/final.gds
 views: $(VIEWS)
 
-# Sign-off from synthesis on, of release 1.2 and of its ECO, release 1.3
-# Each run records its figures in runs/signoff.csv. The two run side by side,
-# each with its DRC jobs side by side, so they take more cores than a flow
-# stage. The project's own checks run on both databases whatever the verdicts,
+# Sign-off from synthesis on, of release 1.2 and of its ECOs, releases 1.3
+# and 1.4
+# Each run records its figures in runs/signoff.csv. The three run side by
+# side, each with its DRC jobs side by side, so together they take every core.
+# The project's own checks run on all three databases whatever the verdicts,
 # and any failure fails the target.
-SIGNOFF_JOBS := 7
-signoff: gds views eco-src eco-gds eco-views
+SIGNOFF_JOBS := 5
+signoff: gds views eco-src eco-gds eco-views spare-gds spare-views
 	@mkdir -p build/signoff; \
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/sic.toml --record --out build/signoff/full > build/signoff/full.txt 2>&1 & \
 	base=$$!; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/sic_clip.toml --record --out build/signoff/clip > build/signoff/clip.txt 2>&1 & \
 	eco=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/sic_spare.toml --record --out build/signoff/spare > build/signoff/spare.txt 2>&1 & \
+	spare=$$!; \
 	wait $$base || status=1; \
 	cat build/signoff/full.txt; \
 	wait $$eco || status=1; \
 	cat build/signoff/clip.txt; \
+	wait $$spare || status=1; \
+	cat build/signoff/spare.txt; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
 	exit $$status
 
 # Show that the back-end checks stop on damaged inputs
