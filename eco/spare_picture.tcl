@@ -49,7 +49,7 @@ gui::clear_selections
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
 file delete $::env(PICTURE_PNG)
-save_image -area $area -width 1200 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+save_image -area $area -width 900 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {

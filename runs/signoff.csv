@@ -29,3 +29,18 @@ sic_clip,setup_slack_ns,0.484221
 sic_clip,synth_cells,41514
 sic_clip,timed_endpoints,33981
 sic_clip,wire_length_um,3.08418e+06
+sic_spare,bench_cycles_per_sample,14
+sic_spare,bench_latency_cycles,31.82
+sic_spare,cell_area_um2,948592
+sic_spare,core_area_um2,2.31459e+06
+sic_spare,die_area_um2,2.48059e+06
+sic_spare,excepted_endpoints,488
+sic_spare,exceptions,8
+sic_spare,hold_slack_ns,0.039668
+sic_spare,max_delays_ns,8.695
+sic_spare,period_ns,8.695
+sic_spare,power_mw,51.9724
+sic_spare,setup_slack_ns,0.483468
+sic_spare,synth_cells,41514
+sic_spare,timed_endpoints,33981
+sic_spare,wire_length_um,3.08958e+06
