@@ -5,16 +5,23 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-Take the views of release 1.3, which ``make eco-views`` writes into
-``build/eco/views``. Release 1.3 is release 1.2 with the limiting flag added by
-an ECO (see Registers below), and release 1.2's views stay buildable with
-``make views``.
+Take the views of release 1.4, which ``make spare-views`` writes into
+``build/spare/views``. Release 1.4 is release 1.3 with spare cells for a
+metal-only fix (see Spare cells below), and release 1.3 is release 1.2 with
+the limiting flag added by an ECO (see Registers below). The views of
+releases 1.3 and 1.2 stay buildable with ``make eco-views`` and ``make
+views``. Release 1.4 has release 1.3's function and pins, and its views give
+every port and crossing slack within 12 ps of release 1.3's at each corner
+(``make spare-views-timing`` against ``make eco-views-timing``; the worst is
+``clk_axi`` to ``clk_core`` at the slow corner, 1.302 ns against 1.312 ns).
 
 The figures come from the release 1.3 run (commit a37d6e5) and name the check
 that measured them: its sign-off run, the project's own checks on the same
 layout, and the hand-off views built from that layout (``make views`` and
 ``make views-timing``). That run ended SIGNOFF PASS, and every own check passed
-on the same layout (see Targets and results in the project overview).
+on the same layout (see Targets and results in the project overview). Where
+release 1.4 differs, its figure from the release 1.4 run (commit d92e588) is
+given beside it.
 
 Placement
 ---------
@@ -256,6 +263,104 @@ Driver code that writes IRQ_EN with all ones gets the ``CLIP`` interrupt on
 release 1.3. The Interface specification, section Limiting flag, states how the
 flag meets a clear, a flush and each reset.
 
+Spare cells
+-----------
+
+Release 1.4 holds 21 clusters of spare cells for a metal-only fix, at the
+block level or from the chip. Each cluster has two ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_buf_2`` and ``sg13g2_buf_4``, one scan flip-flop with reset
+(``sg13g2_sdfrbpq_1``) and two diodes (``sg13g2_antennanp``). Their inputs are
+tied through the cluster's own tie cells, their outputs and the diodes' pins
+are open, and the flip-flop's clock is tied low with its reset inactive. The
+cells are named ``spare_CLUSTER_KIND_INDEX`` (for example
+``spare_c07_nand2_0``) and marked dont_touch. A fix clears dont_touch on each
+cell that it uses, cuts the cell's pins from the tie net, and joins them to
+the logic.
+
+The gates of a cluster lie within about 30 um of its centre below. The
+flip-flop needs a wide gap and lies apart, at the origin given. Every
+flip-flop of the register file, the AXI slave, the subtractor, the pairing
+logic, the frame sequencer and the three FIFOs has a spare gate of each kind
+within 180 um and a spare flip-flop within 247 um (the spare ECO's report,
+``build/spare/pnr/5_2_spares.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Gates, centre (um)
+     - Flip-flop, origin (um)
+   * - c01
+     - 843, 1,277
+     - 864.96, 1,239.84
+   * - c02
+     - 898, 1,221
+     - 898.56, 1,209.60
+   * - c03
+     - 1,172, 1,137
+     - 1,215.36, 1,145.34
+   * - c04
+     - 1,701, 1,120
+     - 1,709.28, 1,122.66
+   * - c05
+     - 811, 966
+     - 825.60, 982.80
+   * - c06
+     - 1,061, 1,058
+     - 939.36, 1,054.62
+   * - c07
+     - 1,201, 1,060
+     - 1,251.84, 1,020.60
+   * - c08
+     - 1,313, 939
+     - 1,321.92, 994.14
+   * - c09
+     - 1,581, 937
+     - 1,567.20, 937.44
+   * - c10
+     - 1,729, 1,015
+     - 1,724.16, 952.56
+   * - c11
+     - 1,009, 727
+     - 956.64, 699.30
+   * - c12
+     - 741, 567
+     - 719.04, 589.68
+   * - c13
+     - 925, 607
+     - 954.24, 551.88
+   * - c14
+     - 1,282, 620
+     - 1,284.00, 635.04
+   * - c15
+     - 1,472, 690
+     - 1,487.52, 684.18
+   * - c16
+     - 1,511, 671
+     - 1,512.96, 680.40
+   * - c17
+     - 1,683, 700
+     - 1,671.36, 669.06
+   * - c18
+     - 1,755, 687
+     - 1,743.36, 691.74
+   * - c19
+     - 601, 504
+     - 597.60, 487.62
+   * - c20
+     - 1,181, 446
+     - 1,110.24, 453.60
+   * - c21
+     - 1,631, 429
+     - 1,597.92, 472.50
+
+The places are in the block's own coordinates, from its lower-left corner in
+R0. The abstract hides the cells, so a fix at the chip level is made in the
+block's layout (its database, DEF and GDS) and the block's views are written
+again from it.
+
 Port budgets
 ------------
 
@@ -346,11 +451,12 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - 2.80% on ``VDD``, 2.81% on ``VSS``
      - sign-off, release 1.3 run (a37d6e5)
    * - Power of one instance in the workload run, typical corner
-     - 51.97 mW, about 43 mA at 1.2 V (release 1.3); 51.94 mW in release 1.2
-     - sign-off, release 1.3 run (a37d6e5)
+     - 51.972 mW, about 43 mA at 1.2 V (release 1.4); 51.969 mW in release
+       1.3 and 51.94 mW in release 1.2
+     - sign-off, release 1.4 run (d92e588) and release 1.3 run (a37d6e5)
 
-The chip carries two instances, so budget about 104 mW for both at release
-1.3 (103.9 mW, against 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
+The chip carries two instances, so budget about 104 mW for both (103.94 mW
+at release 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
@@ -390,18 +496,21 @@ against the clock of their chain with 20% of its period outside the block.
 
 A full load takes 1,026 shift cycles, 41.0 us at 25 MHz (1,023 in release
 1.2). No chain crosses
-between ``clk_conv`` and the core clocks.
+between ``clk_conv`` and the core clocks. The 21 spare flip-flops of release
+1.4 are on no chain until a fix stitches one in (see Spare cells).
 
 Views
 -----
 
-``make eco-views`` writes the views of release 1.3 into ``build/eco/views``,
-and ``make views`` those of release 1.2 into ``build/views``. ``make signoff``
-builds both before it runs sign-off. The first line of every view names the commit,
+``make spare-views`` writes the views of release 1.4 into
+``build/spare/views``, ``make eco-views`` those of release 1.3 into
+``build/eco/views``, and ``make views`` those of release 1.2 into
+``build/views``. ``make signoff`` builds all three before it runs sign-off. The first line of every view names the commit,
 the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
 to and the time at which make started) and the layout that made it. ``make views-timing`` times
 the netlist with the constraints and parasitics views at each corner, and
-``make eco-views-timing`` those of release 1.3.
+``make eco-views-timing`` and ``make spare-views-timing`` those of releases
+1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1

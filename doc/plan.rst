@@ -1018,8 +1018,8 @@ kind. It writes ``eco/spare_plan.json``, which the ECO reads.
 A spare flip-flop takes its clock from a leaf net that drives only flip-flop
 clock pins and has fewer than 8 loads. The table counts such nets with a sink
 within 180 um of the flip-flop's trial place, by clock. The AXI slave's
-flip-flops, ``irq`` among them, are a group of their own, and clusters c01 to
-c03 lie within reach of ``clk_axi`` leaves with room.
+flip-flops, ``irq`` among them, are a group of their own, and clusters c01 and
+c02 lie within reach of ``clk_axi`` leaves with room.
 
 .. list-table::
    :header-rows: 1
@@ -1210,3 +1210,13 @@ kept, and so are TopMetal1 and TopMetal2. The clock tree check counts every
 added flip-flop, even one whose clock is tied, so the spare flip-flops are its
 only exception. No base cell moves or goes. The release after this one is
 planned as a metal-only fix on this database, with ``keep = ["base_layers"]``.
+
+As built
+~~~~~~~~
+
+The spare ECO placed every spare at the place that the plan's trial gave, and
+the placement check passed at once. The route of the tie nets rewired
+neighbouring base nets, two of which then took an antenna diode, and power
+rose by 0.003 mW, more than the estimate above, to 51.972 mW. The block has
+948,592 um2 of standard cells. Sign-off counted 378 cells added, 0 removed and
+0 moved (record Spare cells).

@@ -221,6 +221,16 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 943,780 cells
+   * - release 1.4 spare ECO, release run
+     - 540b3a8 then d92e588, 6bdcd2a
+     - releases 1.2 and 1.3 from an empty cache, spare ECO, GDS, three
+       sign-offs, own checks on three databases, release run
+     - +0.483
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 2,480,590 die, 948,592 cells
 
 First integration
 -----------------
@@ -355,3 +365,12 @@ Release 1.2 built again from an empty cache at 91a2842 gave the release run's
 layout byte for byte (record Release 1.2 rebuilt). On it the limiting flag ECO
 added 164 cells, removed 32 and moved none, and ``sic_clip`` ended SIGNOFF PASS
 with 51.97 mW and 943,780 um2 (records Limiting flag ECO and Release 1.3).
+
+Release 1.4
+-----------
+
+Releases 1.2 and 1.3 built again from an empty cache at 540b3a8 gave release
+1.3's clean run byte for byte. On them the spare ECO added 21 clusters, 420
+spares and 2 antenna diodes, and moved or removed no cell, and ``sic_spare``
+ended SIGNOFF PASS with 51.972 mW and 948,592 um2 (records Spare cells and
+Release 1.4).

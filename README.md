@@ -8,22 +8,22 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-Release 1.3 (commit a37d6e5) is the signed-off release. It adds the limiting
-flag `CLIP` (STATUS[4]) and its interrupt enable IRQ_EN[4], so that the
-controller sees when the subtractor limits e[n]. The change is an ECO on the
-routed database of release 1.2: make rebuilds release 1.2 from its unchanged
-RTL and scripts, applies `eco/rtl.patch` and `eco/bench.patch` to a copy of
-the sources, and adds 164 cells to the routed layout without moving any.
-One clean `make signoff` at a37d6e5, from an empty cache, rebuilt both
-levels in 2.5 hours at four threads and ended SIGNOFF PASS on `sic` (release
-1.2 rebuilt, 29 passed) and on `sic_clip` (release 1.3, 30 passed), with the
-six own checks passing on both databases, and `signoff run signoff/sic_clip.toml --release`
-passed with 31 (records "Limiting flag ECO" and "Release 1.3").
+Release 1.4 (commit 6bdcd2a) is the signed-off release. It adds 21
+clusters of spare cells, 420 cells in all, to the routed database of release
+1.3, so that the next fix can be made in the metal layers alone. It changes no
+function, no base cell moves, and the register map is release 1.3's. One
+`make signoff` from an empty cache (release 1.2 and 1.3 built at 540b3a8, the
+spare ECO and all sign-off at d92e588, with no stage of release 1.2 or 1.3
+run again) ended SIGNOFF PASS on `sic` (release 1.2), `sic_clip` (release
+1.3) and `sic_spare` (release 1.4), with the six own checks passing on all
+three databases, and `signoff run signoff/sic_spare.toml --release` passed
+(records "Spare cells" and "Release 1.4").
 
-Release 1.2 (7c4ab24) is the base of release 1.3 and stays buildable: its
-database is `build/pnr/final.odb`, its views come from `make views`, and a
-rebuild from an empty cache gave its layout byte for byte (record "Release 1.2
-rebuilt"). Release 1.1 (eb1e2fd) is the release before it.
+Release 1.3 (a37d6e5) is the base of release 1.4: release 1.2 with the
+limiting flag `CLIP` (STATUS[4]) and IRQ_EN[4] added by an ECO that moved no
+cell. Release 1.2 (7c4ab24) is its base. Both stay buildable, and their
+netlists and databases from the run above equal those of release 1.3's clean
+run byte for byte. Release 1.1 (eb1e2fd) is the release before them.
 
 ![Routed design](doc/layout_final.png)
 
@@ -32,6 +32,13 @@ release 1.3 keeps cell for cell:
 statistics and history SRAMs stacked in the west, coefficient SRAMs in the east
 with the converter ports between them, and the AXI4-Lite port on the north
 edge. Power nets are left out.
+
+![Spare clusters](doc/layout_spares.png)
+
+The picture of release 1.4 (`make spare-picture`) marks each cluster's gates
+with a red square and its name, and each spare flip-flop with a yellow dot.
+The flip-flops need a wide gap in a row and lie up to 116 um from their
+gates.
 
 ![ECO cells](doc/layout_eco.png)
 
@@ -72,13 +79,18 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
-| `make signoff` | Every stage of release 1.2 and of the ECO, both `signoff run`s side by side with `--record`, and the own checks on both databases |
+| `make signoff` | Every stage of releases 1.2, 1.3 and 1.4, the three `signoff run`s side by side with `--record`, and the own checks on all three databases |
 | `make eco-src` | Applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the sources in `build/eco/src` |
 | `make eco-synth eco-edits` | Synthesis of the patched RTL, and the edit list of changed cones (`eco/cones.py`) |
 | `make eco-route eco-repair eco-finish eco-gds` | The ECO on release 1.2's routed database (`eco/functional.tcl`), then release 1.2's repair, finishing and GDS stages in `build/eco/pnr` |
 | `make eco-views eco-views-timing` | Hand-off views of release 1.3 in `build/eco/views`, and their port and crossing slack |
 | `make eco-signoff eco-own-checks` | Sign-off of release 1.3 alone (`signoff/sic_clip.toml`), and the own checks on its database |
 | `make eco-paths eco-picture` | Slack at the changed data inputs, and the picture of the ECO's cells (`doc/layout_eco.png`) |
+| `make spare-plan` | Writes `eco/spare_plan.json` again from release 1.3's database: cluster points, reach and each group's slack (`eco/spare_plan.tcl`) |
+| `make spare-route spare-repair spare-finish spare-gds` | The spare ECO on release 1.3's routed database (`eco/spares.tcl`), then the base's repair, finishing and GDS stages in `build/spare/pnr` |
+| `make spare-views spare-views-timing` | Hand-off views of release 1.4 in `build/spare/views`, and their port and crossing slack |
+| `make spare-signoff spare-own-checks` | Sign-off of release 1.4 alone (`signoff/sic_spare.toml`), and the own checks on its database |
+| `make spare-route-test spare-picture` | Shows the spare ECO stop on a plan whose reach it cannot meet, and draws `doc/layout_spares.png` |
 | `make correlation sram-crossings` | Estimate against extraction on the worst paths, and nets that cross an SRAM row |
 | `make views-timing` | Port and clock-crossing slack of the views at each corner |
 | `make power-estimate POWER_DB=FILE` | Power of a placed, tree or routed database on the workload's activity, at the typical corner with placement parasitics (an estimate), by cell class and unit |
@@ -109,8 +121,12 @@ The scan bench forces the clock pin of every chain element to one bench clock
 after it has checked that the tree delivers the shift clock there, because the
 kit's cell models have no delay and a deeper clock path would otherwise let a
 value race through. Fill cells may sit in the free site beside a listed cell,
-and decap cells may not. `make eco-own-checks` runs all six on release 1.3's database, netlist and
-views, with the results in `build/eco/checks`.
+and decap cells may not. The scan check takes a scan flip-flop whose clock,
+scan enable and scan input come from tie cells and whose outputs drive nothing
+as a spare, which may lie off the chains. `make eco-own-checks` and `make
+spare-own-checks` run all six on the databases, netlists and views of
+releases 1.3 and 1.4, with the results in `build/eco/checks` and
+`build/spare/checks`.
 
 ## RTL freeze
 
@@ -121,32 +137,37 @@ is 1,864.32 um by 1,330.56 um. A later RTL change needs a reason from a report,
 a review or a failing test.
 
 Since release 1.2 the RTL, constraints, bench and model are locked with the
-specification's limits. A later change comes as an ECO: a patch in `eco/`
-that make applies to a copy, a script on release 1.2's routed database, and a
-sign-off configuration of its own (`signoff/sic_clip.toml` for release 1.3)
-that holds the result to release 1.2's placement, clock tree, pins and grid.
+specification's limits, and since release 1.4 so are release 1.3's patches,
+edit list script and ECO script. A later change comes as an ECO: a patch in
+`eco/` that make applies to a copy, a script on the last release's routed
+database, and a sign-off configuration of its own (`signoff/sic_clip.toml`
+for release 1.3, `signoff/sic_spare.toml` for release 1.4) that holds the
+result to its base's placement, clock tree, pins and grid. The next fix is
+planned as a metal-only ECO on release 1.4, with `keep = ["base_layers"]`.
 
 ## Targets and results
 
-Release 1.3 from the run of a37d6e5 (`sic_clip`, the ECO's database); release
-1.2's figures, where they differ, from its rebuild at 91a2842.
+Release 1.4 from the run of d92e588 (`sic_spare`, the spare ECO's database),
+and release 1.3 from the same run (`sic_clip`), whose figures equal those of
+a37d6e5's. Release 1.2's figures are in the record "Release 1.2 rebuilt".
 
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,514 in sign-off's count of the patched synthesis | 41,881 |
+| Cells | about 31,000 (ceiling 62,000) | 41,514 in sign-off's count of the patched synthesis | same |
 | Cycles per sample | at most 14.0 | 14 | 14 |
 | Latency | at most 42 core cycles | 31.82 | 31.82 |
 | Line and branch coverage | at least 90% | 99.75% lines, 96.3% branches (patched bench) | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same |
 | Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | same |
-| Setup and hold slack, all modes and corners | at least 0 | +0.484 ns setup (slow), +0.040 ns hold (fast) | +0.492 ns, +0.039 ns |
+| Setup and hold slack, all modes and corners | at least 0 | +0.483 ns setup (slow), +0.040 ns hold (fast) | +0.484 ns, +0.040 ns |
 | Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.29 ns, 0.46 ns (extracted, slow corner) | same |
 | Clock slew at register clock pins | at most 0.15 ns, typical corner | 0.127 ns | same |
 | IR drop | at most 3% per rail | 0.20% worst rail (static, fed at the 19 TopMetal2 pin straps) | same |
-| Power | at most 52.0 mW | 51.97 mW, workload run, typical corner (estimate) | 51.94 mW |
-| Standard-cell area | at most 950,000 um2 | 943,780 um2 | 942,457 um2 |
-| Cells added by the ECO | at most 324, twice the plan's 162 | 164 | |
-| Cells moved by the ECO | 0 | 0 (32 removed, 459 nets rerouted) | |
+| Power | at most 52.0 mW | 51.972 mW, workload run, typical corner (estimate) | 51.969 mW |
+| Standard-cell area | at most 950,000 um2 | 948,592 um2 | 943,780 um2 |
+| Cells added by the ECO | at most the plan's count | 378, the plan's 420 spares less their 42 diodes (sign-off counts no diode) | 164 (at most 324) |
+| Cells moved and removed by the ECO | 0 | 0 and 0 (239 nets rerouted) | 0 moved (32 removed, 459 nets rerouted) |
+| Spare reach | every flip-flop of the listed groups | a spare gate of each kind within 180 um, a spare flip-flop within 247 um (reach 300 um) | |
 | DRC, LVS | clean | clean | clean |
 | Antenna | none over the ratio | none | none |
 | Slew, capacitance, fanout | kit limits, fanout 8 | none | none |
@@ -157,26 +178,41 @@ bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis,
 the flow through placement, the floorplan check, `signoff run --early` on the
 placed database, the reset check on the synthesized netlist and the scan shift
 on the placed database, and sign-off's design, bench, coverage and mutants on
-the patched copy of release 1.3, in about fifteen minutes. `make signoff` runs everything
-from synthesis to GDS, the ECO stage and the hand-off views (about an hour
-at four threads), then the whole sign-off run with `--record` and the own
-checks (about 30 minutes more).
+the patched copy of release 1.3, and validates the release 1.4
+configuration, in about fifteen minutes. `make signoff` from an empty cache
+builds release 1.2 and the release 1.3 ECO (2 hours at four threads), the
+spare ECO and its stages (18 minutes), then runs the three sign-offs side by
+side (38 minutes) and the own checks on the three databases (13
+minutes), about 3 hours 10 minutes in all.
 
 ## Known limits
 
-- The power goal is met by 0.031 mW in release 1.3 (0.059 mW in release
-  1.2), so a further change that adds power misses it. Two builds from the
+- The power goal is met by 0.028 mW in release 1.4 (0.031 mW in release
+  1.3), so a further change that adds power misses it. Two builds from the
   same stage inputs gave the same layout and figures.
 - The ECO rebuilt the read multiplexer of `ack_rdata[4]` away from the
-  coefficient bank, and that path is now the worst at +0.484 ns, 0.72 ns
+  coefficient bank, and that path is the worst at +0.483 ns, 0.72 ns
   less than in release 1.2.
 - The edit list takes an endpoint with no new register in its fan-in as
   unchanged when it agrees on 4,096 random words; sign-off's `equiv` and `rtl`
   checks are the proof. `eco/functional.tcl` repeats router and legalizer
   procedures of `flow/eco.tcl`, which runs its stage when sourced and is
-  frozen with release 1.2.
+  frozen with release 1.2. The spare ECO reads its procedures from
+  `eco/functional.tcl` (`eco/procs.tcl`), so they stand in two copies, and its
+  router report keeps that script's names (`5_2_functional_drc.rpt`).
 - Branch coverage is 96.3%: 18 of the 19 branches missed are false arms under
   clock gates that open only on their condition (record "Release 1.3").
+- Mutants 23 and 96 (the SRAM wrappers' read enable during writes) survive
+  and were not proved unobservable. Two faults put in by hand in release
+  1.3's logic are not caught by the bench: the two-cycle hold of `irq_core`
+  removed, and the flag gated with `link_down` (record "Release 1.3").
+- The spare flip-flops need a row gap of 37 sites, which is rare near the
+  middle of the block. They lie up to 116 um from their clusters' gates, and
+  the subtractor's `smp_dec_last` is 247 um from the nearest one. The 84 tie
+  nets reach up to 160 um, and their route rewired two base nets past the
+  antenna ratio, which took a diode each (record "Spare cells").
+- No metal-only fix has been tried on release 1.4. The next release is
+  planned as one, with `keep = ["base_layers"]`.
 
 - The clock tree script (`flow/cts.tcl`, about 1,000 lines) lays the trunks,
   spine and taps, copies the clock gates, splits the nets over the fanout
