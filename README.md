@@ -11,13 +11,13 @@ and reads subband block statistics from which it solves them.
 Release 1.4 (commit 6bdcd2a) is the signed-off release. It adds 21
 clusters of spare cells, 420 cells in all, to the routed database of release
 1.3, so that the next fix can be made in the metal layers alone. It changes no
-function, no base cell moves, and the register map is release 1.3's. One
-`make signoff` from an empty cache (release 1.2 and 1.3 built at 540b3a8, the
-spare ECO and all sign-off at d92e588, with no stage of release 1.2 or 1.3
-run again) ended SIGNOFF PASS on `sic` (release 1.2), `sic_clip` (release
-1.3) and `sic_spare` (release 1.4), with the six own checks passing on all
-three databases, and `signoff run signoff/sic_spare.toml --release` passed
-(records "Spare cells" and "Release 1.4").
+function, no base cell moves, and the register map is release 1.3's. A build
+from an empty cache (releases 1.2 and 1.3 by make at 540b3a8, then `make
+signoff` at d92e588, which ran no stage of them again) ended SIGNOFF PASS on
+`sic` (release 1.2), `sic_clip` (release 1.3) and `sic_spare` (release 1.4),
+with the six own checks passing on all three databases, and `signoff run
+signoff/sic_spare.toml --release` passed at 6bdcd2a (records "Spare cells"
+and "Release 1.4").
 
 Release 1.3 (a37d6e5) is the base of release 1.4: release 1.2 with the
 limiting flag `CLIP` (STATUS[4]) and IRQ_EN[4] added by an ECO that moved no
