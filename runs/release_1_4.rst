@@ -28,6 +28,13 @@ Runs
   ``runs/signoff.csv`` (``record``, 17 of 17 items). 6bdcd2a is release 1.4.
 * CI on a clean clone of 6bdcd2a with an empty HOME: 15 of 15 steps passed in
   13 minutes.
+* One ``make signoff`` of d92e588 from another empty cache (``sic-relH``),
+  four threads, with an empty HOME, 16:17 to 19:35 (3 hours 18 minutes, part
+  of it beside the runs above): SIGNOFF PASS on ``sic`` (29 passed),
+  ``sic_clip`` (30) and ``sic_spare`` (30), and 6 of 6 own checks on each
+  database. Its synthesized and final netlists of all three releases, its
+  edit list and its release 1.4 database are byte for byte those of the
+  ``sic-relG`` run, and it recorded the same figures in ``runs/signoff.csv``.
 
 .. code-block:: text
 

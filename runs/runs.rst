@@ -373,4 +373,5 @@ Releases 1.2 and 1.3 built again from an empty cache at 540b3a8 gave release
 1.3's clean run byte for byte. On them the spare ECO added 21 clusters, 420
 spares and 2 antenna diodes, and moved or removed no cell, and ``sic_spare``
 ended SIGNOFF PASS with 51.972 mW and 948,592 um2 (records Spare cells and
-Release 1.4).
+Release 1.4). One ``make signoff`` of d92e588 from a second empty cache gave
+the same verdicts, netlists and release 1.4 database.

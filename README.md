@@ -16,8 +16,11 @@ from an empty cache (releases 1.2 and 1.3 by make at 540b3a8, then `make
 signoff` at d92e588, which ran no stage of them again) ended SIGNOFF PASS on
 `sic` (release 1.2), `sic_clip` (release 1.3) and `sic_spare` (release 1.4),
 with the six own checks passing on all three databases, and `signoff run
-signoff/sic_spare.toml --release` passed at 6bdcd2a (records "Spare cells"
-and "Release 1.4").
+signoff/sic_spare.toml --release` passed at 6bdcd2a. One `make signoff` of
+d92e588 from a second empty cache, as a new user runs it, gave the same
+verdicts, own checks and figures, and the same netlists and release 1.4
+database byte for byte, in 3 hours 18 minutes at four threads (records "Spare
+cells" and "Release 1.4").
 
 Release 1.3 (a37d6e5) is the base of release 1.4: release 1.2 with the
 limiting flag `CLIP` (STATUS[4]) and IRQ_EN[4] added by an ECO that moved no
@@ -183,7 +186,8 @@ configuration, in about fifteen minutes. `make signoff` from an empty cache
 builds release 1.2 and the release 1.3 ECO (2 hours at four threads), the
 spare ECO and its stages (18 minutes), then runs the three sign-offs side by
 side (38 minutes) and the own checks on the three databases (13
-minutes), about 3 hours 10 minutes in all.
+minutes). One `make signoff` from an empty cache took 3 hours 18 minutes,
+partly beside other runs.
 
 ## Known limits
 
