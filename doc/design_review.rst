@@ -10,7 +10,9 @@ reviewed the same way, with the specification, the RTL patch and the edit list
 (E-1 to E-7), and so was the spare cell plan (section Spare cells of the design
 plan), with the requirements, the interface specification, the cell set, the
 plan's generator and a trial placement on release 1.3's database (S-1 to
-S-7). The table
+S-7). The plan of the release 1.5 metal-only fix (section Metal-only fix of the
+design plan) was reviewed with the requirements, the interface specification,
+the fix script and a trial run on release 1.4's database (M-1 to M-6). The table
 keeps each fault, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value (see the
 Verification plan).
@@ -340,3 +342,54 @@ Verification plan).
      - The plan states that a fix clears dont_touch on each spare that it
        uses before it cuts the tie.
      - The next release's metal-only fix.
+   * - M-1
+     - high
+     - With the bench patch still empty, no case checked the new behaviour.
+       Every existing run writes STATUS before RELEASE, so ``BLOCK_DONE`` is
+       already clear at the release. The 12 runs passed on the patched RTL and
+       also with ``eco/release_clear.patch`` reversed, and sign-off's
+       ``equiv`` only ties the layout to the patched synthesis.
+     - ``eco/release_clear_bench.patch`` makes the model's release clear
+       ``BLOCK_DONE`` and adds the release cases to ``regs``, ``readback``,
+       ``reset_core``, ``reset_axi`` and ``reset_conv``.
+     - Those five runs fail on the release 1.4 RTL (for example ``regs``:
+       ``read 008: 0000001f, expected 0000001e``) and pass on release 1.5.
+       Sign-off ``bench``, ``gatesim`` and ``mutants`` of ``sic_metal`` in CI.
+   * - M-2
+     - low
+     - The used spare mux lost its dont_touch, and the fix script restored
+       it only on the cells and nets that it had lifted for the hold.
+     - The script sets dont_touch on the used mux again after the route.
+     - The fix's report (``6_1_edit.rpt``).
+   * - M-3
+     - low
+     - The path report did not time the new path: its ``rb_release`` row
+       gave another endpoint, and the mux row read "no timed path" on both
+       databases, so it passed with the fix missing.
+     - ``make metal-paths`` reports ``rb_release`` to STATUS[0] on its own,
+       and stops if the mux or that path has no timed path once the mux's
+       output is joined.
+     - ``make metal-paths`` (record Metal-only fix).
+   * - M-4
+     - low
+     - The plan gave ``rb_release`` as 95 um from ``_57703_`` (58 um; 95 um is
+       the mux's distance), every net as under 200 um (``rb_release`` is 208
+       um) and both diodes within 25 um of the mux (21 and 26 um).
+     - The plan's figures are corrected.
+     -
+   * - M-5
+     - low
+     - The release cases reach a release that meets a block end in the same
+       core cycle, and a one-cycle ``BLOCK_DONE``, only on one phase of the
+       engine, and the bench does not require that they are reached. A change
+       of timing could stop reaching them without a failure.
+     - None in this release. The counts of each case are printed in the
+       ``readback`` log.
+     - Listed under Known limits.
+   * - M-6
+     - low
+     - The fix routes 1.8 um of Metal1 on ``spare_c07_low_1``, where the base
+       routes signals from Metal2 up.
+     - None needed: the kit allows Metal1 routing, and sign-off ``drc`` and
+       ``routing`` pass.
+     - Sign-off ``drc`` of ``sic_metal``.

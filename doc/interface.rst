@@ -377,9 +377,42 @@ frame, plus 2 core cycles for each low-word statistics read in that time. A
 ``RELEASE`` written in that time frees the readback half before or after the
 block end, and a statistics read in that time returns the word of either half.
 
-Writing ``RELEASE`` frees the readback half. The block count counts every block
-end since the core reset, kept or discarded, modulo 2^16, so a gap in the counts
-of kept blocks shows how many were discarded. The first block end has count 1.
+Writing ``RELEASE`` with [0] = 1 frees the readback half. From release 1.5 the
+same write also clears ``BLOCK_DONE`` (STATUS[0]), in the core cycle in which it
+frees the half, whether or not the half was held. A block end that sets
+``BLOCK_DONE`` in that cycle wins over the clear, as it does over a ``STATUS``
+write, so ``BLOCK_DONE`` stays set. The other status bits are not changed, and
+a write with [0] = 0 changes nothing. The interrupt follows as for any other
+status change. In releases 1.2 to 1.4 a ``RELEASE`` write leaves ``BLOCK_DONE``
+as it is, and you clear it with a ``STATUS`` write.
+
+The core takes register writes one at a time, in the order of their data
+handshakes. A ``STATUS`` write with [0] = 1 and a ``RELEASE`` write issued back
+to back give the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Order
+     - No block end between the writes
+     - A block end between the writes
+   * - ``STATUS``, then ``RELEASE``
+     - ``BLOCK_DONE`` = 0, ``HELD`` = 0.
+     - The half is still held, so the block is discarded and ``OVERRUN`` is
+       set. ``BLOCK_DONE`` = 0, ``HELD`` = 0.
+   * - ``RELEASE``, then ``STATUS``
+     - ``BLOCK_DONE`` = 0, ``HELD`` = 0.
+     - The new block is kept and sets ``BLOCK_DONE`` and ``HELD``. The
+       ``STATUS`` write then clears ``BLOCK_DONE``, so only ``HELD`` = 1 shows
+       the new block.
+
+From release 1.5 the ``RELEASE`` write alone is enough, and a driver that no
+longer writes STATUS[0] cannot lose a block end in this way.
+
+The block count counts every block end since the core reset, kept or
+discarded, modulo 2^16, so a gap in the counts of kept blocks shows how many
+were discarded. The first block end has count 1.
 
 A restart discards the block in progress (it neither completes nor overruns),
 clears the lines, and starts a new block with frame 0. It does not change the
@@ -430,7 +463,8 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
      - RELEASE
      - WO
      -
-     - Write [0] = 1 to free the readback half.
+     - Write [0] = 1 to free the readback half and clear ``BLOCK_DONE``
+       (release 1.5, see Blocks).
    * - 0x014
      - TX_IMG0
      - RW
@@ -492,7 +526,8 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
 Shadow registers read back the value last written. Bits outside the listed
 fields read zero and are ignored on write.
 
-The map is that of release 1.3. Release 1.2 lacks ``CLIP`` and IRQ_EN[4]. In
+The map is that of releases 1.3 to 1.5. Release 1.5 differs only in the
+``RELEASE`` write, which also clears ``BLOCK_DONE``. Release 1.2 lacks ``CLIP`` and IRQ_EN[4]. In
 it, STATUS[4] and IRQ_EN[4] read zero and ignore writes, and STATUS[4] is
 never set.
 

@@ -1220,3 +1220,143 @@ neighbouring base nets, two of which then took an antenna diode, and power
 rose by 0.003 mW, more than the estimate above, to 51.972 mW. The block has
 948,592 um2 of standard cells. Sign-off counted 378 cells added, 0 removed and
 0 moved (record Spare cells).
+
+Metal-only fix
+--------------
+
+Release 1.5 changes one behaviour of release 1.4 in the metal layers alone: a
+``RELEASE`` write with [0] = 1 also clears ``BLOCK_DONE`` (interface
+specification, sections Blocks and Registers). No cell is added, removed, moved
+or resized, and the fill stays as it is. The RTL change is
+``eco/release_clear.patch``, applied on top of ``eco/rtl.patch``, which adds
+the release pulse to the clear of STATUS[0].
+
+Cone
+~~~~
+
+In release 1.4's routed netlist the next state of ``u_regs.status[0]`` is
+built from two gates beside the flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``_57702_``
+     - ``sg13g2_o21ai_1``
+     - ``_25094_ = ~(status[0] & ~clear)``, with ``clear`` the STATUS write
+       of a 1 in bit 0
+   * - ``_57703_``
+     - ``sg13g2_nand2b_1``
+     - ``D = blk_done | ~_25094_`` (A_N is ``blk_done``, B is ``_25094_``)
+
+The release pulse is the register ``u_regs.rb_release`` (net ``rb_release``),
+58 um from ``_57703_``. The patched synthesis builds the same function as
+``D = ~(~(~clear & status[0] & ~rb_release) & ~blk_done)``. STATUS[0] is a plain
+flip-flop with reset on a ``clk_core`` leaf net, with no enable and no clock
+gate, so no gate enable needs the new term.
+
+Spare and nets
+~~~~~~~~~~~~~~
+
+The fix takes ``_25094_ | rb_release`` into ``_57703_``'s B input. One spare
+mux does it: with A0 = ``_25094_`` and S = A1 = ``rb_release``, its output is
+``rb_release ? 1 : _25094_``. The flip-flop then takes
+``blk_done | (status[0] & ~clear & ~rb_release)``, so a block end in the
+release's cycle still sets the bit. The nearest spare mux is
+``spare_c07_mux2_0`` of cluster c07, 37 um from ``_57703_``, 27 um from the
+flip-flop and 95 um from ``u_regs.rb_release``. No spare flip-flop is used.
+
+Two other forms were set aside. A mux in front of the flip-flop's D pin needs
+``blk_done`` at one input, and that net runs on Metal5 between x = 1,052 and
+1,152 um, which a reroute would change. An inverter and a nor2 need two spares
+and five nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Net
+     - Pins before
+     - Pins after
+   * - ``_25094_``
+     - ``_57702_/Y``, ``_57703_/B``
+     - ``_57702_/Y``, ``spare_c07_mux2_0/A0``
+   * - ``rb_release``
+     - the flip-flop's Q and 3 loads
+     - the same and ``spare_c07_mux2_0/A1``, ``/S``
+   * - ``spare_c07_low_1``
+     - ``spare_c07_tielo_1`` and 8 spare inputs
+     - ``spare_c07_tielo_1`` and 5 spare inputs (the a22oi's four, the a21oi's
+       B1)
+   * - ``metal_fix_release_hold`` (new)
+     -
+     - ``spare_c07_mux2_0/X``, ``_57703_/B``
+
+Each of the four nets loses its wiring and is routed again, and no other net
+changes. None of the three old nets has wiring on Metal5 or above, which the fix
+script checks before it starts. The tie net keeps one driver and five loads,
+and every input of the mux is driven, so no input floats.
+
+Routing
+~~~~~~~
+
+The new wires use Metal1 to Metal4 only. Metal5, TopMetal1 and TopMetal2, with
+Via4, TopVia1 and TopVia2 on them, stay as they are, so the masks that change
+are at most Metal1 to Metal4 and Via1 to Via3. The incremental router also
+reroutes neighbouring nets and clock trunks, so every other routed net is held
+while the four route: its wire is copied into special shapes that the router
+keeps and routes round, and the wire is put back as it was afterwards (the same
+means that the route stage uses for the clock trunks). The reserved-track
+obstructions stay in the database, so no new wire lands on a reserved track or
+within spacing of one, and the clock trunks on Metal4 and Metal5 are held like
+any other net.
+
+The nets are short (``rb_release`` about 210 um, the others under 40 um), so
+no antenna repair is expected. If one were needed, cluster c07's two diodes lie
+21 and 26 um from the mux and can be joined the same way.
+
+Timing
+~~~~~~
+
+The mux adds one gate to the STATUS[0] input and two loads to ``rb_release``.
+Release 1.4's extracted slack at the changed points (``make metal-paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``u_regs.status[0]`` D
+     - +2.821 ns
+     - +0.227 ns
+   * - through ``rb_release``
+     - +5.483 ns
+     - +0.189 ns
+   * - through ``_25094_``
+     - +2.821 ns
+     - +0.280 ns
+   * - from ``rb_release`` to ``u_regs.status[0]`` D
+     - no path
+     - no path
+
+A mux2 at the slow corner takes about 0.3 ns, so setup keeps over 2 ns, and the
+extra gate can only lengthen the hold paths into STATUS[0]. The new path from
+``rb_release`` to STATUS[0] passes the mux and the nand2b, well above the hold
+requirement.
+
+Frozen database
+~~~~~~~~~~~~~~~
+
+``signoff/sic_metal.toml`` starts from release 1.4's ``build/spare/pnr/final.odb``
+as make builds it, and keeps base layers, clock tree, pins, pin order, outline
+and the layers Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Its goals are
+0 cells added, removed, moved and resized, at most 4 nets rerouted, power at
+most 52.0 mW and standard-cell area at most 950,000 um2. The mux switches with
+``rb_release``, the status bit and the STATUS write decode, all rare, so power
+should move by less than 0.001 mW (estimate). The used mux keeps its
+dont_touch, so that a later repair cannot size or remove it.

@@ -226,30 +226,32 @@ gds: $(PNR_DIR)/final.gds
 views: $(VIEWS)
 
 # Sign-off from synthesis on, of release 1.2 and of its ECOs, releases 1.3
-# and 1.4
-# Each run records its figures in runs/signoff.csv. The three run side by
-# side, each with its DRC jobs side by side, so together they take every core.
-# The project's own checks run on all three databases whatever the verdicts,
-# and any failure fails the target.
+# to 1.5
+# Each run records its figures in runs/signoff.csv. The four run side by
+# side at three jobs each, so together they keep 12 of the 15 cores busy.
+# The project's own checks then run on the four databases side by side,
+# whatever the verdicts, and any failure fails the target.
 SIGNOFF_JOBS := 5
-signoff: gds views eco-src eco-gds eco-views spare-gds spare-views
+SIGNOFF_ALL_JOBS := 3
+SIGNOFF_CONFIGS := full:sic clip:sic_clip spare:sic_spare metal:sic_metal
+OWN_CHECK_SETS := own-checks eco-own-checks spare-own-checks metal-own-checks
+
+signoff: gds views eco-src eco-gds eco-views spare-gds spare-views metal-src metal-synth metal-gds metal-views
 	@mkdir -p build/signoff; \
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/sic.toml --record --out build/signoff/full > build/signoff/full.txt 2>&1 & \
-	base=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/sic_clip.toml --record --out build/signoff/clip > build/signoff/clip.txt 2>&1 & \
-	eco=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/sic_spare.toml --record --out build/signoff/spare > build/signoff/spare.txt 2>&1 & \
-	spare=$$!; \
-	wait $$base || status=1; \
-	cat build/signoff/full.txt; \
-	wait $$eco || status=1; \
-	cat build/signoff/clip.txt; \
-	wait $$spare || status=1; \
-	cat build/signoff/spare.txt; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) spare-own-checks || status=1; \
+	pids=""; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+		signoff run -j $(SIGNOFF_ALL_JOBS) signoff/$${entry#*:}.toml --record --out build/signoff/$${entry%%:*} \
+			> build/signoff/$${entry%%:*}.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(SIGNOFF_CONFIGS); do cat build/signoff/$${entry%%:*}.txt; done; \
+	pids=""; \
+	for checks in $(OWN_CHECK_SETS); do \
+		$(MAKE) --no-print-directory $$checks > build/signoff/$$checks.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for checks in $(OWN_CHECK_SETS); do echo "== $$checks"; cat build/signoff/$$checks.txt; done; \
 	exit $$status
 
 # Show that the back-end checks stop on damaged inputs
