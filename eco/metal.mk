@@ -94,7 +94,7 @@ METAL_CHECK_VARS := CHECKS_DIR=$(METAL_DIR)/checks RESET_X_NETLIST=$(METAL_PNR)/
 	ABSTRACT_LEF=$(METAL_VIEWS)/sic.lef ABSTRACT_DESIGN=$(METAL_PNR)/final.odb
 
 .PHONY: metal-route metal-finish metal-gds metal-views metal-own-checks metal-signoff metal-views-timing metal-paths \
-	metal-picture metal-reach
+	metal-picture metal-reach metal-masks
 
 metal-route: $(METAL_PNR)/5_3_eco.odb
 metal-finish: $(METAL_FINISH_OUTPUTS)
@@ -138,3 +138,8 @@ metal-picture: $(METAL_PNR)/final.odb
 metal-reach: $(METAL_PNR)/final.odb
 	@set -o pipefail; REACH_DB=$(METAL_PNR)/final.odb REACH_UM=$(PLAN_REACH) openroad -exit -no_init \
 		-log $(METAL_PNR)/reach.log eco/spare_reach.tcl | grep '^reach:'
+
+# Mask layers that differ from release 1.4
+metal-masks: $(SPARE_PNR)/final.gds $(METAL_PNR)/final.gds
+	@set -o pipefail; $(PYTHON_EXE) eco/metal_masks.py $(SPARE_PNR)/final.gds $(METAL_PNR)/final.gds $(STREAM_MAP) \
+		| tee $(METAL_PNR)/masks.txt
