@@ -279,6 +279,11 @@ cells are named ``spare_CLUSTER_KIND_INDEX`` (for example
 cell that it uses, cuts the cell's pins from the tie net, and joins them to
 the logic.
 
+Release 1.5 used one spare, ``spare_c07_mux2_0``, for its metal-only fix
+(``RELEASE`` also clears ``BLOCK_DONE``, see Registers). The mux keeps its
+dont_touch. Every other spare is unused, and the table gives what each
+cluster has left.
+
 The gates of a cluster lie within about 30 um of its centre below. The
 flip-flop needs a wide gap and lies apart, at the origin given. Every
 flip-flop of the register file, the AXI slave, the subtractor, the pairing
@@ -292,69 +297,148 @@ within 180 um and a spare flip-flop within 247 um (the spare ECO's report,
    * - Cluster
      - Gates, centre (um)
      - Flip-flop, origin (um)
+     - Unused after release 1.5
    * - c01
      - 843, 1,277
      - 864.96, 1,239.84
+     - all 20
    * - c02
      - 898, 1,221
      - 898.56, 1,209.60
+     - all 20
    * - c03
      - 1,172, 1,137
      - 1,215.36, 1,145.34
+     - all 20
    * - c04
      - 1,701, 1,120
      - 1,709.28, 1,122.66
+     - all 20
    * - c05
      - 811, 966
      - 825.60, 982.80
+     - all 20
    * - c06
      - 1,061, 1,058
      - 939.36, 1,054.62
+     - all 20
    * - c07
      - 1,201, 1,060
      - 1,251.84, 1,020.60
+     - 19, the mux2 used
    * - c08
      - 1,313, 939
      - 1,321.92, 994.14
+     - all 20
    * - c09
      - 1,581, 937
      - 1,567.20, 937.44
+     - all 20
    * - c10
      - 1,729, 1,015
      - 1,724.16, 952.56
+     - all 20
    * - c11
      - 1,009, 727
      - 956.64, 699.30
+     - all 20
    * - c12
      - 741, 567
      - 719.04, 589.68
+     - all 20
    * - c13
      - 925, 607
      - 954.24, 551.88
+     - all 20
    * - c14
      - 1,282, 620
      - 1,284.00, 635.04
+     - all 20
    * - c15
      - 1,472, 690
      - 1,487.52, 684.18
+     - all 20
    * - c16
      - 1,511, 671
      - 1,512.96, 680.40
+     - all 20
    * - c17
      - 1,683, 700
      - 1,671.36, 669.06
+     - all 20
    * - c18
      - 1,755, 687
      - 1,743.36, 691.74
+     - all 20
    * - c19
      - 601, 504
      - 597.60, 487.62
+     - all 20
    * - c20
      - 1,181, 446
      - 1,110.24, 453.60
+     - all 20
    * - c21
      - 1,631, 429
      - 1,597.92, 472.50
+     - all 20
+
+After release 1.5 the register file, the AXI slave, the subtractor, the
+pairing logic, the frame sequencer and the three FIFOs still have an unused
+spare mux within 180 um of every flip-flop (``make metal-reach`` on release
+1.5, farthest 178 um, in the subtractor). The other units were never part of
+the cover. The MAC array, the statistics engine's lanes, lines and memories,
+the history, the tap windows, the image stages and the core reset's
+synchronizer have no spare within reach of all their flip-flops, so a fix there needs a base-layer ECO, with new cells
+placed and the layout's masks below the metal changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Within 180 um of an unused spare mux
+     - Farthest (um)
+   * - ``u_datapath.u_mac``
+     - 658
+     - 221
+     - 628
+   * - ``u_datapath.u_history``
+     - 178
+     - 81
+     - 724
+   * - ``u_datapath.u_window0`` to ``u_window3``, ``u_shadow_window``
+     - 1,088
+     - 72
+     - 655
+   * - ``u_datapath.u_tx_image``, ``u_rx_image``
+     - 454
+     - 370
+     - 270
+   * - ``u_datapath.u_coef``
+     - 452
+     - 315
+     - 429
+   * - ``u_stats.u_lines``
+     - 2,176
+     - 947
+     - 813
+   * - ``u_stats.u_cross``, ``u_cross_lane``, ``u_ref``, ``u_ref_lane``
+     - 733
+     - 149
+     - 918
+   * - ``u_stats.u_mixer``
+     - 478
+     - 343
+     - 308
+   * - ``u_stats`` control registers
+     - 97
+     - 82
+     - 219
+   * - ``u_reset_core``
+     - 2
+     - 0
+     - 620
 
 The places are in the block's own coordinates, from its lower-left corner in
 R0. The abstract hides the cells, so a fix at the chip level is made in the

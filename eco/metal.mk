@@ -94,7 +94,7 @@ METAL_CHECK_VARS := CHECKS_DIR=$(METAL_DIR)/checks RESET_X_NETLIST=$(METAL_PNR)/
 	ABSTRACT_LEF=$(METAL_VIEWS)/sic.lef ABSTRACT_DESIGN=$(METAL_PNR)/final.odb
 
 .PHONY: metal-route metal-finish metal-gds metal-views metal-own-checks metal-signoff metal-views-timing metal-paths \
-	metal-picture metal-reach metal-masks
+	metal-picture metal-reach metal-masks metal-bench-test
 
 metal-route: $(METAL_PNR)/5_3_eco.odb
 metal-finish: $(METAL_FINISH_OUTPUTS)
@@ -143,3 +143,30 @@ metal-reach: $(METAL_PNR)/final.odb
 metal-masks: $(SPARE_PNR)/final.gds $(METAL_PNR)/final.gds
 	@set -o pipefail; $(PYTHON_EXE) eco/metal_masks.py $(SPARE_PNR)/final.gds $(METAL_PNR)/final.gds $(STREAM_MAP) \
 		| tee $(METAL_PNR)/masks.txt
+
+# Show that the release cases fail on release 1.4's RTL
+# The copy takes every patch but the RTL change, and runs the bench with its
+# own bench.mk. The runs with release cases must fail and the rest pass.
+METAL_UNPATCHED := $(METAL_DIR)/unpatched
+METAL_RELEASE_RUNS := regs readback reset_core reset_axi reset_conv
+METAL_BENCH_PATCH := eco/release_clear_bench.patch
+
+metal-bench-test:
+	@rm -rf $(METAL_UNPATCHED)
+	@mkdir -p $(METAL_UNPATCHED)
+	@cp -r rtl tb model design.json $(METAL_UNPATCHED)/
+	@for patch in $(ECO_PATCHES) $(METAL_BENCH_PATCH); do \
+		patch -d $(METAL_UNPATCHED) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@echo "metal-bench-test: bench with the release cases on release 1.4's RTL"
+	@$(MAKE) --no-print-directory -C $(METAL_UNPATCHED) -f tb/bench.mk test TB_BUILD=build/tb > $(METAL_UNPATCHED)/test.log 2>&1; \
+	cat $(METAL_UNPATCHED)/test.log | grep '^PASS\|^FAIL\|passed,'; \
+	wrong=0; \
+	for run in $$(jq -r '.bench.plusargs[]' design.json | sed 's/^+test=//'); do \
+		expected=PASS; \
+		case " $(METAL_RELEASE_RUNS) " in *" $$run "*) expected=FAIL;; esac; \
+		got=$$(grep -oE "^(PASS|FAIL) test=$$run " $(METAL_UNPATCHED)/test.log | cut -d' ' -f1); \
+		if [ "$$got" != "$$expected" ]; then echo "metal-bench-test: $$run gave '$$got', expected $$expected"; wrong=$$((wrong + 1)); fi; \
+	done; \
+	if [ $$wrong -eq 0 ]; then echo "metal-bench-test: the five runs with release cases fail and the rest pass, PASS"; \
+	else echo "metal-bench-test: $$wrong runs gave the wrong verdict, FAIL"; exit 1; fi
