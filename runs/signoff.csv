@@ -29,6 +29,21 @@ sic_clip,setup_slack_ns,0.484221
 sic_clip,synth_cells,41514
 sic_clip,timed_endpoints,33981
 sic_clip,wire_length_um,3.08418e+06
+sic_metal,bench_cycles_per_sample,14
+sic_metal,bench_latency_cycles,31.82
+sic_metal,cell_area_um2,948592
+sic_metal,core_area_um2,2.31459e+06
+sic_metal,die_area_um2,2.48059e+06
+sic_metal,excepted_endpoints,488
+sic_metal,exceptions,8
+sic_metal,hold_slack_ns,0.039668
+sic_metal,max_delays_ns,8.695
+sic_metal,period_ns,8.695
+sic_metal,power_mw,51.9726
+sic_metal,setup_slack_ns,0.483459
+sic_metal,synth_cells,41599
+sic_metal,timed_endpoints,33981
+sic_metal,wire_length_um,3.08975e+06
 sic_spare,bench_cycles_per_sample,14
 sic_spare,bench_latency_cycles,31.82
 sic_spare,cell_area_um2,948592
