@@ -6,14 +6,17 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 use the same views.
 
 Take the views of release 1.4, which ``make spare-views`` writes into
-``build/spare/views``. Release 1.4 is release 1.3 with spare cells for a
-metal-only fix (see Spare cells below), and release 1.3 is release 1.2 with
-the limiting flag added by an ECO (see Registers below). The views of
-releases 1.3 and 1.2 stay buildable with ``make eco-views`` and ``make
-views``. Release 1.4 has release 1.3's function and pins, and its views give
-every port and crossing slack within 12 ps of release 1.3's at each corner
-(``make spare-views-timing`` against ``make eco-views-timing``; the worst is
-``clk_axi`` to ``clk_core`` at the slow corner, 1.302 ns against 1.312 ns).
+``build/spare/views``, until release 1.5 is signed off. Release 1.5, whose
+views ``make metal-views`` writes into ``build/metal/views``, is release 1.4 with one function change
+made in the metal layers alone: a ``RELEASE`` write also clears
+``BLOCK_DONE`` (see Registers). Release 1.4 is release 1.3 with spare cells
+for such a fix (see Spare cells below), and release 1.3 is release 1.2 with
+the limiting flag added by an ECO. The views of releases 1.4, 1.3 and 1.2
+stay buildable with ``make spare-views``, ``make eco-views`` and ``make
+views``. Release 1.5 has release 1.4's pins, cells and placement. Its sign-off
+is open on one check (``rtl``), and its views' port and crossing slack has not
+yet been compared with release 1.4's (``make metal-views-timing`` against
+``make spare-views-timing``).
 
 The figures come from the release 1.3 run (commit a37d6e5) and name the check
 that measured them: its sign-off run, the project's own checks on the same
@@ -260,7 +263,14 @@ register map is as in release 1.2.
      - Reads 0, ignores writes
 
 Driver code that writes IRQ_EN with all ones gets the ``CLIP`` interrupt on
-release 1.3. The Interface specification, section Limiting flag, states how the
+release 1.3.
+
+From release 1.5 a ``RELEASE`` write with [0] = 1 also clears ``BLOCK_DONE``.
+A driver that frees the readback half with ``RELEASE`` no longer needs a
+``STATUS`` write for bit 0, and should not issue one after the release, since
+that write can clear the flag of a block that ended between the two writes
+(Interface specification, section Blocks). Driver code for releases 1.2 to 1.4
+that writes ``STATUS`` before ``RELEASE`` works unchanged. The Interface specification, section Limiting flag, states how the
 flag meets a clear, a flush and each reset.
 
 Spare cells
@@ -535,12 +545,13 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - 2.80% on ``VDD``, 2.81% on ``VSS``
      - sign-off, release 1.3 run (a37d6e5)
    * - Power of one instance in the workload run, typical corner
-     - 51.972 mW, about 43 mA at 1.2 V (release 1.4); 51.969 mW in release
-       1.3 and 51.94 mW in release 1.2
-     - sign-off, release 1.4 run (d92e588) and release 1.3 run (a37d6e5)
+     - 51.973 mW, about 43 mA at 1.2 V (release 1.5); 51.972 mW in release
+       1.4, 51.969 mW in release 1.3 and 51.94 mW in release 1.2
+     - sign-off, release 1.5 runs (f359af8, 8e4f2fb), release 1.4 run (d92e588) and
+       release 1.3 run (a37d6e5)
 
 The chip carries two instances, so budget about 104 mW for both (103.94 mW
-at release 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
+at releases 1.5 and 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
@@ -586,15 +597,16 @@ between ``clk_conv`` and the core clocks. The 21 spare flip-flops of release
 Views
 -----
 
-``make spare-views`` writes the views of release 1.4 into
+``make metal-views`` writes the views of release 1.5 into
+``build/metal/views``, ``make spare-views`` those of release 1.4 into
 ``build/spare/views``, ``make eco-views`` those of release 1.3 into
 ``build/eco/views``, and ``make views`` those of release 1.2 into
-``build/views``. ``make signoff`` builds all three before it runs sign-off. The first line of every view names the commit,
+``build/views``. ``make signoff`` builds all four before it runs sign-off. The first line of every view names the commit,
 the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
 to and the time at which make started) and the layout that made it. ``make views-timing`` times
 the netlist with the constraints and parasitics views at each corner, and
-``make eco-views-timing`` and ``make spare-views-timing`` those of releases
-1.3 and 1.4.
+``make eco-views-timing``, ``make spare-views-timing`` and ``make
+metal-views-timing`` those of releases 1.3, 1.4 and 1.5.
 
 .. list-table::
    :header-rows: 1

@@ -1360,3 +1360,13 @@ most 52.0 mW and standard-cell area at most 950,000 um2. The mux switches with
 ``rb_release``, the status bit and the STATUS write decode, all rare, so power
 should move by less than 0.001 mW (estimate). The used mux keeps its
 dont_touch, so that a later repair cannot size or remove it.
+
+As built
+~~~~~~~~
+
+The fix used ``spare_c07_mux2_0`` as planned and routed the four nets with no
+violation and no antenna. Sign-off counted 0 cells added, removed, moved or
+resized and 4 nets rerouted, and kept the base layers, the clock tree and
+Metal5 up. STATUS[0]'s setup slack fell from 2.821 to 2.483 ns, the new path
+from ``rb_release`` has +0.388 ns of hold, and power rose to 51.973 mW (record
+Metal-only fix).

@@ -375,3 +375,15 @@ spares and 2 antenna diodes, and moved or removed no cell, and ``sic_spare``
 ended SIGNOFF PASS with 51.972 mW and 948,592 um2 (records Spare cells and
 Release 1.4). One ``make signoff`` of d92e588 from a second empty cache gave
 the same verdicts, netlists and release 1.4 database.
+
+Release 1.5
+-----------
+
+Releases 1.2 to 1.4 built again from an empty cache at d9ab34e gave release
+1.4's clean run byte for byte. On them the metal-only fix joined one spare mux
+and routed four nets on Metal1 to Metal4, with no cell added, removed, moved
+or resized and Metal5 and the top layers unchanged. ``sic_metal`` passed every
+check but ``rtl``, with 51.973 mW and 948,592 um2, in two ``make signoff``
+runs with the four sign-offs side by side, and ``rtl`` failed the second time
+on ``sic_spare`` too, whose inputs had passed it before (records Metal-only
+fix and Release 1.5). Release 1.5 is not signed off.

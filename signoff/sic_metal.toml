@@ -2,11 +2,6 @@
 include = ["signoff/sic.limits.toml", "signoff/sic.common.toml"]
 design = "build/metal/src/design.json"
 
-# The rtl check took 31 minutes on this design with less beside it. With the
-# four sign-offs side by side its first proof stopped after 37 minutes, and
-# the check failed on a second, optimised read of the RTL that leaves equal
-# register names unpaired. Every tool gets twice its time.
-patience = 2
 
 [files]
 synth = "build/metal/synth/sic.v"

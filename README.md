@@ -8,25 +8,28 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-Release 1.4 (commit 6bdcd2a) is the signed-off release. It adds 21
-clusters of spare cells, 420 cells in all, to the routed database of release
-1.3, so that the next fix can be made in the metal layers alone. It changes no
-function, no base cell moves, and the register map is release 1.3's. A build
-from an empty cache (releases 1.2 and 1.3 by make at 540b3a8, then `make
-signoff` at d92e588, which ran no stage of them again) ended SIGNOFF PASS on
-`sic` (release 1.2), `sic_clip` (release 1.3) and `sic_spare` (release 1.4),
-with the six own checks passing on all three databases, and `signoff run
-signoff/sic_spare.toml --release` passed at 6bdcd2a. One `make signoff` of
-d92e588 from a second empty cache, as a new user runs it, gave the same
-verdicts, own checks and figures, and the same netlists and release 1.4
-database byte for byte, in 3 hours 18 minutes at four threads (records "Spare
-cells" and "Release 1.4").
+Release 1.5 is built but not yet signed off. It is release 1.4
+with one function change made in the metal layers alone: a `RELEASE` write
+with [0] = 1 also clears `BLOCK_DONE` (STATUS[0]), so a driver frees the
+readback half and clears the flag with one write (interface specification,
+Blocks). The fix joins one spare mux of release 1.4 into the status bit's
+input and routes four nets on Metal1 to Metal4. No cell was added, removed,
+moved or resized, and Metal5 and the top layers are unchanged. Two `make
+signoff` runs on a cache whose releases 1.2 to 1.4 were rebuilt from empty
+passed every own check on all four databases and every sign-off check of
+`sic_metal` but `rtl`, which failed both times in its register pairing. The
+same check passed on the same netlist and RTL in the trial run, and in the
+second run it failed on release 1.4 as well, whose inputs had passed it four
+times before (see Known limits). Release 1.4 (6bdcd2a) stays the signed-off
+release until `signoff run signoff/sic_metal.toml --release` passes.
 
-Release 1.3 (a37d6e5) is the base of release 1.4: release 1.2 with the
-limiting flag `CLIP` (STATUS[4]) and IRQ_EN[4] added by an ECO that moved no
-cell. Release 1.2 (7c4ab24) is its base. Both stay buildable, and their
-netlists and databases from the run above equal those of release 1.3's clean
-run byte for byte. Release 1.1 (eb1e2fd) is the release before them.
+Release 1.4 (6bdcd2a) is the base of release 1.5: release 1.3 with 21
+clusters of spare cells, 420 cells in all, added to its routed database with no
+function change. Release 1.3 (a37d6e5) is release 1.2 with the limiting flag
+`CLIP` (STATUS[4]) and IRQ_EN[4] added by an ECO that moved no cell. Release
+1.2 (7c4ab24) is its base, and release 1.1 (eb1e2fd) the release before them.
+Releases 1.2 to 1.4 stay buildable, and `make signoff` rebuilds them as the
+fix's start.
 
 ![Routed design](doc/layout_final.png)
 
@@ -42,6 +45,16 @@ The picture of release 1.4 (`make spare-picture`) marks each cluster's gates
 with a red square and its name, and each spare flip-flop with a yellow dot.
 The flip-flops need a wide gap in a row and lie up to 116 um from their
 gates.
+
+![Metal-only fix](doc/layout_metal.png)
+
+![Metal-only fix, area](doc/layout_metal_fix.png)
+
+The pictures of release 1.5 (`make metal-picture`) mark the fix on the block,
+with the eight SRAMs named, and show its area, about 190 by 80 um, with the four
+changed nets and the cells on them highlighted: the spare mux
+`spare_c07_mux2_0` at the right, the status bit's gates `_57702_` and
+`_57703_`, and `u_regs.rb_release` above them.
 
 ![ECO cells](doc/layout_eco.png)
 
@@ -70,7 +83,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lint, self-tests, bench, coverage and mutants of release 1.2 and of the patched copy, the flow through placement, its checks and the early sign-off |
+| `bash .ci/run` | CI: lint, self-tests, bench, coverage and mutants of release 1.2 and of the patched copies of releases 1.3 and 1.5, the release cases on release 1.4's RTL, the flow through placement, its checks and the early sign-off |
 | `make test` | Builds the bench with Verilator and runs every run of design.json |
 | `make synth` | Synthesis to `build/synth/sic.v` with a cell count per unit |
 | `make rules` | Manufacturability rules derived from the kit |
@@ -82,7 +95,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS |
 | `make views` | Hand-off views of the routed block in `build/views`, with the abstract checked |
-| `make signoff` | Every stage of releases 1.2, 1.3 and 1.4, the three `signoff run`s side by side with `--record`, and the own checks on all three databases |
+| `make signoff` | Every stage of releases 1.2 to 1.5, the four `signoff run`s side by side with `--record`, and the own checks on all four databases side by side |
 | `make eco-src` | Applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the sources in `build/eco/src` |
 | `make eco-synth eco-edits` | Synthesis of the patched RTL, and the edit list of changed cones (`eco/cones.py`) |
 | `make eco-route eco-repair eco-finish eco-gds` | The ECO on release 1.2's routed database (`eco/functional.tcl`), then release 1.2's repair, finishing and GDS stages in `build/eco/pnr` |
@@ -94,6 +107,12 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make spare-views spare-views-timing` | Hand-off views of release 1.4 in `build/spare/views`, and their port and crossing slack |
 | `make spare-signoff spare-own-checks` | Sign-off of release 1.4 alone (`signoff/sic_spare.toml`), and the own checks on its database |
 | `make spare-route-test spare-picture` | Shows the spare ECO stop on a plan whose reach it cannot meet, and draws `doc/layout_spares.png` |
+| `make metal-src metal-synth` | Applies release 1.3's patches, `eco/release_clear.patch` and `eco/release_clear_bench.patch` to a copy in `build/metal/src`, and synthesizes it |
+| `make metal-route metal-finish metal-gds` | The metal-only fix on release 1.4's routed database (`eco/metal_fix.tcl`), then the base's finishing and GDS stages in `build/metal/pnr` |
+| `make metal-views metal-views-timing` | Hand-off views of release 1.5 in `build/metal/views`, and their port and crossing slack |
+| `make metal-signoff metal-own-checks` | Sign-off of release 1.5 alone (`signoff/sic_metal.toml`), and the own checks on its database |
+| `make metal-paths metal-masks metal-reach` | Slack at the fix's points on releases 1.4 and 1.5, the GDS layers that differ from release 1.4, and each unit's flip-flops within reach of an unused spare |
+| `make metal-bench-test metal-picture` | Shows the release cases fail on release 1.4's RTL, and draws `doc/layout_metal.png` and `doc/layout_metal_fix.png` |
 | `make correlation sram-crossings` | Estimate against extraction on the worst paths, and nets that cross an SRAM row |
 | `make views-timing` | Port and clock-crossing slack of the views at each corner |
 | `make power-estimate POWER_DB=FILE` | Power of a placed, tree or routed database on the workload's activity, at the typical corner with placement parasitics (an estimate), by cell class and unit |
@@ -126,10 +145,10 @@ kit's cell models have no delay and a deeper clock path would otherwise let a
 value race through. Fill cells may sit in the free site beside a listed cell,
 and decap cells may not. The scan check takes a scan flip-flop whose clock,
 scan enable and scan input come from tie cells and whose outputs drive nothing
-as a spare, which may lie off the chains. `make eco-own-checks` and `make
-spare-own-checks` run all six on the databases, netlists and views of
-releases 1.3 and 1.4, with the results in `build/eco/checks` and
-`build/spare/checks`.
+as a spare, which may lie off the chains. `make eco-own-checks`, `make
+spare-own-checks` and `make metal-own-checks` run all six on the databases,
+netlists and views of releases 1.3, 1.4 and 1.5, with the results in
+`build/eco/checks`, `build/spare/checks` and `build/metal/checks`.
 
 ## RTL freeze
 
@@ -141,36 +160,38 @@ a review or a failing test.
 
 Since release 1.2 the RTL, constraints, bench and model are locked with the
 specification's limits, and since release 1.4 so are release 1.3's patches,
-edit list script and ECO script. A later change comes as an ECO: a patch in
-`eco/` that make applies to a copy, a script on the last release's routed
-database, and a sign-off configuration of its own (`signoff/sic_clip.toml`
-for release 1.3, `signoff/sic_spare.toml` for release 1.4) that holds the
-result to its base's placement, clock tree, pins and grid. The next fix is
-planned as a metal-only ECO on release 1.4, with `keep = ["base_layers"]`.
+edit list script and ECO script, and since release 1.5 release 1.4's spare
+ECO scripts and plan. A later change comes as an ECO: a patch in `eco/` that
+make applies to a copy, a script on the last release's routed database, and a
+sign-off configuration of its own (`signoff/sic_clip.toml` for release 1.3,
+`signoff/sic_spare.toml` for release 1.4, `signoff/sic_metal.toml` for release
+1.5) that holds the result to its base. Release 1.5 keeps release 1.4's cells
+and fill (`keep = ["base_layers"]`) and its Metal5 and top layers.
 
 ## Targets and results
 
-Release 1.4 from the run of d92e588 (`sic_spare`, the spare ECO's database),
-and release 1.3 from the same run (`sic_clip`), whose figures equal those of
-a37d6e5's. Release 1.2's figures are in the record "Release 1.2 rebuilt".
+Release 1.5 from the runs of f359af8 and 8e4f2fb (`sic_metal`, the fix's
+database, every check passed but `rtl`), and release 1.4 from the run of
+d92e588 (`sic_spare`). Releases 1.2 and 1.3 are in the records "Release 1.2 rebuilt" and
+"Release 1.3".
 
-| Target | Limit | Release 1.4 | Release 1.3 |
+| Target | Limit | Release 1.5 | Release 1.4 |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 41,514 in sign-off's count of the patched synthesis | same |
+| Cells | about 31,000 (ceiling 62,000) | 41,599 in sign-off's count of the patched synthesis (the layout keeps release 1.4's cells) | 41,514 |
 | Cycles per sample | at most 14.0 | 14 | 14 |
 | Latency | at most 42 core cycles | 31.82 | 31.82 |
 | Line and branch coverage | at least 90% | 99.75% lines, 96.3% branches (patched bench) | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same |
 | Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | same |
-| Setup and hold slack, all modes and corners | at least 0 | +0.483 ns setup (slow), +0.040 ns hold (fast) | +0.484 ns, +0.040 ns |
+| Setup and hold slack, all modes and corners | at least 0 | +0.483 ns setup (slow), +0.040 ns hold (fast) | same |
 | Insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.29 ns, 0.46 ns (extracted, slow corner) | same |
 | Clock slew at register clock pins | at most 0.15 ns, typical corner | 0.127 ns | same |
 | IR drop | at most 3% per rail | 0.20% worst rail (static, fed at the 19 TopMetal2 pin straps) | same |
-| Power | at most 52.0 mW | 51.972 mW, workload run, typical corner (estimate) | 51.969 mW |
-| Standard-cell area | at most 950,000 um2 | 948,592 um2 | 943,780 um2 |
-| Cells added by the ECO | at most the plan's count | 378, the plan's 420 spares less their 42 diodes (sign-off counts no diode) | 164 (at most 324) |
-| Cells moved and removed by the ECO | 0 | 0 and 0 (239 nets rerouted) | 0 moved (32 removed, 459 nets rerouted) |
-| Spare reach | every flip-flop of the listed groups | a spare gate of each kind within 180 um, a spare flip-flop within 247 um (reach 300 um) | |
+| Power | at most 52.0 mW | 51.973 mW, workload run, typical corner (estimate) | 51.972 mW |
+| Standard-cell area | at most 950,000 um2 | 948,592 um2 | 948,592 um2 |
+| Cells added, removed, moved, resized by the ECO | as planned | 0, 0, 0, 0 (4 nets rerouted, goal 4) | 378, 0, 0 (239 nets rerouted) |
+| Layers kept from the base | as planned | base layers and fill, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | TopMetal1, TopMetal2 |
+| Spare reach | every flip-flop of the listed groups | an unused spare mux within 178 um | a spare gate of each kind within 180 um, a spare flip-flop within 247 um |
 | DRC, LVS | clean | clean | clean |
 | Antenna | none over the ratio | none | none |
 | Slew, capacitance, fanout | kit limits, fanout 8 | none | none |
@@ -182,18 +203,19 @@ the flow through placement, the floorplan check, `signoff run --early` on the
 placed database, the reset check on the synthesized netlist and the scan shift
 on the placed database, and sign-off's design, bench, coverage and mutants on
 the patched copy of release 1.3, and validates the release 1.4
-configuration, in about fifteen minutes. `make signoff` from an empty cache
-builds release 1.2 and the release 1.3 ECO (2 hours at four threads), the
-spare ECO and its stages (18 minutes), then runs the three sign-offs side by
-side (38 minutes) and the own checks on the three databases (13
-minutes). One `make signoff` from an empty cache took 3 hours 18 minutes,
-partly beside other runs.
+configuration, in about fifteen minutes. It also runs sign-off's design,
+bench, coverage and mutants on the patched copy of release 1.5 and shows its
+release cases fail on release 1.4's RTL. `make signoff` from an empty cache
+builds releases 1.2 to 1.4 (2 hours 17 minutes at four threads) and the fix's
+stages, then runs the four sign-offs side by side at three jobs each and the
+own checks on the four databases side by side (51 minutes for these two
+steps in the second run).
 
 ## Known limits
 
-- The power goal is met by 0.028 mW in release 1.4 (0.031 mW in release
-  1.3), so a further change that adds power misses it. Two builds from the
-  same stage inputs gave the same layout and figures.
+- The power goal is met by 0.027 mW in release 1.5 (0.028 mW in release
+  1.4, 0.031 mW in release 1.3), so a further change that adds power misses
+  it. Two builds from the same stage inputs gave the same layout and figures.
 - The ECO rebuilt the read multiplexer of `ack_rdata[4]` away from the
   coefficient bank, and that path is the worst at +0.483 ns, 0.72 ns
   less than in release 1.2.
@@ -206,17 +228,41 @@ partly beside other runs.
   router report keeps that script's names (`5_2_functional_drc.rpt`).
 - Branch coverage is 96.3%: 18 of the 19 branches missed are false arms under
   clock gates that open only on their condition (record "Release 1.3").
-- Mutants 23 and 96 (the SRAM wrappers' read enable during writes) survive
-  and were not proved unobservable. Two faults put in by hand in release
-  1.3's logic are not caught by the bench: the two-cycle hold of `irq_core`
-  removed, and the flag gated with `link_down` (record "Release 1.3").
+- Mutants 23 and 96 (the SRAM wrappers' read enable during writes) survive.
+  With the kit's SRAM model they only make the read output show the written
+  word after a write, and no reader samples it then, so the bench cannot see
+  them. Applied by hand to all six RAMs, they left every port identical cycle
+  for cycle in all 12 runs. No formal proof was run (record "Release 1.5").
+- Of the two faults put in by hand in release 1.3's logic, the removed
+  two-cycle hold of `irq_core` is now caught by the release cases of
+  `readback`. The flag gated with `link_down` is not: the gate can drop a
+  flag only in the cycle in which `link_down` rises, when the sample cannot
+  leave on `cv_out_*` either, and the specification leaves the flag of such
+  a sample free.
 - The spare flip-flops need a row gap of 37 sites, which is rare near the
   middle of the block. They lie up to 116 um from their clusters' gates, and
   the subtractor's `smp_dec_last` is 247 um from the nearest one. The 84 tie
   nets reach up to 160 um, and their route rewired two base nets past the
   antenna ratio, which took a diode each (record "Spare cells").
-- No metal-only fix has been tried on release 1.4. The next release is
-  planned as one, with `keep = ["base_layers"]`.
+- The release cases reach a release that meets a block end in the same core
+  cycle, and a one-cycle `BLOCK_DONE`, only on one phase of the statistics
+  engine, and the bench does not require that they are reached (design
+  review M-5).
+- Sign-off's `rtl` check failed on `sic_metal` in both `make signoff` runs
+  (f359af8, 8e4f2fb), and on `sic_spare` in the second, with the four
+  sign-offs side by side. Each time, after 37 minutes, the check read the RTL
+  a second time with its optimised read, then left registers of equal name
+  unpaired (`only in the final netlist: u_datapath.u_coef.addr_a[0]` and
+  `only in the RTL: u_datapath.u_coef.addr_a[0]`) and reported about 310
+  registers and 21 to 33 SRAM inputs as differing. The same netlist and RTL
+  passed `rtl` in the trial run, beside fewer runs, and `sic_spare`'s inputs
+  passed it in four runs of three sign-offs side by side. `equiv` passed in
+  every run. The cause is not found, so the item stays open and release 1.5
+  is not signed off. Doubling the tools' time (`patience = 2`) did not change
+  it (record "Release 1.5").
+- The fix holds every other net as special shapes while it routes and puts
+  the wires back afterwards. Sign-off's `frozen` check counts 4 nets
+  rerouted, the four that the fix changed.
 
 - The clock tree script (`flow/cts.tcl`, about 1,000 lines) lays the trunks,
   spine and taps, copies the clock gates, splits the nets over the fanout
