@@ -5,18 +5,16 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-Take the views of release 1.4, which ``make spare-views`` writes into
-``build/spare/views``, until release 1.5 is signed off. Release 1.5, whose
-views ``make metal-views`` writes into ``build/metal/views``, is release 1.4 with one function change
+Take the views of release 1.5, which ``make metal-views`` writes into
+``build/metal/views``. Release 1.5 is release 1.4 with one function change
 made in the metal layers alone: a ``RELEASE`` write also clears
 ``BLOCK_DONE`` (see Registers). Release 1.4 is release 1.3 with spare cells
 for such a fix (see Spare cells below), and release 1.3 is release 1.2 with
 the limiting flag added by an ECO. The views of releases 1.4, 1.3 and 1.2
 stay buildable with ``make spare-views``, ``make eco-views`` and ``make
-views``. Release 1.5 has release 1.4's pins, cells and placement. Its sign-off
-is open on one check (``rtl``), and its views' port and crossing slack has not
-yet been compared with release 1.4's (``make metal-views-timing`` against
-``make spare-views-timing``).
+views``. Release 1.5 has release 1.4's pins, cells and placement. Its views'
+port and crossing slack has not yet been compared with release 1.4's (``make
+metal-views-timing`` against ``make spare-views-timing``).
 
 The figures come from the release 1.3 run (commit a37d6e5) and name the check
 that measured them: its sign-off run, the project's own checks on the same
@@ -547,7 +545,7 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
    * - Power of one instance in the workload run, typical corner
      - 51.973 mW, about 43 mA at 1.2 V (release 1.5); 51.972 mW in release
        1.4, 51.969 mW in release 1.3 and 51.94 mW in release 1.2
-     - sign-off, release 1.5 runs (f359af8, 8e4f2fb), release 1.4 run (d92e588) and
+     - sign-off, release 1.5 runs (f359af8, 8e4f2fb, 2f97073), release 1.4 run (d92e588) and
        release 1.3 run (a37d6e5)
 
 The chip carries two instances, so budget about 104 mW for both (103.94 mW

@@ -227,13 +227,15 @@ views: $(VIEWS)
 
 # Sign-off from synthesis on, of release 1.2 and of its ECOs, releases 1.3
 # to 1.5
-# Each run records its figures in runs/signoff.csv. The four run side by
-# side at three jobs each, so together they keep 12 of the 15 cores busy.
-# The project's own checks then run on the four databases side by side,
-# whatever the verdicts, and any failure fails the target.
+# Each run records its figures in runs/signoff.csv. Releases 1.2 to 1.4 run
+# side by side at five jobs each, then release 1.5 alone at eight. With all
+# four side by side, sign-off's rtl check failed on the ECO databases in its
+# register pairing, while alone it passed on the same inputs. The project's
+# own checks then run on the four databases side by side, whatever the
+# verdicts, and any failure fails the target.
 SIGNOFF_JOBS := 5
-SIGNOFF_ALL_JOBS := 3
-SIGNOFF_CONFIGS := full:sic clip:sic_clip spare:sic_spare metal:sic_metal
+SIGNOFF_ALONE_JOBS := 8
+SIGNOFF_CONFIGS := full:sic clip:sic_clip spare:sic_spare
 OWN_CHECK_SETS := own-checks eco-own-checks spare-own-checks metal-own-checks
 
 signoff: gds views eco-src eco-gds eco-views spare-gds spare-views metal-src metal-synth metal-gds metal-views
@@ -241,11 +243,12 @@ signoff: gds views eco-src eco-gds eco-views spare-gds spare-views metal-src met
 	status=0; \
 	pids=""; \
 	for entry in $(SIGNOFF_CONFIGS); do \
-		signoff run -j $(SIGNOFF_ALL_JOBS) signoff/$${entry#*:}.toml --record --out build/signoff/$${entry%%:*} \
+		signoff run -j $(SIGNOFF_JOBS) signoff/$${entry#*:}.toml --record --out build/signoff/$${entry%%:*} \
 			> build/signoff/$${entry%%:*}.txt 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for entry in $(SIGNOFF_CONFIGS); do cat build/signoff/$${entry%%:*}.txt; done; \
+	signoff run -j $(SIGNOFF_ALONE_JOBS) signoff/sic_metal.toml --record --out build/signoff/metal || status=1; \
 	pids=""; \
 	for checks in $(OWN_CHECK_SETS); do \
 		$(MAKE) --no-print-directory $$checks > build/signoff/$$checks.txt 2>&1 & pids="$$pids $$!"; \

@@ -173,7 +173,8 @@ Not checked
 -----------
 
 * Sign-off's ``rtl`` check failed on this database in both ``make signoff``
-  runs, in its register pairing, while ``equiv`` passed (record Release 1.5).
+  runs, with four sign-offs side by side, and passed alone in the release run
+  (record Release 1.5).
 
 * No simulation puts a block end exactly in the release's cycle on the layout.
   The bench reaches that case in RTL on one phase of the statistics engine,

@@ -1,8 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is built but not signed off: sign-off's ``rtl`` check failed on it
-in both ``make signoff`` runs (below). It is release 1.4 with one function change made in the metal layers
+Release 1.5 is commit 2f97073. It is release 1.4 with one function change made in the metal layers
 alone: a ``RELEASE`` write with [0] = 1 also clears ``BLOCK_DONE`` (interface
 specification, section Blocks). One spare mux of release 1.4 was joined to the
 logic and four nets were routed again on Metal1 to Metal4 (record Metal-only
@@ -44,10 +43,17 @@ Runs
   (``sic-relG``, ``sic-relH`` and the first run here). Own checks 6 of 6 on
   all four databases. The longer time changed nothing, so the setting was
   taken out again.
-* ``signoff run signoff/sic_metal.toml --release`` at 2f97073, alone with
-  eight jobs, was started but had not ended when this record was written.
-* CI on a clean clone of 37b1c32 with an empty HOME: 16 of 16 steps passed
-  in 15 minutes.
+* ``signoff run signoff/sic_metal.toml --release`` at 2f97073, which commits
+  the recorded figures, on the same cache, alone with eight jobs, 14 minutes:
+  ``SIGNOFF PASS sic_metal: 31 passed``, ``rtl`` 7 of 7 in 851 s (0
+  differences in 64 random runs), the figures those of ``runs/signoff.csv``
+  (``record``, 17 of 17 items). 2f97073 is release 1.5. Its configuration
+  still had ``patience = 2``, which the next commit took out, since the check
+  took a quarter of the time that it had failed after.
+* CI on clean clones with an empty HOME: 16 of 16 steps at 37b1c32 in 15
+  minutes, 17 of 17 at 2f97073 in 16 minutes.
+* ``make signoff`` now runs ``sic_metal`` alone after the other three. That
+  arrangement has not run as a whole.
 
 .. code-block:: text
 
@@ -67,7 +73,8 @@ Figures
      - Release 1.5
    * - Sign-off
      - PASS, 30 passed (d92e588)
-     - FAIL on ``rtl`` alone, 29 passed
+     - PASS, 31 passed (release run, 2f97073); FAIL on ``rtl`` alone in both
+       ``make signoff`` runs
    * - Power, workload run, typical (estimate)
      - 51.972 mW
      - 51.973 mW (goal 52.0)
@@ -124,8 +131,9 @@ and a clear only while the half is held.
 Not judged
 ----------
 
-* ``rtl`` is open on release 1.5, and failed once on release 1.4's
-  unchanged inputs. Its cause is not found.
+* ``rtl`` failed with four sign-offs side by side, on release 1.5 twice and
+  on release 1.4's unchanged inputs once, and passed alone. Its cause is not
+  found.
 * The views of release 1.5 were built and their abstract checked, but
   ``make metal-views-timing`` was not run against release 1.4's.
 * The power margin is now 0.027 mW.

@@ -8,20 +8,20 @@ FIR of 28 taps in four clusters, and returns the receive samples with that
 estimate subtracted. A controller on the AXI4-Lite port writes the coefficients
 and reads subband block statistics from which it solves them.
 
-Release 1.5 is built but not yet signed off. It is release 1.4
+Release 1.5 (commit 2f97073) is the signed-off release. It is release 1.4
 with one function change made in the metal layers alone: a `RELEASE` write
 with [0] = 1 also clears `BLOCK_DONE` (STATUS[0]), so a driver frees the
 readback half and clears the flag with one write (interface specification,
 Blocks). The fix joins one spare mux of release 1.4 into the status bit's
 input and routes four nets on Metal1 to Metal4. No cell was added, removed,
-moved or resized, and Metal5 and the top layers are unchanged. Two `make
-signoff` runs on a cache whose releases 1.2 to 1.4 were rebuilt from empty
-passed every own check on all four databases and every sign-off check of
-`sic_metal` but `rtl`, which failed both times in its register pairing. The
-same check passed on the same netlist and RTL in the trial run, and in the
-second run it failed on release 1.4 as well, whose inputs had passed it four
-times before (see Known limits). Release 1.4 (6bdcd2a) stays the signed-off
-release until `signoff run signoff/sic_metal.toml --release` passes.
+moved or resized, and Metal5 and the top layers are unchanged. On a cache
+whose releases 1.2 to 1.4 were rebuilt from empty (byte for byte release
+1.4's clean run), `signoff run signoff/sic_metal.toml --release` at 2f97073
+ended SIGNOFF PASS with 31 passed, and the six own checks passed on all four
+databases. The two `make signoff` runs before it, with all four sign-offs side
+by side, failed `rtl` on the ECO databases in its register pairing, so `make
+signoff` now runs release 1.5's sign-off after the other three (see Known
+limits).
 
 Release 1.4 (6bdcd2a) is the base of release 1.5: release 1.3 with 21
 clusters of spare cells, 420 cells in all, added to its routed database with no
@@ -171,8 +171,9 @@ and fill (`keep = ["base_layers"]`) and its Metal5 and top layers.
 ## Targets and results
 
 Release 1.5 from the runs of f359af8 and 8e4f2fb (`sic_metal`, the fix's
-database, every check passed but `rtl`), and release 1.4 from the run of
-d92e588 (`sic_spare`). Releases 1.2 and 1.3 are in the records "Release 1.2 rebuilt" and
+database, every check passed but `rtl`) and its release run at 2f97073
+(SIGNOFF PASS, same figures), and release 1.4 from the run of d92e588
+(`sic_spare`). Releases 1.2 and 1.3 are in the records "Release 1.2 rebuilt" and
 "Release 1.3".
 
 | Target | Limit | Release 1.5 | Release 1.4 |
@@ -205,11 +206,12 @@ on the placed database, and sign-off's design, bench, coverage and mutants on
 the patched copy of release 1.3, and validates the release 1.4
 configuration, in about fifteen minutes. It also runs sign-off's design,
 bench, coverage and mutants on the patched copy of release 1.5 and shows its
-release cases fail on release 1.4's RTL. `make signoff` from an empty cache
-builds releases 1.2 to 1.4 (2 hours 17 minutes at four threads) and the fix's
-stages, then runs the four sign-offs side by side at three jobs each and the
-own checks on the four databases side by side (51 minutes for these two
-steps in the second run).
+release cases fail on release 1.4's RTL, in about 16 minutes. `make signoff`
+from an empty cache builds releases 1.2 to 1.4 (2 hours 17 minutes at four
+threads) and the fix's stages, then runs three sign-offs side by side (38
+minutes in release 1.4's runs), release 1.5's alone (14 minutes in its release
+run) and the own checks on the four databases side by side (about 5
+minutes).
 
 ## Known limits
 
@@ -257,9 +259,10 @@ steps in the second run).
   registers and 21 to 33 SRAM inputs as differing. The same netlist and RTL
   passed `rtl` in the trial run, beside fewer runs, and `sic_spare`'s inputs
   passed it in four runs of three sign-offs side by side. `equiv` passed in
-  every run. The cause is not found, so the item stays open and release 1.5
-  is not signed off. Doubling the tools' time (`patience = 2`) did not change
-  it (record "Release 1.5").
+  every run, and alone, in the release run, `rtl` passed in 14 minutes.
+  Doubling the tools' time (`patience = 2`) did not change it. The cause is
+  not found. `make signoff` now runs `sic_metal` alone after the other three,
+  and that arrangement has not yet run as a whole (record "Release 1.5").
 - The fix holds every other net as special shapes while it routes and puts
   the wires back afterwards. Sign-off's `frozen` check counts 4 nets
   rerouted, the four that the fix changed.
