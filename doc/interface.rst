@@ -108,7 +108,8 @@ The transmit FIFO and the receive FIFO hold 8 samples each, and the output FIFO
 holds 4.
 
 A pairing error or an overflow sets its sticky status bit (``PAIR_ERR`` or
-``OVERFLOW``) and starts a flush. The sample of that cycle is dropped. A flush
+``OVERFLOW``) and starts a flush. The bit is set within 16 converter cycles of
+the cycle of the error. The sample of that cycle is dropped. A flush
 empties both input FIFOs, discards every frame in the core that has not yet
 produced its output, and restarts the history fill count, the tap windows and
 the statistics block (see Restart). Every valid is dropped until the flush has
@@ -308,8 +309,8 @@ Lag lines and products
 
 The engine keeps the last 34 values of UK and UN, so UK[m - l] and UN[m - l]
 are known for lags l = 0 to 33. A value from before the last clear of the lines
-reads zero. The lines are cleared at a restart and when a new subband takes
-effect.
+reads zero. The lines are cleared at a restart and when a block starts with a
+subband other than that of the block before it.
 
 For each decimated sample m, with the lag base b (0 to 18) of the block, the
 engine adds these complex products, where ``a * conj(c)`` and ``a * c`` are the
@@ -414,18 +415,21 @@ The block count counts every block end since the core reset, kept or
 discarded, modulo 2^16, so a gap in the counts of kept blocks shows how many
 were discarded. The first block end has count 1.
 
-A restart discards the block in progress (it neither completes nor overruns),
-clears the lines, and starts a new block with frame 0. It does not change the
-held half or ``HELD``.
+A block whose last frame was subtracted before the core saw a flush or a
+converter reset still ends as usual, even if the converter reset discards that
+frame's output. A restart discards any other block in progress (it neither
+completes nor overruns), clears the lines, and starts a new block with frame 0.
+It does not change the held half or ``HELD``.
 
 Registers
 ---------
 
 The map has 4 KB. Registers are at 0x000 to 0x3FF, the shadow coefficient bank
 at 0x400 to 0x7FF and the statistics readback at 0x800 to 0xFFF. Every register
-is 32 bits. A register write must have ``WSTRB`` = 0xF. Otherwise it gets
-SLVERR and changes nothing. Reads of unlisted register addresses and writes to
-read-only registers get SLVERR. A read that gets SLVERR returns zero.
+is 32 bits, and address bits [1:0] are ignored. A register write must have
+``WSTRB`` = 0xF. Otherwise it gets SLVERR and changes nothing. Reads and writes
+of unlisted register addresses, and writes to read-only registers, get SLVERR.
+A read that gets SLVERR returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +456,8 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
      - RW1C
      - 0x0000_0000
      - [0] BLOCK_DONE, [1] OVERRUN, [2] PAIR_ERR, [3] OVERFLOW, [4] CLIP,
-       sticky, cleared by writing 1. [8] HELD (read-only): the readback half
+       sticky, cleared by writing 1. In each of these bits a set wins over a
+       clear in the same core cycle. [8] HELD (read-only): the readback half
        is held.
    * - 0x00C
      - IRQ_EN
@@ -464,7 +469,7 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
      - WO
      -
      - Write [0] = 1 to free the readback half and clear ``BLOCK_DONE``
-       (release 1.5, see Blocks).
+       (release 1.5, see Blocks). Reads return zero.
    * - 0x014
      - TX_IMG0
      - RW
@@ -494,7 +499,8 @@ read-only registers get SLVERR. A read that gets SLVERR returns zero.
      - PENDING
      - RO
      - 0x0000_0000
-     - [16] a delay is pending, [13:12] its cluster, [9:0] its value.
+     - [16] a delay is pending, [13:12] its cluster, [9:0] its value. All
+       bits read zero while no delay is pending.
    * - 0x038
      - SUBBAND
      - RW
@@ -551,9 +557,10 @@ Address 0x800 + 8i + 4h reads word i of the readback half: i = 0 to 127 is the
 cross set and i = 128 to 255 is word i - 128 of the ref set. The low word (h = 0)
 returns bits [31:0] and latches bits [47:32]. The high word (h = 1) returns the
 latched bits sign-extended to 32 bits, whatever i it names, so read the low word
-first. Writes get SLVERR. A low-word read may wait briefly for the engine while it
-updates its accumulators, and ``RVALID`` rises at most 5 AXI cycles after the
-read address handshake. Before the first block end the readback half is undefined.
+first. A low-word read that the slave accepted but whose response an AXI reset
+lost may or may not have loaded the latch. Writes get SLVERR. A low-word read may
+wait briefly for the engine while it updates its accumulators (see Bus
+protocol). Before the first block end the readback half is undefined.
 
 Swaps and cluster delays
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,8 +611,9 @@ or ``RVALID``) stays high until the master takes it. While no response is
 valid, ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are zero. Responses
 are OKAY (0) or SLVERR (2).
 
-A register or coefficient access completes within about 10 core cycles. A
-statistics read can wait for the engine (see Statistics readback).
+``BVALID`` or ``RVALID`` rises at most 5 AXI cycles after the address
+handshake, for every access, including a statistics read that waits for the
+engine.
 
 Resets
 ------
@@ -625,11 +633,14 @@ internal release, and no port behind it accepts a transfer in that time.
      - Outcome of this reset alone
    * - ``rst_core_n``
      - Every core register returns to its reset value: configuration, status,
-       swap and pending delays, the active bank (A), and ``HELD``. The memories
+       swap and pending delays, the active bank (A), the high-word latch of the
+       statistics readback, and ``HELD``. The memories
        keep their contents, but the history fill count restarts, so no old
-       history is used. The converter side drops every sample and restarts
-       pairing after the core has left reset and the flush handshake has
-       completed. The AXI slave answers every request that it has accepted
+       history is used. The converter side drops every sample until the core
+       has left reset and the flush handshake has completed, and pairing starts
+       again at most 16 converter cycles after ``rst_core_n`` rises. Output
+       samples that have not left on ``cv_out_*`` when the reset acts are lost.
+       The AXI slave answers every request that it has accepted
        and not yet answered with SLVERR (reads return zero; a response
        already valid stays as it is) and holds ``AWREADY``, ``WREADY`` and
        ``ARREADY`` low while the core is in reset. The AXI side sees the core's
