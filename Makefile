@@ -36,5 +36,5 @@ rules-test:
 # Stages of the flow, then the bench
 include $(filter-out flow/settings.mk,$(sort $(wildcard flow/*.mk)))
 include $(wildcard tb/*.mk)
-# Releases in the order that each builds on the last
-include eco/eco.mk eco/spare.mk eco/metal.mk
+# Spare cells on the routed release
+include eco/spare.mk

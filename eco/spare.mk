@@ -1,4 +1,4 @@
-# Release 1.4: spare cells as an ECO on the routed release 1.3
+# Spare cells, placed, tied and routed on the routed release
 
 SPARE_DIR := build/spare
 SPARE_PNR := $(SPARE_DIR)/pnr
@@ -6,8 +6,8 @@ SPARE_VIEWS := $(SPARE_DIR)/views
 SPARE_PLAN := eco/spare_plan.json
 
 # Cluster plan
-# The plan is committed, so that the ECO and its review read the same points.
-# This target writes it again from release 1.3's database.
+# The plan is committed, so that the stage and its review read the same points.
+# This target writes it again from the routed database before the spares.
 PLAN_RADIUS := 165
 PLAN_REACH := 180
 PLAN_FLOP_REACH := 300
@@ -16,15 +16,15 @@ PLAN_WINDOW := 30
 PLAN_FREE_RATIO := 1.0
 
 .PHONY: spare-plan
-spare-plan: $(ECO_FINISH_OUTPUTS)
+spare-plan: $(FINISH_OUTPUTS)
 	@mkdir -p $(SPARE_DIR)
-	PLAN_DB=$(ECO_PNR)/final.odb PLAN_SPEF=$(ECO_PNR)/final_slow.spef PLAN_OUT=$(SPARE_PLAN) \
+	PLAN_DB=$(PNR_DIR)/final.odb PLAN_SPEF=$(PNR_DIR)/final_slow.spef PLAN_OUT=$(SPARE_PLAN) \
 		PLAN_RADIUS=$(PLAN_RADIUS) PLAN_REACH=$(PLAN_REACH) PLAN_FLOP_REACH=$(PLAN_FLOP_REACH) PLAN_STEP=$(PLAN_STEP) PLAN_WINDOW=$(PLAN_WINDOW) \
 		PLAN_FREE_RATIO=$(PLAN_FREE_RATIO) openroad -exit -no_init -threads $(THREADS) \
 		-log $(SPARE_DIR)/plan.log eco/spare_plan.tcl | grep '^plan:'
 
 # Place, tie and route the spares on the routed base
-SPARE_INPUTS := eco/spares.tcl eco/procs.tcl eco/functional.tcl eco/spare_set.tcl $(SPARE_PLAN) $(ECO_PNR)/final.odb \
+SPARE_INPUTS := eco/spares.tcl eco/procs.tcl eco/functional.tcl eco/spare_set.tcl $(SPARE_PLAN) $(PNR_DIR)/final.odb \
 	flow/clock_nets.tcl flow/drt.tcl flow/padding.tcl $(RULES_DIR)/padding.tcl $(RULES_DIR)/padded_cells.txt \
 	$(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(RC_FILE)
 
@@ -33,7 +33,7 @@ $(SPARE_PNR)/5_2_route.sha: $(SPARE_INPUTS) always
 		$(DRT_END_ITERATION) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(SPARE_PNR)/5_2_route.odb: $(SPARE_PNR)/5_2_route.sha
-	PNR_DIR=$(SPARE_PNR) SPARE_BASE_DB=$(ECO_PNR)/final.odb SPARE_PLAN=$(SPARE_PLAN) \
+	PNR_DIR=$(SPARE_PNR) SPARE_BASE_DB=$(PNR_DIR)/final.odb SPARE_PLAN=$(SPARE_PLAN) \
 		openroad -exit -no_init -threads $(THREADS) -log $(SPARE_PNR)/5_2_spares.log eco/spares.tcl
 
 # Repair rounds, fill and hand-off files with the base's stage scripts
@@ -64,7 +64,7 @@ $(SPARE_PNR)/final.gds: $(SPARE_PNR)/final_gds.sha
 	PNR_DIR=$(SPARE_PNR) $(PYTHON_EXE) flow/gds.py > $(SPARE_PNR)/final_gds.log 2>&1 || { tail -20 $(SPARE_PNR)/final_gds.log; exit 1; }
 	@tail -5 $(SPARE_PNR)/final_gds.log
 
-# Hand-off views of release 1.4
+# Hand-off views of the release
 SPARE_VIEWS_INPUTS := $(subst $(PNR_DIR)/,$(SPARE_PNR)/,$(VIEWS_INPUTS))
 SPARE_VIEW_FILES := $(subst $(VIEWS_DIR)/,$(SPARE_VIEWS)/,$(VIEWS))
 
@@ -84,14 +84,14 @@ $(SPARE_VIEW_FILES) &: $(SPARE_VIEWS)/views.sha
 	@$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF=$(SPARE_VIEWS)/sic.lef \
 		ABSTRACT_DESIGN=$(SPARE_PNR)/final.odb CHECKS_DIR=$(SPARE_DIR)/checks
 
-# Own checks on the spare database
+# Own checks on the release database
 # The outline check reads the synthesized netlist, which has no spares.
 SPARE_CHECK_VARS := CHECKS_DIR=$(SPARE_DIR)/checks RESET_X_NETLIST=$(SPARE_PNR)/final.v SCAN_DESIGN=$(SPARE_PNR)/final.odb \
 	CLOCK_TREE_DB=$(SPARE_PNR)/final.odb CLOCK_TREE_SPEF=$(SPARE_PNR)/final_slow.spef OUTLINE_DB=$(SPARE_PNR)/final.odb \
-	OUTLINE_NETLIST=$(ECO_SYNTH_DIR)/$(SYNTH_TOP).v CONFORMANCE_DB=$(SPARE_PNR)/final.odb \
+	OUTLINE_NETLIST=$(SYNTH_NETLIST) CONFORMANCE_DB=$(SPARE_PNR)/final.odb \
 	ABSTRACT_LEF=$(SPARE_VIEWS)/sic.lef ABSTRACT_DESIGN=$(SPARE_PNR)/final.odb
 
-.PHONY: spare-route spare-repair spare-finish spare-gds spare-views spare-own-checks spare-signoff spare-views-timing spare-route-test \
+.PHONY: spare-route spare-repair spare-finish spare-gds spare-views spare-own-checks spare-views-timing spare-route-test \
 	spare-picture
 spare-route: $(SPARE_PNR)/5_2_route.odb
 spare-repair: $(SPARE_PNR)/5_3_eco.odb
@@ -102,14 +102,7 @@ spare-views: $(SPARE_VIEW_FILES)
 spare-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(SPARE_CHECK_VARS)
 
-# Sign-off of release 1.4 alone, then the own checks on its database
-spare-signoff: eco-src spare-gds spare-views
-	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/sic_spare.toml --record --out build/signoff/spare || status=1; \
-	$(MAKE) --no-print-directory spare-own-checks || status=1; \
-	exit $$status
-
-# Port and clock-crossing slack of release 1.4's views
+# Port and clock-crossing slack of the release's views
 spare-views-timing: $(SPARE_VIEW_FILES)
 	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
 		VIEWS_DIR=$(SPARE_VIEWS) VIEW_CORNER=$$corner $(VIEW_OPENROAD) -log $(SPARE_VIEWS)/timing_$$corner.log \
@@ -122,10 +115,10 @@ spare-picture: $(SPARE_PNR)/final.odb
 		openroad -gui -no_init -log $(SPARE_PNR)/picture.log eco/spare_picture.tcl
 
 # Show that the ECO stops on a plan whose reach its clusters cannot meet
-spare-route-test: $(ECO_FINISH_OUTPUTS)
+spare-route-test: $(FINISH_OUTPUTS)
 	@mkdir -p $(SPARE_DIR)/test
 	@log=$(SPARE_DIR)/test/5_2_spares.log; \
-	if PNR_DIR=$(SPARE_DIR)/test SPARE_BASE_DB=$(ECO_PNR)/final.odb SPARE_PLAN=tests/cases/spare_plan_short_reach.json \
+	if PNR_DIR=$(SPARE_DIR)/test SPARE_BASE_DB=$(PNR_DIR)/final.odb SPARE_PLAN=tests/cases/spare_plan_short_reach.json \
 		openroad -exit -no_init -threads $(THREADS) eco/spares.tcl > $$log 2>&1; then \
 		echo "spare-route-test: the ECO passed a plan whose reach cannot be met, FAIL"; exit 1; \
 	fi; \
@@ -134,3 +127,9 @@ spare-route-test: $(ECO_FINISH_OUTPUTS)
 	else \
 		tail -3 $$log; echo "spare-route-test: the ECO stopped for another reason, FAIL"; exit 1; \
 	fi
+
+# Picture of the routed release for the README
+.PHONY: picture
+picture: $(SPARE_PNR)/final.odb
+	PICTURE_DB=$(SPARE_PNR)/final.odb PICTURE_PNG=doc/layout_final.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -log $(SPARE_PNR)/picture.log scripts/layout_picture.tcl

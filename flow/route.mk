@@ -225,45 +225,18 @@ finish: $(FINISH_OUTPUTS)
 gds: $(PNR_DIR)/final.gds
 views: $(VIEWS)
 
-# Sign-off from synthesis on, of release 1.2 and of its ECOs, releases 1.3
-# to 1.5
-# Each run records its figures in runs/signoff.csv. Releases 1.2 to 1.4 run
-# side by side at five jobs each, then release 1.5 alone at eight. With all
-# four side by side, sign-off's rtl check failed on the ECO databases in its
-# register pairing, while alone it passed on the same inputs. The project's
-# own checks then run on the four databases side by side, whatever the
-# verdicts, and any failure fails the target.
-SIGNOFF_JOBS := 5
-SIGNOFF_ALONE_JOBS := 8
-SIGNOFF_CONFIGS := full:sic clip:sic_clip spare:sic_spare
-OWN_CHECK_SETS := own-checks eco-own-checks spare-own-checks metal-own-checks
+# Sign-off of the release from its sources on, then the project's own checks
+# on its database, whatever the verdict. Either failing fails the target.
+SIGNOFF_JOBS := 8
 
-signoff: gds views eco-src eco-gds eco-views spare-gds spare-views metal-src metal-synth metal-gds metal-views
-	@mkdir -p build/signoff; \
-	status=0; \
-	pids=""; \
-	for entry in $(SIGNOFF_CONFIGS); do \
-		signoff run -j $(SIGNOFF_JOBS) signoff/$${entry#*:}.toml --record --out build/signoff/$${entry%%:*} \
-			> build/signoff/$${entry%%:*}.txt 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for entry in $(SIGNOFF_CONFIGS); do cat build/signoff/$${entry%%:*}.txt; done; \
-	signoff run -j $(SIGNOFF_ALONE_JOBS) signoff/sic_metal.toml --record --out build/signoff/metal || status=1; \
-	pids=""; \
-	for checks in $(OWN_CHECK_SETS); do \
-		$(MAKE) --no-print-directory $$checks > build/signoff/$$checks.txt 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for checks in $(OWN_CHECK_SETS); do echo "== $$checks"; cat build/signoff/$$checks.txt; done; \
+signoff: src spare-gds spare-views
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/sic.toml --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
 	exit $$status
 
 # Show that the back-end checks stop on damaged inputs
 .PHONY: route-checks-test
 route-checks-test: $(PNR_DIR)/5_1_grt.odb $(FINISH_OUTPUTS)
 	scripts/test_route_checks.sh
-
-# Picture of the routed block for the README
-.PHONY: picture
-picture: $(PNR_DIR)/final.odb
-	PICTURE_DB=$(PNR_DIR)/final.odb PICTURE_PNG=doc/layout_final.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -log $(PNR_DIR)/picture.log scripts/layout_picture.tcl

@@ -1,11 +1,11 @@
 # Sign-off configuration of the canceller block
 include = ["signoff/sic.limits.toml", "signoff/sic.common.toml"]
-design = "design.json"
+design = "build/design.json"
 
 [files]
 synth = "build/synth/sic.v"
-odb = "build/pnr/final.odb"
-gds = "build/pnr/final.gds"
+odb = "build/spare/pnr/final.odb"
+gds = "build/spare/pnr/final.gds"
 
 # Power on the workload run and standard-cell area
 [[goal]]
