@@ -12,7 +12,10 @@ plan), with the requirements, the interface specification, the cell set, the
 plan's generator and a trial placement on release 1.3's database (S-1 to
 S-7). The plan of the release 1.5 metal-only fix (section Metal-only fix of the
 design plan) was reviewed with the requirements, the interface specification,
-the fix script and a trial run on release 1.4's database (M-1 to M-6). The table
+the fix script and a trial run on release 1.4's database (M-1 to M-6). The
+release 1.6 mends (section Release 1.6 of the design plan) were reviewed with
+the plan, the interface specification and the RTL patch, with simulations of
+the patched sources (R16-1 to R16-3). The table
 keeps each fault, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value (see the
 Verification plan).
@@ -393,3 +396,34 @@ Verification plan).
      - None needed: the kit allows Metal1 routing, and sign-off ``drc`` and
        ``routing`` pass.
      - Sign-off ``drc`` of ``sic_metal``.
+   * - R16-1
+     - medium
+     - With a 5 ns route on the core's copy of the converter reset (inside the
+       8.695 ns crossing bound), the core took the cleared converter pointers
+       one edge before the copy fell: ``out_full`` with ``out_push`` high, and
+       ``rx_pop`` of a stale entry with ``link_down`` low. In 3,000 converter
+       resets this happened 1,729 times, and ``a_out_room`` failed 15 times.
+       The converter side cleared its pointers at the reset's edge, with no
+       clock stage.
+     - Each domain resets its side of the FIFOs two of its own cycles after
+       its copy of the other domain's reset falls, and makes no pointer clear
+       while the other side is in reset.
+     - The same sweep with a 5 ns and an 8.5 ns route on the copy: 0 of 3,000
+       resets each. The sweep bench is not kept in the project.
+   * - R16-2
+     - low
+     - At a core reset the core side cleared its pointers one core cycle after
+       the net that the converter's copy samples, the same as the crossing
+       bound, so a late copy could let the output FIFO reader take a stale
+       entry. Release 1.5 has the same order. Found by reasoning.
+     - The core side resets two core cycles after the copy (``sic_link``).
+     - Plan, section Flush handshake.
+   * - R16-3
+     - low
+     - The plan named ``eco/release_1_6_bench.patch`` before it existed, the
+       CI target ``release-bench-test`` was not defined, and six statements of
+       the plan's new text were not true of the RTL (the clear stages, the
+       wait of a push, the clock gate enable of the block end).
+     - The bench patch and the target are added, and the statements are
+       corrected.
+     - ``make release-bench-test`` in CI.

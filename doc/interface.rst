@@ -372,6 +372,10 @@ one is held for readback. When a block ends:
   set, and the next block accumulates in the same half. The held half is not
   changed.
 
+Everything that a block end changes in ``STATUS`` and ``BLKINFO`` changes at one
+core edge, so a read never shows ``HELD`` set by a block end without its
+``BLOCK_DONE``.
+
 A block ends when the engine has added the products of its last decimated
 sample. This is at most 350 core cycles after the output of the block's last
 frame, plus 2 core cycles for each low-word statistics read in that time. A
@@ -606,7 +610,10 @@ The slave handles one transaction at a time. When it is idle, both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and the core is out of reset,
 it raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read
 is accepted by ``s_axi_arready`` in the same way when no write pair is valid, so
-a write goes first when both come in the same cycle. The response (``BVALID``
+a write goes first when both come in the same cycle. The slave takes a
+transaction only if its valids are still high while READY is high. A READY that
+meets no valid, as when the master has entered reset, takes nothing, whatever
+the address and data lines show. The response (``BVALID``
 or ``RVALID``) stays high until the master takes it. While no response is
 valid, ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are zero. Responses
 are OKAY (0) or SLVERR (2).

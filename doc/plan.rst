@@ -234,6 +234,9 @@ sic_stats
    * - ``smp_*``
      - in
      - The sample stream from the datapath.
+   * - ``smp_ready``
+     - out
+     - The mixer can take a sample at the next edge but one (release 1.6).
    * - ``release``
      - in
      - One-cycle pulse: frees the readback half.
@@ -246,7 +249,8 @@ sic_stats
      - One-cycle pulse with the word.
    * - ``blk_done``, ``blk_overrun``
      - out
-     - One-cycle pulses at a kept and at a discarded block end.
+     - One-cycle pulses at a kept and at a discarded block end, in the cycle
+       before the edge that sets ``HELD`` and BLKINFO (release 1.6).
    * - ``held``
      - out
      - The readback half is held.
@@ -257,8 +261,9 @@ sic_stats
 sic_regs and sic_axi_slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI slave passes each accepted transaction to the core by a four-phase
-handshake. The AXI side raises ``req`` with the transaction held stable, the
+The AXI slave takes a transaction only on its address handshake (and, for a
+write, its data handshake in the same cycle), and passes it to the core by a
+four-phase handshake. The AXI side raises ``req`` with the transaction held stable, the
 core raises ``ack`` with the response, the AXI side drops ``req``, and the core
 drops ``ack``. The AXI side starts a new request only while ``ack`` is low.
 Both sides are synchronous, so these are ordinary timed paths. A core register
@@ -324,6 +329,16 @@ crosses through a ``sic_sync``.
 A converter reset resets the core side of all three FIFOs through a synchronized
 copy, and a core reset resets their converter side the same way. The output FIFO
 is not emptied by a flush.
+
+Each domain resets its side of the FIFOs two of its own cycles after its copy
+of the other domain's reset (``conv_up_core`` in the core, ``core_up_conv`` in
+the converter domain) falls. Until then that side ignores the other side's
+pointer and makes no clear: the reader sees nothing to read and the writer sees
+room. An entry written then is discarded by the writer's reset. A side that
+enters reset therefore changes its pointers at least one cycle of its own
+clock after the net that the other domain's copy samples, and the crossing
+bound (one core period) keeps that copy's route shorter, so the copy falls no
+later than any changed pointer arrives (release 1.6).
 
 Floorplan
 ---------
@@ -564,7 +579,7 @@ the multiplier and lane pipelines, stay on the free clock.
      - Dump
    * - ``sic_stats``
      - Block end state, block count and ``BLKINFO``
-     - Block end, release, or the cycle after a done or overrun pulse
+     - Block end, release or reset
    * - ``sic_stats_mixer``
      - Sample
      - Sample
@@ -1370,3 +1385,66 @@ resized and 4 nets rerouted, and kept the base layers, the clock tree and
 Metal5 up. STATUS[0]'s setup slack fell from 2.821 to 2.483 ns, the new path
 from ``rb_release`` has +0.388 ns of hold, and power rose to 51.973 mW (record
 Metal-only fix).
+
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of release 1.5. Three show at the ports, and the
+fourth trips an assertion at a converter reset and lets the core read the input
+FIFOs after their pointers have jumped. The RTL
+change is ``eco/release_1_6.patch`` and the bench change
+``eco/release_1_6_bench.patch``. Make applies them after the patches of
+releases 1.3 and 1.5 to a copy of the frozen sources in ``build/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Fault
+     - Mend
+   * - Statistics wrong when a pair with receive lag 7 is followed by one
+       with another lag
+     - ``sic_subtract`` pushes a result only while ``smp_ready`` is high and
+       no push is in its output register. The mixer raises ``smp_ready`` at
+       step 0, 13 or 14, so the start that the push causes finds step 14 or
+       0, and every sample runs all 14 steps. The assertion
+       ``a_whole_sample`` in ``sic_stats_mixer`` states it. The lag lines,
+       the product sequencer and the block end run once for each dump, so
+       the same spacing holds for them.
+   * - A write performed after an AXI reset took away its valids
+     - ``sic_axi_slave`` raises ``req`` and loads the request fields only when
+       a READY output and the valids are high in the same cycle. A READY
+       without its valid falls at the next edge, and the slave is idle again.
+   * - ``HELD`` set one cycle before ``BLOCK_DONE``
+     - ``blk_done`` and ``blk_overrun`` are the block-end condition itself, so
+       STATUS, ``HELD`` and BLKINFO change at one edge. A ``RELEASE`` pulse in
+       that cycle leaves ``HELD`` set, and the set of ``BLOCK_DONE`` wins
+       over its clear.
+   * - ``a_out_room`` fails at a converter reset
+     - Each side of a FIFO ignores a pointer from a side in reset, and a side
+       changes its pointers only after the other side's copy of its reset has
+       fallen (section Flush handshake). The output FIFO takes the push of a
+       frame that the reset discards, and the core does not read the input
+       FIFOs after their write pointers have jumped.
+
+A push waits only behind a late one. A frame whose y[n] comes late delays its
+own push, and the pushes of the frames that follow it back to back, by at most
+that lateness (2 core cycles at lag 7). Throughput stays at one sample per 14
+core cycles and the worst latency at line rate at 31.82 core cycles in the
+bench's runs (record Release 1.6).
+
+Release 1.6 is a new run of the whole flow on the patched sources, not an ECO.
+The mends change gates in five units across the block: the subtractor, the
+statistics mixer and block end, the AXI slave and the three FIFOs. A metal-only
+fix would need spare gates beside each, and the statistics engine is among the
+units with no spare within reach of all its flip-flops (integration notes,
+section Spare cells). A functional ECO in the manner
+of release 1.3 would be a third edit on release 1.2's database, and each clean
+sign-off would rebuild releases 1.2 to 1.5 (about 2.5 hours) and judge five
+configurations, one of which failed sign-off's ``rtl`` check beside the others.
+A new run takes the same floorplan, grid, constraints, stage scripts and
+settings, and the spare stage of release 1.4 with its committed plan, so the
+release has the same outline, pins and spare clusters. ``signoff/sic.toml``
+judges it, with the same goals. The ECO scripts of releases 1.3 and 1.5, their
+make fragments and sign-off configurations stay in ``eco/`` and ``signoff/``
+and run at commit cb1abad.
