@@ -1,22 +1,6 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 10:08:00.037855222 +0000
-+++ b/design.json	2026-12-25 10:08:00.073705036 +0000
-@@ -90,7 +90,11 @@
-       "+test=swap",
-       "+test=readback",
-       "+test=subband",
--      "+test=regs"
-+      "+test=regs",
-+      "+test=stats_lag_mix",
-+      "+test=axi_reset_idle",
-+      "+test=block_edge",
-+      "+test=conv_reset_out"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff -ruN a/tb/sic_tb.sv b/tb/sic_tb.sv
---- a/tb/sic_tb.sv	2026-12-25 10:08:00.051219368 +0000
-+++ b/tb/sic_tb.sv	2026-12-25 10:08:00.074001582 +0000
+--- a/tb/sic_tb.sv	2026-12-25 10:14:52.027287156 +0000
++++ b/tb/sic_tb.sv	2026-12-25 10:17:34.054400347 +0000
 @@ -254,6 +254,7 @@
    `include "sic_tb_stream.svh"
    `include "sic_tb_tests.svh"
@@ -27,37 +11,9 @@ diff -ruN a/tb/sic_tb.sv b/tb/sic_tb.sv
    initial begin
 diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 --- a/tb/sic_tb_edges.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/sic_tb_edges.svh	2026-12-25 10:08:03.604626638 +0000
-@@ -0,0 +1,624 @@
++++ b/tb/sic_tb_edges.svh	2026-12-25 10:19:52.713862856 +0000
+@@ -0,0 +1,630 @@
 +// Timing edge cases
-+
-+  // Resets at time zero with the streams idle. The canceller stays off and
-+  // the image stages keep their reset values (identity), so e[n] = r[n] and
-+  // u[n] = 4 x[n]; subband 0 and lag base 0.
-+  task automatic bring_up_off(int blklen, logic [4:0] irq_en);
-+    axi_reset_since  = 0;
-+    core_reset_since = 0;
-+    conv_reset_since = 0;
-+    axi_wait(6);
-+    judge_axi  = 1;
-+    judge_conv = 1;
-+    axi_wait(6);
-+    release_conv_reset();
-+    release_core_reset();
-+    release_axi_reset();
-+    axi_wait(8);
-+    $display("bring-up: resets released, canceller off");
-+    reg_write(SUBBAND, 0);
-+    reg_write(LAGBASE, 0);
-+    reg_write(BLKLEN, blklen);
-+    reg_write(IRQ_EN, 32'(irq_en));
-+    reg_check(CTRL);
-+    reg_check(TX_IMG0);
-+    reg_check(TX_IMG1);
-+    reg_check(RX_IMG0);
-+    reg_check(RX_IMG1);
-+    reg_check(STATUS);
-+  endtask
 +
 +  // Pairs at the line rate whose receive lags take turns: lag_even for the
 +  // first pair, lag_odd for the next, and so on. With fixed set, every pair
@@ -141,13 +97,44 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +  localparam int LAG_MIX_BURSTS = 8;
 +  localparam int LAG_MIX_BLOCKS = 16;
 +
-+  task automatic test_stats_lag_mix();
++  // Turns the canceller off and sets the identity images, subband 0, lag
++  // base 0 and blocks of one decimated sample, then streams to the end of
++  // the block under way and frees the half. From there e[n] = r[n] and
++  // u[n] = 4 x[n], and the next pair starts a block with the new values.
++  task automatic lag_mix_setup();
++    reg_write(CTRL, 0);
++    reg_write(TX_IMG0, 32'h0000_4000);
++    reg_write(TX_IMG1, 32'h4000_0000);
++    reg_write(RX_IMG0, 32'h0000_4000);
++    reg_write(RX_IMG1, 32'h4000_0000);
++    reg_write(SUBBAND, 0);
++    reg_write(LAGBASE, 0);
++    reg_write(BLKLEN, 0);
++    reg_write(IRQ_EN, 32'h1);
++
++    // random receive samples, not the channel's
++    r_mode = 0;
++
++    // finish the block under way
++    if (block_position() != 0) stream_frames(block_frames() - block_position());
++    reg_write(STATUS, 32'h1F);
++    reg_write(RELEASE, 1);
++    reg_check(CTRL);
++    reg_check(TX_IMG0);
++    reg_check(TX_IMG1);
++    reg_check(RX_IMG0);
++    reg_check(RX_IMG1);
++    reg_expect(STATUS, 32'h0);
++    check_irq();
++    $display("stats_lag_mix: canceller off, identity images, blocks of one decimated sample from frame %0d", model.n);
++  endtask
++
++  task automatic edges_stats_lag_mix();
 +    // receive lags of the even and the odd pairs of each burst
 +    int lags[LAG_MIX_BURSTS][2] = '{'{0, 7}, '{7, 0}, '{7, 3}, '{6, 7}, '{0, 7}, '{7, 5}, '{1, 7}, '{7, 2}};
 +    int count;
-+    start_watchdog(2000.0);
 +    lag_mix_frames_left = 1000;
-+    bring_up_off(0, 5'h1);
++    lag_mix_setup();
 +
 +    // one block of 32 pairs at a time, the first two of x = r = 1000 + j0;
 +    // every written word of each block against the model
@@ -310,16 +297,18 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +    return -1;
 +  endfunction
 +
-+  task automatic test_axi_reset_idle();
-+    setup_t      s = default_setup();
-+    int          latched;
-+    int          other;
-+    int          count;
-+    start_watchdog(2000.0);
-+    s.blklen  = 0;
-+    s.tx_img0 = 32'h0000_4000;
-+    s.tx_img1 = 32'h4000_0000;
-+    bring_up(s);
++  task automatic edges_axi_reset_idle();
++    int latched;
++    int other;
++    int count;
++
++    // Start from blocks of one decimated sample, STATUS clear and the half
++    // free. The limiter bank stays in with transmit samples within 2,000, so
++    // no pair sets CLIP.
++    reg_write(BLKLEN, 0);
++    reg_write(IRQ_EN, 32'h1);
++    reg_write(STATUS, 32'h1F);
++    reg_write(RELEASE, 1);
 +
 +    // the whole shadow bank known, a block held and an overrun, so that any
 +    // write that was never taken shows
@@ -327,6 +316,7 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +      for (int k = 0; k < 4; k++) reg_write(COEF + 12'(16 * w + 4 * k), rng_next());
 +    end
 +    count = model.stats.block_count;
++    next_free_cycle();
 +    stream_start(3);
 +    while (model.stats.block_count < count + 2 || !model.stats.held) @(conv_observe_point);
 +    stream_stop();
@@ -542,32 +532,37 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +      fail("test: the block-end sweep did not cross the block end");
 +  endtask
 +
-+  task automatic test_block_edge();
-+    start_watchdog(5000.0);
-+    bring_up_off(0, 5'h1);
-+
-+    // core reset released after a clk_core edge that is not a clk_axi edge
-+    for (int spacing = 8; spacing <= 10; spacing++) status_poll(spacing, 12);
-+    stream_frames(block_frames() - block_position());
-+    if (model.stats.held) reg_write(RELEASE, 1);
-+    block_edge_sweep(8, 2);
-+
-+    // a core reset released one core cycle later, after a clk_core edge that
-+    // is a clk_axi edge, so that the engine takes the other phase of clk_axi
++  // A core reset with the streams stopped. The engine's even cycles take one
++  // phase of clk_axi when the reset is released after a clk_core edge that
++  // is not a clk_axi edge, and the other when it is released one core cycle
++  // later. The reset leaves the canceller off with the identity images,
++  // subband 0 and lag base 0.
++  task automatic block_edge_reset(bit late);
 +    assert_core_reset();
 +    plan_break(BREAK_CORE, conv_cycle + 1, conv_cycle + 1000);
 +    axi_wait(6);
-+    release_core_reset_late();
++    if (late) release_core_reset_late();
++    else release_core_reset();
 +    axi_wait(10);
 +    settle_break();
 +    resync_limit = conv_cycle;
 +    reg_write(BLKLEN, 0);
 +    reg_write(IRQ_EN, 32'h1);
-+    $display("block_edge: core reset released one core cycle after an AXI drive point");
-+    for (int spacing = 8; spacing <= 10; spacing++) status_poll(spacing, 12);
-+    stream_frames(block_frames() - block_position());
-+    if (model.stats.held) reg_write(RELEASE, 1);
-+    block_edge_sweep(8, 2);
++    reg_check(CTRL);
++    reg_check(TX_IMG0);
++    reg_check(RX_IMG0);
++    reg_expect(STATUS, 32'h0);
++    $display("block_edge: core reset released %0s", late ? "one core cycle after an AXI drive point" : "at an AXI drive point");
++  endtask
++
++  task automatic edges_block_edge();
++    for (int late = 0; late < 2; late++) begin
++      block_edge_reset(late);
++      for (int spacing = 8; spacing <= 10; spacing++) status_poll(spacing, 12);
++      stream_frames(block_frames() - block_position());
++      if (model.stats.held) reg_write(RELEASE, 1);
++      block_edge_sweep(8, 2);
++    end
 +  endtask
 +
 +  // Converter reset while the last output is written
@@ -615,16 +610,11 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +    left = outputs_seen - seen;
 +  endtask
 +
-+  task automatic test_conv_reset_out();
-+    setup_t s = default_setup();
-+    int     left;
-+    int     counts[6] = '{0, 0, 0, 0, 0, 0};
-+    start_watchdog(2000.0);
-+    s.irq_en = 4'hC;
-+    bring_up(s);
-+    stream_start(3);
-+    wait_frames(20);
-+    stream_stop();
++  task automatic edges_conv_reset_out();
++    int left;
++    int counts[6] = '{0, 0, 0, 0, 0, 0};
++    reg_write(IRQ_EN, 32'hC);
++    check_irq();
 +
 +    // a first converter reset, so that the output FIFO starts from zero
 +    conv_reset_trial(3, 60, 0, left);
@@ -654,8 +644,8 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +    check_irq();
 +  endtask
 diff -ruN a/tb/sic_tb_release.svh b/tb/sic_tb_release.svh
---- a/tb/sic_tb_release.svh	2026-12-25 10:08:00.051580445 +0000
-+++ b/tb/sic_tb_release.svh	2026-12-25 10:08:03.604876076 +0000
+--- a/tb/sic_tb_release.svh	2026-12-25 10:14:52.027641049 +0000
++++ b/tb/sic_tb_release.svh	2026-12-25 10:17:34.055194143 +0000
 @@ -186,6 +186,12 @@
          release_trial(order, offset, step * phase, writes_first, tie, irq_seen);
          if (writes_first < 0) continue;
@@ -670,26 +660,79 @@ diff -ruN a/tb/sic_tb_release.svh b/tb/sic_tb_release.svh
                   order_name(order), offset - block_end_rise, phase, writes_first, writes, tie ? "tied" : "not tied", irq_seen ? "high" : "low");
          if (!held && !irq_seen)
 diff -ruN a/tb/sic_tb_tests.svh b/tb/sic_tb_tests.svh
---- a/tb/sic_tb_tests.svh	2026-12-25 10:08:00.052106119 +0000
-+++ b/tb/sic_tb_tests.svh	2026-12-25 10:08:00.075185859 +0000
-@@ -325,7 +325,8 @@
-   task automatic run_test(string name);
-     service_index = 0;
-     if (!(name inside {"workload", "line_lag0", "line_lag7", "reset_core", "reset_axi", "reset_conv",
--                       "pairing", "conjugate", "swap", "readback", "subband", "regs"})) begin
-+                       "pairing", "conjugate", "swap", "readback", "subband", "regs",
-+                       "stats_lag_mix", "axi_reset_idle", "block_edge", "conv_reset_out"})) begin
-       fail($sformatf("unknown test %s", name));
-       return;
-     end
-@@ -352,6 +353,10 @@
-   initial begin @(test_go); if (test_name == "readback")   begin test_readback();   ->test_finished; end end
-   initial begin @(test_go); if (test_name == "subband")    begin test_subband();    ->test_finished; end end
-   initial begin @(test_go); if (test_name == "regs")       begin test_regs();       ->test_finished; end end
-+  initial begin @(test_go); if (test_name == "stats_lag_mix")  begin test_stats_lag_mix();  ->test_finished; end end
-+  initial begin @(test_go); if (test_name == "axi_reset_idle") begin test_axi_reset_idle(); ->test_finished; end end
-+  initial begin @(test_go); if (test_name == "block_edge")     begin test_block_edge();     ->test_finished; end end
-+  initial begin @(test_go); if (test_name == "conv_reset_out") begin test_conv_reset_out(); ->test_finished; end end
+--- a/tb/sic_tb_tests.svh	2026-12-25 10:14:52.028125596 +0000
++++ b/tb/sic_tb_tests.svh	2026-12-25 10:18:10.395592166 +0000
+@@ -748,7 +748,7 @@
+     longint      held_before[256];
+     int          count;
+     int          index;
+-    start_watchdog(3000.0);
++    start_watchdog(8000.0);
+     s.irq_en = 4'h3;
+     s.tx_img0 = 32'h0000_4000;
+     s.tx_img1 = 32'h4000_0000;
+@@ -829,6 +829,9 @@
  
-   // Sustained workload: a standing backlog, frames back to back
-   task automatic test_workload();
+     // release writes swept across block ends
+     release_sweeps();
++
++    // STATUS and RELEASE at a block end
++    edges_block_edge();
+   endtask
+ 
+   // decimated samples of the blocks that look for the path at 700 samples
+@@ -849,7 +852,7 @@
+     real    base0_peak;
+     real    magnitude[16];
+     real    other;
+-    start_watchdog(4000.0);
++    start_watchdog(6000.0);
+     s.enable = 0;
+     s.subband = 3;
+     s.irq_en = 4'h1;
+@@ -945,6 +948,9 @@
+     stream_stop();
+     if (model.stats.blocks[model.stats.info_count].lagbase != 18) fail("test: the dense block is not at lag base 18");
+     read_block_full();
++
++    // receive lags that change from pair to pair
++    edges_stats_lag_mix();
+   endtask
+ 
+   // Register map
+@@ -1479,7 +1485,7 @@
+     int          resp;
+     bit          taken;
+     bit          answered;
+-    start_watchdog(2000.0);
++    start_watchdog(4000.0);
+     s.blklen = 3;
+     bring_up(s);
+     stream_start(3);
+@@ -1622,6 +1628,9 @@
+     reg_check(STATUS);
+     clip_clear();
+     check_irq();
++
++    // bus lines driven with the valids low
++    edges_axi_reset_idle();
+   endtask
+ 
+   // Converter reset in mid-traffic, between a transmit sample and its receive sample
+@@ -1629,7 +1638,7 @@
+     setup_t s = default_setup();
+     int     base;
+     int     release_cycle;
+-    start_watchdog(2000.0);
++    start_watchdog(4000.0);
+     s.lag = 7;
+     s.irq_en = 4'hC;
+     bring_up(s);
+@@ -1769,4 +1778,7 @@
+         fail("no limited pair discarded by a converter reset set CLIP, though the sweep spans its subtraction and its output");
+       if (left == 0 || dropped == 0) fail("test: the converter reset sweep did not reach from before the subtraction to the output");
+     end
++
++    // converter resets while the last output is written
++    edges_conv_reset_out();
+   endtask

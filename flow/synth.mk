@@ -58,7 +58,7 @@ release-test: $(DESIGN_JSON)
 # bench. The runs with release 1.6 cases must fail and the rest pass.
 BENCH_TEST_DIR := build/bench-test
 BENCH_TEST_PATCHES := $(filter-out eco/release_1_6.patch,$(SRC_PATCHES))
-BENCH_TEST_RUNS := stats_lag_mix axi_reset_idle block_edge conv_reset_out readback
+BENCH_TEST_RUNS := reset_axi reset_conv readback subband
 
 .PHONY: release-bench-test
 release-bench-test:
