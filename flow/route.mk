@@ -59,8 +59,11 @@ GRT_SETUP_MARGIN := 0.3
 
 # Global and detailed routing
 CLOCK_LAYERS := Metal4-Metal5
-GRT_ADJUST_METAL2 := 0.65
-GRT_ADJUST_METAL3 := 0.5
+# Nets between the channels of the coefficient SRAM rows detour round the
+# rows' west ends. Release 1.6's placement left an overflow of 87 there at
+# 0.65 and 0.5, so global route keeps more Metal2 and Metal3 tracks.
+GRT_ADJUST_METAL2 := 0.55
+GRT_ADJUST_METAL3 := 0.4
 GRT_ADJUST_UPPER := 0.15
 GRT_REPAIR_ROUNDS := 2
 MAX_WIRE_LENGTH := 500
