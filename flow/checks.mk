@@ -44,10 +44,10 @@ check-reset-x:
 	@$(RUN_CHECK) $@ 1200 $(CHECKS_DIR)/$@.result \
 		scripts/check_reset_x.sh $(RESET_X_NETLIST) tests/cases/reset_x_schedule.txt $(CHECKS_DIR)/reset_x
 
-# The AXI reset is never applied, so the bus outputs must be found unknown
+# The core reset is never applied, so irq must be found unknown
 check-reset-x-test:
 	@$(EXPECT_FAIL) check-reset-x 'X or Z samples' $(RUN_CHECK) check-reset-x 1200 $(CHECKS_DIR)/test/reset_x.result \
-		scripts/check_reset_x.sh $(SYNTH_NETLIST) tests/cases/reset_x_no_axi.txt $(CHECKS_DIR)/test/reset_x
+		scripts/check_reset_x.sh $(SYNTH_NETLIST) tests/cases/reset_x_no_core.txt $(CHECKS_DIR)/test/reset_x
 
 # Scan shift check
 check-scan:
