@@ -1,5 +1,8 @@
 # Detailed route of sic
 
+foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+}
 read_db $::env(PNR_DIR)/5_2_clock.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
@@ -7,6 +10,7 @@ source [file join [file dirname [info script]] padding.tcl]
 pad_cells
 source [file join [file dirname [info script]] drt.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] antenna_buffers.tcl]
 set trunk [trunk_clock_nets]
 set trunk_states [trunk_cell_states $trunk]
 if {![grt::have_routes]} {
@@ -63,6 +67,34 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
     }
     set violations [route "after antenna repair round $round" 5_2_route_drc.rpt]
     set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
+}
+
+# Buffer the SRAM pins that diodes left over the ratio
+# Rows stop MACRO_HALO short of an SRAM, so a diode lands away from the Metal2
+# that the router brings to a pin on the SRAM's edge, and the router may join
+# the two only through Metal3. A buffer beyond the halo, in line with the pin,
+# drives the pin alone, and its output's diffusion then joins the pin's Metal2.
+if {$nets > 0} {
+    set pins [violated_macro_pins $::env(PNR_DIR)/5_2_route_antennas.rpt]
+    if {[llength $pins]} {
+        global_route -start_incremental
+        set buffers [buffer_macro_pins $pins $::env(ANTENNA_BUFFER)]
+        relock_trunk_cells $trunk_states
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getName] ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental
+        set violations [route "after antenna buffers" 5_2_route_drc.rpt]
+        set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
+    }
 }
 
 release_trunk_nets $held
