@@ -74,9 +74,12 @@ for {set round 1} {$nets > 0 && $round <= 3} {incr round} {
 # that the router brings to a pin on the SRAM's edge, and the router may join
 # the two only through Metal3. A buffer beyond the halo, in line with the pin,
 # drives the pin alone, and its output's diffusion then joins the pin's Metal2.
+# The trunk nets are released for the global route of the changed nets, as in
+# the repair stage, and held again for the detailed route.
 if {$nets > 0} {
     set pins [violated_macro_pins $::env(PNR_DIR)/5_2_route_antennas.rpt]
     if {[llength $pins]} {
+        release_trunk_nets $held
         global_route -start_incremental
         set buffers [buffer_macro_pins $pins $::env(ANTENNA_BUFFER)]
         relock_trunk_cells $trunk_states
@@ -92,6 +95,7 @@ if {$nets > 0} {
             $inst setPlacementStatus PLACED
         }
         global_route -end_incremental
+        set held [hold_trunk_nets $trunk]
         set violations [route "after antenna buffers" 5_2_route_drc.rpt]
         set nets [count_antennas $::env(PNR_DIR)/5_2_route_antennas.rpt]
     }
