@@ -5,24 +5,22 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 1,330.56 um. The repeater chip carries two instances, one per direction, and both
 use the same views.
 
-Take the views of release 1.5, which ``make metal-views`` writes into
-``build/metal/views``. Release 1.5 is release 1.4 with one function change
-made in the metal layers alone: a ``RELEASE`` write also clears
-``BLOCK_DONE`` (see Registers). Release 1.4 is release 1.3 with spare cells
-for such a fix (see Spare cells below), and release 1.3 is release 1.2 with
-the limiting flag added by an ECO. The views of releases 1.4, 1.3 and 1.2
-stay buildable with ``make spare-views``, ``make eco-views`` and ``make
-views``. Release 1.5 has release 1.4's pins, cells and placement. Its views'
-port and crossing slack has not yet been compared with release 1.4's (``make
-metal-views-timing`` against ``make spare-views-timing``).
+Release 1.6 mends four faults of release 1.5 in the RTL (see Registers), but
+no layout of it has yet passed ``make signoff``: the flow stops in its repair
+stage (project overview, Known limits). Release 1.5 (2f97073), a metal-only fix
+of release 1.4, was never signed off either. Until release 1.6 is, take the
+views of release 1.4 (6bdcd2a), the last release that ``make signoff`` passed.
+They are built at commit cb1abad with ``make spare-views`` into
+``build/spare/views``. Release 1.4 is release 1.3 with spare cells for a
+metal-only fix (see Spare cells below), and release 1.3 is release 1.2 with the
+limiting flag added by an ECO.
 
 The figures come from the release 1.3 run (commit a37d6e5) and name the check
 that measured them: its sign-off run, the project's own checks on the same
 layout, and the hand-off views built from that layout (``make views`` and
 ``make views-timing``). That run ended SIGNOFF PASS, and every own check passed
-on the same layout (see Targets and results in the project overview). Where
-release 1.4 differs, its figure from the release 1.4 run (commit d92e588) is
-given beside it.
+on the same layout. Where release 1.4 differs, its figure from the release 1.4
+run (commit d92e588) is given beside it.
 
 Placement
 ---------
@@ -271,6 +269,10 @@ that write can clear the flag of a block that ended between the two writes
 that writes ``STATUS`` before ``RELEASE`` works unchanged. The Interface specification, section Limiting flag, states how the
 flag meets a clear, a flush and each reset.
 
+Release 1.6 changes no register. A block end sets ``HELD``, ``BLOCK_DONE`` (or
+``OVERRUN``) and ``BLKINFO`` at one core edge, so a driver that polls ``STATUS``
+never sees ``HELD`` set by a block end without its ``BLOCK_DONE``.
+
 Spare cells
 -----------
 
@@ -287,10 +289,10 @@ cells are named ``spare_CLUSTER_KIND_INDEX`` (for example
 cell that it uses, cuts the cell's pins from the tie net, and joins them to
 the logic.
 
-Release 1.5 used one spare, ``spare_c07_mux2_0``, for its metal-only fix
-(``RELEASE`` also clears ``BLOCK_DONE``, see Registers). The mux keeps its
-dont_touch. Every other spare is unused, and the table gives what each
-cluster has left.
+Every spare of release 1.4 is unused. Release 1.5 used one,
+``spare_c07_mux2_0``, for its metal-only fix (``RELEASE`` also clears
+``BLOCK_DONE``, see Registers), and the table gives what each cluster has left
+after it.
 
 The gates of a cluster lie within about 30 um of its centre below. The
 flip-flop needs a wide gap and lies apart, at the origin given. Every
@@ -393,7 +395,7 @@ within 180 um and a spare flip-flop within 247 um (the spare ECO's report,
 
 After release 1.5 the register file, the AXI slave, the subtractor, the
 pairing logic, the frame sequencer and the three FIFOs still have an unused
-spare mux within 180 um of every flip-flop (``make metal-reach`` on release
+spare mux within 180 um of every flip-flop (``make metal-reach`` at commit cb1abad, on release
 1.5, farthest 178 um, in the subtractor). The other units were never part of
 the cover. The MAC array, the statistics engine's lanes, lines and memories,
 the history, the tap windows, the image stages and the core reset's
@@ -543,13 +545,12 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - 2.80% on ``VDD``, 2.81% on ``VSS``
      - sign-off, release 1.3 run (a37d6e5)
    * - Power of one instance in the workload run, typical corner
-     - 51.973 mW, about 43 mA at 1.2 V (release 1.5); 51.972 mW in release
-       1.4, 51.969 mW in release 1.3 and 51.94 mW in release 1.2
-     - sign-off, release 1.5 runs (f359af8, 8e4f2fb, 2f97073), release 1.4 run (d92e588) and
-       release 1.3 run (a37d6e5)
+     - 51.972 mW, about 43 mA at 1.2 V (release 1.4); 51.969 mW in release
+       1.3 and 51.94 mW in release 1.2
+     - sign-off, release 1.4 run (d92e588) and release 1.3 run (a37d6e5)
 
 The chip carries two instances, so budget about 104 mW for both (103.94 mW
-at releases 1.5 and 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
+at release 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
 without cell delays and the drop is static with ideal supplies at the pins.
 
 Scan
@@ -595,16 +596,16 @@ between ``clk_conv`` and the core clocks. The 21 spare flip-flops of release
 Views
 -----
 
-``make metal-views`` writes the views of release 1.5 into
-``build/metal/views``, ``make spare-views`` those of release 1.4 into
+At commit cb1abad, ``make spare-views`` writes the views of release 1.4 into
 ``build/spare/views``, ``make eco-views`` those of release 1.3 into
 ``build/eco/views``, and ``make views`` those of release 1.2 into
-``build/views``. ``make signoff`` builds all four before it runs sign-off. The first line of every view names the commit,
+``build/views``. At later commits ``make spare-views`` builds the views of
+release 1.6 in the same place. The first line of every view names the commit,
 the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
 to and the time at which make started) and the layout that made it. ``make views-timing`` times
 the netlist with the constraints and parasitics views at each corner, and
-``make eco-views-timing``, ``make spare-views-timing`` and ``make
-metal-views-timing`` those of releases 1.3, 1.4 and 1.5.
+``make eco-views-timing`` and ``make spare-views-timing`` those of releases
+1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1

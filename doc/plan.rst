@@ -1448,3 +1448,17 @@ release has the same outline, pins and spare clusters. ``signoff/sic.toml``
 judges it, with the same goals. The ECO scripts of releases 1.3 and 1.5, their
 make fragments and sign-off configurations stay in ``eco/`` and ``signoff/``
 and run at commit cb1abad.
+
+As built
+~~~~~~~~
+
+Two stage settings changed for the new netlist. Global route keeps more Metal2
+and Metal3 tracks (adjustments 0.55 and 0.4, from 0.65 and 0.5), because the
+first trial left an overflow of 87 where nets go round the west ends of the
+coefficient SRAM rows. The route stage buffers an SRAM pin that its diode
+rounds leave over the antenna ratio: rows stop 30 um short of an SRAM, so a
+diode lands beyond the Metal2 that the router brings to the pin, and a buffer
+in line with the pin drives it alone (record Release 1.6). The trial routed
+with 0 violations and 0 antenna nets, but its repair stage stopped
+(``GRT-0703``) before any sign-off, so release 1.6 is not yet built as
+planned.

@@ -1,7 +1,8 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit 2f97073. It is release 1.4 with one function change made in the metal layers
+Release 1.5 is commit 2f97073. It was not signed off: both ``make signoff`` runs
+of it failed sign-off's ``rtl`` check (below). It is release 1.4 with one function change made in the metal layers
 alone: a ``RELEASE`` write with [0] = 1 also clears ``BLOCK_DONE`` (interface
 specification, section Blocks). One spare mux of release 1.4 was joined to the
 logic and four nets were routed again on Metal1 to Metal4 (record Metal-only

@@ -231,6 +231,17 @@ Runs
      - 0
      - 0
      - 2,480,590 die, 948,592 cells
+   * - release 1.6 trials
+     - 99ee908 to 4ac5856
+     - global route (overflow 87), then detailed route (0 violations, 0
+       antenna nets after an antenna buffer); repair stage stopped
+       (``GRT-0703``)
+     - -0.301 (routed, flow's extraction)
+     - -0.526
+     - +0.003
+     - 0
+     - 0
+     - 2,480,590 die, 937,693 cells before repair and spares
 
 First integration
 -----------------
@@ -389,3 +400,15 @@ on ``sic_spare`` too, whose inputs had passed it before (records Metal-only
 fix and Release 1.5). Alone, in the release run at 2f97073, ``rtl`` passed
 and ``sic_metal`` ended SIGNOFF PASS, and ``make signoff`` now runs it after
 the other three.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new run of the flow on the frozen sources with the patches of
+releases 1.3, 1.5 and 1.6. Its netlist overflowed global route round the west
+ends of the coefficient SRAM rows until the Metal2 and Metal3 adjustments were
+lowered, and left one SRAM pin over the antenna ratio, which now takes a
+buffer. The repair stage then stopped with ``GRT-0703``, also on a route
+database without that buffer, so release 1.6 has not reached sign-off (record
+Release 1.6).
+

@@ -1,0 +1,151 @@
+Release 1.6
+===========
+
+Release 1.6 mends four faults of release 1.5 (design plan, section Release
+1.6) and is a new run of the whole flow on the frozen sources with the patches
+of releases 1.3, 1.5 and 1.6, followed by the spare stage of release 1.4 with
+its committed plan. It is not signed off: the flow stops in its repair stage,
+before any layout reaches sign-off.
+
+Mends and bench
+---------------
+
+The bench cases were written from the interface specification apart from the
+RTL. ``make release-bench-test`` applies every patch but
+``eco/release_1_6.patch`` and expects the runs that hold the cases to fail:
+
+.. code-block:: text
+
+   FAIL test=reset_axi   ERROR: AXI reset over a write to 00c that was presented and not taken: 014 reads 12345678, expected 00004000
+   FAIL test=reset_conv  %Error: sic_datapath.sv:329: Assertion failed in sic_tb.dut.u_datapath.a_out_room
+   FAIL test=readback    ERROR: RELEASE 158 AXI cycles after the last pair of a block: STATUS matches only a block end tied with a write
+   FAIL test=subband     ERROR: block 19, receive lags 0 and 7 in turn: R1[0] = 2039336 + j0, expected 4000000 + j0
+   8 passed, 4 failed
+   release-bench-test: the runs with release 1.6 cases fail and the rest pass, PASS
+
+With the bench patch left out the target fails (4 verdicts wrong). On release
+1.6 all 12 runs pass, with 14.00 core cycles a sample and a worst latency of
+31.82 core cycles, the same as release 1.5.
+
+A first version of the bench added four runs. Sign-off's design check allows
+twelve and failed (``bench/runs: 16 runs (at most 12)``), so the cases now run
+at the ends of reset_axi, reset_conv, readback and subband.
+
+The review of the mends (design review, R16-1 to R16-3) found that the first
+FIFO mend held only without route delay: with 5 ns on the core's copy of the
+converter reset, a sweep bench of 3,000 converter resets saw the core take a
+cleared pointer 1,729 times and ``a_out_room`` fail 15 times. With the FIFO
+resets two cycles after the copies and no clear while the other side is in
+reset, the same sweep at 5 ns and 8.5 ns saw none. That sweep bench is not
+kept in the project.
+
+Sign-off's mutants passed (2 of 2 items) with survivors 23, 24, 25, 93 and 96.
+Survivors 24, 93 and 96 change only what an SRAM shows while it writes or idles.
+Survivor 23 inverts a bit of ``u_rx_image.credit`` as it counts down. A larger
+count only lets the next receive sample wait in the one-sample register ahead
+of its frame, and samples are still taken in order. Survivor 25 keeps
+``u_sync_conv_reset.q`` out of the core reset, which delays the core side's
+FIFO reset by a cycle inside a core reset. These are argued, and no proof was
+run.
+
+Global route
+------------
+
+The first trial of the flow on release 1.6's netlist (development cache, at
+99ee908) stopped at global route::
+
+   Global route: overflow 87 after 759 s
+
+The leaf stage's route had already left 323. The report put 60 of the 87 on
+eight nets that the router took straight across a coefficient SRAM row
+(capacity 0, for example ``_14745_`` from (1,327, 465) to (1,332, 775) um
+across ``u_bank_a_lo``), and the rest at the west mouths of the channels
+between the rows, where the nets that go round the rows meet. Release 1.2's
+placement had the same count of nets across the rows at placement (464 with
+every pin over 100 um east of a row's west end), and routed with 0 overflow
+after 17 extra iterations, so the new netlist's placement only tipped the same
+channels over. Global route now keeps more Metal2 and Metal3 tracks
+(adjustments 0.55 and 0.4, from 0.65 and 0.5). The leaf stage then routed with
+0 overflow after 38 iterations, and the stage's own route with 0 after 55 s.
+
+Route and repair
+----------------
+
+With 0 overflow at global route, the trial at b4065e4 routed with 0
+violations but left one antenna net after its three diode rounds::
+
+   Detailed route: 0 violations, 1 antenna nets
+   Net: net11770
+     Pin:   u_datapath.u_coef.u_bank_a_hi.u_macro/A_DIN[39] (RM_IHPSG13_1P_64x64_c2_bm_bist)
+       Layer: Metal2 ... Cumulative area ratio:  260.00 ... Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Rows stop 30 um short of every SRAM, so the three diodes stood 34 um below the
+pin and joined the pin's 35 um of Metal2 only through Metal3. A jumper pass
+(``repair_antennas -jumper_only``) on that database changed nothing. A buffer
+of its own, beyond the halo and in line with the pin, left 0 antenna nets and
+0 violations, so the route stage now does this for any SRAM pin that its diode
+rounds leave over the ratio. Its first version ran the buffers' global route
+with the trunk nets held, and the router then stopped on the three clock port
+nets (``DRT-0222``, pin ``clk_core`` not visited by any guide). The trunk nets
+are now released for that global route, as in the repair stage.
+
+At 4ac5856 the route stage ended with 0 violations and 0 antenna nets. The
+repair stage read the routed database and stopped in its first setup repair::
+
+   Routed database, slow corner: WNS -0.301 ns, TNS -0.526 ns, worst hold slack 0.124 ns
+   Routed database, fast corner: WNS 3.386 ns, TNS 0.000 ns, worst hold slack 0.003 ns
+   Routed database: 0 slew, 7 capacitance and 0 fanout violators
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The seven capacitance violators are outputs of ``u_bank_b_hi``, and the four
+setup endpoints are in the MAC lanes. The repair stage stopped the same way on
+the route database of b4065e4, which has no antenna buffer, so the buffer is
+not the cause. The cause is not found.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - Trial, development cache, four threads
+     - 99ee908
+     - Global route overflow 87 (323 at the leaf stage), stopped
+   * - Trial, global route again
+     - b4065e4
+     - Overflow 0; after repair at global route -0.143 ns setup (release 1.2's
+       run: +0.416); route 0 violations, 1 antenna net, stopped
+   * - Trial, route again
+     - bb49b07
+     - Router stopped on the clock port nets (``DRT-0222``)
+   * - Trial, route again
+     - 4ac5856
+     - Route 0 violations, 0 antenna nets; repair stage stopped (``GRT-0703``)
+   * - Repair stage on b4065e4's route database
+     - 4ac5856
+     - Stopped (``GRT-0703``) in the same place
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - 4ac5856
+     - @@CLEAN@@
+   * - CI on a clean clone, empty HOME
+     - b4065e4, bb49b07
+     - 13 of 14 (the reset X self-test, since mended), then 14 of 14 in 11.5 min
+
+Four earlier ``make signoff`` runs from clean clones (99ee908, e8821fd, b4065e4
+and bb49b07) were stopped by hand once the trial had shown the stage at which each
+would stop.
+
+The power estimate on the trial's tree database is 49.38 mW against 50.05 mW
+for release 1.2's tree database in the same estimate (typical corner,
+placement parasitics). The routed database before repair and spares has
+937,693 um2 of standard cells.
+
+Not run
+-------
+
+Sign-off of any release 1.6 layout, the own checks on it, its views, the
+spare stage on it and the reach of its spares.
+
