@@ -92,7 +92,7 @@ SPARE_CHECK_VARS := CHECKS_DIR=$(SPARE_DIR)/checks RESET_X_NETLIST=$(SPARE_PNR)/
 	ABSTRACT_LEF=$(SPARE_VIEWS)/sic.lef ABSTRACT_DESIGN=$(SPARE_PNR)/final.odb
 
 .PHONY: spare-route spare-repair spare-finish spare-gds spare-views spare-own-checks spare-views-timing spare-route-test \
-	spare-picture
+	spare-picture spare-reach
 spare-route: $(SPARE_PNR)/5_2_route.odb
 spare-repair: $(SPARE_PNR)/5_3_eco.odb
 spare-finish: $(SPARE_FINISH_OUTPUTS)
@@ -127,6 +127,11 @@ spare-route-test: $(FINISH_OUTPUTS)
 	else \
 		tail -3 $$log; echo "spare-route-test: the ECO stopped for another reason, FAIL"; exit 1; \
 	fi
+
+# Each unit's flip-flops within reach of a spare mux
+spare-reach: $(SPARE_PNR)/final.odb
+	@set -o pipefail; REACH_DB=$(SPARE_PNR)/final.odb REACH_UM=$(PLAN_REACH) openroad -exit -no_init \
+		-log $(SPARE_PNR)/reach.log eco/spare_reach.tcl | grep '^reach:'
 
 # Picture of the routed release for the README
 .PHONY: picture
