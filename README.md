@@ -101,7 +101,7 @@ The CI script empties `build/` first.
 
 Each check prints its progress and ends with one line that gives its figures
 and PASS or FAIL. The line is also kept in `build/checks/NAME.result`, in the
-form that `tb/pending` takes. A missing file or tool, a crash or a time-out
+form that `signoff/pending` takes. A missing file or tool, a crash or a time-out
 is a FAIL. Set the make variable in the table to check another design.
 
 | Target | What it checks | Reads (variable) | Limit |
