@@ -100,7 +100,10 @@ repair stage read the routed database and stopped in its first setup repair::
 The seven capacitance violators are outputs of ``u_bank_b_hi``, and the four
 setup endpoints are in the MAC lanes. The repair stage stopped the same way on
 the route database of b4065e4, which has no antenna buffer, so the buffer is
-not the cause. The cause is not found.
+not the cause. With the setup repair's debug output on, its first phase went
+through nine passes of ``Worsened after changes: WNS (-0.060 -> -0.060)``,
+each undone, and ``GRT-0703`` came at the end of that phase, so the incremental
+global route may fail as a change is undone. The cause is not found.
 
 Runs
 ----
@@ -129,10 +132,16 @@ Runs
      - Stopped (``GRT-0703``) in the same place
    * - ``make signoff`` from a clean clone and an empty cache, empty HOME
      - 4ac5856
-     - @@CLEAN@@
+     - Stopped in the repair stage with ``GRT-0703`` after 83 minutes (exit 2);
+       its synthesized netlist and route database are byte for byte the
+       trial's
    * - CI on a clean clone, empty HOME
      - b4065e4, bb49b07
      - 13 of 14 (the reset X self-test, since mended), then 14 of 14 in 11.5 min
+   * - CI on a clean clone, empty HOME
+     - 5b19fb3, 3cec9eb
+     - Sign-off refused two lists of open items (tb/pending, since removed),
+       then 14 of 14 in 10.3 min
 
 Four earlier ``make signoff`` runs from clean clones (99ee908, e8821fd, b4065e4
 and bb49b07) were stopped by hand once the trial had shown the stage at which each

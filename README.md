@@ -169,8 +169,8 @@ the floorplan check, `signoff run --early` on the placed database, the reset
 check on the synthesized netlist and the scan shift on the placed database, in
 about 12 minutes (11.5 minutes at bb49b07). `make signoff` from an empty
 cache builds every stage and then runs sign-off and the own checks on the
-release's layout. At four threads the stages up to the route took about 1 hour
-20 minutes in the trials.
+release's layout. At four threads the stages up to the repair stage took 83
+minutes in the clean run at 4ac5856.
 
 ## Known limits
 
