@@ -1458,7 +1458,8 @@ first trial left an overflow of 87 where nets go round the west ends of the
 coefficient SRAM rows. The route stage buffers an SRAM pin that its diode
 rounds leave over the antenna ratio: rows stop 30 um short of an SRAM, so a
 diode lands beyond the Metal2 that the router brings to the pin, and a buffer
-in line with the pin drives it alone (record Release 1.6). The trial routed
-with 0 violations and 0 antenna nets, but its repair stage stopped
-(``GRT-0703``) before any sign-off, so release 1.6 is not yet built as
+in line with the pin drives it alone (record Release 1.6). The repair stage's
+setup repair keeps the routed buffers, because with the incremental global
+route open it stopped (``GRT-0703``) after undoing its own buffer removals. No
+``make signoff`` of release 1.6 has reached sign-off yet, so it is not built as
 planned.

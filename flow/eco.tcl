@@ -516,7 +516,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set mended [mend_slew]
     log "Round $round: $mended nets mended for slew after repair_design"
     set_case_analysis 0 [get_ports scan_en]
-    logged repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+    # Keep the routed buffers. With the incremental global route open, the
+    # setup repair stopped with GRT-0703 after undoing its own changes on
+    # release 1.6's routed database, and did not stop with buffer removal off.
+    logged repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     logged repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set_case_analysis 0 [get_ports scan_en]

@@ -103,7 +103,12 @@ the route database of b4065e4, which has no antenna buffer, so the buffer is
 not the cause. With the setup repair's debug output on, its first phase went
 through nine passes of ``Worsened after changes: WNS (-0.060 -> -0.060)``,
 each undone, and ``GRT-0703`` came at the end of that phase, so the incremental
-global route may fail as a change is undone. The cause is not found.
+global route may fail as a change is undone. With ``-skip_buffer_removal`` on
+the setup repair the same database passed that point: round 1's setup repair
+took the worst slack from -0.301 to -0.060 ns (placement estimate for the
+changed nets) and went on to route its 44 changed nets. The repair stage now
+runs so. That trial had not finished, and no ``make signoff`` had run with the
+change, when this record was written.
 
 Runs
 ----
@@ -155,6 +160,7 @@ placement parasitics). The routed database before repair and spares has
 Not run
 -------
 
-Sign-off of any release 1.6 layout, the own checks on it, its views, the
-spare stage on it and the reach of its spares.
+The rest of the repair stage with buffer removal left out, a ``make signoff``
+with it, and so sign-off of any release 1.6 layout, the own checks on it, its
+views, the spare stage on it and the reach of its spares.
 

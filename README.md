@@ -18,9 +18,11 @@ with the patches of releases 1.3, 1.5 and 1.6, followed by the spare cell
 stage of release 1.4.
 
 Release 1.6 is not signed off. Its `make signoff` from a clean checkout at
-4ac5856 stops in the repair stage, after the route: the router left 0
+4ac5856 stopped in the repair stage, after the route: the router left 0
 violations and 0 antenna nets, and the repair of the routed database stopped
-with `GRT-0703` (see Known limits and `signoff/pending`). Sign-off has judged
+with `GRT-0703`. The repair stage now keeps the routed buffers, which let a
+trial pass that point, but no `make signoff` has run since (see Known limits
+and `signoff/pending`). Sign-off has judged
 its sources (lock, design, bench, coverage and mutants pass in CI) but no
 layout of it. The last release that `make signoff` passed is release 1.4.
 
@@ -179,11 +181,14 @@ minutes in the clean run at 4ac5856.
   slack at the slow corner, on four endpoints in the MAC lanes, and +0.003 ns
   of hold at the fast corner. The stage's first `repair_timing -setup` then
   stopped with `GRT-0703` (no segment of the routing connects to a pin
-  position). The repair stage stopped the same way on the trial's earlier
-  route database, made before the route stage had antenna buffers, so the
-  buffer is not the cause, and the cause is not found. Until this is mended,
-  no layout, views or sign-off figures of release 1.6 exist (record "Release
-  1.6").
+  position). It stopped the same way on the trial's earlier route database,
+  made before the route stage had antenna buffers. The stop came after the
+  setup repair had undone its own changes, and with buffer removal left out
+  of the setup repair the trial passed that point: its first round took the
+  routed setup slack from -0.301 to -0.060 ns (placement estimate for the
+  changed nets). The rest of that trial and a new `make signoff` had not run
+  when this was written, so no layout, views or sign-off figures of release
+  1.6 exist (record "Release 1.6").
 - The power goal of 52.0 mW was met by 0.028 mW in release 1.4. The estimate
   on release 1.6's tree database is 0.67 mW below the same estimate on release
   1.2's, but sign-off has not measured release 1.6.
