@@ -106,8 +106,9 @@ each undone, and ``GRT-0703`` came at the end of that phase, so the incremental
 global route may fail as a change is undone. With ``-skip_buffer_removal`` on
 the setup repair the same database passed that point: round 1's setup repair
 took the worst slack from -0.301 to -0.060 ns (placement estimate for the
-changed nets) and went on to route its 44 changed nets. The repair stage now
-runs so. That trial had not finished, and no ``make signoff`` had run with the
+changed nets) and went on to route its 44 changed nets. On extraction round 1
+ended at -0.172 ns setup (slow) and +0.002 ns hold (fast), with 5 capacitance
+violators, and round 2 began. The repair stage now runs so. That trial had not finished, and no ``make signoff`` had run with the
 change, when this record was written.
 
 Runs

@@ -186,7 +186,7 @@ minutes in the clean run at 4ac5856.
   setup repair had undone its own changes, and with buffer removal left out
   of the setup repair the trial passed that point: its first round took the
   routed setup slack from -0.301 to -0.060 ns (placement estimate for the
-  changed nets). The rest of that trial and a new `make signoff` had not run
+  changed nets), and to -0.172 ns on extraction. The rest of that trial and a new `make signoff` had not run
   when this was written, so no layout, views or sign-off figures of release
   1.6 exist (record "Release 1.6").
 - The power goal of 52.0 mW was met by 0.028 mW in release 1.4. The estimate
