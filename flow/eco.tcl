@@ -189,16 +189,20 @@ proc count_violators {} {
 # driver of each such pin is resized to the next stronger cell of its family;
 # where there is none, a buffer beside the driver takes over the routed wire.
 # Clock nets and ports are left to the tree stage and are only logged.
+# Capacitance misses are mended alike: on release 1.6's routed database
+# repair_design left SRAM output nets over their limit, and an SRAM has no
+# stronger cell.
 proc mend_slew {} {
     global block
     set db [ord::get_db]
     set dont_use [split $::env(ROUTE_DONT_USE)]
     set drivers [dict create]
-    foreach pin [dict get [violating_pins] slew] {
+    set violators [violating_pins]
+    foreach pin [concat [dict get $violators slew] [dict get $violators capacitance]] {
         set iterm [pin_iterm $pin]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-            log "Slew at $pin: not a signal pin of an instance, left"
+            log "Limit miss at $pin: not a signal pin of an instance, left"
             continue
         }
         set driver NULL
@@ -208,7 +212,7 @@ proc mend_slew {} {
             }
         }
         if {$driver eq "NULL"} {
-            log "Slew at $pin: net [$net getName] has no instance driver, left"
+            log "Limit miss at $pin: net [$net getName] has no instance driver, left"
             continue
         }
         dict set drivers [$net getName] $driver
@@ -233,7 +237,7 @@ proc mend_slew {} {
         }
         if {$stronger ne {}} {
             logged replace_cell [$inst getName] $stronger
-            log "Slew on net $name: driver [$inst getName] resized from $master to $stronger"
+            log "Limit miss on net $name: driver [$inst getName] resized from $master to $stronger"
         } else {
             lassign [$driver getAvgXY] found x y
             if {!$found} {
@@ -251,7 +255,7 @@ proc mend_slew {} {
                     set buffer [[$iterm getInst] getName]
                 }
             }
-            log "Slew on net $name: $buffer ($::env(ECO_SLEW_BUFFER)) inserted beside its driver [$inst getName] ($master)"
+            log "Limit miss on net $name: $buffer ($::env(ECO_SLEW_BUFFER)) inserted beside its driver [$inst getName] ($master)"
         }
         incr mended
     }
@@ -514,7 +518,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     unset_case_analysis [get_ports scan_en]
     logged repair_design
     set mended [mend_slew]
-    log "Round $round: $mended nets mended for slew after repair_design"
+    log "Round $round: $mended nets mended for slew or capacitance after repair_design"
     set_case_analysis 0 [get_ports scan_en]
 
     # Keep the routed buffers. With the incremental global route open, the

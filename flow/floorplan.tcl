@@ -200,6 +200,14 @@ set lowest [snap_row [expr {$core_bottom + $south_rows + $halo}] up]
 # Stack the coefficient SRAMs in the east half, flush with the east edge
 set east_x [align_x $macro(C0) [expr {$core_right - $coef_width}] down]
 set place(C2) [list $east_x $lowest MX]
+
+# Keep cells out of the rows south of C2
+# C2's pins face north, so a cell placed south of it reaches the lane band
+# only round one end of the strip. Lane cells placed there missed setup at
+# global route (record "Release 1.6"). The clock trunk turns north and the
+# scan ports enter west of C2's halo, outside the blockage.
+create_blockage -region [list [microns [expr {$east_x - $halo}]] [microns $core_bottom] \
+    [microns $core_right] [microns [expr {$lowest - $halo}]]]
 set top_coef [snap_row [expr {$core_top - $coef_height}] down]
 set place(C1) [list $east_x $top_coef R0]
 switch $::env(SRAM_ARRANGEMENT) {

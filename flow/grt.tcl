@@ -19,11 +19,14 @@ log_slack "Global route"
 # Nets that must detour around an SRAM are much longer here than placement
 # estimated. Legalizing the repairs moves cells and reroutes their nets, so
 # the repair runs again on what that leaves.
+# Capacitance is repaired with a margin: the SRAM output nets that global
+# route estimated at their 0.06 pF limit measured up to 0.09 pF on the routed
+# database's extraction.
 # The scan enable nets are freed for repair_design, which skips a constant
 # net, so that they meet the slew limit in shift mode.
 set started [clock seconds]
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(GRT_CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 incr overflow [legalize]
 log_slack "After repair_design"
