@@ -399,7 +399,9 @@ north edge between S0 and C1, and the scan ports on the south edge.
 Every SRAM has its pins on its south edge. No SRAM is rotated, and an SRAM
 whose logic lies to its north is mirrored about the x axis (MX). Every SRAM keeps a halo of 30 um, and every channel
 between two SRAMs is at least 40 um wide. A band of rows along the south edge
-is kept free of SRAMs for the clock trunk and the scan ports. The floorplan
+is kept free of SRAMs for the clock trunk and the scan ports. East of the
+trunk's turn, under C2, those rows are blocked for placement: C2's pins face
+north, so a cell there reaches its lane only round one end of the strip. The floorplan
 stage fails if a channel is narrower than 40 um or if a macro is rotated, off
 the grid, overlapping or outside the core.
 

@@ -63,9 +63,11 @@ GRT_CAP_MARGIN := 30
 CLOCK_LAYERS := Metal4-Metal5
 # Nets between the channels of the coefficient SRAM rows detour round the
 # rows' west ends. Release 1.6's placement left an overflow of 87 there at
-# 0.65 and 0.5, so global route keeps more Metal2 and Metal3 tracks.
+# 0.65 and 0.5, so global route keeps more Metal2 and Metal3 tracks. With
+# cells kept out of the rows south of C2, 0.4 on Metal3 left 16 in the middle
+# band (3 on Metal3, 13 on Metal5), and 0.35 left none.
 GRT_ADJUST_METAL2 := 0.55
-GRT_ADJUST_METAL3 := 0.4
+GRT_ADJUST_METAL3 := 0.35
 GRT_ADJUST_UPPER := 0.15
 GRT_REPAIR_ROUNDS := 2
 MAX_WIRE_LENGTH := 500
