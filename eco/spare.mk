@@ -3,11 +3,15 @@
 SPARE_DIR := build/spare
 SPARE_PNR := $(SPARE_DIR)/pnr
 SPARE_VIEWS := $(SPARE_DIR)/views
-SPARE_PLAN := eco/spare_plan.json
+SPARE_PLAN := eco/spare_plan_1_6.json
 
 # Cluster plan
 # The plan is committed, so that the stage and its review read the same points.
 # This target writes it again from the routed database before the spares.
+# Release 1.6 is a new layout and has a plan of its own. The plan of releases
+# 1.4 and 1.5, eco/spare_plan.json, left 1,129 flip-flop and kind pairs of
+# release 1.6 beyond a spare's reach.
+PLAN_SOURCE := release 1.6's routed database before the spares
 PLAN_RADIUS := 165
 PLAN_REACH := 180
 PLAN_FLOP_REACH := 300
@@ -18,7 +22,7 @@ PLAN_FREE_RATIO := 1.0
 .PHONY: spare-plan
 spare-plan: $(FINISH_OUTPUTS)
 	@mkdir -p $(SPARE_DIR)
-	PLAN_DB=$(PNR_DIR)/final.odb PLAN_SPEF=$(PNR_DIR)/final_slow.spef PLAN_OUT=$(SPARE_PLAN) \
+	PLAN_DB=$(PNR_DIR)/final.odb PLAN_SPEF=$(PNR_DIR)/final_slow.spef PLAN_OUT=$(SPARE_PLAN) PLAN_SOURCE="$(PLAN_SOURCE)" \
 		PLAN_RADIUS=$(PLAN_RADIUS) PLAN_REACH=$(PLAN_REACH) PLAN_FLOP_REACH=$(PLAN_FLOP_REACH) PLAN_STEP=$(PLAN_STEP) PLAN_WINDOW=$(PLAN_WINDOW) \
 		PLAN_FREE_RATIO=$(PLAN_FREE_RATIO) openroad -exit -no_init -threads $(THREADS) \
 		-log $(SPARE_DIR)/plan.log eco/spare_plan.tcl | grep '^plan:'

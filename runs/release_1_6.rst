@@ -108,8 +108,44 @@ the setup repair the same database passed that point: round 1's setup repair
 took the worst slack from -0.301 to -0.060 ns (placement estimate for the
 changed nets) and went on to route its 44 changed nets. On extraction round 1
 ended at -0.172 ns setup (slow) and +0.002 ns hold (fast), with 5 capacitance
-violators, and round 2 began. The repair stage now runs so. That trial had not finished, and no ``make signoff`` had run with the
-change, when this record was written.
+violators, and round 2 began. The repair stage now runs so. Its log showed
+three rounds, the last setup repair ending at -0.115 ns on its estimate with
+two endpoints left, both in lane 2; the trial was stopped before its final
+figures.
+
+Rows south of C2
+----------------
+
+The paths left negative after repair at global route (-0.143 ns) and on the
+routed database all run from ``u_coef.coef_word[37]`` into lane 2's
+``part_low`` registers. On the trial's global route database their cells
+changed sides of C2 twice: ``_51025_`` (``sg13g2_o21ai_1``) at (1,424, 200) um
+north of C2 drove ``_51026_`` at (1,424, 57) um south of it, and
+``_51080_`` (``sg13g2_xnor2_1``) at (1,453, 61) um drove ``_51081_`` at
+(1,450, 193) um. C2 spans x 1,048 to 1,832 um, so each of these nets went round
+its west end, with a repeater at x 1,011 um: 1.17 to 1.20 ns on each weak
+driver (slew 1.37 to 1.46 ns) and 0.52 ns on each repeater. Placement had put
+about 800 cells (9,774 um2) of lanes 0 and 2 into the rows south of C2, which
+face C2's pinless side. The clock trunk turns north at x 924 um and the scan
+ports enter at x 921 to 944 um, so nothing needs those rows. The floorplan now
+blocks them for placement, from C2's halo to the core's east edge.
+
+With the blockage, the placement after the tree read 0.457 ns of setup slack
+(0.538 before), and global route at 0.4 on Metal3 left an overflow of 16, all
+in the middle band at x 1,123 to 1,130 um (3 on Metal3, 13 on Metal5). Routes
+of that leaf database at other adjustments gave 6 with 0.10 on Metal4 and
+Metal5, and 0 with 0.35 on Metal3 (52 s), with or without 0.10 above. Global
+route now keeps 0.35 on Metal3.
+
+The seven capacitance violators of the routed database are outputs of
+``u_bank_b_hi`` (``A_DOUT[4]``, ``[6]``, ``[41]`` to ``[43]``, ``[49]``,
+``[52]``), each driving one repeater 235 to 272 um away. On the global route
+estimate those nets already read 0.055 to 0.069 pF against the pins' 0.06 pF,
+and on the repair stage's extraction up to 0.09 pF. The repair stage's
+``repair_design`` added one buffer and left them. Global route now repairs
+capacitance with a 30% margin, and the repair stage mends capacitance misses
+as it mends slew misses: the SRAM has no stronger cell, so a buffer beside the
+pin takes the routed wire.
 
 Runs
 ----
