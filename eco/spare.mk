@@ -12,7 +12,10 @@ SPARE_PLAN := eco/spare_plan_1_6.json
 # 1.4 and 1.5, eco/spare_plan.json, left 1,129 flip-flop and kind pairs of
 # release 1.6 beyond a spare's reach.
 PLAN_SOURCE := release 1.6's routed database before the spares
-PLAN_RADIUS := 165
+# Points cover their flip-flops within PLAN_RADIUS, and a cluster's cells
+# spread about the point. At 165 um, release 1.6's spread of up to 27 um put a
+# buf2 0.78 um beyond the 180 um reach.
+PLAN_RADIUS := 160
 PLAN_REACH := 180
 PLAN_FLOP_REACH := 300
 PLAN_STEP := 10
