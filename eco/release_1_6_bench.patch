@@ -1,6 +1,6 @@
 diff -ruN a/tb/sic_tb.sv b/tb/sic_tb.sv
---- a/tb/sic_tb.sv	2026-12-25 10:14:52.027287156 +0000
-+++ b/tb/sic_tb.sv	2026-12-25 10:17:34.054400347 +0000
+--- a/tb/sic_tb.sv	2026-12-25 18:50:38.376736438 +0000
++++ b/tb/sic_tb.sv	2026-12-25 18:50:38.386919217 +0000
 @@ -254,6 +254,7 @@
    `include "sic_tb_stream.svh"
    `include "sic_tb_tests.svh"
@@ -11,7 +11,7 @@ diff -ruN a/tb/sic_tb.sv b/tb/sic_tb.sv
    initial begin
 diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 --- a/tb/sic_tb_edges.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/sic_tb_edges.svh	2026-12-25 10:19:52.713862856 +0000
++++ b/tb/sic_tb_edges.svh	2026-12-25 18:50:38.387086280 +0000
 @@ -0,0 +1,630 @@
 +// Timing edge cases
 +
@@ -644,8 +644,8 @@ diff -ruN a/tb/sic_tb_edges.svh b/tb/sic_tb_edges.svh
 +    check_irq();
 +  endtask
 diff -ruN a/tb/sic_tb_release.svh b/tb/sic_tb_release.svh
---- a/tb/sic_tb_release.svh	2026-12-25 10:14:52.027641049 +0000
-+++ b/tb/sic_tb_release.svh	2026-12-25 10:17:34.055194143 +0000
+--- a/tb/sic_tb_release.svh	2026-12-25 18:50:38.377101352 +0000
++++ b/tb/sic_tb_release.svh	2026-12-25 18:50:38.387483023 +0000
 @@ -186,6 +186,12 @@
          release_trial(order, offset, step * phase, writes_first, tie, irq_seen);
          if (writes_first < 0) continue;
@@ -660,8 +660,8 @@ diff -ruN a/tb/sic_tb_release.svh b/tb/sic_tb_release.svh
                   order_name(order), offset - block_end_rise, phase, writes_first, writes, tie ? "tied" : "not tied", irq_seen ? "high" : "low");
          if (!held && !irq_seen)
 diff -ruN a/tb/sic_tb_tests.svh b/tb/sic_tb_tests.svh
---- a/tb/sic_tb_tests.svh	2026-12-25 10:14:52.028125596 +0000
-+++ b/tb/sic_tb_tests.svh	2026-12-25 10:18:10.395592166 +0000
+--- a/tb/sic_tb_tests.svh	2026-12-25 18:50:38.377637696 +0000
++++ b/tb/sic_tb_tests.svh	2026-12-25 18:50:46.323572492 +0000
 @@ -748,7 +748,7 @@
      longint      held_before[256];
      int          count;
@@ -709,7 +709,23 @@ diff -ruN a/tb/sic_tb_tests.svh b/tb/sic_tb_tests.svh
      s.blklen = 3;
      bring_up(s);
      stream_start(3);
-@@ -1622,6 +1628,9 @@
+@@ -1539,7 +1545,14 @@
+     for (int offset = -1; offset <= 5; offset++) begin
+       logic [11:0] addr = (offset % 2 == 0) ? TX_IMG0 : COEF + 12'h0A4;
+       int          unused;
+-      void'(model.read(addr, old_value, taken));
++      bit          known;
++      void'(model.read(addr, old_value, known));
++      // A shadow coefficient word that no write has reached since power-up
++      // holds what the SRAM woke with, so give it a defined value first.
++      if (!known) begin
++        reg_write(addr, rng_next());
++        void'(model.read(addr, old_value, known));
++      end
+       new_value = ~old_value ^ 32'h0101_0101 ^ (32'h1111_1111 * (offset + 2));
+       if (offset < 0) begin
+         @(axi_drive_point);
+@@ -1622,6 +1635,9 @@
      reg_check(STATUS);
      clip_clear();
      check_irq();
@@ -719,7 +735,7 @@ diff -ruN a/tb/sic_tb_tests.svh b/tb/sic_tb_tests.svh
    endtask
  
    // Converter reset in mid-traffic, between a transmit sample and its receive sample
-@@ -1629,7 +1638,7 @@
+@@ -1629,7 +1645,7 @@
      setup_t s = default_setup();
      int     base;
      int     release_cycle;
@@ -728,7 +744,7 @@ diff -ruN a/tb/sic_tb_tests.svh b/tb/sic_tb_tests.svh
      s.lag = 7;
      s.irq_en = 4'hC;
      bring_up(s);
-@@ -1769,4 +1778,7 @@
+@@ -1769,4 +1785,7 @@
          fail("no limited pair discarded by a converter reset set CLIP, though the sweep spans its subtraction and its output");
        if (left == 0 || dropped == 0) fail("test: the converter reset sweep did not reach from before the subtraction to the output");
      end
