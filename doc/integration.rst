@@ -6,8 +6,9 @@ The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
 use the same views.
 
 Release 1.6 mends four faults of release 1.5 in the RTL (see Registers), but
-no layout of it has yet passed ``make signoff``: the flow stops in its repair
-stage (project overview, Known limits). Release 1.5 (2f97073), a metal-only fix
+no layout of it has yet passed ``make signoff``: its layout reaches sign-off,
+which fails on the clock-pin slew of two leaf nets (project overview, Known
+limits). Release 1.5 (2f97073), a metal-only fix
 of release 1.4, was never signed off either. Until release 1.6 is, take the
 views of release 1.4 (6bdcd2a), the last release that ``make signoff`` passed.
 They are built at commit cb1abad with ``make spare-views`` into

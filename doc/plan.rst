@@ -1445,8 +1445,8 @@ of release 1.3 would be a third edit on release 1.2's database, and each clean
 sign-off would rebuild releases 1.2 to 1.5 (about 2.5 hours) and judge five
 configurations, one of which failed sign-off's ``rtl`` check beside the others.
 A new run takes the same floorplan, grid, constraints, stage scripts and
-settings, and the spare stage of release 1.4 with its committed plan, so the
-release has the same outline, pins and spare clusters. ``signoff/sic.toml``
+settings, and the spare stage of release 1.4 with a plan of the same kind, so
+the release has the same outline, pins and spare cluster contents. ``signoff/sic.toml``
 judges it, with the same goals. The ECO scripts of releases 1.3 and 1.5, their
 make fragments and sign-off configurations stay in ``eco/`` and ``signoff/``
 and run at commit cb1abad.
@@ -1462,6 +1462,19 @@ rounds leave over the antenna ratio: rows stop 30 um short of an SRAM, so a
 diode lands beyond the Metal2 that the router brings to the pin, and a buffer
 in line with the pin drives it alone (record Release 1.6). The repair stage's
 setup repair keeps the routed buffers, because with the incremental global
-route open it stopped (``GRT-0703``) after undoing its own buffer removals. No
-``make signoff`` of release 1.6 has reached sign-off yet, so it is not built as
-planned.
+route open it stopped (``GRT-0703``) after undoing its own buffer removals.
+
+Three more changes came from the runs. The rows south of C2 are blocked for
+placement, since lane cells placed there reached their lanes round C2 and
+missed setup by 0.14 ns at global route; with them empty, global route keeps
+more Metal3 tracks (adjustment 0.35). Global route repairs capacitance with a
+30% margin, and the repair stage mends capacitance misses as it mends slew
+misses, for SRAM output nets that extraction read over their limit. The
+spare stage takes a plan of its own, ``eco/spare_plan_1_6.json``, at a point
+radius of 160 um, because release 1.4's plan left 1,129 flip-flop and kind
+pairs of the new placement beyond reach.
+
+The run at bd51832 reached sign-off, which failed on the clock-pin slew of two
+leaf nets and on a fault of the bench in the gate simulation (record Release
+1.6). The bench is mended; the clock nets are not, so release 1.6 is not
+signed off.

@@ -4,8 +4,9 @@ Release 1.6
 Release 1.6 mends four faults of release 1.5 (design plan, section Release
 1.6) and is a new run of the whole flow on the frozen sources with the patches
 of releases 1.3, 1.5 and 1.6, followed by the spare stage of release 1.4 with
-its committed plan. It is not signed off: the flow stops in its repair stage,
-before any layout reaches sign-off.
+a plan of its own. It is not signed off: its layout reaches sign-off, which
+fails on the clock-pin slew of two leaf nets (and, at bd51832, on a bench fault
+in the gate simulation).
 
 Mends and bench
 ---------------
@@ -147,6 +148,83 @@ capacitance with a 30% margin, and the repair stage mends capacitance misses
 as it mends slew misses: the SRAM has no stronger cell, so a buffer beside the
 pin takes the routed wire.
 
+Spare plan
+----------
+
+The spare stage read release 1.4's plan and stopped::
+
+   Error: spares.tcl, 339 1129 flip-flop and kind pairs lie beyond the reach of a spare
+
+That plan was made on release 1.3's placement. It stays locked and unchanged,
+and release 1.6 takes ``eco/spare_plan_1_6.json``, written by ``make
+spare-plan`` from its routed database before the spares. At the point radius
+of 165 um the stage stopped again, on one pair 0.78 um beyond the 180 um
+reach (``u_axi.s_axi_rdata[24]``, a buf2 of cluster c02, whose cells spread up
+to 24 um about their point). At 160 um the plan has the same 23 clusters
+(460 cells, 5,258 um2), and the stage's reach check passed with the farthest
+gate at 178.20 um and the farthest spare flip-flop at 227.22 um.
+
+Sign-off
+--------
+
+``make signoff`` at bd51832 reached sign-off::
+
+   SIGNOFF FAIL sic (not signed off): 27 passed; failed: gatesim, clocks
+   fail slew/func/typ_1p20V_25C: 251.7 ps (at most 150), u_datapath.u_subtract.head[12]$_DFF_P_/CLK; 10 of 7796 pins over
+   fail final/test=reset_axi: fails from seed1, seed2, seed3: ... AXI reset -1 cycles after a write to 4a4 left 0052d3cd, neither f5baa662 nor 1a55498d
+
+Its figures: setup slack +0.290 ns (func, slow), hold slack +0.043 ns (fast),
+power 51.32 mW, 936,991 um2 of standard cells, IR drop 0.21%, 0 DRC
+violations, LVS clean, clock skew 0.388 ns. The six own checks passed on the
+same layout (clock tree 2.36 ns and 0.49 ns on the flow's extraction). The
+repair stage had read +0.296 ns and +0.027 ns on the routed database and
+ended at +0.292 ns and +0.043 ns after one round.
+
+Clock slew. The ten pins are on two leaf nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Pins
+     - Slew, typical, sign-off (ps)
+     - Slew, slow, flow's extraction (ns)
+   * - ``clknet_2_3_0_u_datapath.u_subtract.head_clk_split2``
+     - ``sg13g2_buf_4`` at (1,261, 790) um
+     - 4
+     - 246 to 252
+     - 0.349 to 0.354
+   * - ``clknet_4_8__leaf_clk_core_tap_3_out_regs``
+     - ``sg13g2_buf_2`` at (1,024, 930) um
+     - 6
+     - 191 to 192
+     - 0.318 to 0.319
+
+The first driver sits in the middle band, south of C3, and its four registers
+lie north of it at y 922 to 945 um, so its net goes round C3's west end with
+0.16 pF of wire. The second net's registers lie within 140 um of their driver,
+but the net has 0.08 pF of wire. The leaf stage had sized neither, since
+global route's estimate put both under 0.21 ns at the slow corner. With the
+drivers replaced on sign-off's typical parasitics (a trial, not a run of the
+flow), ``sg13g2_buf_4`` takes the second net under 0.12 ns, but
+``sg13g2_buf_16`` leaves the first at 0.173 to 0.180 ns. That driver must
+move north of C3, with the trunk net that feeds it routed again, which the
+repair stage cannot do, since it holds the trunk nets. The fix belongs in the
+tree or leaf stage.
+
+Gate simulation. ``reset_axi`` failed at seeds 1 to 3 on both netlists and
+passed from all-ones. The RTL bench fails the same way with random initial
+values (seeds 2 and 3): a probe showed no write taken, and the read of 4a4
+returning ``000adcb0``, the contents of a shadow coefficient word that
+nothing had written since power-up. The test compared it with the model's
+placeholder and did not use the model's known flag. From 7514768 the bench
+patch writes such a word before the cut writes, and sign-off's gate
+simulation with it passed 24 of 24 items on the layout of bd51832. Seed 1 with random initial
+values stops at 4 ns on the assertion ``a_whole_sample``, before the
+reset at the port reaches the mixer's synchronized reset; sign-off's runs do
+not start from random values, so no check sees it.
+
 Runs
 ----
 
@@ -184,20 +262,48 @@ Runs
      - 5b19fb3, 3cec9eb
      - Sign-off refused two lists of open items (tb/pending, since removed),
        then 14 of 14 in 10.3 min
+   * - Trial, development cache, from the floorplan
+     - 3432c39
+     - Tree stage +0.457 ns; global route overflow 16 in the middle band,
+       stopped
+   * - Global route of the trial's leaf database, three settings
+     - 3432c39
+     - Overflow 6 with 0.10 above Metal3; 0 with 0.35 on Metal3
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - 44d37d9
+     - Global route +0.422 ns (slow) and 0 overflow; route 0 violations and
+       0 antenna nets; repair stage +0.292 ns setup, +0.043 ns hold; stopped in
+       the spare stage (1,129 pairs beyond reach). Its clock pass was stopped
+       by hand once and resumed from the stages already built
+   * - The same clone, resumed
+     - d4abd6e
+     - Spare stage stopped on one pair 0.78 um beyond reach
+   * - The same clone, resumed
+     - bd51832
+     - SIGNOFF FAIL: 27 passed, ``clocks`` and ``gatesim`` failed; own checks
+       6 of 6
+   * - ``signoff run --only gatesim`` on that layout, bench of 7514768
+     - 7514768
+     - 24 of 24 items passed
+   * - CI on a clean clone, empty HOME
+     - 3432c39, bd51832
+     - 14 of 14, in 11 minutes each
 
 Four earlier ``make signoff`` runs from clean clones (99ee908, e8821fd, b4065e4
 and bb49b07) were stopped by hand once the trial had shown the stage at which each
 would stop.
 
-The power estimate on the trial's tree database is 49.38 mW against 50.05 mW
-for release 1.2's tree database in the same estimate (typical corner,
-placement parasitics). The routed database before repair and spares has
-937,693 um2 of standard cells.
+The power estimate on the tree database of the runs from 3432c39 is 49.47 mW
+(49.38 mW on the first trial's, 50.05 mW on release 1.2's; typical corner,
+placement parasitics). Sign-off measured 51.32 mW on the routed layout at
+bd51832.
 
 Not run
 -------
 
-The rest of the repair stage with buffer removal left out, a ``make signoff``
-with it, and so sign-off of any release 1.6 layout, the own checks on it, its
-views, the spare stage on it and the reach of its spares.
-
+A layout with the two clock nets mended, and so a release 1.6 layout that
+passes sign-off. A full sign-off with the mended bench (only its gate
+simulation ran, at 7514768). ``make
+spare-reach`` on the release 1.6 layout. The integration notes still give
+release 1.4's figures; release 1.6's views were built in the run at bd51832
+but not compared or timed by ``make spare-views-timing``.

@@ -17,14 +17,20 @@ section Release 1.6). It is a new run of the whole flow on the frozen sources
 with the patches of releases 1.3, 1.5 and 1.6, followed by the spare cell
 stage of release 1.4.
 
-Release 1.6 is not signed off. Its `make signoff` from a clean checkout at
-4ac5856 stopped in the repair stage, after the route: the router left 0
-violations and 0 antenna nets, and the repair of the routed database stopped
-with `GRT-0703`. The repair stage now keeps the routed buffers, which let a
-trial pass that point, but no `make signoff` has run since (see Known limits
-and `signoff/pending`). Sign-off has judged
-its sources (lock, design, bench, coverage and mutants pass in CI) but no
-layout of it. The last release that `make signoff` passed is release 1.4.
+Release 1.6 is not signed off. Its layout now reaches sign-off: `make
+signoff` at bd51832 ended SIGNOFF FAIL with 27 checks passed and two failed,
+and every own check passed on the same layout.
+
+- `clocks`: the clock-pin slew at the typical corner is 251.7 ps against
+  150 ps at 10 of 7,796 register clock pins, on two leaf nets (Known limits,
+  `signoff/pending`).
+- `gatesim`: `reset_axi` failed at seeds 1 to 3 on both netlists. This was a
+  fault of the bench, which compared a shadow coefficient word that nothing
+  had written since power-up with the model's placeholder. The bench patch
+  at 7514768 writes the word first, and `signoff run --only gatesim` with it
+  passed 24 of 24 on the same layout.
+
+The last release that `make signoff` passed is release 1.4.
 
 The releases before it were ECOs on release 1.2's database. Release 1.5
 (2f97073) changed release 1.4 in metal alone, and no `make signoff` passed on
@@ -36,17 +42,18 @@ are kept, outside the build and CI, and run at commit cb1abad.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the routed block of release 1.2, whose cells releases 1.3
-and 1.4 keep in place: statistics and history SRAMs stacked in the west, coefficient
-SRAMs in the east with the converter ports between them, and the AXI4-Lite port
-on the north edge. Power nets are left out. `make picture` draws release 1.6's
-layout once it is routed.
+The picture shows release 1.6's routed block with its spare cells, from the
+run at bd51832 (not signed off): statistics and history SRAMs stacked in the
+west, coefficient SRAMs in the east with the converter ports between them, and
+the AXI4-Lite port on the north edge. Power nets are left out. `make picture`
+draws it.
 
 ![Spare clusters](doc/layout_spares.png)
 
-The picture of release 1.4's spare cells marks each cluster's gates with a
+The picture of release 1.6's spare cells marks each cluster's gates with a
 red square and its name, and each spare flip-flop with a yellow dot. Release
-1.6 places them again from the same plan.
+1.6 has a plan of its own (`eco/spare_plan_1_6.json`); the plan of releases
+1.4 and 1.5 (`eco/spare_plan.json`) stays as it was.
 
 ## Documents
 
@@ -83,7 +90,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, leaf drivers sized on a first global route, global route, the clock pass with its retry and detailed route, each stopping on an unpadded listed cell |
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS, before the spare cells |
-| `make spare-route spare-repair spare-finish spare-gds` | The spare cells on the routed database (`eco/spares.tcl`, plan `eco/spare_plan.json`), then the repair, finishing and GDS stages in `build/spare/pnr`: the release's layout |
+| `make spare-route spare-repair spare-finish spare-gds` | The spare cells on the routed database (`eco/spares.tcl`, plan `eco/spare_plan_1_6.json`), then the repair, finishing and GDS stages in `build/spare/pnr`: the release's layout |
 | `make spare-views spare-views-timing` | Hand-off views of the release in `build/spare/views`, and their port and crossing slack |
 | `make signoff` | Every stage from the sources, `signoff run signoff/sic.toml --record` on the release's layout, and the own checks on it |
 | `make spare-own-checks` | The own checks on the release's layout |
@@ -144,54 +151,61 @@ to a copy of the sources in `build/src`: `eco/rtl.patch` and `eco/bench.patch`
 
 ## Targets and results
 
-Release 1.6 has no finished layout, so sign-off has judged only its sources.
-The layout figures below come from the development trial of the flow at
-4ac5856 (cache `sic-dev`), read by the flow's own reports before the repair
-stage stopped, and are not sign-off's. Release 1.4's signed-off figures are in
-the record "Release 1.4".
+The figures below come from `make signoff` at bd51832 (sign-off's report of
+that run, and the own checks on the same layout), which ended SIGNOFF FAIL on
+`clocks` and `gatesim`. The bench figures are the same in CI at 7514768.
 
-| Target | Limit | Release 1.6 | From |
+| Target | Limit | Release 1.6 | Verdict |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 40,982 after synthesis, 51,531 placed and routed | `make synth`, routed trial |
-| Cycles per sample | at most 14.0 | 14 | bench, CI |
-| Latency | at most 42 core cycles | 31.82 | bench, CI |
-| Line and branch coverage | at least 90% | 99.75% lines, 95.9% branches (1,205 of 1,208 and 493 of 514) | sign-off, CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off, CI |
-| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | floorplan, CI |
-| Setup and hold slack, all modes and corners | at least 0 | -0.301 ns setup (slow), +0.003 ns hold (fast), routed, before repair | flow's extraction, trial |
-| Power | at most 52.0 mW | 49.38 mW on the tree database (release 1.2's tree database: 50.05 mW, signed off at 51.94) | `make power-estimate`, estimate |
-| Standard-cell area | at most 950,000 um2 | 937,693 um2 routed, before repair and spares | routed trial |
-| Antenna, routing | none over the ratio, no violation | 0 antenna nets, 0 violations after the route stage | flow's checks, trial |
-| Insertion delay and skew, clock slew, IR drop, DRC, LVS, conformance, electrical | as in release 1.4 | not measured | |
+| Cells | about 31,000 (ceiling 62,000) | 40,990 after sign-off's synthesis, 51,688 placed and routed | pass |
+| Cycles per sample | at most 14.0 | 14.0 | pass |
+| Latency | at most 42 core cycles | 31.82 | pass |
+| Line and branch coverage | at least 90% | 99.75% lines, 95.91% branches | pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | pass |
+| Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | pass |
+| Setup and hold slack, all modes and corners | at least 0 | +0.290 ns setup (func, slow), +0.043 ns hold (fast) | pass |
+| Power | at most 52.0 mW | 51.32 mW (typical, workload run) | pass |
+| Standard-cell area | at most 950,000 um2 | 936,991 um2 with 460 spare cells | pass |
+| IR drop | at most 3% | 0.21% (2.47 mV), static | pass |
+| Clock insertion and skew | 2.7 ns, 0.6 ns | 2.12 ns mean arrival, 0.39 ns skew (sign-off); 2.36 ns and 0.49 ns (own check, flow's extraction) | pass |
+| Clock-pin slew, typical | at most 150 ps | 251.7 ps at 10 of 7,796 pins | **fail** |
+| Gate simulation | every bench run on both netlists | `reset_axi` failed at seeds 1 to 3 (bench fault, see above); 24 of 24 with the bench of 7514768 | pass at 7514768 (`--only gatesim`) |
+| DRC, LVS, antenna, routing | clean | 0 DRC violations, LVS clean, 0 router violations, antenna check passed | pass |
+| Conformance | all three zero | 0 unpadded cells, 0 clock wire below Metal4, 0 reserved-track shapes | pass (own check) |
 
 CI runs the RTL lint, the rules, stage-check and own-check self-tests, the
 release's bench, `signoff run --only lock,design,bench,coverage,mutants`, the
 release 1.6 cases on release 1.5's RTL, synthesis, the flow through placement,
 the floorplan check, `signoff run --early` on the placed database, the reset
 check on the synthesized netlist and the scan shift on the placed database, in
-about 12 minutes (11.5 minutes at bb49b07). `make signoff` from an empty
-cache builds every stage and then runs sign-off and the own checks on the
-release's layout. At four threads the stages up to the repair stage took 83
-minutes in the clean run at 4ac5856.
+about 11 minutes. `make signoff` from an empty cache builds every stage and
+then runs sign-off and the own checks on the release's layout, in about three
+hours at four threads.
 
 ## Known limits
 
-- The repair stage of release 1.6 stops. On the routed database (0
-  violations, 0 antenna nets) the flow's extraction read -0.301 ns of setup
-  slack at the slow corner, on four endpoints in the MAC lanes, and +0.003 ns
-  of hold at the fast corner. The stage's first `repair_timing -setup` then
-  stopped with `GRT-0703` (no segment of the routing connects to a pin
-  position). It stopped the same way on the trial's earlier route database,
-  made before the route stage had antenna buffers. The stop came after the
-  setup repair had undone its own changes, and with buffer removal left out
-  of the setup repair the trial passed that point: its first round took the
-  routed setup slack from -0.301 to -0.060 ns (placement estimate for the
-  changed nets), and to -0.172 ns on extraction. The rest of that trial and a new `make signoff` had not run
-  when this was written, so no layout, views or sign-off figures of release
-  1.6 exist (record "Release 1.6").
-- The power goal of 52.0 mW was met by 0.028 mW in release 1.4. The estimate
-  on release 1.6's tree database is 0.67 mW below the same estimate on release
-  1.2's, but sign-off has not measured release 1.6.
+- Ten register clock pins see 251.7 ps of clock slew at the typical corner,
+  against sign-off's 150 ps. Four are `u_subtract.head` registers north of C3
+  whose leaf driver, `clkbuf_2_3_0_u_datapath.u_subtract.head_clk_split2`
+  (`sg13g2_buf_4`), the tree put in the middle band south of C3, so its net
+  goes round the strip's west end (0.16 pF of wire). Six are on
+  `clknet_4_8__leaf_clk_core_tap_3_out_regs`, whose `sg13g2_buf_2` drives
+  0.08 pF (0.19 ns). The leaf stage sizes drivers on global route's estimate,
+  which put both nets under its 0.21 ns bound at the slow corner. On
+  sign-off's parasitics a `sg13g2_buf_4` clears the second net, but a
+  `sg13g2_buf_16` leaves the first at 0.173 to 0.180 ns, so that driver must
+  move to its registers' side of C3. The repair stage cannot do that, since it
+  holds the clock nets above the leaf level (record "Release 1.6").
+- The power goal of 52.0 mW is met by 0.68 mW in the run at bd51832
+  (51.32 mW), on a layout that is not signed off.
+- The assertion `a_whole_sample` in the statistics mixer fails at 4 ns in an
+  RTL run with random initial values (`+verilator+rand+reset+2`, seed 1),
+  because a synchronized reset can start high before the reset at the
+  port reaches it. Sign-off's RTL runs start from zero and its gate runs have
+  no assertions, so no check sees it.
+- The flow's own fanout count includes antenna diodes, so the repair stage
+  logs a clock buffer with seven diodes on its net as over the limit of 8.
+  Sign-off leaves diodes out.
 - The spare stage reads its router and legalizer procedures from
   `eco/functional.tcl` (`eco/procs.tcl`), which repeats procedures of
   `flow/eco.tcl`, so they stand in two copies, and its router report keeps
