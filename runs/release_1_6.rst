@@ -211,7 +211,11 @@ flow), ``sg13g2_buf_4`` takes the second net under 0.12 ns, but
 ``sg13g2_buf_16`` leaves the first at 0.173 to 0.180 ns. That driver must
 move north of C3, with the trunk net that feeds it routed again, which the
 repair stage cannot do, since it holds the trunk nets. The fix belongs in the
-tree or leaf stage.
+tree or leaf stage. On the tree database, 27 of the 1,581 leaf drivers lie
+more than 90 um (Manhattan) from the centre of their sinks' box, the first
+net's at 260 um the farthest, because the tree builder places them along its
+own tree from the root; a rule that moves them must keep their input nets on
+the clock layers and their pins on free Metal4 tracks.
 
 Gate simulation. ``reset_axi`` failed at seeds 1 to 3 on both netlists and
 passed from all-ones. The RTL bench fails the same way with random initial

@@ -263,11 +263,11 @@ hours at four threads.
   "Coefficient SRAM arrangement"), so `rows` stays the default.
 - Rows stop 30 um short of every SRAM, so no diode can sit beside an SRAM
   pin. The route stage buffers a pin that its diode rounds leave over the
-  antenna ratio (one pin, `u_bank_a_hi`'s `A_DIN[39]`, in the release 1.6
-  trial).
+  antenna ratio (one pin, `u_bank_a_hi`'s `A_DIN[39]`, in an early release
+  1.6 trial; in the run at bd51832 two diode rounds left none).
 - The conformance check exempts clock wire below Metal4 over a cell of the net
-  or on the via stack at its pin (7,886 pieces, 4,495 um in all, in the
-  release 1.2 run).
+  or on the via stack at its pin (7,838 pieces, 4,468 um in all, in the run
+  at bd51832).
 - An 11-line wire walk stands in both `flow/clock_nets.tcl` and
   `scripts/check_conformance.tcl`, so that the check does not share code with
   the flow that it judges.
