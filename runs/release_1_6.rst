@@ -164,6 +164,23 @@ to 24 um about their point). At 160 um the plan has the same 23 clusters
 (460 cells, 5,258 um2), and the stage's reach check passed with the farthest
 gate at 178.20 um and the farthest spare flip-flop at 227.22 um.
 
+``make spare-reach`` on the layout of bd51832 (23 unused spare muxes, reach
+180 um) found every flip-flop of the planned units within reach of one:
+
+.. code-block:: text
+
+   reach: u_axi                           87 flip-flops,    87 within reach, farthest  149 um
+   reach: u_datapath.u_seq               109 flip-flops,   109 within reach, farthest  166 um
+   reach: u_datapath.u_subtract          170 flip-flops,   170 within reach, farthest  159 um
+   reach: u_fifo_out                     150 flip-flops,   150 within reach, farthest  118 um
+   reach: u_fifo_rx                      286 flip-flops,   286 within reach, farthest  157 um
+   reach: u_fifo_tx                      254 flip-flops,   254 within reach, farthest  150 um
+   reach: u_pairing                      108 flip-flops,   108 within reach, farthest  163 um
+   reach: u_regs                         273 flip-flops,   273 within reach, farthest  168 um
+
+The statistics engine, the MAC array, the history and the tap windows stay
+outside the cover, as in release 1.4.
+
 Sign-off
 --------
 
@@ -307,7 +324,6 @@ Not run
 
 A layout with the two clock nets mended, and so a release 1.6 layout that
 passes sign-off. A full sign-off with the mended bench (only its gate
-simulation ran, at 7514768). ``make
-spare-reach`` on the release 1.6 layout. The integration notes still give
+simulation ran, at 7514768). The integration notes still give
 release 1.4's figures; release 1.6's views were built in the run at bd51832
 but not compared or timed by ``make spare-views-timing``.
