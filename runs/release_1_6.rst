@@ -197,6 +197,18 @@ same layout (clock tree 2.36 ns and 0.49 ns on the flow's extraction). The
 repair stage had read +0.296 ns and +0.027 ns on the routed database and
 ended at +0.292 ns and +0.043 ns after one round.
 
+``make spare-views-timing`` timed the release's views (flow's extraction,
+sign-off's cell Liberty) on the same layout. Every port path kept slack at
+every corner; the least were 4.908 ns of setup (AXI inputs, slow) and
+0.059 ns of hold (AXI inputs, fast). On the whole block it read 0.290 ns of
+setup at the slow corner, as sign-off did, and 0.026 ns of hold at the fast
+corner, where sign-off read 0.043 ns.
+
+.. code-block:: text
+
+   views-timing: slow setup slack, converter inputs 6.406, converter outputs 7.343, AXI inputs 4.908, AXI outputs 7.272, irq 7.483, clk_core to clk_axi 2.958, clk_axi to clk_core 2.145 ns
+   views-timing: fast hold slack, converter inputs 0.087, converter outputs 0.139, AXI inputs 0.059, AXI outputs 0.158, irq 0.177, clk_core to clk_axi 0.224, clk_axi to clk_core 0.253 ns
+
 Clock slew. The ten pins are on two leaf nets:
 
 .. list-table::
@@ -325,5 +337,4 @@ Not run
 A layout with the two clock nets mended, and so a release 1.6 layout that
 passes sign-off. A full sign-off with the mended bench (only its gate
 simulation ran, at 7514768). The integration notes still give
-release 1.4's figures; release 1.6's views were built in the run at bd51832
-but not compared or timed by ``make spare-views-timing``.
+release 1.4's figures, although release 1.6's views were built and timed.
