@@ -184,7 +184,9 @@ outside the cover, as in release 1.4.
 Sign-off
 --------
 
-``make signoff`` at bd51832 reached sign-off::
+``make signoff`` from a clean clone at bd51832 reached sign-off in 95
+minutes, and a clone resumed at that commit from earlier stages gave the same
+figures::
 
    SIGNOFF FAIL sic (not signed off): 27 passed; failed: gatesim, clocks
    fail slew/func/typ_1p20V_25C: 251.7 ps (at most 150), u_datapath.u_subtract.head[12]$_DFF_P_/CLK; 10 of 7796 pins over
@@ -315,6 +317,10 @@ Runs
      - bd51832
      - SIGNOFF FAIL: 27 passed, ``clocks`` and ``gatesim`` failed; own checks
        6 of 6
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - bd51832
+     - SIGNOFF FAIL, the same checks and the same 97 figures as the resumed
+       clone but the RTL simulation time; own checks 6 of 6; 95 minutes
    * - ``signoff run --only gatesim`` on that layout, bench of 7514768
      - 7514768
      - 24 of 24 items passed

@@ -18,8 +18,8 @@ with the patches of releases 1.3, 1.5 and 1.6, followed by the spare cell
 stage of release 1.4.
 
 Release 1.6 is not signed off. Its layout now reaches sign-off: `make
-signoff` at bd51832 ended SIGNOFF FAIL with 27 checks passed and two failed,
-and every own check passed on the same layout.
+signoff` from a clean checkout at bd51832 ended SIGNOFF FAIL with 27 checks
+passed and two failed, and every own check passed on the same layout.
 
 - `clocks`: the clock-pin slew at the typical corner is 251.7 ps against
   150 ps at 10 of 7,796 register clock pins, on two leaf nets (Known limits,
@@ -179,8 +179,8 @@ release 1.6 cases on release 1.5's RTL, synthesis, the flow through placement,
 the floorplan check, `signoff run --early` on the placed database, the reset
 check on the synthesized netlist and the scan shift on the placed database, in
 about 11 minutes. `make signoff` from an empty cache builds every stage and
-then runs sign-off and the own checks on the release's layout, in about three
-hours at four threads.
+then runs sign-off and the own checks on the release's layout: 95 minutes at
+four threads from a clean clone at bd51832.
 
 ## Known limits
 
