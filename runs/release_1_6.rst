@@ -248,6 +248,19 @@ net's at 260 um the farthest, because the tree builder places them along its
 own tree from the root; a rule that moves them must keep their input nets on
 the clock layers and their pins on free Metal4 tracks.
 
+Global route's estimate explains the leaf stage's miss: on the tree database
+of the run at bd51832 it gave the first net 0.115 pF and 0.203 ns and the
+second 0.048 pF and 0.164 ns at the slow corner, against 0.173 pF and
+0.098 pF on the flow's extraction of the routed layout. A trial session on
+that tree database (a script outside the project, not a stage of the flow)
+moved the first driver to the centre of its registers' box, at (1,144.8,
+933.7) um, and settled it with the flow's ``place_pin_columns``: 0 trunk pins
+without a free Metal4 track, overflow 0 on a new global route, and on that
+route's estimate 0.047 pF and 0.099 ns on the leaf net, while its input net,
+a trunk net on the clock layers driven by a ``sg13g2_buf_8``, took 0.183 pF
+and 0.186 ns at the two buffer inputs it feeds. Neither route nor extraction
+ran on it.
+
 Gate simulation. ``reset_axi`` failed at seeds 1 to 3 on both netlists and
 passed from all-ones. The RTL bench fails the same way with random initial
 values (seeds 2 and 3): a probe showed no write taken, and the read of 4a4

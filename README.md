@@ -195,7 +195,12 @@ four threads from a clean clone at bd51832.
   sign-off's parasitics a `sg13g2_buf_4` clears the second net, but a
   `sg13g2_buf_16` leaves the first at 0.173 to 0.180 ns, so that driver must
   move to its registers' side of C3. The repair stage cannot do that, since it
-  holds the clock nets above the leaf level (record "Release 1.6").
+  holds the clock nets above the leaf level. Global route's estimate read
+  0.115 pF and 0.048 pF on the two nets where extraction read 0.173 pF and
+  0.098 pF. A trial outside the flow that moved the first driver to its
+  registers on the tree database kept every trunk pin on a free Metal4 track
+  and read 0.099 ns on global route's estimate; it was not routed (record
+  "Release 1.6").
 - The power goal of 52.0 mW is met by 0.68 mW in the run at bd51832
   (51.32 mW), on a layout that is not signed off.
 - The assertion `a_whole_sample` in the statistics mixer fails at 4 ns in an
