@@ -641,7 +641,7 @@ internal release, and no port behind it accepts a transfer in that time.
    * - ``rst_core_n``
      - Every core register returns to its reset value: configuration, status,
        swap and pending delays, the active bank (A), the high-word latch of the
-       statistics readback, and ``HELD``. The memories
+       statistics readback (zero), and ``HELD``. The memories
        keep their contents, but the history fill count restarts, so no old
        history is used. The converter side drops every sample until the core
        has left reset and the flush handshake has completed, and pairing starts
