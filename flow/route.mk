@@ -43,11 +43,13 @@ CTS_MAX_SKEW := 0.6
 TRUNK_PIN_REACH := 64
 
 # Leaf clock drivers whose loads see more than CLOCK_LEAF_SLEW at the slow
-# corner on global route's estimate step up this list. In candidate run 2 the
-# extracted slew at the typical corner was 0.45 to 0.69 of that estimate at
-# the 101 register clock pins over 0.15 ns there, so 0.21 ns keeps them within
+# corner on global route's estimate step up this list, in the leaf stage and
+# again after the repairs at global route. In the run at bd51832 the
+# extracted slew at the typical corner was 0.45 to 0.72 of the estimate on
+# the leaf stage's database, on 903 of the 904 clock nets read over 0.1 ns
+# (0.83 on the one net that ran round an SRAM), so 0.20 ns keeps them within
 # sign-off's 0.15 ns.
-CLOCK_LEAF_SLEW := 0.21
+CLOCK_LEAF_SLEW := 0.20
 CLOCK_LEAF_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Routes and sizings of the leaf stage
 CLOCK_LEAF_ROUNDS := 3
