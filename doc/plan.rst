@@ -426,11 +426,20 @@ built by script in three parts:
   ``sg13g2_buf_8`` only while it arrives late or a load sees more than
   0.18 ns of slew at the slow corner. The smaller cells take the place of
   delay buffers, so the target and the insertion delay do not move.
+* The tree builder clusters registers by distance and places leaf buffers
+  along its own tree, so now and then a leaf net crosses an SRAM strip. Where
+  loads on the far side of an SRAM from their driver would make the net run
+  round the SRAM's end and back for more than 100 um, they get a copy of the
+  driver on the same input net. A driver on the far side of an SRAM from all
+  its loads moves to their centre.
 * Placement estimates miss the detours that global route takes round an SRAM
   or a crowded region. The global route stage therefore first routes the tree
-  stage's database, and a tree buffer whose loads see more than 0.21 ns at the
+  stage's database, and a tree buffer whose loads see more than 0.20 ns at the
   slow corner on that route takes the next stronger cell that brings them
-  within it, and moves where its pins keep their Metal4 columns.
+  within it. This repeats for up to three routes, and once more after the
+  repairs at global route, since the repairs can send a leaf net round a
+  crowded channel. Every new, moved or resized cell takes the nearest sites
+  where its pins keep their Metal4 columns.
 
 Clock wire above the leaf level runs on Metal4 and Metal5 only, with a
 double-width rule. A pin reaches Metal4 by a straight via stack only where a
@@ -1475,6 +1484,7 @@ radius of 160 um, because release 1.4's plan left 1,129 flip-flop and kind
 pairs of the new placement beyond reach.
 
 The run at bd51832 reached sign-off, which failed on the clock-pin slew of two
-leaf nets and on a fault of the bench in the gate simulation (record Release
-1.6). The bench is mended; the clock nets are not, so release 1.6 is not
-signed off.
+leaf nets and on a fault of the bench in the gate simulation. The bench is
+mended, and the leaf nets are mended by the copy, move and sizing rules of the
+clock tree section. ``make signoff`` at 6a94f2e ended SIGNOFF PASS with every
+own check passing (record Release 1.6).

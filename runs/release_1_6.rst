@@ -4,9 +4,8 @@ Release 1.6
 Release 1.6 mends four faults of release 1.5 (design plan, section Release
 1.6) and is a new run of the whole flow on the frozen sources with the patches
 of releases 1.3, 1.5 and 1.6, followed by the spare stage of release 1.4 with
-a plan of its own. It is not signed off: its layout reaches sign-off, which
-fails on the clock-pin slew of two leaf nets (and, at bd51832, on a bench fault
-in the gate simulation).
+a plan of its own. It is signed off: ``make signoff`` from a clean clone at
+6a94f2e ended SIGNOFF PASS (section Sign-off).
 
 Mends and bench
 ---------------
@@ -181,98 +180,155 @@ gate at 178.20 um and the farthest spare flip-flop at 227.22 um.
 The statistics engine, the MAC array, the history and the tap windows stay
 outside the cover, as in release 1.4.
 
-Sign-off
---------
+Leaf clock nets
+---------------
 
-``make signoff`` from a clean clone at bd51832 reached sign-off in 95
-minutes, and a clone resumed at that commit from earlier stages gave the same
-figures::
+The run at bd51832 failed sign-off's clock-pin slew at the typical corner on
+two leaf nets::
 
-   SIGNOFF FAIL sic (not signed off): 27 passed; failed: gatesim, clocks
    fail slew/func/typ_1p20V_25C: 251.7 ps (at most 150), u_datapath.u_subtract.head[12]$_DFF_P_/CLK; 10 of 7796 pins over
-   fail final/test=reset_axi: fails from seed1, seed2, seed3: ... AXI reset -1 cycles after a write to 4a4 left 0052d3cd, neither f5baa662 nor 1a55498d
 
-Its figures: setup slack +0.290 ns (func, slow), hold slack +0.043 ns (fast),
-power 51.32 mW, 936,991 um2 of standard cells, IR drop 0.21%, 0 DRC
-violations, LVS clean, clock skew 0.388 ns. The six own checks passed on the
-same layout (clock tree 2.36 ns and 0.49 ns on the flow's extraction). The
-repair stage had read +0.296 ns and +0.027 ns on the routed database and
-ended at +0.292 ns and +0.043 ns after one round.
+The tree builder had put ``clkbuf_2_3_0_u_datapath.u_subtract.head_clk_split2``
+in the middle band south of C3, with its four registers north of it, so its
+net ran round C3's west end. The leaf stage sizes drivers on one global route
+of the tree database, and that route read the second net,
+``clknet_4_8__leaf_clk_core_tap_3_out_regs``, at 0.164 ns at the slow
+corner. A fresh route of the stage's own output read it at 0.317 ns, and
+extraction at 0.192 ns typical. A changed cell moves its neighbours' routes,
+and this net, whose registers lie by C3's west end, then took a detour.
 
-``make spare-views-timing`` timed the release's views (flow's extraction,
-sign-off's cell Liberty) on the same layout. Every port path kept slack at
-every corner; the least were 4.908 ns of setup (AXI inputs, slow) and
-0.059 ns of hold (AXI inputs, fast). On the whole block it read 0.290 ns of
-setup at the slow corner, as sign-off did, and 0.026 ns of hold at the fast
-corner, where sign-off read 0.043 ns.
+The flow now mends both causes:
 
-.. code-block:: text
+- The leaf stage gives loads on the far side of an SRAM from their driver a
+  copy of the driver on the same input net, where the leaf net would
+  otherwise run round the SRAM's end and back for more than 100 um
+  (``CLOCK_LEAF_DETOUR``). A driver on the far side of an SRAM from all its
+  loads moves to their centre. Both settle on free Metal4 columns with the
+  flow's ``place_pin_columns``.
+- The leaf stage routes and sizes up to three times (``CLOCK_LEAF_ROUNDS``).
+- The global route stage sizes any leaf driver that is still over the bound
+  after its repairs, and routes the changed nets incrementally. The leaf
+  stage's own rounds were not enough. In the run at 3a9e473 they left
+  ``clknet_4_8__leaf_clk_core_tap_3_out_regs`` at ``sg13g2_buf_2``, since
+  a second route within one session does not give the route of a fresh one.
+  After the repairs at global route the net took the detour again, and
+  sign-off read 149.93 ps on it.
+- The bound is 0.20 ns at the slow corner. On the leaf database of the run at
+  bd51832, extraction at the typical corner read 0.45 to 0.72 of global
+  route's estimate on 903 of the 904 clock nets over 0.1 ns, and 0.83 on the
+  net round C3.
 
-   views-timing: slow setup slack, converter inputs 6.406, converter outputs 7.343, AXI inputs 4.908, AXI outputs 7.272, irq 7.483, clk_core to clk_axi 2.958, clk_axi to clk_core 2.145 ns
-   views-timing: fast hold slack, converter inputs 0.087, converter outputs 0.139, AXI inputs 0.059, AXI outputs 0.158, irq 0.177, clk_core to clk_axi 0.224, clk_axi to clk_core 0.253 ns
+On the tree database, unchanged since bd51832, the leaf stage copied
+``clkbuf_1_1__f_u_datapath.u_subtract.head_clk_split3`` for the one register
+north of C0, moved the three ``head_clk_split2`` drivers across C3 (the
+first from (1,261.0, 790.0) to (1,140.0, 933.7) um) and sized three drivers.
+After the repairs at global route it sized one more::
 
-Clock slew. The ten pins are on two leaf nets:
+   Leaf driver clkbuf_4_8__f_clk_core_tap_3_out_regs: sg13g2_buf_2 to sg13g2_buf_4, 0.300 to 0.167 ns at its loads on clknet_4_8__leaf_clk_core_tap_3_out_regs
+
+Global route then read +0.385 ns of setup slack at the slow corner with
+overflow 0 (+0.422 ns at bd51832).
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Driver
-     - Pins
-     - Slew, typical, sign-off (ps)
-     - Slew, slow, flow's extraction (ns)
-   * - ``clknet_2_3_0_u_datapath.u_subtract.head_clk_split2``
-     - ``sg13g2_buf_4`` at (1,261, 790) um
-     - 4
-     - 246 to 252
-     - 0.349 to 0.354
-   * - ``clknet_4_8__leaf_clk_core_tap_3_out_regs``
-     - ``sg13g2_buf_2`` at (1,024, 930) um
-     - 6
-     - 191 to 192
-     - 0.318 to 0.319
+   * - Worst register clock pin, typical corner, sign-off
+     - bd51832
+     - 3a9e473
+     - 6a94f2e
+   * - Slew (ps, at most 150)
+     - 251.7
+     - 149.93
+     - 120.41
+   * - Pins over
+     - 10 of 7,796
+     - 0
+     - 0
+   * - Pin
+     - ``u_subtract.head[12]``
+     - ``u_bank_b_hi.rdata[0]``
+     - ``u_subtract.head[89]``
 
-The first driver sits in the middle band, south of C3, and its four registers
-lie north of it at y 922 to 945 um, so its net goes round C3's west end with
-0.16 pF of wire. The second net's registers lie within 140 um of their driver,
-but the net has 0.08 pF of wire. The leaf stage had sized neither, since
-global route's estimate put both under 0.21 ns at the slow corner. With the
-drivers replaced on sign-off's typical parasitics (a trial, not a run of the
-flow), ``sg13g2_buf_4`` takes the second net under 0.12 ns, but
-``sg13g2_buf_16`` leaves the first at 0.173 to 0.180 ns. That driver must
-move north of C3, with the trunk net that feeds it routed again, which the
-repair stage cannot do, since it holds the trunk nets. The fix belongs in the
-tree or leaf stage. On the tree database, 27 of the 1,581 leaf drivers lie
-more than 90 um (Manhattan) from the centre of their sinks' box, the first
-net's at 260 um the farthest, because the tree builder places them along its
-own tree from the root; a rule that moves them must keep their input nets on
-the clock layers and their pins on free Metal4 tracks.
+Three nets above the leaf level stay over the bound at ``sg13g2_buf_8`` on
+the leaf stage's estimate (0.205 to 0.273 ns at the slow corner). Two lead to
+the moved and copied drivers, and ``clknet_1_1_0_clk_core_tap_17_out`` feeds
+two clock gates and a delay buffer up to 540 um apart, as it did at bd51832.
+They feed buffers and clock gates, where sign-off does not judge slew.
 
-Global route's estimate explains the leaf stage's miss: on the tree database
-of the run at bd51832 it gave the first net 0.115 pF and 0.203 ns and the
-second 0.048 pF and 0.164 ns at the slow corner, against 0.173 pF and
-0.098 pF on the flow's extraction of the routed layout. A trial session on
-that tree database (a script outside the project, not a stage of the flow)
-moved the first driver to the centre of its registers' box, at (1,144.8,
-933.7) um, and settled it with the flow's ``place_pin_columns``: 0 trunk pins
-without a free Metal4 track, overflow 0 on a new global route, and on that
-route's estimate 0.047 pF and 0.099 ns on the leaf net, while its input net,
-a trunk net on the clock layers driven by a ``sg13g2_buf_8``, took 0.183 pF
-and 0.186 ns at the two buffer inputs it feeds. Neither route nor extraction
-ran on it.
+Sign-off
+--------
 
-Gate simulation. ``reset_axi`` failed at seeds 1 to 3 on both netlists and
-passed from all-ones. The RTL bench fails the same way with random initial
-values (seeds 2 and 3): a probe showed no write taken, and the read of 4a4
-returning ``000adcb0``, the contents of a shadow coefficient word that
-nothing had written since power-up. The test compared it with the model's
-placeholder and did not use the model's known flag. From 7514768 the bench
-patch writes such a word before the cut writes, and sign-off's gate
-simulation with it passed 24 of 24 items on the layout of bd51832. Seed 1 with random initial
-values stops at 4 ns on the assertion ``a_whole_sample``, before the
-reset at the port reaches the mixer's synchronized reset; sign-off's runs do
-not start from random values, so no check sees it.
+``make signoff`` from a clean clone at 6a94f2e, with an empty cache and an
+empty HOME, took 105 minutes at four threads, beside a second clean run::
 
+   SIGNOFF PASS sic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bd51832
+     - 6a94f2e
+   * - Verdict
+     - FAIL (clocks, gatesim)
+     - PASS
+   * - Setup slack, func, slow (ns)
+     - +0.290
+     - +0.395
+   * - Hold slack, fast (ns)
+     - +0.043
+     - +0.041
+   * - Power (mW)
+     - 51.32
+     - 51.28
+   * - Standard-cell area (um2)
+     - 936,991
+     - 936,851
+   * - IR drop
+     - 0.21%
+     - 0.19%
+   * - Clock skew, sign-off (ns)
+     - 0.388
+     - 0.418
+   * - Clock-pin slew, typical (ps)
+     - 251.7
+     - 120.41
+   * - Placed cells
+     - 51,688
+     - 51,693
+
+The own clock-tree check read 2.40 ns of insertion and 0.52 ns of skew on the
+flow's extraction. The repair stage had read +0.394 ns and +0.028 ns on the
+routed database and ended at +0.394 ns and +0.041 ns. Detailed route took three
+diode rounds and left 0 violations and 0 antenna nets.
+
+The clean run at d1e7f29 (the leaf stage of 3a9e473, without the last
+sizing after the repairs at global route) also ended SIGNOFF PASS with the
+own checks 6 of 6, at +0.414 ns and +0.050 ns, but with 149.93 ps of clock
+slew against 150. Its layout is not the release.
+
+At bd51832 the gate simulation failed ``reset_axi`` at seeds 1 to 3 on both
+netlists. The bench compared a shadow coefficient word that nothing had
+written since power-up with the model's placeholder, and ignored the model's
+known flag. From 7514768 the bench patch writes such a word first. Seed 1
+with random initial values stops at 4 ns on the assertion ``a_whole_sample``,
+before the reset at the port reaches the mixer's synchronized reset; sign-off's
+runs do not start from random values, so no check sees it.
+
+``make spare-views-timing`` timed the release's views (flow's extraction,
+sign-off's cell Liberty) on the layout of 6a94f2e. Every port path kept slack
+at every corner; the least were 4.927 ns of setup (AXI inputs, slow) and
+0.060 ns of hold (AXI inputs, fast). On the whole block it read 0.395 ns of
+setup at the slow corner, as sign-off did, and 0.023 ns of hold at the fast
+corner, where sign-off read 0.041 ns. ``make spare-reach`` on the same layout
+found every flip-flop of the eight planned units within 180 um of an unused
+spare mux.
+
+.. code-block:: text
+
+   views-timing: slow setup slack, converter inputs 6.544, converter outputs 7.353, AXI inputs 4.927, AXI outputs 7.270, irq 7.506, clk_core to clk_axi 2.949, clk_axi to clk_core 2.121 ns
+   views-timing: fast hold slack, converter inputs 0.087, converter outputs 0.136, AXI inputs 0.060, AXI outputs 0.160, irq 0.172, clk_core to clk_axi 0.203, clk_axi to clk_core 0.250 ns
 Runs
 ----
 
@@ -340,6 +396,27 @@ Runs
    * - CI on a clean clone, empty HOME
      - 3432c39, bd51832
      - 14 of 14, in 11 minutes each
+   * - Trial, development cache, from the tree database of bd51832
+     - 3a9e473
+     - Leaf stage: 1 copy, 3 moves, 3 sizings; global route +0.385 ns and
+       overflow 0; on the spare layout sign-off passed every check but
+       ``clocks``, whose only failing item asked for the pending row's
+       removal (149.93 ps), and ``record`` (run without ``--record``); own
+       checks 6 of 6
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - 3a9e473
+     - Stopped by hand in synthesis, since its pending row would fail
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - d1e7f29
+     - SIGNOFF PASS, own checks 6 of 6, 149.93 ps of clock slew; 94 minutes
+   * - Trial, development cache, global route stage
+     - 6a94f2e
+     - Sized ``clkbuf_4_8__f_clk_core_tap_3_out_regs`` after the repairs
+       (0.300 to 0.167 ns); +0.385 ns, overflow 0
+   * - ``make signoff`` from a clean clone and an empty cache, empty HOME
+     - 6a94f2e
+     - SIGNOFF PASS, own checks 6 of 6, 120.41 ps of clock slew; 105
+       minutes beside the run at d1e7f29
 
 Four earlier ``make signoff`` runs from clean clones (99ee908, e8821fd, b4065e4
 and bb49b07) were stopped by hand once the trial had shown the stage at which each
@@ -353,7 +430,6 @@ bd51832.
 Not run
 -------
 
-A layout with the two clock nets mended, and so a release 1.6 layout that
-passes sign-off. A full sign-off with the mended bench (only its gate
-simulation ran, at 7514768). The integration notes still give
-release 1.4's figures, although release 1.6's views were built and timed.
+A second ``make signoff`` at the landing commit, which changes only documents
+and the sign-off record. No check judges clock slew at the inputs of tree
+buffers and clock gates.

@@ -1,19 +1,19 @@
 name,figure,value
 sic,bench_cycles_per_sample,14
 sic,bench_latency_cycles,31.82
-sic,cell_area_um2,942457
+sic,cell_area_um2,936851
 sic,core_area_um2,2.31459e+06
 sic,die_area_um2,2.48059e+06
 sic,excepted_endpoints,488
 sic,exceptions,8
-sic,hold_slack_ns,0.039294
+sic,hold_slack_ns,0.040848
 sic,max_delays_ns,8.695
 sic,period_ns,8.695
-sic,power_mw,51.9413
-sic,setup_slack_ns,0.492109
-sic,synth_cells,41881
-sic,timed_endpoints,33966
-sic,wire_length_um,3.06843e+06
+sic,power_mw,51.2807
+sic,setup_slack_ns,0.394971
+sic,synth_cells,40990
+sic,timed_endpoints,33987
+sic,wire_length_um,3.01478e+06
 sic_clip,bench_cycles_per_sample,14
 sic_clip,bench_latency_cycles,31.82
 sic_clip,cell_area_um2,943780

@@ -17,20 +17,9 @@ section Release 1.6). It is a new run of the whole flow on the frozen sources
 with the patches of releases 1.3, 1.5 and 1.6, followed by the spare cell
 stage of release 1.4.
 
-Release 1.6 is not signed off. Its layout now reaches sign-off: `make
-signoff` from a clean checkout at bd51832 ended SIGNOFF FAIL with 27 checks
-passed and two failed, and every own check passed on the same layout.
-
-- `clocks`: the clock-pin slew at the typical corner is 251.7 ps against
-  150 ps at 10 of 7,796 register clock pins, on two leaf nets (Known limits,
-  `signoff/pending`).
-- `gatesim`: `reset_axi` failed at seeds 1 to 3 on both netlists. This was a
-  fault of the bench, which compared a shadow coefficient word that nothing
-  had written since power-up with the model's placeholder. The bench patch
-  at 7514768 writes the word first, and `signoff run --only gatesim` with it
-  passed 24 of 24 on the same layout.
-
-The last release that `make signoff` passed is release 1.4.
+Release 1.6 is signed off: `make signoff` from a clean checkout at 6a94f2e,
+with an empty cache and an empty HOME, ended `SIGNOFF PASS sic: 29 passed`,
+and the six own checks passed on the same layout.
 
 The releases before it were ECOs on release 1.2's database. Release 1.5
 (2f97073) changed release 1.4 in metal alone, and no `make signoff` passed on
@@ -43,7 +32,7 @@ are kept, outside the build and CI, and run at commit cb1abad.
 ![Routed design](doc/layout_final.png)
 
 The picture shows release 1.6's routed block with its spare cells, from the
-run at bd51832 (not signed off): statistics and history SRAMs stacked in the
+signed-off run at 6a94f2e: statistics and history SRAMs stacked in the
 west, coefficient SRAMs in the east with the converter ports between them, and
 the AXI4-Lite port on the north edge. Power nets are left out. `make picture`
 draws it.
@@ -87,7 +76,7 @@ SG13G2 kit in `$PDK_ROOT`, `make`, `jq` and `bc`.
 | `make stage-checks-test` | Shows the stage checks stop on each kind of fault |
 | `make check-floorplan` | Floorplan, scan chain and layer targets on the placed database |
 | `make check-floorplan-test` | Shows the floorplan check fail on a changed setting and an unstitched database |
-| `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, leaf drivers sized on a first global route, global route, the clock pass with its retry and detailed route, each stopping on an unpadded listed cell |
+| `make cts grt route` | Clock tree with the tree cells' pins under free Metal4 tracks, leaf drivers copied, moved and sized on global routes, global route with a last leaf sizing after its repairs, the clock pass with its retry and detailed route, each stopping on an unpadded listed cell |
 | `make eco` | Repairs the routed database on its own extraction at slow and fast, in rounds while they gain |
 | `make finish gds` | Fill, final database, netlist, SPEF per corner and GDS, before the spare cells |
 | `make spare-route spare-repair spare-finish spare-gds` | The spare cells on the routed database (`eco/spares.tcl`, plan `eco/spare_plan_1_6.json`), then the repair, finishing and GDS stages in `build/spare/pnr`: the release's layout |
@@ -151,25 +140,24 @@ to a copy of the sources in `build/src`: `eco/rtl.patch` and `eco/bench.patch`
 
 ## Targets and results
 
-The figures below come from `make signoff` at bd51832 (sign-off's report of
-that run, and the own checks on the same layout), which ended SIGNOFF FAIL on
-`clocks` and `gatesim`. The bench figures are the same in CI at 7514768.
+The figures below come from `make signoff` at 6a94f2e (sign-off's report of
+that run, and the own checks on the same layout), which ended SIGNOFF PASS.
 
 | Target | Limit | Release 1.6 | Verdict |
 |---|---|---|---|
-| Cells | about 31,000 (ceiling 62,000) | 40,990 after sign-off's synthesis, 51,688 placed and routed | pass |
+| Cells | about 31,000 (ceiling 62,000) | 40,990 after sign-off's synthesis, 51,693 placed and routed | pass |
 | Cycles per sample | at most 14.0 | 14.0 | pass |
 | Latency | at most 42 core cycles | 31.82 | pass |
 | Line and branch coverage | at least 90% | 99.75% lines, 95.91% branches | pass |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | pass |
 | Die area | at most 2,480,600 um2 | 2,480,590 um2 (1,864.32 x 1,330.56 um) | pass |
-| Setup and hold slack, all modes and corners | at least 0 | +0.290 ns setup (func, slow), +0.043 ns hold (fast) | pass |
-| Power | at most 52.0 mW | 51.32 mW (typical, workload run) | pass |
-| Standard-cell area | at most 950,000 um2 | 936,991 um2 with 460 spare cells | pass |
-| IR drop | at most 3% | 0.21% (2.47 mV), static | pass |
-| Clock insertion and skew | 2.7 ns, 0.6 ns | 2.12 ns mean arrival, 0.39 ns skew (sign-off); 2.36 ns and 0.49 ns (own check, flow's extraction) | pass |
-| Clock-pin slew, typical | at most 150 ps | 251.7 ps at 10 of 7,796 pins | **fail** |
-| Gate simulation | every bench run on both netlists | `reset_axi` failed at seeds 1 to 3 (bench fault, see above); 24 of 24 with the bench of 7514768 | pass at 7514768 (`--only gatesim`) |
+| Setup and hold slack, all modes and corners | at least 0 | +0.395 ns setup (func, slow), +0.041 ns hold (fast) | pass |
+| Power | at most 52.0 mW | 51.28 mW (typical, workload run) | pass |
+| Standard-cell area | at most 950,000 um2 | 936,851 um2 with 460 spare cells | pass |
+| IR drop | at most 3% | 0.19% (2.24 mV), static | pass |
+| Clock insertion and skew | 2.7 ns, 0.6 ns | 2.12 ns mean arrival, 0.42 ns skew (sign-off); 2.40 ns and 0.52 ns (own check, flow's extraction) | pass |
+| Clock-pin slew, typical | at most 150 ps | 120.4 ps | pass |
+| Gate simulation | every bench run on both netlists | 24 of 24 | pass |
 | DRC, LVS, antenna, routing | clean | 0 DRC violations, LVS clean, 0 router violations, antenna check passed | pass |
 | Conformance | all three zero | 0 unpadded cells, 0 clock wire below Metal4, 0 reserved-track shapes | pass (own check) |
 
@@ -179,30 +167,13 @@ release 1.6 cases on release 1.5's RTL, synthesis, the flow through placement,
 the floorplan check, `signoff run --early` on the placed database, the reset
 check on the synthesized netlist and the scan shift on the placed database, in
 about 11 minutes. `make signoff` from an empty cache builds every stage and
-then runs sign-off and the own checks on the release's layout: 95 minutes at
-four threads from a clean clone at bd51832.
+then runs sign-off and the own checks on the release's layout: 105 minutes at
+four threads from a clean clone at 6a94f2e, with a second clean run beside it.
 
 ## Known limits
 
-- Ten register clock pins see 251.7 ps of clock slew at the typical corner,
-  against sign-off's 150 ps. Four are `u_subtract.head` registers north of C3
-  whose leaf driver, `clkbuf_2_3_0_u_datapath.u_subtract.head_clk_split2`
-  (`sg13g2_buf_4`), the tree put in the middle band south of C3, so its net
-  goes round the strip's west end (0.16 pF of wire). Six are on
-  `clknet_4_8__leaf_clk_core_tap_3_out_regs`, whose `sg13g2_buf_2` drives
-  0.08 pF (0.19 ns). The leaf stage sizes drivers on global route's estimate,
-  which put both nets under its 0.21 ns bound at the slow corner. On
-  sign-off's parasitics a `sg13g2_buf_4` clears the second net, but a
-  `sg13g2_buf_16` leaves the first at 0.173 to 0.180 ns, so that driver must
-  move to its registers' side of C3. The repair stage cannot do that, since it
-  holds the clock nets above the leaf level. Global route's estimate read
-  0.115 pF and 0.048 pF on the two nets where extraction read 0.173 pF and
-  0.098 pF. A trial outside the flow that moved the first driver to its
-  registers on the tree database kept every trunk pin on a free Metal4 track
-  and read 0.099 ns on global route's estimate; it was not routed (record
-  "Release 1.6").
-- The power goal of 52.0 mW is met by 0.68 mW in the run at bd51832
-  (51.32 mW), on a layout that is not signed off.
+- The power goal of 52.0 mW is met by 0.72 mW (51.28 mW in the run at
+  6a94f2e), on an activity from a simulation without cell delays.
 - The assertion `a_whole_sample` in the statistics mixer fails at 4 ns in an
   RTL run with random initial values (`+verilator+rand+reset+2`, seed 1),
   because a synchronized reset can start high before the reset at the
@@ -251,9 +222,17 @@ four threads from a clean clone at bd51832.
   balances each tree from its own root and cannot balance trees on separate
   roots against each other, it gives every buffer the same cell, and it
   cannot lay a trunk along a chosen path round the SRAM rows.
-- Leaf clock drivers are sized on global route's estimate at 0.21 ns, slow
-  corner. The extracted slew at the typical corner was 0.45 to 0.69 of that
-  estimate in candidate 2, which is the whole basis for the bound.
+- Leaf clock drivers are sized on global route's estimate at 0.20 ns, slow
+  corner, in the leaf stage and again after the repairs at global route. The
+  bound rests on the run at bd51832, where the extracted slew at the typical
+  corner was 0.45 to 0.72 of that estimate on 903 of 904 clock nets, and 0.83
+  on the one that ran round an SRAM. In the run at 6a94f2e the worst register
+  clock pin read 120.4 ps against 150.
+- Sign-off's slew limit applies at register clock pins. Three nets above the
+  leaf level, which feed buffers and clock gates, stay over the leaf bound at
+  the strongest buffer on global route's estimate (up to 0.273 ns, slow
+  corner, `clknet_0_u_datapath.u_subtract.head_clk_split3`, which reaches a
+  copied leaf driver round C0). No check judges slew at those inputs.
 - SRAM clocks lead the registers by 0.2 ns, because a clean rebuild of release
   1.1 read 0.62 ns of skew where the tree stage had estimated 0.44 ns.
 - `optimize_mirroring` in the clock tree stage does not repeat exactly. In
@@ -269,10 +248,10 @@ four threads from a clean clone at bd51832.
 - Rows stop 30 um short of every SRAM, so no diode can sit beside an SRAM
   pin. The route stage buffers a pin that its diode rounds leave over the
   antenna ratio (one pin, `u_bank_a_hi`'s `A_DIN[39]`, in an early release
-  1.6 trial; in the run at bd51832 two diode rounds left none).
+  1.6 trial; in the run at 6a94f2e three diode rounds left none).
 - The conformance check exempts clock wire below Metal4 over a cell of the net
-  or on the via stack at its pin (7,838 pieces, 4,468 um in all, in the run
-  at bd51832).
+  or on the via stack at its pin (7,840 pieces, 4,469 um in all, in the run
+  at 6a94f2e).
 - An 11-line wire walk stands in both `flow/clock_nets.tcl` and
   `scripts/check_conformance.tcl`, so that the check does not share code with
   the flow that it judges.
