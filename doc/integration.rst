@@ -2,26 +2,23 @@ Integration notes
 =================
 
 The canceller is delivered as a hard macro named ``sic``, 1,864.32 um by
-1,330.56 um. The repeater chip carries two instances, one per direction, and both
-use the same views.
+1,330.56 um. The repeater chip carries two instances, one per direction, and
+both use the same views.
 
-Release 1.6 mends four faults of release 1.5 in the RTL (see Registers), but
-no layout of it has yet passed ``make signoff``: its layout reaches sign-off,
-which fails on the clock-pin slew of two leaf nets (project overview, Known
-limits). Release 1.5 (2f97073), a metal-only fix
-of release 1.4, was never signed off either. Until release 1.6 is, take the
-views of release 1.4 (6bdcd2a), the last release that ``make signoff`` passed.
-They are built at commit cb1abad with ``make spare-views`` into
-``build/spare/views``. Release 1.4 is release 1.3 with spare cells for a
-metal-only fix (see Spare cells below), and release 1.3 is release 1.2 with the
-limiting flag added by an ECO.
+Take the views of release 1.6 (commit 6a94f2e), the signed-off release.
+``make spare-views`` builds them into ``build/spare/views`` (see Views).
+Release 1.6 is a new run of the whole flow, with the outline, power grid and
+register map of the earlier releases and spare cells placed by a plan of its
+own (see Spare cells). ``make signoff`` from a clean clone at 6a94f2e, with an
+empty cache and an empty HOME, ended SIGNOFF PASS with 29 checks passed, and
+the project's six own checks passed on the same layout. The scripts of
+releases 1.2 to 1.5 remain in the tree and run at commit cb1abad.
 
-The figures come from the release 1.3 run (commit a37d6e5) and name the check
-that measured them: its sign-off run, the project's own checks on the same
-layout, and the hand-off views built from that layout (``make views`` and
-``make views-timing``). That run ended SIGNOFF PASS, and every own check passed
-on the same layout. Where release 1.4 differs, its figure from the release 1.4
-run (commit d92e588) is given beside it.
+Each figure below names the run that measured it. "Sign-off, release 1.6 run
+(6a94f2e)" is the sign-off report of that run, "own check, release 1.6 run" is
+one of the project's own checks on the same layout, and "views at 6a94f2e" are
+the hand-off views built from that layout and timed with
+``make spare-views-timing``.
 
 Placement
 ---------
@@ -71,6 +68,8 @@ the clock generator beside the corner in the table.
 Pins and abstract
 -----------------
 
+The pin places below are those of the views at 6a94f2e.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,7 +80,7 @@ Pins and abstract
    * - West
      - Metal3
      - ``clk_core``, ``clk_axi``, ``rst_core_n``
-     - y 26.04, 29.40, 32.76
+     - y 26.46, 29.82, 32.76
    * - East
      - Metal3
      - ``cv_*``, ``clk_conv``, ``rst_conv_n``
@@ -96,10 +95,12 @@ Pins and abstract
      - x 920.64 to 943.68
 
 Each pin is 0.2 um wide and 0.8 um deep, but for the three clock ports, which
-are 1.44 um deep and lie on the Metal5 track midway between two reserved
-ones. A double-width clock wire fits only there, and on the Metal4 track
-midway between two reserved ones, which each clock pin reaches past. Bring
-your clock wire in on such tracks too.
+are 1.44 um deep so that each reaches past the Metal4 track midway between two
+reserved ones. The ``clk_conv`` pin (y 681.24) lies on the Metal5 track midway
+between two reserved ones. The ``clk_core`` and ``clk_axi`` pins lie one Metal5
+track (0.42 um) above such a midway track. A double-width clock wire fits only
+on the midway Metal4 and Metal5 tracks, so bring your clock wire in on such
+tracks.
 
 The abstract blocks Metal1 to Metal3, TopMetal1 and TopMetal2 over the whole
 outline. On Metal4 and Metal5 it leaves a band of 0.62 um open around every
@@ -109,9 +110,9 @@ of spacing on each side. The obstructions between the bands are declared with
 from them, the spacing that the block's own wires kept from the track. A router
 that ignores ``DESIGNRULEWIDTH`` applies the 0.24 um that the kit asks beside a
 wide shape and will see every reserved track blocked. Over each SRAM both layers
-are blocked whole. ``make views`` reads the abstract back and fails if a reserved
-track is blocked anywhere outside the SRAMs. A track counts as over an SRAM
-where a wire on it would come within spacing of the SRAM outline.
+are blocked whole. ``make spare-views`` reads the abstract back and fails if a
+reserved track is blocked anywhere outside the SRAMs. A track counts as over an
+SRAM where a wire on it would come within spacing of the SRAM outline.
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +126,12 @@ where a wire on it would come within spacing of the SRAM outline.
      - 972
      - 972
      - 252
-     - views at a37d6e5
+     - own check, release 1.6 run, on the views at 6a94f2e
    * - Metal5
      - 793
      - 793
      - 392
-     - views at a37d6e5
+     - own check, release 1.6 run, on the views at 6a94f2e
 
 Clocks
 ------
@@ -144,28 +145,29 @@ Clocks
      - Run
    * - ``clk_core``
      - 115 MHz
-     - 2.097 / 1.345 / 0.931
-     - sign-off
+     - 2.119 / 1.365 / 0.947
+     - sign-off, release 1.6 run (6a94f2e)
    * - ``clk_axi``
      - 57.5 MHz
-     - 2.109 / 1.337 / 0.921
-     - sign-off
+     - 2.117 / 1.350 / 0.935
+     - sign-off, release 1.6 run (6a94f2e)
    * - ``clk_conv``
      - 61.44 MHz
-     - 1.213 / 0.772 / 0.531
-     - sign-off
+     - 1.287 / 0.818 / 0.563
+     - sign-off, release 1.6 run (6a94f2e)
 
 The insertion delay is the mean clock arrival at the registers behind the ports,
-counted from the edge at the clock port. Over every register and SRAM clock pin
-``clk_core`` arrives within 2.29 ns with a skew of 0.46 ns at the slow corner
-(own check of the clock tree, on the flow's extraction).
+counted from the edge at the clock port. Over all 7,079 register and SRAM clock
+pins of ``clk_core``, the clock arrives within 2.40 ns with a skew of 0.52 ns at
+the slow corner (own check of the clock tree, release 1.6 run, on the flow's
+extraction).
 
 ``clk_axi`` is ``clk_core`` divided by two beside the clock generator, and its
 rising edges coincide with every other rising edge of ``clk_core``. The block
 times the paths between the two as synchronous paths with both edges at their
 ports at the same time. You must balance the two clock paths up to the ports so
-that the ``clk_axi`` edge arrives no more than 0.147 ns after and no more than
-0.240 ns before the ``clk_core`` edge at the fast corner. These limits are the
+that the ``clk_axi`` edge arrives no more than 0.203 ns after and no more than
+0.250 ns before the ``clk_core`` edge at the fast corner. These limits are the
 hold slack that is left between the two domains after the 50 ps hold uncertainty
 of the constraints:
 
@@ -178,15 +180,15 @@ of the constraints:
      - A skew at the ports that eats the hold slack
      - Run
    * - ``clk_core`` to ``clk_axi``
-     - 3.014
-     - 0.147
+     - 2.949
+     - 0.203
      - ``clk_axi`` late
-     - views at a37d6e5
+     - views at 6a94f2e
    * - ``clk_axi`` to ``clk_core``
-     - 1.312
-     - 0.240
+     - 2.121
+     - 0.250
      - ``clk_axi`` early
-     - views at a37d6e5
+     - views at 6a94f2e
 
 ``clk_conv`` is asynchronous to the other two. Every path between it and
 ``clk_core`` passes a synchronizer and is bounded to one core period without
@@ -202,9 +204,10 @@ Resets
 Each domain has its own active-low reset, synchronized inside the block. Hold a
 reset low for at least four cycles of its clock while the clock runs. It takes
 effect two to three cycles after the input falls, and each reset can be applied
-alone. The behaviour below is stated in the Interface specification, Resets, and
-the own reset check found no unknown value on the control outputs after each
-reset alone in the release 1.3 run.
+alone. The behaviour below is stated in the Interface specification, Resets.
+The own reset check found no unknown value on the control outputs after all
+three resets together and after each reset alone (own check, release 1.6 run,
+a simulation of the layout's netlist without cell delays).
 
 .. list-table::
    :header-rows: 1
@@ -239,68 +242,64 @@ reset alone in the release 1.3 run.
 Registers
 ---------
 
-Release 1.3 adds one status bit and its enable. Everything else in the
-register map is as in release 1.2.
+Release 1.6 has the register map of release 1.5, which the Interface
+specification gives in section Registers. The entries below matter to driver
+code.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Bit
-     - Release 1.3
-     - Release 1.2
+     - Behaviour
    * - STATUS (0x008)
      - [4] ``CLIP``
      - Sticky, set when the subtractor limits e[n] with EN = 1, cleared by
        writing 1 and by the core reset
-     - Reads 0
    * - IRQ_EN (0x00C)
      - [4]
      - Enables ``CLIP`` onto ``irq``
-     - Reads 0, ignores writes
+   * - RELEASE (0x010)
+     - [0]
+     - Writing 1 frees the readback half and clears ``BLOCK_DONE``
 
-Driver code that writes IRQ_EN with all ones gets the ``CLIP`` interrupt on
-release 1.3.
-
-From release 1.5 a ``RELEASE`` write with [0] = 1 also clears ``BLOCK_DONE``.
-A driver that frees the readback half with ``RELEASE`` no longer needs a
-``STATUS`` write for bit 0, and should not issue one after the release, since
-that write can clear the flag of a block that ended between the two writes
-(Interface specification, section Blocks). Driver code for releases 1.2 to 1.4
-that writes ``STATUS`` before ``RELEASE`` works unchanged. The Interface specification, section Limiting flag, states how the
+Driver code that writes IRQ_EN with all ones also enables the ``CLIP``
+interrupt. The Interface specification, section Limiting flag, states how the
 flag meets a clear, a flush and each reset.
 
-Release 1.6 changes no register. A block end sets ``HELD``, ``BLOCK_DONE`` (or
-``OVERRUN``) and ``BLKINFO`` at one core edge, so a driver that polls ``STATUS``
-never sees ``HELD`` set by a block end without its ``BLOCK_DONE``.
+A driver that frees the readback half with ``RELEASE`` needs no ``STATUS``
+write for bit 0. It should not issue one after the release, since that write
+can clear the flag of a block that ended between the two writes (Interface
+specification, section Blocks). Driver code that writes ``STATUS`` before
+``RELEASE`` works as well. A block end sets ``HELD``, ``BLOCK_DONE`` (or
+``OVERRUN``) and ``BLKINFO`` at one core edge, so a driver that polls
+``STATUS`` never sees ``HELD`` set by a block end without its ``BLOCK_DONE``.
 
 Spare cells
 -----------
 
-Release 1.4 holds 21 clusters of spare cells for a metal-only fix, at the
-block level or from the chip. Each cluster has two ``sg13g2_inv_1``, two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
-``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
-``sg13g2_buf_2`` and ``sg13g2_buf_4``, one scan flip-flop with reset
-(``sg13g2_sdfrbpq_1``) and two diodes (``sg13g2_antennanp``). Their inputs are
-tied through the cluster's own tie cells, their outputs and the diodes' pins
-are open, and the flip-flop's clock is tied low with its reset inactive. The
-cells are named ``spare_CLUSTER_KIND_INDEX`` (for example
+Release 1.6 holds 23 clusters of spare cells, 460 cells in all, for a
+metal-only fix at the block level or from the chip. The spare stage placed and
+routed them on the routed layout by the plan ``eco/spare_plan_1_6.json``. Each
+cluster has two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2`` and
+``sg13g2_buf_4``, one scan flip-flop with reset (``sg13g2_sdfrbpq_1``) and two
+diodes (``sg13g2_antennanp``). Their inputs are tied through the cluster's own
+tie cells (three ``sg13g2_tielo`` and one ``sg13g2_tiehi``), their outputs and
+the diodes' pins are open, and the flip-flop's clock is tied low with its reset
+inactive. The cells are named ``spare_CLUSTER_KIND_INDEX`` (for example
 ``spare_c07_nand2_0``) and marked dont_touch. A fix clears dont_touch on each
-cell that it uses, cuts the cell's pins from the tie net, and joins them to
-the logic.
+cell that it uses, cuts the cell's pins from the tie net, and joins them to the
+logic. Every spare of release 1.6 is unused.
 
-Every spare of release 1.4 is unused. Release 1.5 used one,
-``spare_c07_mux2_0``, for its metal-only fix (``RELEASE`` also clears
-``BLOCK_DONE``, see Registers), and the table gives what each cluster has left
-after it.
-
-The gates of a cluster lie within about 30 um of its centre below. The
-flip-flop needs a wide gap and lies apart, at the origin given. Every
-flip-flop of the register file, the AXI slave, the subtractor, the pairing
-logic, the frame sequencer and the three FIFOs has a spare gate of each kind
-within 180 um and a spare flip-flop within 247 um (the spare ECO's report,
-``build/spare/pnr/5_2_spares.rpt``).
+The gates of a cluster lie within 27 um of its centre below. The flip-flop
+needs a wide gap and lies apart, at the origin given. Every flip-flop of the
+register file, the AXI slave, the subtractor, the pairing logic, the frame
+sequencer and the three FIFOs has a spare gate of each kind within 180 um and a
+spare flip-flop within 210 um (the spare stage's report,
+``build/spare/pnr/5_2_spares.rpt``, release 1.6 run). All distances in this
+section are Manhattan distances between cell centres.
 
 .. list-table::
    :header-rows: 1
@@ -308,100 +307,83 @@ within 180 um and a spare flip-flop within 247 um (the spare ECO's report,
    * - Cluster
      - Gates, centre (um)
      - Flip-flop, origin (um)
-     - Unused after release 1.5
    * - c01
-     - 843, 1,277
-     - 864.96, 1,239.84
-     - all 20
+     - 865, 1,285
+     - 936.96, 1,304.10
    * - c02
-     - 898, 1,221
-     - 898.56, 1,209.60
-     - all 20
+     - 902, 1,220
+     - 981.12, 1,243.62
    * - c03
-     - 1,172, 1,137
-     - 1,215.36, 1,145.34
-     - all 20
+     - 1,712, 1,120
+     - 1,724.64, 1,118.88
    * - c04
-     - 1,701, 1,120
-     - 1,709.28, 1,122.66
-     - all 20
+     - 1,009, 1,011
+     - 953.76, 1,031.94
    * - c05
-     - 811, 966
-     - 825.60, 982.80
-     - all 20
+     - 1,083, 1,052
+     - 1,104.96, 1,013.04
    * - c06
-     - 1,061, 1,058
-     - 939.36, 1,054.62
-     - all 20
+     - 1,161, 1,046
+     - 1,184.16, 1,088.64
    * - c07
-     - 1,201, 1,060
-     - 1,251.84, 1,020.60
-     - 19, the mux2 used
+     - 1,187, 1,041
+     - 1,296.48, 1,069.74
    * - c08
-     - 1,313, 939
-     - 1,321.92, 994.14
-     - all 20
+     - 1,314, 1,069
+     - 1,408.80, 1,096.20
    * - c09
-     - 1,581, 937
-     - 1,567.20, 937.44
-     - all 20
+     - 1,575, 936
+     - 1,589.76, 941.22
    * - c10
-     - 1,729, 1,015
-     - 1,724.16, 952.56
-     - all 20
+     - 1,746, 999
+     - 1,754.88, 1,047.06
    * - c11
-     - 1,009, 727
-     - 956.64, 699.30
-     - all 20
+     - 1,707, 730
+     - 1,705.92, 684.18
    * - c12
-     - 741, 567
-     - 719.04, 589.68
-     - all 20
+     - 684, 631
+     - 637.92, 650.16
    * - c13
-     - 925, 607
-     - 954.24, 551.88
-     - all 20
+     - 874, 618
+     - 868.80, 687.96
    * - c14
-     - 1,282, 620
-     - 1,284.00, 635.04
-     - all 20
+     - 1,181, 641
+     - 1,147.20, 665.28
    * - c15
-     - 1,472, 690
-     - 1,487.52, 684.18
-     - all 20
+     - 1,313, 613
+     - 1,320.96, 616.14
    * - c16
-     - 1,511, 671
-     - 1,512.96, 680.40
-     - all 20
+     - 1,443, 720
+     - 1,450.56, 714.42
    * - c17
-     - 1,683, 700
-     - 1,671.36, 669.06
-     - all 20
+     - 1,553, 679
+     - 1,517.76, 687.96
    * - c18
-     - 1,755, 687
-     - 1,743.36, 691.74
-     - all 20
+     - 1,752, 710
+     - 1,758.72, 790.02
    * - c19
-     - 601, 504
-     - 597.60, 487.62
-     - all 20
+     - 693, 490
+     - 674.88, 472.50
    * - c20
-     - 1,181, 446
-     - 1,110.24, 453.60
-     - all 20
+     - 693, 450
+     - 706.56, 419.58
    * - c21
-     - 1,631, 429
-     - 1,597.92, 472.50
-     - all 20
+     - 1,079, 436
+     - 1,128.96, 446.04
+   * - c22
+     - 1,113, 438
+     - 1,108.80, 362.88
+   * - c23
+     - 1,519, 448
+     - 1,559.04, 461.16
 
-After release 1.5 the register file, the AXI slave, the subtractor, the
-pairing logic, the frame sequencer and the three FIFOs still have an unused
-spare mux within 180 um of every flip-flop (``make metal-reach`` at commit cb1abad, on release
-1.5, farthest 178 um, in the subtractor). The other units were never part of
-the cover. The MAC array, the statistics engine's lanes, lines and memories,
-the history, the tap windows, the image stages and the core reset's
-synchronizer have no spare within reach of all their flip-flops, so a fix there needs a base-layer ECO, with new cells
-placed and the layout's masks below the metal changed.
+The places are in the block's own coordinates, from its lower-left corner as
+drawn (N). On the finished layout the planned units above have an unused spare
+mux within 180 um of every flip-flop (``make spare-reach`` on the layout of
+the release 1.6 run, farthest 168 um, in the register file). The other units
+were not part of the cover. Those in the table below have flip-flops with no
+spare mux within 180 um, so a fix there can need a base-layer ECO, with new
+cells placed and the layout's masks below the metal changed.
 
 .. list-table::
    :header-rows: 1
@@ -412,49 +394,56 @@ placed and the layout's masks below the metal changed.
      - Farthest (um)
    * - ``u_datapath.u_mac``
      - 658
-     - 221
-     - 628
+     - 287
+     - 445
    * - ``u_datapath.u_history``
      - 178
-     - 81
-     - 724
+     - 79
+     - 772
    * - ``u_datapath.u_window0`` to ``u_window3``, ``u_shadow_window``
      - 1,088
-     - 72
-     - 655
+     - 22
+     - 659
    * - ``u_datapath.u_tx_image``, ``u_rx_image``
      - 454
-     - 370
-     - 270
+     - 373
+     - 302
    * - ``u_datapath.u_coef``
      - 452
-     - 315
-     - 429
+     - 283
+     - 430
    * - ``u_stats.u_lines``
      - 2,176
-     - 947
-     - 813
+     - 899
+     - 787
    * - ``u_stats.u_cross``, ``u_cross_lane``, ``u_ref``, ``u_ref_lane``
      - 733
-     - 149
-     - 918
+     - 3
+     - 1,012
    * - ``u_stats.u_mixer``
      - 478
-     - 343
-     - 308
+     - 302
+     - 366
+   * - ``u_stats.u_seq``
+     - 21
+     - 9
+     - 239
    * - ``u_stats`` control registers
-     - 97
-     - 82
+     - 95
+     - 86
      - 219
+   * - ``u_link``
+     - 13
+     - 12
+     - 180.9
    * - ``u_reset_core``
      - 2
      - 0
-     - 620
+     - 756
 
-The places are in the block's own coordinates, from its lower-left corner in
-R0. The abstract hides the cells, so a fix at the chip level is made in the
-block's layout (its database, DEF and GDS) and the block's views are written
-again from it.
+The abstract hides the cells, so a fix at the chip level is made in the block's
+layout (its database, DEF and GDS) and the block's views are written again from
+it.
 
 Port budgets
 ------------
@@ -462,8 +451,8 @@ Port budgets
 The port delays of the constraints count from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The Liberty views carry
 this for you, because their setup, hold and output arcs are referred to the clock
-ports. The sign-off run of release 1.3 met every port path at every corner. The slack that is
-left beyond each budget is:
+ports. Sign-off met every port path at every corner (sign-off, release 1.6 run
+(6a94f2e)). The slack that is left beyond each budget is:
 
 .. list-table::
    :header-rows: 1
@@ -477,38 +466,35 @@ left beyond each budget is:
    * - ``cv_tx_*``, ``cv_rx_*``
      - ``clk_conv``
      - 7.3 in, 0 minimum
-     - 6.591
-     - 0.081
-     - views at a37d6e5
+     - 6.544
+     - 0.087
+     - views at 6a94f2e
    * - ``cv_out_*``
      - ``clk_conv``
      - 7.3 out, 0 minimum
-     - 7.680
-     - 0.165
-     - views at a37d6e5
+     - 7.353
+     - 0.136
+     - views at 6a94f2e
    * - ``s_axi_*`` inputs
      - ``clk_axi``
      - 8.7 in, 0 minimum
-     - 5.869
-     - 0.067
-     - views at a37d6e5
+     - 4.927
+     - 0.060
+     - views at 6a94f2e
    * - ``s_axi_*`` outputs
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.082
+     - 7.270
      - 0.160
-     - views at a37d6e5
+     - views at 6a94f2e
    * - ``irq``
      - ``clk_axi``
      - 8.7 out, 0 minimum
-     - 7.516
-     - 0.169
-     - views at a37d6e5
+     - 7.506
+     - 0.172
+     - views at 6a94f2e
 
-These slacks are estimates on the flow's own extraction (see Views). On the
-whole block it reads the same worst setup slack at the slow corner as sign-off
-(0.484 ns), and a worst hold slack at the fast corner of 0.029 ns where
-sign-off reads 0.040 ns.
+These slacks are estimates on the flow's own extraction (see Views).
 
 Power
 -----
@@ -540,19 +526,18 @@ blocked in the abstract. Join your grid to the TopMetal2 pins.
      - Value
      - Run
    * - Static drop inside the block, fed at its pins
-     - 0.20% on ``VDD`` (2.37 mV), 0.19% on ``VSS`` (2.30 mV)
-     - sign-off, release 1.3 run (a37d6e5)
+     - 0.19% on ``VDD`` (2.24 mV), 0.19% on ``VSS`` (2.22 mV)
+     - sign-off, release 1.6 run (6a94f2e)
    * - Share of the 3% drop limit that is left for the chip's grid
-     - 2.80% on ``VDD``, 2.81% on ``VSS``
-     - sign-off, release 1.3 run (a37d6e5)
+     - 2.81% on ``VDD``, 2.81% on ``VSS``
+     - sign-off, release 1.6 run (6a94f2e)
    * - Power of one instance in the workload run, typical corner
-     - 51.972 mW, about 43 mA at 1.2 V (release 1.4); 51.969 mW in release
-       1.3 and 51.94 mW in release 1.2
-     - sign-off, release 1.4 run (d92e588) and release 1.3 run (a37d6e5)
+     - 51.28 mW, about 43 mA at 1.2 V
+     - sign-off, release 1.6 run (6a94f2e)
 
-The chip carries two instances, so budget about 104 mW for both (103.94 mW
-at release 1.4, 103.94 mW at release 1.3 and 103.88 mW at release 1.2). The drop and power are estimates, because the activity comes from a simulation
-without cell delays and the drop is static with ideal supplies at the pins.
+The chip carries two instances, so budget about 103 mW for both. The drop and
+power are estimates, because the activity comes from a simulation without cell
+delays and the drop is static with ideal supplies at the pins.
 
 Scan
 ----
@@ -571,42 +556,39 @@ against the clock of their chain with 20% of its period outside the block.
      - Flip-flops
      - Clock
      - Run
-   * - 0, 2, 4
-     - 1,022 each
-     - ``clk_core``, with chain 4 ending in the 89 ``clk_axi`` flip-flops
-       behind the lockup latch ``scan_lockup_4_0``
-     - own scan check
-   * - 1, 3, 6
+   * - 0
+     - 1,022
+     - ``clk_core``
+     - own scan check, release 1.6 run
+   * - 1, 2, 3, 5, 6
      - 1,023 each
      - ``clk_core``
-     - own scan check
-   * - 5
-     - 1,026, with the three flip-flops of the release 1.3 ECO
-     - ``clk_core``
-     - own scan check
+     - own scan check, release 1.6 run
+   * - 4
+     - 1,023
+     - ``clk_core``, ending in the 89 ``clk_axi`` flip-flops behind the
+       lockup latch ``scan_lockup_4_0``
+     - own scan check, release 1.6 run
    * - 7
-     - 633
+     - 635
      - ``clk_conv``
-     - own scan check
+     - own scan check, release 1.6 run
 
-A full load takes 1,026 shift cycles, 41.0 us at 25 MHz (1,023 in release
-1.2). No chain crosses
-between ``clk_conv`` and the core clocks. The 21 spare flip-flops of release
-1.4 are on no chain until a fix stitches one in (see Spare cells).
+A full load takes 1,023 shift cycles, 40.9 us at 25 MHz. No chain crosses
+between ``clk_conv`` and the core clocks. The 23 spare flip-flops are on no
+chain until a fix stitches one in (see Spare cells).
 
 Views
 -----
 
-At commit cb1abad, ``make spare-views`` writes the views of release 1.4 into
-``build/spare/views``, ``make eco-views`` those of release 1.3 into
-``build/eco/views``, and ``make views`` those of release 1.2 into
-``build/views``. At later commits ``make spare-views`` builds the views of
-release 1.6 in the same place. The first line of every view names the commit,
-the run (``VIEWS_RUN``, by default the name of the folder that ``build/`` links
-to and the time at which make started) and the layout that made it. ``make views-timing`` times
-the netlist with the constraints and parasitics views at each corner, and
-``make eco-views-timing`` and ``make spare-views-timing`` those of releases
-1.3 and 1.4.
+``make spare-views`` writes the views of release 1.6 into
+``build/spare/views``, and ``make spare-views-timing`` times the netlist with
+the constraints and parasitics views at each corner. ``make views`` and
+``make views-timing`` do the same in ``build/views`` for the layout before
+the spare cells, which is not handed off. The first line of every view names
+the commit, the run (``VIEWS_RUN``, by default the name of the folder that
+``build/`` links to and the time at which make started) and the layout that
+made it.
 
 .. list-table::
    :header-rows: 1
@@ -617,30 +599,31 @@ the netlist with the constraints and parasitics views at each corner, and
      - Not run
    * - Abstract
      - ``sic.lef``
-     - Read back by ``make views``, reserved tracks and pins checked
+     - Read back by ``make spare-views``, reserved tracks and pins checked
      - No routing or grid trial at chip level
    * - Liberty, func mode
      - ``sic_slow.lib``, ``sic_typ.lib``, ``sic_fast.lib``
-     - Read by ``make views-timing``
+     - Read by ``make spare-views-timing``
      - No comparison with the timing of the netlist. There is no model of the
        shift mode
    * - Netlist
      - ``sic.v``, ``sic_pg.v`` with supply pins
      - ``sic.v`` is the same as the netlist of the finished layout, and
-       ``make views-timing`` links and times it
+       ``make spare-views-timing`` links and times it
      - ``sic_pg.v`` was not compared with the layout or simulated
    * - Parasitics
      - ``sic_slow.spef``, ``sic_typ.spef``, ``sic_fast.spef``
-     - Read by ``make views-timing``
+     - Read by ``make spare-views-timing``
      - Not compared with the parasitics that sign-off extracted
    * - Constraints
      - ``sic_func.sdc``, ``sic_shift.sdc``
-     - ``sic_func.sdc`` read by ``make views-timing`` on ``sic.v``
+     - ``sic_func.sdc`` read by ``make spare-views-timing`` on ``sic.v``
      - ``sic_shift.sdc`` is not read back by make
    * - Layout
-     - ``sic.gds``, a link to ``build/eco/pnr/final.gds`` (``make eco-gds``)
+     - ``sic.gds``, a link to ``build/spare/pnr/final.gds``
+       (``make spare-gds``)
      - DRC and LVS in the sign-off run, clean
-     - Both treat the SRAMs as black boxes
+     - Both treat the SRAMs as black boxes, and DRC did not check density
 
 The Liberty and parasitics views are estimates, and their headers say so. The
 kit's extraction rules are nominal only, so the slow and fast parasitics are the
@@ -648,7 +631,7 @@ nominal capacitance scaled by 1.12 and 0.88, and the SRAMs enter extraction as
 their LEF abstracts. The SRAM timing is the kit's own Liberty at all three
 corners, with the fast SRAM corner at -55 C while the cells are at -40 C. The
 views use the flow's own extraction and sign-off's cell Liberty. On them the
-views' timing run gives a worst setup slack of 0.484 ns at the slow corner and
-a worst hold slack of 0.029 ns at the fast corner, where sign-off gives 0.484 ns
-and 0.040 ns. Use ``sic_pg.v`` for
-checks that need supply pins, and ``sic.v`` for timing.
+views' timing run gives a worst setup slack of 0.395 ns at the slow corner and
+a worst hold slack of 0.023 ns at the fast corner, where sign-off gives 0.395 ns
+and 0.041 ns (views at 6a94f2e, sign-off, release 1.6 run). Use ``sic_pg.v``
+for checks that need supply pins, and ``sic.v`` for timing.

@@ -249,6 +249,10 @@ four threads from a clean clone at 6a94f2e, with a second clean run beside it.
   pin. The route stage buffers a pin that its diode rounds leave over the
   antenna ratio (one pin, `u_bank_a_hi`'s `A_DIN[39]`, in an early release
   1.6 trial; in the run at 6a94f2e three diode rounds left none).
+- The pin placer puts `clk_core` and `clk_axi` at y 26.46 and 29.82 um, one
+  Metal5 track above the midway tracks that the floorplan asks for
+  (`PPL-0070` in the floorplan log). The integration notes give the placed
+  positions, and the abstract check passes on them.
 - The conformance check exempts clock wire below Metal4 over a cell of the net
   or on the via stack at its pin (7,840 pieces, 4,469 um in all, in the run
   at 6a94f2e).
