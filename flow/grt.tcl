@@ -46,26 +46,12 @@ log "Repair at global route: [expr {[clock seconds] - $started}] s"
 # channel that the leaf stage's routes did not take. No resizer repair follows
 # in this session, so a resized cell's parasitics stop nothing here.
 source $::env(RULES_DIR)/padding.tcl
+source [file join [file dirname [info script]] leaf_drivers.tcl]
 estimate_parasitics -global_routing
 set slow [slow_leaf_drivers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_CELLS)]
 if {[llength $slow]} {
     global_route -start_incremental
-    foreach entry $slow {
-        lassign $entry inst net
-        set from [[$inst getMaster] getName]
-        set before [load_slew $net]
-        foreach cell [lrange $::env(CLOCK_LEAF_CELLS) [lsearch -exact $::env(CLOCK_LEAF_CELLS) $from]+1 end] {
-            replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-            if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
-                break
-            }
-        }
-        $inst setPlacementStatus PLACED
-        log [format "Leaf driver %s: %s to %s, %.3f to %.3f ns at its loads on %s" [$inst getName] $from $cell \
-            $before [load_slew $net] [$net getName]]
-    }
-    place_pin_columns [trunk_clock_nets] $padded_cells $padding_sites $::env(TRUNK_PIN_REACH) \
-        [lmap entry $slow {[lindex $entry 0] getName}]
+    size_leaf_drivers $slow "Leaf driver"
     relock_trunk_cells $::trunk_states
     set sized_overflow [route_overflow -end_incremental]
     if {$sized_overflow > 0} {

@@ -82,22 +82,7 @@ for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
         }
         break
     }
-    foreach entry $slow {
-        lassign $entry inst net
-        set from [[$inst getMaster] getName]
-        set before [load_slew $net]
-        foreach cell [lrange $::env(CLOCK_LEAF_CELLS) [lsearch -exact $::env(CLOCK_LEAF_CELLS) $from]+1 end] {
-            replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-            if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
-                break
-            }
-        }
-        $inst setPlacementStatus PLACED
-        log [format "Round %d, leaf driver %s: %s to %s, %.3f to %.3f ns at its loads on %s" $round [$inst getName] \
-            $from $cell $before [load_slew $net] [$net getName]]
-    }
-    place_pin_columns [trunk_clock_nets] $padded_cells $padding_sites $::env(TRUNK_PIN_REACH) \
-        [lmap entry $slow {[lindex $entry 0] getName}]
+    size_leaf_drivers $slow "Round $round, leaf driver"
     incr sized [llength $slow]
     # Placement estimates until the next route, since the moved cells' routes are gone
     estimate_parasitics -placement
@@ -105,22 +90,11 @@ for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
 log "Leaf drivers: $sized tree buffers sized up to $::env(CLOCK_LEAF_SLEW) ns"
 
 # Clock nets still over the bound at the strongest cell
-set strongest [lindex $::env(CLOCK_LEAF_CELLS) end]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne "NULL" && [[$driver getMaster] getName] eq $strongest &&
-        [regexp {^(clkbuf_|clock_split_)} [$driver getName]] && [load_slew $net] > $::env(CLOCK_LEAF_SLEW)} {
-        log [format "Tree driver %s: %s, %.3f ns at its loads on %s, over the bound" [$driver getName] $strongest \
-            [load_slew $net] [$net getName]]
-    }
+# slow_leaf_drivers takes drivers of every cell of its list but the last.
+foreach entry [slow_leaf_drivers $::env(CLOCK_LEAF_SLEW) [list [lindex $::env(CLOCK_LEAF_CELLS) end] {}]] {
+    lassign $entry driver net
+    log [format "Tree driver %s: %s, %.3f ns at its loads on %s, over the bound" [$driver getName] \
+        [[$driver getMaster] getName] [load_slew $net] [$net getName]]
 }
 
 set blocked [blocked_pins [trunk_clock_nets]]

@@ -1,5 +1,16 @@
 # Leaf drivers across macros
 
+# Macros of the block
+proc block_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
 # A leaf net's driver and loads
 # A leaf net is driven by a tree buffer and drives only registers. Any other
 # net gives NULL and no loads.
@@ -24,6 +35,18 @@ proc leaf_net {net} {
         return {NULL {}}
     }
     return [list $driver $loads]
+}
+
+# Driver and loads of every leaf net
+proc leaf_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        lassign [leaf_net $net] driver loads
+        if {$driver ne "NULL"} {
+            lappend nets $driver $loads
+        }
+    }
+    return $nets
 }
 
 # Span of the centres of the loads' cells
@@ -105,19 +128,9 @@ proc row_position {inst x y} {
 }
 
 proc leaf_drivers_across_macros {} {
-    set block [ord::get_db_block]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
+    set macros [block_macros]
     set found {}
-    foreach net [$block getNets] {
-        lassign [leaf_net $net] driver loads
-        if {$driver eq "NULL"} {
-            continue
-        }
+    foreach {driver loads} [leaf_nets] {
         lassign [load_span $loads] lx1 ly1 lx2 ly2
         set cx [expr {($lx1 + $lx2) / 2}]
         set cy [expr {($ly1 + $ly2) / 2}]
@@ -151,18 +164,9 @@ proc leaf_nets_split_by_macros {least} {
     set block [ord::get_db_block]
     set least [ord::microns_to_dbu $least]
     set gap [ord::microns_to_dbu 10]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
+    set macros [block_macros]
     set found {}
-    foreach net [$block getNets] {
-        lassign [leaf_net $net] driver loads
-        if {$driver eq "NULL"} {
-            continue
-        }
+    foreach {driver loads} [leaf_nets] {
         set box [$driver getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach macro $macros {
@@ -206,3 +210,26 @@ proc leaf_nets_split_by_macros {least} {
     return $found
 }
 
+
+# Step up slow tree drivers
+# Each listed driver takes the first stronger cell of CLOCK_LEAF_CELLS that
+# brings its loads within CLOCK_LEAF_SLEW, or the strongest, and every one then
+# takes the nearest sites where its pins keep their Metal4 columns.
+proc size_leaf_drivers {slow prefix} {
+    foreach entry $slow {
+        lassign $entry inst net
+        set from [[$inst getMaster] getName]
+        set before [load_slew $net]
+        foreach cell [lrange $::env(CLOCK_LEAF_CELLS) [lsearch -exact $::env(CLOCK_LEAF_CELLS) $from]+1 end] {
+            replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+            if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
+                break
+            }
+        }
+        $inst setPlacementStatus PLACED
+        log [format "%s %s: %s to %s, %.3f to %.3f ns at its loads on %s" $prefix [$inst getName] $from $cell \
+            $before [load_slew $net] [$net getName]]
+    }
+    place_pin_columns [trunk_clock_nets] $::padded_cells $::padding_sites $::env(TRUNK_PIN_REACH) \
+        [lmap entry $slow {[lindex $entry 0] getName}]
+}
