@@ -417,6 +417,14 @@ Runs
      - 6a94f2e
      - SIGNOFF PASS, own checks 6 of 6, 120.41 ps of clock slew; 105
        minutes beside the run at d1e7f29
+   * - Leaf and global route stages on that run's tree database, the leaf
+       sizing in one procedure
+     - 7932c18
+     - ``5_1_leaf.odb`` and ``5_1_grt.odb`` byte for byte the same as the run
+       at 6a94f2e
+   * - CI on a clean clone, empty HOME
+     - 364ef65
+     - 14 of 14
 
 Four earlier ``make signoff`` runs from clean clones (99ee908, e8821fd, b4065e4
 and bb49b07) were stopped by hand once the trial had shown the stage at which each
@@ -430,6 +438,7 @@ bd51832.
 Not run
 -------
 
-A second ``make signoff`` at the landing commit, which changes only documents
-and the sign-off record. No check judges clock slew at the inputs of tree
-buffers and clock gates.
+A ``make signoff`` at the last commit. Since 6a94f2e the tree has changed
+in its documents, its sign-off record and the form of the leaf sizing, whose
+two stages wrote the same databases as the signed-off run. No check judges
+clock slew at the inputs of tree buffers and clock gates.
